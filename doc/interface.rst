@@ -30,7 +30,7 @@ seen from the block.
    ==================  =====  =====  ==========  =================================================
    clk                 in     1                  core clock, 943 ps
    rst_n               in     1      async       core reset, active low
-   aclk                in     1                  AXI4-Lite clock, 1886 ps, rising edges on every second clk edge
+   aclk                in     1                  AXI4-Lite clock, 1886 ps, rising edges on every second clk rising edge
    aresetn             in     1      async       AXI4-Lite reset, active low
    vox_valid           in     1      clk         voxel beat valid
    vox_ready           out    1      clk         voxel beat accepted when high with vox_valid
@@ -183,9 +183,11 @@ defines any value as just stated. A beat with vox_keep zero carries no record.
 A beat with vox_last set ends the tile after its records, so a single beat
 with vox_keep zero and vox_last set is an empty tile.
 
-The block holds at most two tiles. The first beat of tile n+2 is not
-accepted until the last map beat of tile n has been accepted, empty tiles
-included.
+The block works on at most two tiles at a time. The first record of tile
+n+2 waits at the port, with vox_ready low, until the compactor has finished
+tile n and its banks are released, empty tiles included. At the ports this
+shows only as back-pressure: every tile's map stays complete and separate
+however long map_ready is held low.
 
 5.2 Map link
 ------------
@@ -208,13 +210,16 @@ Addresses are byte addresses of 32-bit registers. Bits 1:0 of the address
 are ignored. Reads of an address that the map below does not name return
 zero, writes to it are ignored, and every response is OKAY.
 
-A write is accepted when axil_awvalid and axil_wvalid are both high and no
-write response is waiting. axil_awready and axil_wready are then high together
-in that cycle, and axil_bvalid rises in the next cycle and stays high until
-axil_bready. A read is accepted in any cycle in which no read response is
-waiting, because axil_arready is high then whatever axil_arvalid is.
-axil_rvalid rises in the next cycle with axil_rdata, and both stay until
-axil_rready.
+Every AXI4-Lite output is driven from a register, so that no path runs from
+an input pin to an output pin. A write is accepted in one cycle, with
+axil_awready and axil_wready high together. They rise for exactly one cycle
+in the cycle after one in which axil_awvalid and axil_wvalid were both high,
+no write response was waiting and the readies were low. axil_bvalid rises in
+the cycle after the write is accepted and stays high until axil_bready.
+axil_arready is high in every cycle in which no read response is waiting,
+whatever axil_arvalid is.
+axil_rvalid rises in the cycle after a read is accepted, with axil_rdata, and
+both stay until axil_rready.
 
 A read and a write may be accepted in the same cycle. When they name one
 register, the read returns the value from before the write.

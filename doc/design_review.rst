@@ -1,0 +1,126 @@
+.. ----------------------------------------------------------------------------
+.. design_review.rst: review findings of the plan and their cover
+.. ----------------------------------------------------------------------------
+
+=====================================
+Sibillini-KMB design review
+=====================================
+
+1 Findings
+==========
+
+The plan was reviewed by reading the plan and the requirements only, and by
+working concrete cases through it step by step. Rows R1 to R11 come from the
+first review of the plan, and rows S1 to S4 from a second review after those
+fixes. Each finding is listed in the table below with its severity, its fix or
+the reason for none, and the test or run that covers it. The run records list
+each covering test with its result.
+
+.. table:: Review findings
+
+   ====  ==============================================  ========  ==============================================  ==================================
+   Id    Failing case                                    Severity  Fix, or reason for none                         Covered by
+   ====  ==============================================  ========  ==============================================  ==================================
+   R1    Voxels arrive at 0.8 records per cycle. Output  high      Bin b + 1 counts as absent only once the        Bench run throttle (vox_valid high
+         rows 0 to 5 of bin 5 finish before bin 6 has              writer has passed it or the tile is closed.     about one beat in five), every
+         any record, so the db = +1 lanes take bin 6 as            Output row (b, r) waits until row r + 1 of bin  entry checked.
+         absent and nine of the 26 offsets are lost for            b + 1 is closed or absent.
+         those rows.
+
+   R2    Three rows of 64 aligned voxels in one bin. A   high      The two-word row buffer is kept. Each lane      Bench runs dense (rate printed)
+         window needs the next source word before it               carries the last output voxel and last source   and workload (at least 0.8).
+         closes, so each pointer has one read in flight            record of its previous step, so a window
+         and the three pointers of a bank collide at               closes on its own word, the word is freed at
+         every step, giving 0.75 to 0.78 voxels per                once and the next read is requested in the
+         cycle.                                                    same step, giving two reads in flight per
+                                                                   pointer.
+
+   R3    Columns 100 to 103 in rows r and r + 1 give     high      A lane pushes at most four matches per cycle,   Bench run bursts (10 to 12 matches
+         ten matches in one comparison. A queue of                 limited by the room in its queue, and holds     per comparison).
+         depth 8, or 4 after sizing, cannot take them,             the window until all of its matches are         tests/run_queue_depths.sh runs it
+         so the common window never advances and the               queued.                                         at MATCH_QUEUE_DEPTH 4 and 16.
+         tile hangs.
+
+   R4    Tile A ends with bins 200 and 201, and tile B   high      Every bank of a tile is released when the       Bench run tiles (back-to-back
+         holds bins 0 to 2. The banks tagged 200 and               tile's last output bin completes, and bank      tiles, high bins then low bins, no
+         201 are never released, bin 2 waits for a                 tags carry a tile parity bit.                   idle cycle between).
+         bank, output bin 1 waits for bin 2, and both
+         links stop. Tags can also alias between tiles.
+
+   R5    A FIFO read lands on a single head register     medium    A three-beat prefetch stage sits between the    Bench run fifo (260 beats held
+         two cycles after it starts, so safe reads run             macro pairs and the head, and reads are         with map_ready low, then drained
+         at one beat per three cycles, and map_ready               started against its credits. Beats bypass the   at one beat per cycle in order).
+         low one cycle in ten holds the rate near 0.7.             macros only while the macros and the reads in
+         A bypassed beat can also pass one still in the            flight are empty (write rule revised in S3).
+         macros.
+
+   R6    With a synchronous reset behind a two-flop      high      Every handshake output is gated by its          Bench run resets.
+         synchronizer, vox_ready and map_valid stay                domain's synchronized reset and falls just      tests/reset_xsim.sh (four-state
+         high for up to three edges after rst_n falls,             after the second edge of the reset. The pin     reset simulation).
+         and axil_rvalid or axil_bvalid stays high into            must stay low for at least three edges. The
+         aresetn.                                                  asynchronous-clear synchronizer of the first
+                                                                   fix was withdrawn (S4).
+
+   R7    Bin 10 holds five records. Its last word        high      Bit 31 of a stored record is a slot-valid       Bench run errors (bins not a
+         carries one record and three stale slots,                 flag. Dropped records and unused slots are      multiple of four, duplicate and
+         which the pointer reads as voxels 101 to 103.             stored with it clear and keep their place. The  out-of-order records in mid-beat,
+         A duplicate key dropped in mid-beat shifts the            index is the arrival position, dropped records  every index checked).
+         later records, so base index plus slot no                 included.
+         longer gives the arrival index.
+
+   R8    Drop counters and sticky bits on aclk miss a    medium    Counters and sticky bits are registers on the   Bench runs errors (drops on
+         one-cycle core event at a core edge that aclk             core clock, read from the AXI side. A write     consecutive core cycles at both
+         does not sample, and a one-cycle AXI write                reaches the core as one pulse of one core       aclk phases, exact counts, a CLEAR
+         acts twice in the core.                                   cycle.                                          that acts once) and registers.
+
+   R9    Bins of 16 rows of 8 voxels alternate with      medium    None. Three pointers per single-port bank and   Bench run alternating (rate
+         bins of 16 rows of 64. Every 64-voxel bin is              nine pointers are required, and the             printed).
+         read in full three times through one port for             half-offset scheme that was proposed would
+         each output bin that uses it, which holds the             remove four of them. The plan derives the
+         rate to 0.75.                                             bound, and the rate is a characterized limit
+                                                                   with its cause.
+
+   R10   The cell limit of 100,000 lets synthesis hold   low       The limit stays a ceiling of twice the          Placed-instance count script in
+         150,000 cells. No reset crossing is named, so             estimate, because synthesis settings alone      CI. Crossings check of the
+         an SDC that gives rst_n an input delay could              move the count by half, and the placed count    sign-off run.
+         hide a reset that skips its synchronizer.                 is held near 50,000 by the project's script.
+                                                                   The sign-off configuration names rst_n and
+                                                                   aresetn as reset crossings in func, with
+                                                                   entries of their own for shift and capture,
+                                                                   and the SDC bounds them with set_max_delay.
+
+   R11   About half the voxels carry 12.9 entries and    medium    The plan derives the bound. Windows whose       Bench run clustered (rate
+         the rest none (mean 5.9). The dense part                  lanes have no source row advance as fast as     printed).
+         saturates the map link for about 822 beats, so            pointer (0, 0) delivers output words, and
+         the rest must pass at about 2 voxels per                  MATCH_QUEUE_DEPTH is chosen with this case in
+         cycle, or the rate falls to about 0.66.                   view. A shortfall is a characterized limit
+                                                                   with its cause.
+
+   S1    Repeated groups of three bins of 16 rows, with  high      None built. Letting the three pointers of a     Bench run alternating (RATE
+         rows of 8, 64 and 8 voxels. Every output bin              bin share one read of each source row, matched  stripes).
+         is or adjoins a 64-voxel bin, which its three             against three output rows together, would
+         pointers each read in full through one port,              remove the bound, but it changes the pointer
+         so every output bin takes 768 cycles and the              architecture. The case is an open miss with
+         rate is about 0.56.                                       its cause.
+
+   S2    One tile-parity bit. Tile A (parity 0) is       high      The writer holds the first record of tile n+2   Bench run tiles (empty and short
+         still producing output when an empty tile B               until the last map beat of tile n has been      tiles sent while map_ready is held
+         and then tile C arrive. Tile C's banks carry              transferred and its banks are released, empty   low).
+         parity 0 again, so tile A's pointers can take             tiles counted, so at most two tiles are in the
+         a bin of tile C as their own neighbor bin.                block.
+
+   S3    The FIFO is empty and map_ready is low when     high      A beat bypasses into the head or any free       Bench run fifo.
+         three beats arrive. The first goes to the head            prefetch slot only while the macros and the
+         and the second into the empty prefetch stage.             reads in flight are empty. Otherwise it is
+         The third may neither bypass (the stage is not            written to the macros in any cycle in which no
+         empty) nor be written (the stage is not full),            read starts. Reads have priority once the
+         so the macros are never written and the block             macros hold data.
+         stops taking voxels after a short stall.
+
+   S4    rst_n falls at any point of a core cycle. The   high      Ordinary two-flop synchronizers, so assertion   Bench run resets.
+         asynchronous-clear synchronizer passes the                and release are both clocked. Flop resets and   tests/reset_xsim.sh. Crossings
+         fall at once, on untimed paths, to the                    handshake gating come from the synchronizer     check of the sign-off run.
+         synchronous resets and the handshake gating of            output on timed paths, only the first stage
+         running logic, so at the next edge part of the            sees the raw pin (set_max_delay), and
+         logic takes reset and part does not.                      test_mode bypasses the synchronizer.
+   ====  ==============================================  ========  ==============================================  ==================================

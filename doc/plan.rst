@@ -1,0 +1,587 @@
+.. ----------------------------------------------------------------------------
+.. plan.rst: specification, floorplan and clocking of kmb
+.. ----------------------------------------------------------------------------
+
+=====================================
+Sibillini-KMB plan
+=====================================
+
+1 Design
+========
+
+The block ``kmb`` builds the submanifold 3x3x3 kernel map of one range-image
+tile for one sparse-convolution engine of the lidar perception accelerator.
+The gather unit sends the tile's voxel records sorted by range bin, beam row
+and azimuth column. For every voxel and each of the 26 non-center offsets at
+which the tile holds a neighbor, the block returns one map entry to the gather
+unit. What is seen at the ports and registers is specified in the interface
+specification. This plan describes the implementation behind it.
+
+The block is one flat sign-off level with top module ``kmb``. It is closed on
+ASAP7 at the SS corner (0.63 V, 100 C) with the core clock at 943 ps, and it
+contains about 50,000 placed instances and twelve fakeram_256x64 macros.
+Synthesis runs in OpenROAD-flow-scripts. The project's own OpenROAD Tcl stages
+then take the netlist through scan insertion, floorplan, power grid,
+placement, clock tree, routing, ECO and the hand-off views.
+
+2 Data formats
+==============
+
+Voxel records (32 bits), map entries (40 bits) and map beats (six entries, a
+valid mask and a last flag in 256 bits) are defined bit by bit in the
+interface specification, section 3. The sort key of a record is bits 26:0. A
+voxel index is 16 bits wide, which limits a tile to 65,536 indices. A bin
+holds at most 1,024 slots.
+
+Two formats exist only inside the block. A bank word is 128 bits and holds
+four slots of 32 bits in arrival order. A slot keeps the record's key in bits
+26:0 and uses bit 31 as a slot-valid flag. Records dropped inside a bin and
+the unused slots of a bin's last word are written with the flag clear and keep
+their place, so the index of a slot is the base index of its bin plus the slot
+number. A FIFO word holds map_data bits 246:0, with bits 127:0 in one macro
+pair and bits 246:128 in the other, and the unused upper bits are written as
+zero.
+
+3 Units
+=======
+
+3.1 Pipeline
+------------
+
+Data pass through the units in the order of the table below. The cell counts
+are estimates. They add up to about 44,000 synthesized cells, and the clock
+tree, scan and repair bring the placed count to about 50,000.
+
+.. table:: Units
+
+   ================  ============================  ==========================================  =========
+   Unit              Module (instances)            Function                                    Cells
+   ================  ============================  ==========================================  =========
+   Input writer      kmb_input_writer              skid register, drop checks, row and bin     2,500
+                     (u_writer)                    boundaries, packing, bank allocation
+   Plane banks       kmb_plane_bank                one macro pair each, port arbiter for the   4,500
+                     (u_bank_0 to u_bank_3)        writer and three pointers
+   Row pointers      kmb_row_pointers              output-row sequencer, nine                  8,000
+                     (u_pointers)                  kmb_row_pointer with two-word row buffers
+   Comparator array  kmb_comparator_array          nine kmb_comparator_lane, window advance    7,000
+                     (u_comparators)
+   Match queues      kmb_match_queue               MATCH_QUEUE_DEPTH entries per lane, up to   9,000
+                     (u_queue_0 to u_queue_8)      four pushes and four pops per cycle
+   Compactor         kmb_compactor                 up to six entries per cycle from the nine   8,000
+                     (u_compactor)                 queues into one beat
+   Output FIFO       kmb_output_fifo (u_fifo)      256 beats in two macro pairs, three-beat    3,500
+                                                   prefetch stage, head register
+   Control           kmb_control_registers         AXI4-Lite slave, status and counters        1,500
+                     (u_control)
+   Wrappers          kmb_sram_pair,                macro pair with test bypass, ICG cell,
+                     kmb_clock_gate,               reset synchronizer
+                     kmb_reset_synchronizer
+                     (u_core_reset, u_axi_reset)
+   ================  ============================  ==========================================  =========
+
+3.2 Input writer
+----------------
+
+The writer takes beats through a skid register, which drives vox_ready from a
+flop. It must sustain at least two records per cycle, because the output side
+runs near one voxel per cycle. It applies the drop rules of the interface
+specification, section 4.2, to each record, finds row and bin boundaries and
+packs the records into bank words. A beat can span rows, bins and the end of a
+tile. Drops are passed to the control registers as a count per cause for each
+cycle.
+
+Non-empty bins get banks in arrival order. Each bank carries the tag of its
+bin (8 bits), a tile parity bit, an allocated flag, a closed flag, the count
+of words written (0 to 256) and the base index of its bin (16 bits). The
+writer closes a bin, writing out its partial word, as soon as it sees a later
+key or the end of the tile, even while the new record waits for a free bank.
+Otherwise the output side and the writer can wait on each other.
+
+The writer holds the first record of tile n+2, with vox_ready low, until the
+output of tile n has ended (its last map beat has been transferred) and the
+banks of tile n are released. Empty tiles are counted as tiles. At most two
+tiles are therefore in the block, and the parity bit tells their banks apart.
+
+3.3 Plane banks and row pointers
+--------------------------------
+
+Each plane bank holds one range bin in one kmb_sram_pair behind a single port
+that the writer and three pointers share. The arbiter must guarantee the
+writer's progress, because the pointers wait for the words that it writes. A
+pointer reads a word of a bank that is being written only when the word is
+complete or its bin is closed, to avoid leaving a stale partial word in the
+row buffer.
+
+The nine pointers are fixed to (db, dr), with db and dr each -1, 0 or +1.
+Output bin b starts once the writer has closed bin b. For output bin b,
+pointer group db reads the bank tagged b + db with the current tile's parity
+through a four-way select. Bin b + 1 counts as absent only once the writer has
+passed it or the tile is closed, and output row (b, r) starts only when row r
++ 1 of bin b + 1 is closed or absent. A bank is released when the output bin
+passes its tag plus one, and every bank of a tile is released when the tile's
+last output bin completes. Empty rows, empty bins and gaps between bins leave
+lanes idle but never stall the output.
+
+Each pointer walks its bank from word 0 for each output bin and moves forward
+over the output rows. Pointer (db, dr) skips records of rows below r + dr,
+matches row r + dr, and stops at a higher row, keeping that word for the next
+output row. Pointer (0, 0) walks the output row itself and supplies the output
+window of four voxels to all nine lanes. The window register is kept in three
+copies, one for each db group, to split the fanout of 36 comparator inputs.
+
+3.4 Comparator lanes and match queues
+-------------------------------------
+
+Lane l = 3(db + 1) + (dr + 1) compares the window with four source records
+from its pointer's row buffer, together with the last output voxel and the
+last source record of its previous step. A window can therefore close on its
+own source word. The word is released at once and the pointer requests the
+next word in the same step. Each pointer thus has two reads in flight. A lane
+is done with a window when its source row is exhausted or its largest source
+column reaches the window's largest column. Slots whose flag is clear or whose
+row is not the lane's target row are masked. Lane (0, 0) takes the window
+itself as its source, emits both directions of a pair in one row, and never
+emits the center.
+
+A lane pushes at most four matches per cycle into queue l, limited by the room
+in the queue, and holds the window until all of its matches are queued. One
+comparison can give up to twelve matches, and this rule keeps the lane moving
+at any depth from 4 to 16. The window advances when all nine lanes are done
+with it. Windows whose lanes have no source row advance as fast as pointer (0,
+0) delivers output words.
+
+3.5 Compactor and output FIFO
+-----------------------------
+
+The compactor takes up to six entries per cycle from the nine queues and forms
+full beats. Only the last beat of a tile carries fewer than six entries, and
+it carries the last flag. The compactor closes a tile once all of its entries
+have been pushed into the queues and taken from them.
+
+The output FIFO holds 256 beats in two macro pairs on one address, a
+three-beat prefetch stage and a head register that drives map_valid and
+map_data. Only the reset gating of map_valid lies between the head flops and
+the pins. The pairs are single-ported. A cycle holds one read or one write,
+and a read lands two cycles after it starts. Reads are started against the
+credits of the prefetch stage, which are its free slots minus the reads in
+flight. The rules below keep the order of beats:
+
+* A beat bypasses the macros into the head or any free prefetch slot only
+  while the macros hold no beat and no read is in flight.
+* Otherwise the beat is written to the macros in any cycle in which no read
+  starts.
+* Reads have priority over writes once the macros hold data, and the compactor
+  waits meanwhile. After a stall the FIFO drains at one beat per cycle.
+
+A stall is absorbed by 256 beats in the macros and four in the output stage,
+260 beats in all.
+
+3.6 Control registers
+---------------------
+
+The AXI4-Lite slave runs on the AXI clock. DROP_COUNT, TILE_COUNT and the
+sticky bits are registers on the core clock, so that every event is counted
+once, and the AXI read multiplexer samples them at the aclk edge. A CONTROL
+write with CLEAR set reaches the core as one pulse of one core cycle. The
+request flop on the AXI side is held for one aclk cycle, and an edge detector
+on the core side turns it into the pulse. The register map and access rules
+are given in the interface specification, section 6.
+
+4 Bank loop
+===========
+
+Each bank port serves the writer and three pointers, so arbitration, pointer
+advance and the next-address select form a loop through the macro on every
+read. The schedule of one read without contention is given in the next table.
+
+.. table:: Schedule of one bank read
+
+   =====  ==========================================================================
+   Cycle  Step
+   =====  ==========================================================================
+   0      The arbiter grants the writer or one pointer, the next address is
+          selected, and the macro input registers load at the end of the cycle.
+   1      The macro pair is accessed and samples its inputs at the end of the
+          cycle.
+   2      The macro output passes through the four-way bank select into the
+          pointer's row buffer.
+   3      The comparator lanes evaluate the row buffer.
+   4      The window advance frees a row-buffer word, and the pointer requests
+          the next read, which is cycle 0 of that read.
+   =====  ==========================================================================
+
+A read thus reaches the comparator array in cycle 3 of its address, which
+meets the limit of three cycles. A dependent read starts four cycles after the
+read that it depends on, within the limit of five. Because sequential reads
+are prefetched into the free row-buffer word, a read depends on an earlier one
+only through a buffer credit. Contention adds cycles in cycle 0 only.
+
+5 Memories
+==========
+
+5.1 Rebanking
+-------------
+
+The memory release no longer offers fakeram_256x128, on which the first
+version of this plan was built with six macros. Each former macro is replaced
+by a kmb_sram_pair of two fakeram_256x64 macros on one address, read and
+written as one 128-bit word. Plane capacity and FIFO depth are unchanged, and
+no cycle is added. The allocation is given in the table below.
+
+.. table:: Macro allocation
+
+   ============  =====  ======  ==============================================
+   Use           Pairs  Macros  Capacity
+   ============  =====  ======  ==============================================
+   Plane banks   4      8       1,024 records of 32 bits per bank
+   Output FIFO   2      4       256 beats of 256 bits
+   Total         6      12
+   ============  =====  ======  ==============================================
+
+The project's kit set-up script copies the ASAP7 platform into a run-time
+folder and leaves out the views of fakeram_256x128 (LEF, Liberty, Verilog), so
+a netlist that still instantiates the withdrawn shape fails to link. A CI test
+shows that failure once, and a check scans each netlist for the shape.
+
+5.2 Macro pair
+--------------
+
+Every macro input (address, chip enable, write enable and write data) is
+driven by a register inside kmb_sram_pair. The registers load at the end of
+cycle 0, and the macro samples them at the end of cycle 1. The read data leave
+the macros during cycle 2 and are captured by the user's registers at the end
+of that cycle. In test mode the read data of the pair are replaced by the
+write data held in its input registers, so the logic around the macro is
+tested with the macro bypassed, and scan flops control all macro inputs and
+observe all macro outputs.
+
+The fakeram_256x64 view is typical only (0.7 V, 25 C). It is timed with a 10%
+derate, and figures that rest on it are estimates.
+
+6 Clocks and resets
+===================
+
+6.1 Clocks
+----------
+
+The block has two clocks, listed in the next table. Their SDC names and mode
+names are fixed, because the sign-off limits match them.
+
+.. table:: Clocks
+
+   ========  ====  ===============  ======  ============  ============
+   Clock     Port  func, capture    shift   Setup unc.    Hold unc.
+   ========  ====  ===============  ======  ============  ============
+   core_clk  clk   943 ps           10 ns   28 ps         8 ps
+   axi_clk   aclk  1,886 ps         10 ns   55 ps         8 ps
+   ========  ====  ===============  ======  ============  ============
+
+The AXI clock is divided by two from the core clock outside the block, and its
+rising edges coincide with every second rising edge of clk at the pins. The
+clocks are timed together without a clock group, and a path between them is
+timed in one core period. The alignment that the level above must deliver is
+given in the integration notes, section 2.
+
+6.2 Resets
+----------
+
+Each reset pin is sampled by a two-flop synchronizer of ordinary flops in its
+own domain (u_core_reset on clk, u_axi_reset on aclk), so both assertion and
+release act on clock edges. The synchronizer output drives the synchronous
+resets of the domain's flops and gates its handshake outputs, and these paths
+are timed as ordinary single-cycle paths. Flop resets are synchronous because
+the ASAP7 scan flops have no asynchronous reset. In functional mode the raw
+pin reaches only the first stage of the synchronizer. That path is bounded by
+set_max_delay with its hold check removed, because no clock of the block
+launches the pin. In test mode the synchronizer is bypassed and the pin drives
+the domain's reset directly.
+
+vox_ready and map_valid are gated by the core reset, and all AXI4-Lite ready
+and valid outputs by the AXI reset. map_ready is gated by the core reset as
+well, to keep the FIFO from giving up a beat while the core is in reset. No
+port therefore accepts a transfer while the logic behind it is in reset.
+
+With clocked assertion, the handshake outputs of a domain fall just after the
+second edge at which its pin is low, and transfers can still complete at the
+first two edges. The pin must therefore stay low for at least three edges of
+its clock. The edge-by-edge behaviour at the ports is given in the interface
+specification, section 7. An earlier version used synchronizer flops with an
+asynchronous clear, so that the outputs fell with the pin. That assertion
+reached running synchronous logic on untimed paths and could reset part of the
+logic at one edge and the rest at the next (design review, S4).
+
+Either reset can be asserted alone. A core reset returns the writer, the bank
+state, the pointers and row buffers, the lanes, the queues, the compactor, the
+FIFO pointers and output stage, and DROP_COUNT, TILE_COUNT and the sticky bits
+to their reset values. The macro contents are left as they are, because no
+word is read before it is written again. Every tile whose last map beat has
+not been transferred is abandoned. The AXI slave keeps running, SCRATCH keeps
+its value, and a read during the core reset returns CORE_RESET set and zero in
+the core fields.
+
+An AXI reset returns the AXI slave and SCRATCH to their reset values and drops
+a waiting response. It also clears the CLEAR request flop, and a falling
+request never makes a CLEAR pulse. The core is not affected. A tile in flight
+completes, and the counters keep counting.
+
+7 Modes and test
+================
+
+The three modes are set by two pins, as the next table shows.
+
+.. table:: Modes
+
+   =======  =========  =======  =========================================
+   Mode     test_mode  scan_en  Clocks
+   =======  =========  =======  =========================================
+   func     0          0        functional periods
+   shift    1          1        both clock pins at 100 MHz
+   capture  1          0        functional periods
+   =======  =========  =======  =========================================
+
+Full scan runs in eight chains of balanced length. Every flop except the four
+flops of the two reset synchronizers is a scan flop on a chain. A chain that
+passes from one clock tree to the other gets a lockup latch. Because the
+flow's scan_replace fails on ASAP7, the plain flops are swapped for scan flops
+and stitched by the project's own odb script. The RTL therefore leaves scan_in
+unread and drives scan_out to zero.
+
+Wide register groups that load rarely are clocked through kmb_clock_gate,
+which wraps the ASAP7 ICG cell (ICGx1_ASAP7_75t_R). Its test enable is driven
+by scan_en, which keeps each gated clock running in shift. In test mode the
+macro pairs are bypassed as described in section 5.2, and the reset
+synchronizers as described in section 6.2.
+
+8 Floorplan and clocking
+========================
+
+8.1 Outline
+-----------
+
+The first outline is about 250 x 125 um, a rectangle of 2:1 with its long edge
+south. It follows from 8,427 um2 of macros and about 8,400 um2 of standard
+cells at 54% starting utilization, counted as standard cells with scan flops
+plus macros over the core area (section 9.1). The outline is fixed at RTL
+freeze from the measured area.
+
+8.2 Regions
+-----------
+
+The regions follow the data flow from the banks in the north to the pins in
+the south, as listed in the next table.
+
+.. table:: Regions
+
+   ==================  ===========================================================
+   Region              Contents
+   ==================  ===========================================================
+   North band          four plane banks west to east, flush with the north edge,
+                       each pair facing a 14 um channel that holds its macro
+                       input registers and arbiter
+   Center              row pointers and comparator lanes in three db groups,
+                       output window registers in the middle
+   South center        match queues and compactor
+   South east          output FIFO as two facing pairs about 16 um above the
+                       south edge, head registers and map pin escape below them
+   South west          input writer behind the voxel pins
+   West                control registers, clock and reset entry, scan ports
+   ==================  ===========================================================
+
+A macro is 16.72 um wide and 42.0 um high, with its pins on the west long edge
+on M4. In each pair the west macro is placed MY and the east macro R0, so both
+pin edges face the channel. A pair with its channel is 47.44 um wide, and the
+four bank pairs take 189.8 um of the north edge. The FIFO pairs span 16 um to
+58 um above the south edge. No macro is placed in any other orientation.
+
+8.3 Pins
+--------
+
+Both streams sit on the south edge in the gather unit's pin order, from west
+to east:
+
+* the voxel link: vox_valid, vox_ready, vox_last, vox_keep[0] to vox_keep[3],
+  vox_data[0] to vox_data[127];
+* the map link: map_valid, map_ready, map_data[0] to map_data[255].
+
+These are 393 pins, at a mean pitch of about 0.64 um. The AXI4-Lite port (106
+pins), clk, aclk, rst_n, aresetn, test_mode, scan_en, scan_in and scan_out sit
+on the west edge, 128 pins in all.
+
+8.4 Power grid
+--------------
+
+Signals route on M1 to M7, and M8 and M9 carry power only. The grid has M1 and
+M2 rails along the standard-cell rows, M5 and M6 straps, macro grids of M5
+straps over the macros, and an M8 and M9 mesh. The supply pins of the block
+(VDD and VSS) are its M9 straps. Static IR drop must stay within 3% per rail
+(18.9 mV at 0.63 V), with each macro taken at 1.5 mW when active, 18 mW for
+all twelve.
+
+8.5 Clock trees
+---------------
+
+clk and aclk enter on the west edge, and each drives its own tree. The clock
+pins of the macros are sinks of the core tree together with the registers
+around them, so that each macro is clocked with its input registers and the
+registers that capture its output. The skew target is 30 ps within each tree,
+and the two trees must arrive within 30 ps of each other. Registers on port
+paths must lie within 30 ps of the mean arrival of their clock.
+
+9 Sizes and margins
+===================
+
+9.1 Sizes
+---------
+
+The main sizes follow from the capacities, as derived in the next table.
+
+.. table:: Derived sizes
+
+   ====================  =======================================================
+   Item                  Derivation
+   ====================  =======================================================
+   Plane bank            1,024 records x 32 bits = 256 words of 128 bits,
+                         one pair of 256x64 macros
+   Output FIFO           256 beats x 256 bits = 256 words of 256 bits,
+                         two pairs of 256x64 macros
+   Macros                4 x 2 + 2 x 2 = 12
+   Macro area            12 x 16.72 x 42.0 um = 8,427 um2
+   Outline               (8,427 + 8,400) um2 / 0.54 = 31,160 um2,
+                         about 250 x 125 um
+   Bank metadata         8-bit tag, parity, allocated and closed flags,
+                         9-bit word count and 16-bit base index per bank
+   ====================  =======================================================
+
+9.2 Timing budgets
+------------------
+
+The port budgets and macro margins at SS with 5% OCV are listed below. A port
+budget is the time left inside the block, counted from the mean clock arrival
+at its registers.
+
+.. table:: Budgets and margins
+
+   ==================================================  ==========================  ========
+   Path                                                Derivation                  Left
+   ==================================================  ==========================  ========
+   Voxel inputs to the first register, and vox_ready   943 - 360 - 28 ps           555 ps
+   Map head registers to the pins, and map_ready       943 - 380 - 28 ps           535 ps
+   AXI4-Lite ports to and from registers               1886 - 900 - 55 ps          931 ps
+   axil_awvalid and axil_wvalid to axil_awready and    1886 - 900 - 900 - 55 ps    31 ps
+   axil_wready
+   Macro input registers to the macro pins             943 - 28 - 55 ps            860 ps
+   Macro output to the row buffer or prefetch stage    943 - 28 - 240 ps           675 ps
+   Between core_clk and axi_clk, either way            943 ps less the capture     888 ps
+                                                       clock's uncertainty         at worst
+   ==================================================  ==========================  ========
+
+The macro clock-to-output time is 218 ps in the typical view and 240 ps with
+the 10% derate. Macro setup and hold are 50 ps each, and 55 ps with the
+derate. The 675 ps of cycle 2 cover the four-way bank select, the wire from
+the north band to the pointers and the setup of the row buffer. The macro
+input registers sit in the channel next to the macro pins, so their paths are
+limited by the macro hold time of 55 ps plus 8 ps of uncertainty rather than
+by setup, and they may need delay cells.
+
+A write on the AXI4-Lite port is accepted in the cycle in which both
+axil_awvalid and axil_wvalid are high, so axil_awready and axil_wready depend
+on them within the cycle. That path crosses the block from pin to pin with 31
+ps before derates, which leaves room for little more than one gate. It is the
+first path to check in each timing run.
+
+9.3 Sizing parameter
+--------------------
+
+MATCH_QUEUE_DEPTH sets the entries of each match queue, from 4 to 16. The
+first synthesis is run at 8, and the depth is then set to the value whose
+placed count comes nearest to 50,000. One entry more in each queue adds 360
+flops (nine queues of 40 bits) and their multiplexers. Where two depths come
+equally near, the deeper one is taken, because it helps the clustered case of
+section 10. The value is 8 (trial value; the run records give the count).
+
+10 Throughput
+=============
+
+The target is at least 0.8 output voxels per cycle over a tile with rows of 8
+to 64 voxels and up to six entries per voxel. Two bounds apply. The map link
+carries six entries per beat and passes at most 6 / E voxels per cycle of a
+tile with E entries per voxel. At the banks, the three pointers of a group
+each read the source bin in full for each output bin. An output bin therefore
+takes at least three times the word count of the largest of bins b - 1, b and
+b + 1, and a word holds four records. The bounds for the tile shapes that the
+testbench measures are listed in the next table.
+
+.. table:: Throughput bounds
+
+   ============  ============================================  ==========================  ==================================
+   Case          Tile                                          Bound (voxels per cycle)    Run and figure
+   ============  ============================================  ==========================  ==================================
+   Workload      rows of 8 to 64 voxels drawn independently    1.0 at the link             workload,
+                 per row, about 6 entries per voxel                                        output_voxels_per_cycle
+   Dense band    three rows of 64 aligned voxels in one bin    1.33 at the banks,          dense,
+                                                               1.0 at the link             dense_voxels_per_cycle
+   Alternating   bins of 16 rows of 8 and 16 rows of 64        0.75 at the banks           alternating,
+                 voxels                                                                    alternating_voxels_per_cycle
+   Stripes       repeated three-bin groups, 16 rows each,      0.56 at the banks           alternating, RATE stripes
+                 with rows of 8, 64 and 8 voxels
+   Clustered     46% of the voxels with about 12.9 entries,    0.66 with the sparse part   clustered,
+                 the rest with none                            at 1.0                      clustered_voxels_per_cycle
+   ============  ============================================  ==========================  ==================================
+
+With about six entries per voxel, the workload tile is capped near 1.0 voxel
+per cycle by the map link. The sign-off goal of at least 0.8 is judged on the
+figure of the workload run.
+
+In the dense band each bank is read three times per output bin, with four
+records per word, which allows 4 / 3 = 1.33 voxels per cycle at the banks. The
+band alone in its bin carries 5.93 entries per voxel, so the link holds it
+near 1.0.
+
+With alternating bins, an output bin of rows of 64 reads its own 256-word bank
+three times, and an output bin of rows of 8 reads its two neighbors of rows of
+64 three times each through their separate ports. Each output bin therefore
+costs 768 cycles, and two bins carry 128 + 1,024 = 1,152 voxels in 1,536
+cycles, 0.75 voxels per cycle. The shortfall is a characterized limit (design
+review, R9).
+
+With repeated groups of rows of 8, 64 and 8 voxels, each output bin is or
+adjoins a bin of rows of 64 and again costs 768 cycles. A group carries 128 +
+1,024 + 128 = 1,280 voxels in 3 x 768 = 2,304 cycles, about 0.56 voxels per
+cycle. This is an open miss (design review, S1). The remedy would let the
+three pointers of a bin share one read of each source row and match it against
+three output rows together, which changes the pointer architecture and is not
+built.
+
+In the clustered tile the dense voxels make up 5.9 / 12.9 = 46% of the tile
+for a mean of 5.9 entries per voxel. Each dense voxel takes 12.9 / 6 = 2.15
+beats, which is 0.983 cycles per voxel of the tile. A tile of 836 voxels, 382
+of them dense, thus keeps the link busy for about 822 beats. To reach 0.8, or
+1.25 cycles per voxel, the other 54% of the voxels must pass in the remaining
+0.267 cycles per voxel of the tile, about 2 voxels per cycle. If they pass at
+one voxel per cycle, the rate falls to 1 / (0.983 + 0.543) = 0.66. The match
+queues let the sparse part overlap the dense part only as far as their depth
+allows (design review, R11).
+
+11 Targets held by the project's scripts
+========================================
+
+The targets that the sign-off command does not judge are held by the project's
+own scripts, as listed in the next table.
+
+.. table:: Targets of the project's scripts
+
+   ======================  ==================================================================
+   Target                  Value
+   ======================  ==================================================================
+   Placed instances        nearest 50,000 over the range of MATCH_QUEUE_DEPTH
+   Starting utilization    54%
+   SLVT share              at most 25% of the cells
+   Scan                    eight chains, every flop but the synchronizers' on a chain, a
+                           shift simulation through each chain
+   Reset                   no control output unknown after reset in a four-state
+                           simulation
+   Pins and layers         stream pins south in the gather unit's order, all others west,
+                           no signal above M7
+   Macros                  twelve fakeram_256x64 placed R0 or MY, no fakeram_256x128 in
+                           any netlist
+   ======================  ==================================================================
