@@ -235,8 +235,9 @@ The registers are listed in the table below.
    Offset   Name         Access  Reset      Function
    =======  ===========  ======  =========  ==================================================
    0x000    ID           RO      4B4D4201   block identification
-   0x004    CONTROL      WO      0          bit 0 CLEAR: writing 1 clears DROP_COUNT and the
-                                            sticky bits once; reads as zero
+   0x004    CONTROL      WO      0          bit 0 CLEAR: writing 1 with axil_wstrb bit 0 set
+                                            clears DROP_COUNT and the sticky bits once;
+                                            reads as zero
    0x008    STATUS       RO      0          see below
    0x00C    DROP_COUNT   RO      0          records dropped, all causes, 32 bits, wraps
    0x010    TILE_COUNT   RO      0          map beats with the last flag transferred, 32 bits,

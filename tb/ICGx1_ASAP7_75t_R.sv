@@ -1,0 +1,23 @@
+// ----------------------------------------------------------------------------
+// ICGx1_ASAP7_75t_R.sv: behavioral model of the ASAP7 clock gate
+// ----------------------------------------------------------------------------
+
+module ICGx1_ASAP7_75t_R (
+  output logic GCLK,
+  input  logic ENA,
+  input  logic SE,
+  input  logic CLK
+);
+
+  logic enable_latched;
+
+  // Transparent while the clock is low
+  always_latch begin
+    if (!CLK) begin
+      enable_latched = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
