@@ -1,0 +1,23 @@
+// ----------------------------------------------------------------------------
+// withdrawn_macro.v: netlist that instantiates the withdrawn SRAM
+// ----------------------------------------------------------------------------
+
+module withdrawn_macro (
+  input          clk,
+  input          ce,
+  input          we,
+  input  [7:0]   addr,
+  input  [127:0] write_data,
+  output [127:0] read_data
+);
+
+  fakeram_256x128 u_ram (
+    .clk     (clk),
+    .ce_in   (ce),
+    .we_in   (we),
+    .addr_in (addr),
+    .wd_in   (write_data),
+    .rd_out  (read_data)
+  );
+
+endmodule
