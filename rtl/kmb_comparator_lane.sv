@@ -1,0 +1,381 @@
+// ----------------------------------------------------------------------------
+// kmb_comparator_lane.sv: one kernel offset group against the output window
+// ----------------------------------------------------------------------------
+
+module kmb_comparator_lane #(
+  parameter int BLOCK = 0,
+  parameter int ROW   = 0
+) (
+  input  logic            clk,
+  input  logic            reset_n,
+  input  logic            window_valid,
+  input  logic            window_first,
+  // The center lane pairs the window with itself and reads no source
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [7:0]      window_target,
+  input  logic [3:0]      window_slot_valid,
+  input  logic [3:0][11:0] window_column,
+  input  logic [3:0][15:0] window_index,
+  input  logic [11:0]     window_last_column,
+  input  logic [15:0]     window_last_index,
+  input  logic            window_advance,
+  input  logic            source_valid,
+  input  logic [127:0]    source_data,
+  input  logic [15:0]     source_index,
+  input  logic            source_ended,
+  input  logic            source_absent,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic            source_pop,
+  output logic            done,
+  output logic [3:0]      push_valid,
+  output logic [159:0]    push_entry,
+  input  logic [4:0]      room,
+  output logic            idle
+);
+
+  localparam bit CENTER = (BLOCK == 1) && (ROW == 1);
+  localparam int CANDIDATES = 15;
+
+  // Candidate c pairs output position c/3 with column offset c%3 - 1.
+  // Position 4 is the last voxel of the previous window, used by the center
+  // lane only. Source 0..3 is a slot of the source word, 4 the carry.
+
+  logic [CANDIDATES-1:0]      found;
+  logic [CANDIDATES-1:0][2:0] found_source;
+  logic [4:0][15:0]           output_index;
+  logic [4:0][15:0]           source_slot_index;
+
+  logic                       done_held;
+  logic [3:0]                 pending_count;
+  logic [2:0]                 push_allow;
+  logic                       push_ok;
+  logic                       step;
+  logic                       compare;
+  logic                       done_now;
+
+  assign push_allow = (room >= 5'd4) ? 3'd4 : room[2:0];
+  assign push_ok    = pending_count <= 4'(push_allow);
+  assign done       = done_held || done_now;
+
+  generate
+    if (CENTER) begin : g_center
+
+      // -----------------------------------------------------------------------
+      // Same-row pairs inside the window
+      // -----------------------------------------------------------------------
+
+      logic        carry_valid;
+      logic [11:0] carry_column;
+      logic [15:0] carry_index;
+      logic        carry_use;
+
+      assign carry_use = carry_valid && !window_first;
+
+      always_comb begin
+        found        = '0;
+        found_source = '0;
+        for (int p = 0; p < 4; p++) begin
+          for (int q = 0; q < 4; q++) begin
+            if (p != q && window_slot_valid[p] && window_slot_valid[q]) begin
+              if (13'(window_column[q]) + 13'd1 == 13'(window_column[p])) begin
+                found[3*p]        = 1'b1;
+                found_source[3*p] |= 3'(q);
+              end
+              if (13'(window_column[q]) == 13'(window_column[p]) + 13'd1) begin
+                found[3*p+2]        = 1'b1;
+                found_source[3*p+2] |= 3'(q);
+              end
+            end
+          end
+          if (carry_use && window_slot_valid[p] && 13'(window_column[p]) == 13'(carry_column) + 13'd1) begin
+            found[3*p]        = 1'b1;
+            found_source[3*p] = 3'd4;
+            found[14]         = 1'b1;
+            found_source[14]  = 3'(p);
+          end
+        end
+      end
+
+      always_comb begin
+        for (int slot = 0; slot < 4; slot++) begin
+          output_index[slot]      = window_index[slot];
+          source_slot_index[slot] = window_index[slot];
+        end
+        output_index[4]      = carry_index;
+        source_slot_index[4] = carry_index;
+      end
+
+      assign step       = window_valid && !done_held && push_ok;
+      assign compare    = step;
+      assign done_now   = step;
+      assign source_pop = 1'b0;
+
+      always_ff @(posedge clk) begin
+        if (!reset_n) begin
+          carry_valid <= 1'b0;
+        end else if (step) begin
+          carry_valid <= 1'b1;
+        end
+        if (step) begin
+          carry_column <= window_last_column;
+          carry_index  <= window_last_index;
+        end
+      end
+
+    end else begin : g_offset
+
+      // -----------------------------------------------------------------------
+      // Source word classification
+      // -----------------------------------------------------------------------
+
+      logic [3:0]       in_row;
+      logic [3:0]       above;
+      logic [3:0][11:0] source_column;
+      logic             any_in_row;
+      logic             any_above;
+      logic [11:0]      source_last_column;
+      logic [1:0]       source_last_slot;
+      logic             no_source;
+      logic             skip;
+      logic             source_done;
+      logic             source_release;
+      logic             equal_release;
+
+      logic             carry_pending;
+      logic             carry_live;
+      logic [11:0]      carry_column;
+      logic [15:0]      carry_index;
+      logic             carry_use;
+
+      always_comb begin
+        for (int slot = 0; slot < 4; slot++) begin
+          source_column[slot] = source_data[32*slot +: 12];
+          in_row[slot] = source_valid && source_data[32*slot+31] && source_data[32*slot+12 +: 7] == window_target[6:0];
+          above[slot]  = source_valid && source_data[32*slot+31] && source_data[32*slot+12 +: 7] > window_target[6:0];
+        end
+      end
+
+      always_comb begin
+        source_last_column = '0;
+        source_last_slot   = '0;
+        for (int slot = 0; slot < 4; slot++) begin
+          if (in_row[slot]) begin
+            source_last_column = source_column[slot];
+            source_last_slot   = 2'(slot);
+          end
+        end
+      end
+
+      // A window is done once the source passes its last column, or the
+      // source row has ended. On equal last columns only the word goes, and
+      // its last record is carried to the next window, because the window's
+      // last voxel may still pair with the first record of the next word.
+      assign any_in_row     = |in_row;
+      assign any_above      = |above;
+      assign no_source      = source_absent || !window_target[7];
+      assign skip           = source_valid && !any_in_row && !any_above;
+      assign source_done    = any_above || (source_last_column > window_last_column);
+      assign source_release = !any_above && (source_last_column <= window_last_column);
+      assign equal_release  = !any_above && (source_last_column == window_last_column);
+      assign carry_use      = carry_live && !window_first;
+
+      // -----------------------------------------------------------------------
+      // Step
+      // -----------------------------------------------------------------------
+
+      // A word holding only lower rows is released without comparing. A word
+      // that also holds a higher row stays for the next output row.
+      assign step       = window_valid && !done_held && push_ok && (no_source || source_valid || source_ended);
+      assign compare    = step && !no_source && !skip;
+      assign done_now   = step && (no_source || (compare && (!source_valid || !any_in_row || source_done)));
+      assign source_pop = step && !no_source && source_valid && (skip || (any_in_row && source_release));
+
+      // -----------------------------------------------------------------------
+      // Pairs with the source row
+      // -----------------------------------------------------------------------
+
+      always_comb begin
+        found        = '0;
+        found_source = '0;
+        for (int p = 0; p < 4; p++) begin
+          for (int q = 0; q < 4; q++) begin
+            if (window_slot_valid[p] && in_row[q]) begin
+              if (13'(source_column[q]) + 13'd1 == 13'(window_column[p])) begin
+                found[3*p]        = 1'b1;
+                found_source[3*p] |= 3'(q);
+              end
+              if (source_column[q] == window_column[p]) begin
+                found[3*p+1]        = 1'b1;
+                found_source[3*p+1] |= 3'(q);
+              end
+              if (13'(source_column[q]) == 13'(window_column[p]) + 13'd1) begin
+                found[3*p+2]        = 1'b1;
+                found_source[3*p+2] |= 3'(q);
+              end
+            end
+          end
+          if (carry_use && window_slot_valid[p] && 13'(carry_column) + 13'd1 == 13'(window_column[p])) begin
+            found[3*p]        = 1'b1;
+            found_source[3*p] = 3'd4;
+          end
+        end
+      end
+
+      always_comb begin
+        for (int slot = 0; slot < 4; slot++) begin
+          output_index[slot]      = window_index[slot];
+          source_slot_index[slot] = source_index + 16'(slot);
+        end
+        output_index[4]      = '0;
+        source_slot_index[4] = carry_index;
+      end
+
+      // -----------------------------------------------------------------------
+      // Carry to the next window
+      // -----------------------------------------------------------------------
+
+      always_ff @(posedge clk) begin
+        if (!reset_n) begin
+          carry_pending <= 1'b0;
+          carry_live    <= 1'b0;
+        end else if (window_advance) begin
+          carry_pending <= 1'b0;
+          carry_live    <= carry_pending;
+        end else if (compare) begin
+          carry_pending <= carry_pending || (any_in_row && equal_release);
+          carry_live    <= 1'b0;
+        end
+        if (compare && any_in_row && equal_release) begin
+          carry_column <= source_last_column;
+          carry_index  <= source_index + 16'(source_last_slot);
+        end
+      end
+
+    end
+  endgenerate
+
+  always_ff @(posedge clk) begin
+    if (!reset_n || window_advance) begin
+      done_held <= 1'b0;
+    end else if (done_now) begin
+      done_held <= 1'b1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Push buffer
+  // ---------------------------------------------------------------------------
+
+  logic [CANDIDATES-1:0]      pending;
+  logic [CANDIDATES-1:0][2:0] pending_source;
+  logic [4:0][15:0]           pending_output_index;
+  logic [4:0][15:0]           pending_source_index;
+  logic [CANDIDATES-1:0][2:0] rank;
+  logic [CANDIDATES-1:0]      pushed;
+  logic [3:0]                 found_count;
+  logic [2:0]                 pushed_count;
+
+  // Exclusive prefix count of pending candidates, saturated at four
+  logic [CANDIDATES-1:0][2:0] prefix_0;
+  logic [CANDIDATES-1:0][2:0] prefix_1;
+  logic [CANDIDATES-1:0][2:0] prefix_2;
+  logic [CANDIDATES-1:0][2:0] prefix_3;
+
+  always_comb begin
+    for (int c = 0; c < CANDIDATES; c++) begin
+      prefix_0[c] = (c > 0) ? 3'(pending[c-1]) : 3'd0;
+    end
+  end
+
+  assign prefix_1 = prefix_step(prefix_0, 1);
+  assign prefix_2 = prefix_step(prefix_1, 2);
+  assign prefix_3 = prefix_step(prefix_2, 4);
+  assign rank     = prefix_step(prefix_3, 8);
+
+  always_comb begin
+    for (int c = 0; c < CANDIDATES; c++) begin
+      pushed[c] = pending[c] && rank[c] < push_allow;
+    end
+  end
+
+  assign pushed_count = (pending_count < 4'(push_allow)) ? pending_count[2:0] : push_allow;
+
+  // Each push slot picks one candidate, then its output voxel, source and
+  // offset are selected separately to keep the selects narrow.
+  always_comb begin
+    for (int slot = 0; slot < 4; slot++) begin
+      logic [CANDIDATES-1:0] pick;
+      logic [4:0]            output_pick;
+      logic [4:0]            source_pick;
+      logic [2:0]            offset_pick;
+      logic [15:0]           output_value;
+      logic [15:0]           source_value;
+      logic [4:0]            code;
+
+      output_pick = '0;
+      source_pick = '0;
+      offset_pick = '0;
+      for (int c = 0; c < CANDIDATES; c++) begin
+        pick[c] = pending[c] && rank[c] == 3'(slot);
+        output_pick[c/3] |= pick[c];
+        offset_pick[c%3] |= pick[c];
+        for (int source = 0; source < 5; source++) begin
+          source_pick[source] |= pick[c] && pending_source[c] == 3'(source);
+        end
+      end
+
+      output_value = '0;
+      source_value = '0;
+      for (int position = 0; position < 5; position++) begin
+        output_value |= {16{output_pick[position]}} & pending_output_index[position];
+        source_value |= {16{source_pick[position]}} & pending_source_index[position];
+      end
+      code = 5'(9*BLOCK + 3*ROW) + {3'b000, offset_pick[2], offset_pick[1]};
+
+      push_valid[slot]          = 3'(slot) < pushed_count;
+      push_entry[40*slot +: 40] = {3'b000, code, source_value, output_value};
+    end
+  end
+
+  always_comb begin
+    found_count = '0;
+    for (int c = 0; c < CANDIDATES; c++) begin
+      found_count = found_count + 4'(found[c]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      pending       <= '0;
+      pending_count <= '0;
+    end else if (compare) begin
+      pending       <= found;
+      pending_count <= found_count;
+    end else begin
+      pending       <= pending & ~pushed;
+      pending_count <= pending_count - 4'(pushed_count);
+    end
+    if (compare) begin
+      pending_source       <= found_source;
+      pending_output_index <= output_index;
+      pending_source_index <= source_slot_index;
+    end
+  end
+
+  assign idle = (pending_count == 4'd0);
+
+  function automatic logic [CANDIDATES-1:0][2:0] prefix_step(input logic [CANDIDATES-1:0][2:0] value, input int distance);
+    logic [CANDIDATES-1:0][2:0] result;
+    logic [3:0]                 sum;
+    for (int c = 0; c < CANDIDATES; c++) begin
+      if (c >= distance) begin
+        sum       = 4'(value[c]) + 4'(value[c - distance]);
+        result[c] = (sum > 4'd4) ? 3'd4 : sum[2:0];
+      end else begin
+        result[c] = value[c];
+      end
+    end
+    return result;
+  endfunction
+
+endmodule

@@ -1,0 +1,465 @@
+// ----------------------------------------------------------------------------
+// kmb_input_writer.sv: voxel link intake, drop rules and bank packing
+// ----------------------------------------------------------------------------
+
+module kmb_input_writer (
+  input  logic              clk,
+  input  logic              reset_n,
+  input  logic              vox_valid,
+  output logic              vox_ready,
+  input  logic [127:0]      vox_data,
+  input  logic [3:0]        vox_keep,
+  input  logic              vox_last,
+  input  logic              tile_sent,
+  output logic              busy,
+  output logic              write_valid,
+  output logic [1:0]        write_bank,
+  output logic [7:0]        write_address,
+  output logic [127:0]      write_data,
+  output logic [3:0]        bank_allocated,
+  output logic [3:0][7:0]   bank_tag,
+  output logic [3:0]        bank_parity,
+  output logic [3:0]        bank_closed,
+  output logic [3:0][8:0]   bank_count,
+  output logic [3:0][15:0]  bank_base,
+  input  logic [3:0]        bank_release,
+  output logic              tile_closed,
+  output logic              frontier_valid,
+  output logic [7:0]        frontier_bin,
+  output logic [2:0]        drop_sort,
+  output logic [2:0]        drop_bin,
+  output logic [2:0]        drop_tile
+);
+
+  localparam logic [2:0] NONE   = 3'd0;
+  localparam logic [2:0] TILE   = 3'd1;
+  localparam logic [2:0] SORT   = 3'd2;
+  localparam logic [2:0] BIN    = 3'd3;
+  localparam logic [2:0] VOXEL  = 3'd4;
+  localparam logic [2:0] OPEN   = 3'd5;
+
+  // ---------------------------------------------------------------------------
+  // Input skid buffer
+  // ---------------------------------------------------------------------------
+
+  logic [1:0]             fifo_count;
+  logic [1:0][3:0][26:0]  fifo_key;
+  logic [1:0][3:0]        fifo_keep;
+  logic [1:0]             fifo_last;
+  logic [3:0][26:0]       incoming_key;
+  logic                   accept;
+  logic                   load;
+  logic [1:0]             fifo_count_next;
+  logic                   tile_start;
+  logic [1:0]             open_tiles;
+  logic [1:0]             open_tiles_next;
+  logic                   tile_start_next;
+
+  // Reserved bits 31:27 are not kept
+  always_comb begin
+    for (int record = 0; record < 4; record++) begin
+      incoming_key[record] = vox_data[32*record +: 27];
+    end
+  end
+
+  assign accept          = vox_valid && vox_ready;
+  assign fifo_count_next = fifo_count + 2'(accept) - 2'(load);
+  assign tile_start_next = accept ? vox_last : tile_start;
+  assign open_tiles_next = open_tiles + 2'(accept && tile_start) - 2'(tile_sent);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      fifo_count <= '0;
+      tile_start <= 1'b1;
+      open_tiles <= '0;
+      vox_ready  <= 1'b0;
+    end else begin
+      fifo_count <= fifo_count_next;
+      tile_start <= tile_start_next;
+      open_tiles <= open_tiles_next;
+      // The first beat of a third tile waits for the oldest tile's last beat
+      vox_ready  <= (fifo_count_next <= 2'd1) && !(tile_start_next && open_tiles_next >= 2'd2);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if ((accept && (fifo_count == 2'd0 || (fifo_count == 2'd1 && load))) || (load && fifo_count == 2'd2)) begin
+      fifo_key[0]  <= (fifo_count == 2'd2) ? fifo_key[1] : incoming_key;
+      fifo_keep[0] <= (fifo_count == 2'd2) ? fifo_keep[1] : vox_keep;
+      fifo_last[0] <= (fifo_count == 2'd2) ? fifo_last[1] : vox_last;
+    end
+    if (accept && ((fifo_count == 2'd1 && !load) || (fifo_count == 2'd2 && load))) begin
+      fifo_key[1]  <= incoming_key;
+      fifo_keep[1] <= vox_keep;
+      fifo_last[1] <= vox_last;
+    end
+  end
+
+  assign busy = (open_tiles != 2'd0);
+
+  // ---------------------------------------------------------------------------
+  // Beat under processing
+  // ---------------------------------------------------------------------------
+
+  logic                   beat_valid;
+  logic [3:0][26:0]       beat_key;
+  logic [3:0]             beat_remaining;
+  logic                   beat_last;
+  logic [3:0]             pair_greater [4];
+  logic [3:0]             pair_same_bin [4];
+  logic [3:0]             base_greater;
+  logic [3:0]             base_same_bin;
+  logic                   lead_valid;
+  logic [1:0]             lead;
+
+  logic                   have_voxel;
+  logic                   bin_open;
+  logic [1:0]             current_bank;
+  logic [10:0]            slot;
+  logic [16:0]            index;
+  logic [26:0]            last_key;
+  logic [2:0][31:0]       part;
+  logic                   parity;
+
+  logic                   beat_done;
+  logic                   kept_any;
+  logic [1:0]             kept_last;
+
+  assign load = (fifo_count != 2'd0) && (!beat_valid || beat_done);
+
+  // Compares of the next beat are made while it waits, against every key
+  // that can be the last kept one when it starts, so that no key compare
+  // sits in the processing loop.
+  logic [3:0][26:0] head_key;
+  logic [3:0][7:0]  head_bin;
+  logic [26:0]      kept_key;
+
+  assign head_key = fifo_key[0];
+  assign kept_key = beat_key[kept_last];
+
+  generate
+    for (genvar record = 0; record < 4; record++) begin : g_head_bin
+      assign head_bin[record] = head_key[record][26:19];
+    end
+  endgenerate
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      beat_key  <= head_key;
+      beat_last <= fifo_last[0];
+      for (int record = 0; record < 4; record++) begin
+        for (int earlier = 0; earlier < 4; earlier++) begin
+          pair_greater[record][earlier]  <= head_key[record] > head_key[earlier];
+          pair_same_bin[record][earlier] <= head_bin[record] == head_bin[earlier];
+        end
+        if (beat_valid && kept_any) begin
+          base_greater[record]  <= head_key[record] > kept_key;
+          base_same_bin[record] <= head_bin[record] == kept_key[26:19];
+        end else begin
+          base_greater[record]  <= head_key[record] > last_key;
+          base_same_bin[record] <= head_bin[record] == last_key[26:19];
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Drop rules, in the order tile overflow, sort order, bin overflow
+  // ---------------------------------------------------------------------------
+
+  logic [3:0][2:0]  record_class;
+  logic [3:0]       processed;
+  logic [3:0][2:0]  rank;
+  logic [2:0]       processed_count;
+  logic [2:0]       in_bin_count;
+  logic             stop;
+  logic             opened;
+  logic             open_after;
+  logic             bank_free;
+  logic [1:0]       free_bank;
+
+  always_comb begin
+    bank_free = !(&bank_allocated);
+    free_bank = 2'd3;
+    for (int bank = 2; bank >= 0; bank--) begin
+      if (!bank_allocated[bank]) begin
+        free_bank = 2'(bank);
+      end
+    end
+  end
+
+  always_comb begin
+    logic       have;
+    logic       use_base;
+    logic [1:0] select;
+    logic       greater;
+    logic       same_bin;
+    logic [10:0] record_slot;
+
+    have            = have_voxel;
+    use_base        = !lead_valid;
+    select          = lead;
+    open_after      = bin_open;
+    stop            = 1'b0;
+    opened          = 1'b0;
+    processed_count = '0;
+    in_bin_count    = '0;
+    kept_any        = 1'b0;
+    kept_last       = '0;
+    for (int record = 0; record < 4; record++) begin
+      record_class[record] = NONE;
+      processed[record]    = 1'b0;
+      rank[record]         = processed_count;
+      greater              = use_base ? base_greater[record] : pair_greater[record][select];
+      same_bin             = use_base ? base_same_bin[record] : pair_same_bin[record][select];
+      record_slot          = (opened ? 11'd0 : slot) + 11'(processed_count);
+      if (beat_valid && beat_remaining[record] && !stop) begin
+        if (index + 17'(processed_count) >= 17'd65536) begin
+          record_class[record] = TILE;
+        end else if (have && !greater) begin
+          record_class[record] = SORT;
+        end else if (have && same_bin) begin
+          record_class[record] = (record_slot >= 11'd1024) ? BIN : VOXEL;
+        end else if (!open_after && bank_free) begin
+          record_class[record] = OPEN;
+        end else begin
+          stop = 1'b1;
+        end
+        if (!stop) begin
+          processed[record] = 1'b1;
+          processed_count   = processed_count + 3'd1;
+          if (record_class[record] != TILE) begin
+            in_bin_count = in_bin_count + 3'd1;
+          end
+        end
+        if (record_class[record] == VOXEL || record_class[record] == OPEN) begin
+          have      = 1'b1;
+          use_base  = 1'b0;
+          select    = 2'(record);
+          kept_any  = 1'b1;
+          kept_last = 2'(record);
+        end
+        if (record_class[record] == OPEN) begin
+          open_after = 1'b1;
+          opened     = 1'b1;
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Packing into bank words
+  // ---------------------------------------------------------------------------
+
+  // Every record of the open bin keeps its slot, so a bin's base index plus
+  // the slot is the arrival index. Dropped records are stored with bit 31
+  // clear, and records past slot 1023 are not stored.
+  logic [10:0]      base_slot;
+  logic [1:0]       fill;
+  logic [3:0]       store;
+  logic [2:0]       store_count;
+  logic [3:0]       total;
+  logic [6:0][31:0] packed_slot;
+  logic [3:0]       remaining;
+  logic             tile_end_now;
+  logic             close_now;
+  logic             write_now;
+  logic [1:0]       target_bank;
+  logic [1:0]       first_remaining;
+  logic [1:0]       first_active;
+  logic [3:0][7:0]  beat_bin;
+  logic [7:0]       stop_bin;
+  logic [7:0]       open_bin;
+
+  assign base_slot = opened ? 11'd0 : slot;
+  assign fill      = base_slot[1:0];
+
+  always_comb begin
+    store_count = '0;
+    for (int record = 0; record < 4; record++) begin
+      store[record] = processed[record] && (record_class[record] == SORT || record_class[record] == VOXEL ||
+                      record_class[record] == OPEN) && (base_slot + 11'(rank[record]) < 11'd1024);
+      store_count   = store_count + 3'(store[record]);
+    end
+    total = 4'(fill) + 4'(store_count);
+    for (int position = 0; position < 7; position++) begin
+      packed_slot[position] = (position < 3 && 2'(position) < fill) ? part[position % 3] : 32'd0;
+      for (int record = 0; record < 4; record++) begin
+        if (store[record] && 3'(fill) + rank[record] == 3'(position)) begin
+          packed_slot[position] |= {record_class[record] != SORT, 4'b0000, beat_key[record]};
+        end
+      end
+    end
+  end
+
+  // The record that opens a bin is always the first one processed
+  always_comb begin
+    first_remaining = 2'd3;
+    first_active    = 2'd3;
+    for (int record = 2; record >= 0; record--) begin
+      if (remaining[record]) begin
+        first_remaining = 2'(record);
+      end
+      if (beat_remaining[record]) begin
+        first_active = 2'(record);
+      end
+    end
+  end
+
+  generate
+    for (genvar record = 0; record < 4; record++) begin : g_beat_bin
+      assign beat_bin[record] = beat_key[record][26:19];
+    end
+  endgenerate
+
+  assign stop_bin = beat_bin[first_remaining];
+  assign open_bin = beat_bin[first_active];
+
+  assign remaining    = beat_remaining & ~processed;
+  assign tile_end_now = beat_valid && beat_last && !(|remaining);
+  assign close_now    = open_after && (stop || tile_end_now) && total <= 4'd4;
+  assign write_now    = total >= 4'd4 || (close_now && total != 4'd0);
+  assign beat_done    = beat_valid && !(|remaining) && (!beat_last || !open_after || close_now);
+  assign target_bank  = opened ? free_bank : current_bank;
+
+  // ---------------------------------------------------------------------------
+  // Writer state
+  // ---------------------------------------------------------------------------
+
+  logic tile_ends;
+  logic close_valid;
+  logic [1:0] close_bank;
+
+  assign tile_ends = beat_done && beat_last;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      beat_valid     <= 1'b0;
+      beat_remaining <= '0;
+      lead_valid     <= 1'b0;
+      have_voxel     <= 1'b0;
+      bin_open       <= 1'b0;
+      slot           <= '0;
+      index          <= '0;
+      parity         <= 1'b0;
+      frontier_valid <= 1'b0;
+      tile_closed    <= 1'b0;
+      write_valid    <= 1'b0;
+      close_valid    <= 1'b0;
+      drop_sort      <= '0;
+      drop_bin       <= '0;
+      drop_tile      <= '0;
+    end else begin
+      tile_closed <= tile_ends;
+      write_valid <= write_now;
+      close_valid <= close_now;
+      drop_sort   <= count_class(SORT);
+      drop_bin    <= count_class(BIN);
+      drop_tile   <= count_class(TILE);
+      if (load) begin
+        beat_valid     <= 1'b1;
+        beat_remaining <= fifo_keep[0];
+        lead_valid     <= 1'b0;
+      end else begin
+        if (beat_done) begin
+          beat_valid <= 1'b0;
+        end
+        beat_remaining <= remaining;
+        if (kept_any) begin
+          lead_valid <= 1'b1;
+        end
+      end
+      if (beat_valid) begin
+        if (tile_ends) begin
+          have_voxel     <= 1'b0;
+          bin_open       <= 1'b0;
+          slot           <= '0;
+          index          <= '0;
+          parity         <= !parity;
+          frontier_valid <= 1'b0;
+        end else begin
+          have_voxel <= have_voxel || kept_any;
+          bin_open   <= open_after && !close_now;
+          slot       <= (base_slot + 11'(in_bin_count) >= 11'd1024) ? 11'd1024 : base_slot + 11'(in_bin_count);
+          index      <= (index + 17'(processed_count) >= 17'd65536) ? 17'd65536 : index + 17'(processed_count);
+          if (stop) begin
+            frontier_valid <= 1'b1;
+          end else if (kept_any) begin
+            frontier_valid <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (kept_any) begin
+      last_key <= kept_key;
+      lead     <= kept_last;
+    end
+    if (stop) begin
+      frontier_bin <= stop_bin;
+    end else if (kept_any) begin
+      frontier_bin <= kept_key[26:19];
+    end
+    if (opened) begin
+      current_bank <= free_bank;
+    end
+    if (beat_valid) begin
+      for (int position = 0; position < 3; position++) begin
+        part[position] <= (total >= 4'd4) ? packed_slot[position+4] : packed_slot[position];
+      end
+    end
+    write_bank    <= target_bank;
+    write_address <= base_slot[9:2];
+    write_data    <= {packed_slot[3], packed_slot[2], packed_slot[1], packed_slot[0]};
+    close_bank    <= target_bank;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Bank state
+  // ---------------------------------------------------------------------------
+
+  // Word count and closed flag follow the write register, so that a pointer
+  // never reads a word ahead of its write.
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < 4; bank++) begin
+      if (!reset_n) begin
+        bank_allocated[bank] <= 1'b0;
+      end else if (opened && free_bank == 2'(bank)) begin
+        bank_allocated[bank] <= 1'b1;
+      end else if (bank_release[bank]) begin
+        bank_allocated[bank] <= 1'b0;
+      end
+      if (opened && free_bank == 2'(bank)) begin
+        bank_tag[bank]    <= open_bin;
+        bank_parity[bank] <= parity;
+        bank_closed[bank] <= 1'b0;
+        bank_count[bank]  <= '0;
+        bank_base[bank]   <= index[15:0];
+      end else begin
+        if (write_valid && write_bank == 2'(bank)) begin
+          bank_count[bank] <= bank_count[bank] + 9'd1;
+        end
+        if (close_valid && close_bank == 2'(bank)) begin
+          bank_closed[bank] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Helpers
+  // ---------------------------------------------------------------------------
+
+  function automatic logic [2:0] count_class(input logic [2:0] kind);
+    logic [2:0] sum;
+    sum = '0;
+    for (int record = 0; record < 4; record++) begin
+      sum = sum + 3'(processed[record] && record_class[record] == kind);
+    end
+    return sum;
+  endfunction
+
+
+endmodule

@@ -1,0 +1,1918 @@
+// ----------------------------------------------------------------------------
+// kmb_tb.sv: self-checking top-level testbench of kmb
+// ----------------------------------------------------------------------------
+/* verilator lint_off ZERODLY */
+
+module kmb_tb #(
+  parameter int MATCH_QUEUE_DEPTH = 0
+);
+
+  // ==========================================================================
+  // Constants
+  // ==========================================================================
+  localparam logic [11:0] ADDR_ID         = 12'h000;
+  localparam logic [11:0] ADDR_CONTROL    = 12'h004;
+  localparam logic [11:0] ADDR_STATUS     = 12'h008;
+  localparam logic [11:0] ADDR_DROP_COUNT = 12'h00C;
+  localparam logic [11:0] ADDR_TILE_COUNT = 12'h010;
+  localparam logic [11:0] ADDR_SCRATCH    = 12'h014;
+  localparam logic [31:0] ID_VALUE        = 32'h4B4D_4201;
+
+  localparam int STATUS_SORT       = 0;
+  localparam int STATUS_BIN        = 1;
+  localparam int STATUS_BUSY       = 4;
+  localparam int STATUS_CORE_RESET = 8;
+
+  localparam int KEEP_FULL    = 0;
+  localparam int KEEP_PARTIAL = 1;
+  localparam int KEEP_SPARSE  = 2;
+
+  localparam int READY_LOW    = 0;
+  localparam int READY_HIGH   = 1;
+  localparam int READY_RANDOM = 2;
+
+  localparam int CASE_WORDS   = 4096;
+  localparam int WORKLOAD_SPAN = 135;
+
+  typedef struct packed {
+    logic         last;
+    logic [3:0]   keep;
+    logic [127:0] data;
+  } vox_beat_t;
+
+  // ==========================================================================
+  // Expected tile
+  // ==========================================================================
+  class tile_expect;
+    bit entries[bit [39:0]];
+    logic [31:0] input_records[$];
+    int records;
+    int voxels;
+    int entry_count;
+    int drop_tile;
+    int drop_sort;
+    int drop_bin;
+
+    function int drops();
+      return drop_tile + drop_sort + drop_bin;
+    endfunction
+
+    function logic [2:0] sticky();
+      return {drop_tile != 0, drop_bin != 0, drop_sort != 0};
+    endfunction
+  endclass
+
+  // ==========================================================================
+  // Plusargs and clocks
+  // ==========================================================================
+  string test_name;
+  real   period_ns;
+  int    seed;
+  int    high_ps;
+  int    low_ps;
+  int    step_ps;
+  bit    clocks_on;
+
+  logic clk  = 1'b0;
+  logic aclk = 1'b0;
+  int   cyc  = 1;
+
+  // aclk toggles in the same step as every clk rise, so the two edges align.
+  // cyc names the coming rising edge and changes with the falling edge.
+  initial begin
+    wait (clocks_on);
+    forever begin
+      #(low_ps * 1ps);
+      clk  = 1'b1;
+      aclk = ~aclk;
+      #(high_ps * 1ps);
+      clk  = 1'b0;
+      cyc++;
+    end
+  end
+
+  // ==========================================================================
+  // Device under test
+  // ==========================================================================
+  logic         rst_n;
+  logic         aresetn;
+  logic         vox_valid;
+  logic         vox_ready;
+  logic [127:0] vox_data;
+  logic [3:0]   vox_keep;
+  logic         vox_last;
+  logic         map_valid;
+  logic         map_ready;
+  logic [255:0] map_data;
+  logic [11:0]  axil_awaddr;
+  logic         axil_awvalid;
+  logic         axil_awready;
+  logic [31:0]  axil_wdata;
+  logic [3:0]   axil_wstrb;
+  logic         axil_wvalid;
+  logic         axil_wready;
+  logic [1:0]   axil_bresp;
+  logic         axil_bvalid;
+  logic         axil_bready;
+  logic [11:0]  axil_araddr;
+  logic         axil_arvalid;
+  logic         axil_arready;
+  logic [31:0]  axil_rdata;
+  logic [1:0]   axil_rresp;
+  logic         axil_rvalid;
+  logic         axil_rready;
+  logic         test_mode;
+  logic         scan_en;
+  logic [7:0]   scan_in;
+  logic [7:0]   scan_out;
+
+  // The run script sets MATCH_QUEUE_DEPTH; zero keeps the block's default.
+  if (MATCH_QUEUE_DEPTH == 0) begin : g_default
+    kmb dut (.*);
+  end else begin : g_depth
+    kmb #(.MATCH_QUEUE_DEPTH(MATCH_QUEUE_DEPTH)) dut (.*);
+  end
+
+  // ==========================================================================
+  // Random numbers and reporting
+  // ==========================================================================
+  int unsigned rng_state = 32'h1234_5678;
+
+  function automatic int unsigned rnd();
+    rng_state ^= rng_state << 13;
+    rng_state ^= rng_state >> 17;
+    rng_state ^= rng_state << 5;
+    return rng_state;
+  endfunction
+
+  function automatic int rnd_range(int lo, int hi);
+    return lo + int'(rnd() % 32'(hi - lo + 1));
+  endfunction
+
+  function automatic bit chance(int percent);
+    return int'(rnd() % 32'd100) < percent;
+  endfunction
+
+  int error_count;
+  bit verbose;
+
+  function automatic void finish_run();
+    if (error_count == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d errors in run %s", error_count, test_name);
+    $finish;
+  endfunction
+
+  // each distinct message is printed three times at most
+  int unsigned message_count[string];
+
+  function automatic void fail(string text);
+    error_count++;
+    if (message_count.exists(text)) message_count[text]++;
+    else message_count[text] = 1;
+    if (message_count[text] <= 3)
+      $display("ERROR [%s] cycle %0d (%t): %s", test_name, cyc, $realtime, text);
+    if (error_count == 200) begin
+      $display("too many errors, stopping");
+      finish_run();
+    end
+  endfunction
+
+  function automatic void note(string text);
+    $display("[%s] cycle %0d: %s", test_name, cyc, text);
+  endfunction
+
+  // ==========================================================================
+  // Scoreboard state
+  // ==========================================================================
+  tile_expect   expect_q[$];
+  logic [31:0]  in_records[$];
+  bit           in_tile_open;
+  int           tiles_in;
+  int           tiles_out;
+  int unsigned  got[bit [39:0]];
+  int           got_beats;
+
+  int           model_drops;
+  logic [2:0]   model_sticky;
+  int           model_tiles;
+  logic [31:0]  model_scratch;
+
+  int           first_vox_edge;
+  int           last_map_edge;
+  int           voxels_done;
+  int           entries_done;
+  int           map_beats_done;
+  int           map_run;
+  int           map_run_max;
+  int           vox_beats_done;
+  int           last_vox_edge;
+  int           idle_cycles;
+
+  // ==========================================================================
+  // Kernel map of one tile
+  // ==========================================================================
+  function automatic tile_expect expect_tile(ref logic [31:0] records[$]);
+    tile_expect  t = new;
+    int unsigned index_of[bit [26:0]];
+    logic [26:0] keys[$];
+    int          indices[$];
+    logic [26:0] last_key;
+    bit          have_last;
+    int          open_bin;
+    int          bin_start;
+
+    t.records = records.size();
+    if (records.size() <= 400) t.input_records = records;
+    have_last = 1'b0;
+    open_bin  = -1;
+    bin_start = 0;
+    last_key  = '0;
+
+    // drop rules in arrival order
+    foreach (records[i]) begin
+      logic [26:0] key;
+      int          bin;
+      key = records[i][26:0];
+      bin = int'(key[26:19]);
+      if (i >= 65536) t.drop_tile++;
+      else if (have_last && key <= last_key) t.drop_sort++;
+      else if (bin == open_bin && i - bin_start >= 1024) t.drop_bin++;
+      else begin
+        if (bin != open_bin) begin
+          open_bin  = bin;
+          bin_start = i;
+        end
+        last_key  = key;
+        have_last = 1'b1;
+        index_of[key] = i;
+        keys.push_back(key);
+        indices.push_back(i);
+      end
+    end
+    t.voxels = keys.size();
+
+    // 26 neighbors of every voxel
+    foreach (keys[n]) begin
+      int b0, r0, c0;
+      b0 = int'(keys[n][26:19]);
+      r0 = int'(keys[n][18:12]);
+      c0 = int'(keys[n][11:0]);
+      for (int db = -1; db <= 1; db++)
+        for (int dr = -1; dr <= 1; dr++)
+          for (int dc = -1; dc <= 1; dc++) begin
+            int b, r, c;
+            logic [26:0] neighbor;
+            logic [4:0]  code;
+            b = b0 + db;
+            r = r0 + dr;
+            c = c0 + dc;
+            if (db == 0 && dr == 0 && dc == 0) continue;
+            if (b < 0 || b > 255 || r < 0 || r > 127 || c < 0 || c > 4095) continue;
+            neighbor = {8'(b), 7'(r), 12'(c)};
+            if (!index_of.exists(neighbor)) continue;
+            code = 5'(9 * (db + 1) + 3 * (dr + 1) + (dc + 1));
+            t.entries[{3'b000, code, 16'(index_of[neighbor]), 16'(indices[n])}] = 1'b1;
+            t.entry_count++;
+          end
+    end
+    return t;
+  endfunction
+
+  // ==========================================================================
+  // Core link monitors
+  // ==========================================================================
+  int  core_low_run;
+  int  core_last_run;
+  int  core_since_release = 1000;
+  bit  core_started;
+  bit  core_forced_low;
+  bit  map_waiting;
+  logic [255:0] map_wait_data;
+
+  function automatic void core_reset_flush();
+    in_tile_open = 1'b0;
+    in_records.delete();
+    expect_q.delete();
+    got.delete();
+    got_beats    = 0;
+    tiles_in     = 0;
+    tiles_out    = 0;
+    model_drops  = 0;
+    model_sticky = '0;
+    model_tiles  = 0;
+    map_waiting  = 1'b0;
+  endfunction
+
+  function automatic void close_output_tile();
+    tile_expect t;
+    int missing, extra;
+    if (expect_q.size() == 0) begin
+      fail("map beat with the last flag before the tile's last voxel beat");
+      got.delete();
+      return;
+    end
+    t = expect_q.pop_front();
+    missing = 0;
+    extra   = 0;
+    foreach (got[e]) begin
+      if (!t.entries.exists(e)) begin
+        extra++;
+        if (extra <= 5)
+          fail($sformatf("tile %0d: extra entry p=%0d q=%0d k=%0d", tiles_out, e[15:0], e[31:16], e[39:32]));
+      end
+    end
+    foreach (t.entries[e]) begin
+      if (!got.exists(e)) begin
+        missing++;
+        if (missing <= 5)
+          fail($sformatf("tile %0d: missing entry p=%0d q=%0d k=%0d", tiles_out, e[15:0], e[31:16], e[36:32]));
+      end
+    end
+    if (missing + extra != 0) begin
+      fail($sformatf("tile %0d: %0d missing and %0d extra of %0d expected entries",
+                     tiles_out, missing, extra, t.entry_count));
+      if (t.input_records.size() != 0) begin
+        string text = "";
+        foreach (t.input_records[i]) text = {text, $sformatf(" %h", t.input_records[i])};
+        $display("tile %0d records:%s", tiles_out, text);
+      end
+    end
+    tiles_out++;
+    model_tiles++;
+    voxels_done  += t.voxels;
+    entries_done += t.entry_count;
+    got.delete();
+    got_beats = 0;
+  endfunction
+
+  function automatic void map_beat(logic [255:0] data);
+    logic [5:0] mask;
+    mask = data[245:240];
+    if (data[255:247] != '0) fail($sformatf("map beat bits 255:247 are %h", data[255:247]));
+    if (!(mask inside {6'h00, 6'h01, 6'h03, 6'h07, 6'h0F, 6'h1F, 6'h3F}))
+      fail($sformatf("valid mask %b is not contiguous from entry 0", mask));
+    if (!data[246] && mask != 6'h3F)
+      fail($sformatf("beat without last flag has mask %b", mask));
+    for (int i = 0; i < 6; i++) begin
+      logic [39:0] entry;
+      entry = data[40*i +: 40];
+      if (!mask[i]) begin
+        if (entry != '0) fail($sformatf("invalid entry slot %0d is %h, not zero", i, entry));
+      end else if (got.exists(entry)) begin
+        got[entry]++;
+        fail($sformatf("duplicate entry p=%0d q=%0d k=%0d", entry[15:0], entry[31:16], entry[39:32]));
+      end else begin
+        got[entry] = 1;
+      end
+    end
+    got_beats++;
+    map_beats_done++;
+    last_map_edge = cyc;
+    if (data[246]) close_output_tile();
+  endfunction
+
+  function automatic void vox_beat(vox_beat_t beat);
+    tile_expect t;
+    if (!in_tile_open) begin
+      in_tile_open = 1'b1;
+      tiles_in++;
+      in_records.delete();
+      if (tiles_in - tiles_out > 2)
+        fail($sformatf("first beat of tile %0d accepted before the last map beat of tile %0d",
+                       tiles_in - 1, tiles_in - 3));
+    end
+    for (int i = 0; i < 4; i++)
+      if (beat.keep[i]) in_records.push_back(beat.data[32*i +: 32]);
+    if (first_vox_edge < 0) first_vox_edge = cyc;
+    last_vox_edge = cyc;
+    vox_beats_done++;
+    if (beat.last) begin
+      t = expect_tile(in_records);
+      expect_q.push_back(t);
+      model_drops  += t.drops();
+      model_sticky |= t.sticky();
+      in_tile_open = 1'b0;
+    end
+  endfunction
+
+  // ==========================================================================
+  // Core link drivers
+  // ==========================================================================
+  vox_beat_t vox_q[$];
+  bit        vox_presenting;
+  int        vox_prob = 100;
+  int        map_mode = READY_LOW;
+  int        map_prob = 70;
+  logic      vox_ready_before;
+  logic      map_valid_before;
+  logic [255:0] map_data_before;
+
+  function automatic void vox_drive();
+    vox_ready_before = vox_ready;
+    if (!vox_presenting && vox_q.size() != 0 && chance(vox_prob))
+      vox_presenting = 1'b1;
+    if (vox_presenting) begin
+      vox_valid = 1'b1;
+      {vox_last, vox_keep, vox_data} = vox_q[0];
+    end else begin
+      vox_valid = 1'b0;
+      vox_data  = {rnd(), rnd(), rnd(), rnd()};
+      vox_keep  = 4'(rnd());
+      vox_last  = 1'(rnd());
+    end
+  endfunction
+
+  function automatic void map_drive();
+    if (core_started && vox_ready !== vox_ready_before)
+      fail("vox_ready changed with vox_valid in the same cycle");
+    map_valid_before = map_valid;
+    map_data_before  = map_data;
+    case (map_mode)
+      READY_LOW:  map_ready = 1'b0;
+      READY_HIGH: map_ready = 1'b1;
+      default:    map_ready = chance(map_prob);
+    endcase
+  endfunction
+
+  // sample just before the coming clk edge
+  function automatic void core_sample();
+    bit vox_fire, map_fire;
+
+    if (!rst_n) begin
+      core_low_run++;
+      core_since_release = 0;
+    end else begin
+      if (core_low_run != 0) core_last_run = core_low_run;
+      core_low_run = 0;
+      if (core_since_release < 1000) core_since_release++;
+    end
+    core_forced_low = core_low_run >= 3 || (rst_n && core_last_run >= 3 && core_since_release <= 2);
+    if (core_low_run == 3) begin
+      core_started = 1'b1;
+      core_reset_flush();
+    end
+    if (!core_started) return;
+
+    if (map_valid !== map_valid_before || (map_valid && map_data !== map_data_before))
+      fail("map_valid or map_data changed with map_ready in the same cycle");
+    if (core_forced_low && (vox_ready !== 1'b0 || map_valid !== 1'b0))
+      fail($sformatf("vox_ready=%b map_valid=%b during core reset (low edge %0d, release edge %0d)",
+                     vox_ready, map_valid, core_low_run, core_since_release));
+    if ($isunknown({vox_ready, map_valid}))
+      fail("vox_ready or map_valid unknown");
+    if (scan_out !== 8'h00) fail($sformatf("scan_out is %h in functional mode", scan_out));
+
+    if (map_waiting && core_low_run < 3) begin
+      if (!map_valid) fail("map_valid fell before the beat was transferred");
+      else if (map_data !== map_wait_data) fail("map_data changed while map_valid waited");
+    end
+
+    map_fire = map_valid && map_ready;
+    vox_fire = vox_valid && vox_ready;
+    map_waiting   = map_valid && !map_ready && !core_forced_low;
+    map_wait_data = map_data;
+
+    if (verbose && (vox_fire || map_fire || cyc % 500 == 0))
+      $display("%0d: vox %b%b map %b%b last %b/%b reset %0d/%0d tiles %0d/%0d q %0d",
+               cyc, vox_valid, vox_ready, map_valid, map_ready, vox_last, map_data[246],
+               core_low_run, core_since_release, tiles_in, tiles_out, vox_q.size());
+    if (map_fire) begin
+      map_run++;
+      if (map_run > map_run_max) map_run_max = map_run;
+      map_beat(map_data);
+    end else begin
+      map_run = 0;
+    end
+    if (vox_fire) begin
+      vox_beat(vox_beat_t'({vox_last, vox_keep, vox_data}));
+      void'(vox_q.pop_front());
+      vox_presenting = 1'b0;
+    end
+
+    // hang detection while work is pending and the sink is willing
+    if (vox_fire || map_fire || core_forced_low || map_mode == READY_LOW ||
+        (vox_q.size() == 0 && !vox_presenting && expect_q.size() == 0 && !in_tile_open))
+      idle_cycles = 0;
+    else if (++idle_cycles == 20000) begin
+      fail("no transfer on either link for 20000 cycles with work pending");
+      finish_run();
+    end
+  endfunction
+
+  // ==========================================================================
+  // AXI4-Lite monitor
+  // ==========================================================================
+  int          axi_low_run;
+  int          axi_last_run;
+  int          axi_since_release = 1000;
+  bit          axi_started;
+  bit          axi_forced_low;
+  bit          b_outstanding;
+  bit          r_outstanding;
+  bit          r_waiting;
+  logic [31:0] r_wait_data;
+  logic [11:0] r_addr;
+  logic [31:0] r_expect;
+  bit          r_check;
+  int          r_accept_edge;
+  int          r_core_state;
+  int          w_accept_count;
+  int          w_accept_edge;
+  int          r_accept_count;
+  int          r_done_count;
+  int          b_done_count;
+  logic [31:0] r_last_data;
+  int          b_mode = READY_HIGH;
+  int          r_mode = READY_HIGH;
+
+  // value of an AXI-side register, core registers excepted
+  function automatic bit axi_side_value(logic [11:0] addr, output logic [31:0] value);
+    case ({addr[11:2], 2'b00})
+      ADDR_ID:         value = ID_VALUE;
+      ADDR_CONTROL:    value = '0;
+      ADDR_SCRATCH:    value = model_scratch;
+      ADDR_STATUS, ADDR_DROP_COUNT, ADDR_TILE_COUNT: return 1'b0;
+      default:         value = '0;
+    endcase
+    return 1'b1;
+  endfunction
+
+  function automatic void axi_sample();
+    bit aw_fire, w_fire, ar_fire, b_fire, r_fire;
+
+    if (!aresetn) begin
+      axi_low_run++;
+      axi_since_release = 0;
+    end else begin
+      if (axi_low_run != 0) axi_last_run = axi_low_run;
+      axi_low_run = 0;
+      if (axi_since_release < 1000) axi_since_release++;
+    end
+    axi_forced_low = axi_low_run >= 3 || (aresetn && axi_last_run >= 3 && axi_since_release <= 2);
+    if (axi_low_run == 3) begin
+      axi_started   = 1'b1;
+      model_scratch = '0;
+      b_outstanding = 1'b0;
+      r_outstanding = 1'b0;
+      r_waiting     = 1'b0;
+    end
+    if (!axi_started) return;
+
+    if ($isunknown({axil_awready, axil_wready, axil_bvalid, axil_arready, axil_rvalid}))
+      fail("AXI handshake output unknown");
+    if (axi_forced_low) begin
+      if ({axil_awready, axil_wready, axil_bvalid, axil_arready, axil_rvalid} != '0)
+        fail($sformatf("AXI handshake output high during reset (low edge %0d, release edge %0d)",
+                       axi_low_run, axi_since_release));
+      return;
+    end
+
+    aw_fire = axil_awvalid && axil_awready;
+    w_fire  = axil_wvalid && axil_wready;
+    ar_fire = axil_arvalid && axil_arready;
+    b_fire  = axil_bvalid && axil_bready;
+    r_fire  = axil_rvalid && axil_rready;
+
+    // channel rules
+    if (aw_fire != w_fire) fail("write address and data accepted separately");
+    if ((axil_awvalid && axil_wvalid && !axil_bvalid) != (aw_fire && w_fire))
+      fail($sformatf("write acceptance: awvalid=%b wvalid=%b bvalid=%b awready=%b wready=%b",
+                     axil_awvalid, axil_wvalid, axil_bvalid, axil_awready, axil_wready));
+    if (axil_arready != !axil_rvalid)
+      fail($sformatf("arready=%b with rvalid=%b", axil_arready, axil_rvalid));
+    if (axil_bvalid && !b_outstanding) fail("bvalid without an accepted write");
+    if (axil_rvalid && !r_outstanding) fail("rvalid without an accepted read");
+    if (b_outstanding && !axil_bvalid) fail("bvalid low in the cycle after the write or before bready");
+    if (r_outstanding && !axil_rvalid) fail("rvalid low in the cycle after the read or before rready");
+    if (axil_bvalid && axil_bresp != 2'b00) fail("bresp is not OKAY");
+    if (axil_rvalid && axil_rresp != 2'b00) fail("rresp is not OKAY");
+    if (r_waiting && axil_rdata !== r_wait_data) fail("rdata changed while rvalid waited");
+
+    // responses
+    if (b_fire) begin
+      b_outstanding = 1'b0;
+      b_done_count++;
+    end
+    if (r_fire) begin
+      r_outstanding = 1'b0;
+      r_last_data   = axil_rdata;
+      r_done_count++;
+      if (r_check && axil_rdata !== r_expect)
+        fail($sformatf("read of %h returned %h, expected %h", r_addr, axil_rdata, r_expect));
+      if (r_core_state == 1 && axil_rdata[STATUS_CORE_RESET] !== 1'b0 &&
+          {r_addr[11:2], 2'b00} == ADDR_STATUS)
+        fail("STATUS.CORE_RESET set outside a core reset");
+      if (r_core_state == 2 && {r_addr[11:2], 2'b00} inside {ADDR_STATUS, ADDR_DROP_COUNT, ADDR_TILE_COUNT} &&
+          axil_rdata !== ({r_addr[11:2], 2'b00} == ADDR_STATUS ? 32'h100 : 32'h0))
+        fail($sformatf("read of %h in core reset returned %h", r_addr, axil_rdata));
+    end
+    r_waiting   = axil_rvalid && !axil_rready;
+    r_wait_data = axil_rdata;
+
+    // accepted requests; a read sees the register before a write of this edge
+    if (verbose && (axil_awvalid || axil_wvalid || axil_arvalid || axil_bvalid || axil_rvalid))
+      $display("%0d: aw %b%b w %b%b b %b%b ar %b%b r %b%b addr %h/%h", cyc, axil_awvalid, axil_awready,
+               axil_wvalid, axil_wready, axil_bvalid, axil_bready, axil_arvalid, axil_arready,
+               axil_rvalid, axil_rready, axil_awaddr, axil_araddr);
+    if (ar_fire) begin
+      r_outstanding  = 1'b1;
+      r_addr         = axil_araddr;
+      r_check        = axi_side_value(axil_araddr, r_expect);
+      r_accept_edge  = cyc;
+      r_accept_count++;
+      r_core_state   = core_low_run == 0 && core_since_release >= 4 ? 1 :
+                       core_low_run >= 4 ? 2 : 0;
+    end
+    if (aw_fire && w_fire) begin
+      b_outstanding = 1'b1;
+      w_accept_edge = cyc;
+      w_accept_count++;
+      if ({axil_awaddr[11:2], 2'b00} == ADDR_SCRATCH)
+        for (int i = 0; i < 4; i++)
+          if (axil_wstrb[i]) model_scratch[8*i +: 8] = axil_wdata[8*i +: 8];
+      if ({axil_awaddr[11:2], 2'b00} == ADDR_CONTROL && axil_wdata[0]) begin
+        model_drops  = 0;
+        model_sticky = '0;
+      end
+    end
+  endfunction
+
+  function automatic void axi_ready_drive();
+    case (b_mode)
+      READY_LOW:  axil_bready = 1'b0;
+      READY_HIGH: axil_bready = 1'b1;
+      default:    axil_bready = chance(50);
+    endcase
+    case (r_mode)
+      READY_LOW:  axil_rready = 1'b0;
+      READY_HIGH: axil_rready = 1'b1;
+      default:    axil_rready = chance(50);
+    endcase
+  endfunction
+
+  // ==========================================================================
+  // Cycle engine
+  // ==========================================================================
+  // Inputs change a step after the falling clk edge and outputs are sampled
+  // three steps later, well away from both edges. vox_ready and map_valid are
+  // read before and after the pins they must not depend on are changed.
+  int cycle_limit = 400000;
+
+  initial begin
+    wait (clocks_on);
+    forever begin
+      @(negedge clk);
+      if (aclk) axi_ready_drive();
+      #(step_ps * 1ps);
+      vox_drive();
+      #(step_ps * 1ps);
+      map_drive();
+      #(step_ps * 1ps);
+      core_sample();
+      if (!aclk) axi_sample();
+      if (cyc == cycle_limit) begin
+        fail($sformatf("watchdog: run still going after %0d cycles", cycle_limit));
+        finish_run();
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Waiting
+  // ==========================================================================
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  // falling clk edge at which aclk is high: AXI inputs change here
+  task automatic axi_drive_point();
+    @(negedge clk);
+    while (!aclk) @(negedge clk);
+  endtask
+
+  // after the monitor has sampled the coming aclk edge
+  task automatic axi_sample_point();
+    @(negedge clk);
+    while (aclk) @(negedge clk);
+    #(4 * step_ps * 1ps);
+  endtask
+
+  function automatic bit core_idle();
+    return vox_q.size() == 0 && !vox_presenting && !in_tile_open && expect_q.size() == 0;
+  endfunction
+
+  task automatic wait_quiet(int limit = 100000);
+    int waited = 0;
+    while (!core_idle()) begin
+      @(negedge clk);
+      if (++waited == limit) begin
+        fail($sformatf("block did not drain in %0d cycles (%0d tiles waiting, %0d beats queued)",
+                       limit, expect_q.size(), vox_q.size()));
+        finish_run();
+      end
+    end
+    wait_cycles(8);
+  endtask
+
+  task automatic wait_vox_sent(int limit = 100000);
+    int waited = 0;
+    while (vox_q.size() != 0 || vox_presenting) begin
+      @(negedge clk);
+      if (++waited == limit) begin
+        fail("voxel beats not accepted in time");
+        finish_run();
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // AXI4-Lite master
+  // ==========================================================================
+  function automatic void axi_idle_pins();
+    axil_awvalid = 1'b0;
+    axil_wvalid  = 1'b0;
+    axil_arvalid = 1'b0;
+    axil_awaddr  = 12'(rnd());
+    axil_wdata   = rnd();
+    axil_wstrb   = 4'(rnd());
+    axil_araddr  = 12'(rnd());
+  endfunction
+
+  task automatic axi_write(logic [11:0] addr, logic [31:0] data, logic [3:0] strb = 4'hF,
+                           int aw_delay = 0, int w_delay = 0);
+    int start, done, waited;
+    start = w_accept_count;
+    axi_drive_point();
+    for (int i = 0; w_accept_count == start; i++) begin
+      if (i >= aw_delay) begin
+        axil_awaddr  = addr;
+        axil_awvalid = 1'b1;
+      end
+      if (i >= w_delay) begin
+        axil_wdata  = data;
+        axil_wstrb  = strb;
+        axil_wvalid = 1'b1;
+      end
+      axi_sample_point();
+      if (w_accept_count == start) axi_drive_point();
+      if (i == 2000) begin
+        fail($sformatf("write to %h not accepted", addr));
+        finish_run();
+      end
+    end
+
+    // an earlier response completed before this write could be accepted
+    done = b_done_count;
+    axi_drive_point();
+    axil_awvalid = 1'b0;
+    axil_wvalid  = 1'b0;
+    axil_awaddr  = 12'(rnd());
+    axil_wdata   = rnd();
+    waited = 0;
+    while (b_done_count == done) begin
+      axi_sample_point();
+      if (++waited == 2000) begin
+        fail("write response missing");
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic axi_read(logic [11:0] addr, output logic [31:0] data);
+    int start, done, waited;
+    start = r_accept_count;
+    axi_drive_point();
+    axil_araddr  = addr;
+    axil_arvalid = 1'b1;
+    waited = 0;
+    while (r_accept_count == start) begin
+      axi_sample_point();
+      if (r_accept_count == start) axi_drive_point();
+      if (++waited == 2000) begin
+        fail($sformatf("read of %h not accepted", addr));
+        finish_run();
+      end
+    end
+    done = r_done_count;
+    axi_drive_point();
+    axil_arvalid = 1'b0;
+    axil_araddr  = 12'(rnd());
+    waited = 0;
+    while (r_done_count == done) begin
+      axi_sample_point();
+      if (++waited == 2000) begin
+        fail("read response missing");
+        finish_run();
+      end
+    end
+    data = r_last_data;
+  endtask
+
+  task automatic expect_read(logic [11:0] addr, logic [31:0] value, string what);
+    logic [31:0] data;
+    axi_read(addr, data);
+    if (data !== value) fail($sformatf("%s: read %h, expected %h", what, data, value));
+  endtask
+
+  // DROP_COUNT, TILE_COUNT and STATUS against the scoreboard, block idle
+  task automatic check_counters(string when);
+    expect_read(ADDR_DROP_COUNT, 32'(model_drops), {when, ", DROP_COUNT"});
+    expect_read(ADDR_TILE_COUNT, 32'(model_tiles), {when, ", TILE_COUNT"});
+    expect_read(ADDR_STATUS, {29'd0, model_sticky}, {when, ", STATUS"});
+  endtask
+
+  // ==========================================================================
+  // Tile building
+  // ==========================================================================
+  function automatic logic [31:0] rec(int bin, int row, int col);
+    return {5'd0, 8'(bin), 7'(row), 12'(col)};
+  endfunction
+
+  // count distinct sorted columns from [first, first + span)
+  function automatic void add_row(ref logic [31:0] records[$], input int bin, int row,
+                                  int count, int first, int span);
+    int needed = count;
+    /*verilator unroll_disable*/
+    for (int c = 0; c < span && needed > 0; c++)
+      if (int'(rnd() % 32'(span - c)) < needed) begin
+        records.push_back(rec(bin, row, first + c));
+        needed--;
+      end
+  endfunction
+
+  function automatic void add_run(ref logic [31:0] records[$], input int bin, int row,
+                                  int first, int count, int stride = 1);
+    /*verilator unroll_disable*/
+    for (int i = 0; i < count; i++) records.push_back(rec(bin, row, first + stride * i));
+  endfunction
+
+  function automatic logic [3:0] pick_keep(int mode);
+    case (mode)
+      KEEP_FULL:    return 4'hF;
+      KEEP_PARTIAL: begin
+        case (rnd() % 6)
+          0: return 4'h1;
+          1: return 4'h3;
+          2: return 4'h7;
+          default: return 4'hF;
+        endcase
+      end
+      default:      return 4'(rnd());
+    endcase
+  endfunction
+
+  // pack records into beats; keep patterns may leave lanes or whole beats empty
+  function automatic void queue_tile(ref logic [31:0] records[$], input int mode = KEEP_FULL);
+    int next = 0;
+    do begin
+      vox_beat_t beat;
+      beat.keep = pick_keep(mode);
+      beat.last = 1'b0;
+      beat.data = {rnd(), rnd(), rnd(), rnd()};
+      for (int lane = 0; lane < 4; lane++) begin
+        if (!beat.keep[lane]) continue;
+        if (next < records.size()) beat.data[32*lane +: 32] = records[next++];
+        else beat.keep[lane] = 1'b0;
+      end
+      if (next == records.size() && (mode == KEEP_FULL || chance(70))) beat.last = 1'b1;
+      vox_q.push_back(beat);
+    end while (!vox_q[$].last);
+  endfunction
+
+  function automatic void queue_empty_tile();
+    vox_beat_t beat;
+    beat.keep = 4'h0;
+    beat.last = 1'b1;
+    beat.data = {rnd(), rnd(), rnd(), rnd()};
+    vox_q.push_back(beat);
+  endfunction
+
+  // voxels at both ends of every range, where a wrap would pair them
+  function automatic void boundary_tile(ref logic [31:0] records[$]);
+    int ends[4] = '{0, 1, 254, 255};
+    int rows[4] = '{0, 1, 126, 127};
+    int cols[4] = '{0, 1, 4094, 4095};
+    records.delete();
+    foreach (ends[b])
+      foreach (rows[r])
+        foreach (cols[c])
+          if (chance(75)) records.push_back(rec(ends[b], rows[r], cols[c]));
+  endfunction
+
+  // rows of 8 to 64 voxels over one azimuth span, bins in a row
+  function automatic void workload_tile(ref logic [31:0] records[$], input int first_bin,
+                                        int bin_count, int rows, int lo, int hi, int span);
+    int first_col = rnd_range(0, 4095 - span);
+    /*verilator unroll_disable*/
+    for (int b = 0; b < bin_count; b++)
+      for (int r = 0; r < rows; r++)
+        add_row(records, first_bin + b, r, rnd_range(lo, hi), first_col, span);
+  endfunction
+
+  // ==========================================================================
+  // Rate measurement
+  // ==========================================================================
+  function automatic void measure_start();
+    first_vox_edge = -1;
+    last_map_edge  = -1;
+    voxels_done    = 0;
+    entries_done   = 0;
+  endfunction
+
+  function automatic real measured_rate();
+    if (first_vox_edge < 0 || last_map_edge < first_vox_edge) return 0.0;
+    return real'(voxels_done) / real'(last_map_edge - first_vox_edge + 1);
+  endfunction
+
+  function automatic void report_density();
+    if (voxels_done != 0)
+      note($sformatf("%0d voxels, %0d entries, %0.3f entries per voxel, %0d cycles",
+                     voxels_done, entries_done, real'(entries_done) / real'(voxels_done),
+                     last_map_edge - first_vox_edge + 1));
+  endfunction
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+  // ----------------------------------------------------------------------------
+  // workload: the rate figure of the block
+  // ----------------------------------------------------------------------------
+  task automatic run_workload();
+    logic [31:0] records[$];
+    map_mode = READY_HIGH;
+    vox_prob = 100;
+    measure_start();
+    for (int t = 0; t < 6; t++) begin
+      records.delete();
+      workload_tile(records, rnd_range(1, 200), 5, 16, 8, 64, WORKLOAD_SPAN);
+      queue_tile(records);
+    end
+    wait_quiet();
+    report_density();
+    $display("FIGURE output_voxels_per_cycle %0.4f", measured_rate());
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // throttle: sparse voxel beats, random sink
+  // ----------------------------------------------------------------------------
+  task automatic run_throttle();
+    logic [31:0] records[$];
+    map_mode = READY_RANDOM;
+    map_prob = 70;
+    vox_prob = 20;
+    for (int t = 0; t < 3; t++) begin
+      records.delete();
+      workload_tile(records, rnd_range(0, 250), 3, 12, 8, 64, WORKLOAD_SPAN);
+      queue_tile(records, t == 1 ? KEEP_PARTIAL : KEEP_FULL);
+    end
+    wait_quiet();
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // dense: bands of three aligned rows of 64
+  // ----------------------------------------------------------------------------
+  task automatic run_dense();
+    logic [31:0] records[$];
+    map_mode = READY_HIGH;
+    vox_prob = 100;
+    measure_start();
+    for (int t = 0; t < 2; t++) begin
+      int first_bin = rnd_range(0, 250);
+      int first_col = rnd_range(0, 4000);
+      records.delete();
+      for (int b = 0; b < 4; b += 2)
+        for (int band = 0; band < 5; band++)
+          for (int r = 0; r < 3; r++)
+            add_run(records, first_bin + b, 4 * band + r, first_col, 64);
+      queue_tile(records);
+    end
+    wait_quiet();
+    report_density();
+    $display("FIGURE dense_voxels_per_cycle %0.4f", measured_rate());
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // bursts: 10 to 12 matches per comparison
+  // ----------------------------------------------------------------------------
+  function automatic void burst_tile(ref logic [31:0] records[$], input int first_bin);
+    for (int b = 0; b < 3; b++)
+      for (int pair = 0; pair < 16; pair++)
+        for (int r = 0; r < 2; r++)
+          for (int g = 0; g < 3; g++)
+            add_run(records, first_bin + b, 3 * pair + r, 100 + 200 * g, 4);
+  endfunction
+
+  task automatic run_bursts();
+    logic [31:0] records[$];
+    map_mode = READY_HIGH;
+    vox_prob = 100;
+    burst_tile(records, rnd_range(1, 100));
+    queue_tile(records);
+    wait_quiet();
+
+    records.delete();
+    map_mode = READY_RANDOM;
+    map_prob = 50;
+    vox_prob = 60;
+    burst_tile(records, rnd_range(101, 200));
+    queue_tile(records, KEEP_PARTIAL);
+    wait_quiet();
+
+    // sink stalled in the middle of a burst tile
+    records.delete();
+    map_mode = READY_HIGH;
+    vox_prob = 100;
+    burst_tile(records, rnd_range(201, 252));
+    queue_tile(records);
+    wait_cycles(150);
+    map_mode = READY_LOW;
+    wait_cycles(400);
+    map_mode = READY_HIGH;
+    wait_quiet();
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // tiles: back-to-back tiles, empty and short tiles behind a held sink
+  // ----------------------------------------------------------------------------
+  function automatic void tile_in_bins(ref logic [31:0] records[$], input int first_bin, int bin_count);
+    records.delete();
+    for (int b = 0; b < bin_count; b++)
+      for (int r = 0; r < 8; r++)
+        add_row(records, first_bin + b, r, 20, 500, 60);
+  endfunction
+
+  function automatic void short_tile(ref logic [31:0] records[$]);
+    int bin = rnd_range(0, 254);
+    int row = rnd_range(0, 126);
+    int col = rnd_range(0, 4090);
+    int count = rnd_range(1, 7);
+    records.delete();
+    for (int i = 0; i < count; i++)
+      records.push_back(rec(bin + i / 4, row + i % 2, col + i % 3));
+    records.sort();
+  endfunction
+
+  task automatic run_tiles();
+    logic [31:0] records[$];
+    int held;
+
+    // high bins, then low bins, with no idle cycle between tiles
+    map_mode = READY_HIGH;
+    vox_prob = 100;
+    tile_in_bins(records, 200, 2);
+    queue_tile(records);
+    tile_in_bins(records, 0, 3);
+    queue_tile(records);
+    tile_in_bins(records, 254, 2);
+    queue_tile(records);
+    tile_in_bins(records, 0, 2);
+    queue_tile(records);
+    tile_in_bins(records, 5, 1);
+    queue_tile(records);
+    queue_tile(records);
+    tile_in_bins(records, 6, 1);
+    queue_tile(records);
+    queue_empty_tile();
+    tile_in_bins(records, 5, 2);
+    queue_tile(records);
+    boundary_tile(records);
+    queue_tile(records);
+    wait_quiet();
+
+    // two tiles are held while the sink is stalled, the third waits
+    map_mode = READY_LOW;
+    short_tile(records);
+    queue_tile(records, KEEP_SPARSE);
+    queue_empty_tile();
+    short_tile(records);
+    queue_tile(records);
+    queue_empty_tile();
+    queue_empty_tile();
+    short_tile(records);
+    queue_tile(records, KEEP_PARTIAL);
+    wait_cycles(800);
+    held = tiles_in - tiles_out;
+    if (held != 2 || in_tile_open)
+      fail($sformatf("%0d tiles accepted behind a stalled sink, expected 2", held));
+    for (int i = 0; i < 4; i++) begin
+      map_mode = READY_HIGH;
+      wait_cycles(rnd_range(1, 12));
+      map_mode = READY_LOW;
+      wait_cycles(300);
+    end
+    map_mode = READY_HIGH;
+    wait_quiet();
+
+    // random mix under random stalls
+    map_mode = READY_RANDOM;
+    map_prob = 40;
+    vox_prob = 60;
+    for (int i = 0; i < 30; i++) begin
+      case (rnd() % 4)
+        0: queue_empty_tile();
+        1: begin
+          short_tile(records);
+          queue_tile(records, KEEP_SPARSE);
+        end
+        default: begin
+          tile_in_bins(records, rnd_range(0, 252), rnd_range(1, 3));
+          queue_tile(records, KEEP_PARTIAL);
+        end
+      endcase
+    end
+    while (vox_q.size() != 0) begin
+      wait_cycles(rnd_range(50, 300));
+      map_mode = READY_LOW;
+      wait_cycles(rnd_range(100, 500));
+      map_mode = READY_RANDOM;
+    end
+    wait_quiet();
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // fifo: the output FIFO fills behind a stalled sink and drains at full rate
+  // ----------------------------------------------------------------------------
+  task automatic run_fifo();
+    logic [31:0] records[$];
+    int beats_before, accepted, entries_ready;
+
+    // 775 voxels in one row give 1,548 entries, exactly 258 full beats. The
+    // wait leaves time to compute them all at one entry every few cycles.
+    map_mode = READY_LOW;
+    vox_prob = 100;
+    add_run(records, 30, 10, 100, 775);
+    queue_tile(records);
+    wait_vox_sent(20000);
+    wait_cycles(5000);
+    map_run_max = 0;
+    map_mode = READY_HIGH;
+    wait_quiet();
+    if (map_run_max < 258)
+      fail($sformatf("258 waiting beats drained with a longest run of %0d", map_run_max));
+    note($sformatf("258-beat tile drained in a run of %0d beats", map_run_max));
+
+    // six rows of 1,000 in bins two apart: far more than the FIFO holds
+    map_mode = READY_LOW;
+    records.delete();
+    for (int b = 0; b < 6; b++) add_run(records, 40 + 2 * b, 10, 100, 1000);
+    queue_tile(records);
+    while (!in_tile_open) wait_cycles(1);
+    beats_before = -1;
+    for (int i = 0; i < 100 && beats_before != vox_beats_done && in_tile_open !== 1'b0; i++) begin
+      beats_before = vox_beats_done;
+      wait_cycles(300);
+    end
+    accepted = in_records.size();
+    entries_ready = 0;
+    for (int b = 0; b < 6; b++) begin
+      int n = accepted - 1000 * b;
+      if (n > 1000) n = 1000;
+      if (n > 1) entries_ready += 2 * (n - 1);
+    end
+    note($sformatf("voxel link stalled after %0d voxels, entries for %0d beats computable",
+                   accepted, entries_ready / 6));
+    if (entries_ready / 6 < 260)
+      fail($sformatf("voxel link stalled with entries for only %0d beats computable", entries_ready / 6));
+    map_run_max = 0;
+    map_mode = READY_HIGH;
+    wait_quiet();
+    if (map_run_max < 260)
+      fail($sformatf("full FIFO drained with a longest run of %0d beats, expected 260", map_run_max));
+    note($sformatf("full FIFO drained in a run of %0d beats", map_run_max));
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // resets: each reset alone in mid-traffic
+  // ----------------------------------------------------------------------------
+  task automatic run_resets();
+    logic [31:0] records[$];
+    int waited, accept_edge, release_edge, accepted, reads, writes;
+
+    // core reset with voxel and map transfers in flight
+    axi_write(ADDR_SCRATCH, 32'hC0DE_5A17);
+    map_mode = READY_RANDOM;
+    map_prob = 60;
+    vox_prob = 100;
+    workload_tile(records, 20, 2, 4, 8, 64, WORKLOAD_SPAN);
+    queue_tile(records);
+    records.delete();
+    workload_tile(records, 30, 3, 16, 8, 64, WORKLOAD_SPAN);
+    queue_tile(records);
+    waited = 0;
+    while (!(tiles_in >= 2 && in_tile_open && last_map_edge == cyc - 1)) begin
+      wait_cycles(1);
+      if (++waited == 20000) begin
+        fail("traffic for the core reset did not start");
+        finish_run();
+      end
+    end
+    wait_cycles(rnd_range(0, 7));
+    @(negedge clk);
+    rst_n    = 1'b0;
+    map_mode = READY_HIGH;
+    while (core_low_run < 3) wait_cycles(1);
+
+    // the next tile waits on the link through the reset
+    vox_q.delete();
+    vox_presenting = 1'b0;
+    records.delete();
+    workload_tile(records, 60, 2, 6, 8, 40, WORKLOAD_SPAN);
+    records.insert(17, records[16]);
+    records.insert(40, records[3]);
+    queue_tile(records, KEEP_PARTIAL);
+    expect_read(ADDR_STATUS, 32'h100, "STATUS in core reset");
+    expect_read(ADDR_DROP_COUNT, 0, "DROP_COUNT in core reset");
+    expect_read(ADDR_TILE_COUNT, 0, "TILE_COUNT in core reset");
+    expect_read(ADDR_SCRATCH, 32'hC0DE_5A17, "SCRATCH in core reset");
+    @(negedge clk);
+    rst_n = 1'b1;
+    release_edge = cyc;
+    waited = 0;
+    while (tiles_in == 0) begin
+      wait_cycles(1);
+      if (++waited == 4000) begin
+        fail("first voxel beat after the core reset not accepted");
+        finish_run();
+      end
+    end
+    accept_edge = last_vox_edge;
+    note($sformatf("first voxel beat after the core reset accepted at release edge %0d",
+                   accept_edge - release_edge + 1));
+    if (accept_edge - release_edge + 1 < 3) fail("voxel beat accepted before the core reset ended");
+    wait_quiet();
+    check_counters("after the core reset");
+    expect_read(ADDR_SCRATCH, 32'hC0DE_5A17, "SCRATCH after the core reset");
+
+    // AXI reset: drops first, then a tile in flight
+    records.delete();
+    add_run(records, 70, 3, 10, 12);
+    records.insert(5, records[2]);
+    records.insert(9, records[9]);
+    queue_tile(records);
+    wait_quiet();
+    check_counters("before the AXI reset");
+    records.delete();
+    workload_tile(records, 80, 3, 16, 8, 64, WORKLOAD_SPAN);
+    queue_tile(records);
+    map_mode = READY_RANDOM;
+    while (!(in_tile_open && tiles_in - tiles_out == 1)) wait_cycles(1);
+
+    // a read response left waiting
+    r_mode = READY_LOW;
+    b_mode = READY_LOW;
+    axi_drive_point();
+    axil_araddr  = ADDR_ID;
+    axil_arvalid = 1'b1;
+    axi_sample_point();
+    if (!axil_arready) fail("read before the AXI reset not accepted");
+    axi_drive_point();
+    axil_arvalid = 1'b0;
+
+    // a CONTROL clear accepted at the first edge of the reset
+    axil_awaddr  = ADDR_CONTROL;
+    axil_wdata   = 32'h1;
+    axil_wstrb   = 4'hF;
+    axil_awvalid = 1'b1;
+    axil_wvalid  = 1'b1;
+    aresetn      = 1'b0;
+    accepted     = w_accept_count;
+    axi_sample_point();
+    while (w_accept_count == accepted && axi_low_run < 2) begin
+      axi_drive_point();
+      axi_sample_point();
+    end
+    if (w_accept_count == accepted) fail("CONTROL write presented at the first reset edge never accepted");
+    else note($sformatf("CONTROL write accepted at AXI reset edge %0d", axi_low_run));
+    axi_drive_point();
+    axil_awvalid = 1'b0;
+    axil_wvalid  = 1'b0;
+    while (axi_low_run < 3) axi_drive_point();
+
+    // accesses held through the reset, taken in the first cycle after it
+    r_mode = READY_HIGH;
+    b_mode = READY_HIGH;
+    axil_araddr  = ADDR_SCRATCH;
+    axil_arvalid = 1'b1;
+    axil_awaddr  = ADDR_SCRATCH;
+    axil_wdata   = 32'h600D_F00D;
+    axil_awvalid = 1'b1;
+    axil_wvalid  = 1'b1;
+    repeat (6) axi_drive_point();
+    aresetn = 1'b1;
+    release_edge = cyc + 1;
+    reads  = r_accept_count;
+    writes = w_accept_count;
+    while (axil_arvalid || axil_awvalid) begin
+      axi_sample_point();
+      axi_drive_point();
+      if (r_accept_count != reads) axil_arvalid = 1'b0;
+      if (w_accept_count != writes) begin
+        axil_awvalid = 1'b0;
+        axil_wvalid  = 1'b0;
+      end
+      if (cyc - release_edge > 200) begin
+        fail("access after the AXI reset not accepted");
+        finish_run();
+      end
+    end
+    if (r_accept_edge != release_edge + 4)
+      fail($sformatf("read held through the AXI reset accepted at release edge %0d, expected 3",
+                     (r_accept_edge - release_edge) / 2 + 1));
+    if (w_accept_edge != release_edge + 4)
+      fail($sformatf("write held through the AXI reset accepted at release edge %0d, expected 3",
+                     (w_accept_edge - release_edge) / 2 + 1));
+    wait_cycles(8);
+    expect_read(ADDR_SCRATCH, 32'h600D_F00D, "SCRATCH written after the AXI reset");
+    wait_quiet();
+    check_counters("after the AXI reset");
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // errors: drop rules, counts and CONTROL CLEAR
+  // ----------------------------------------------------------------------------
+  function automatic void sort_errors(ref logic [31:0] records[$], input int count);
+    for (int i = 0; i < count; i++) begin
+      int spot = rnd_range(1, records.size() - 1);
+      if (chance(50)) records.insert(spot, records[spot - 1]);
+      else records.insert(spot, records[rnd_range(0, spot - 1)] | 32'hF800_0000);
+    end
+  endfunction
+
+  // a bin filled with 1,024 voxels that have no neighbors
+  function automatic void full_bin(ref logic [31:0] records[$], input int bin);
+    for (int i = 0; i < 1024; i++) records.push_back(rec(bin, 2 * (i / 32), 2 * (i % 32)));
+  endfunction
+
+  task automatic clear_experiment(int shift);
+    logic [31:0] records[$];
+    int          drops[$];
+    logic [2:0]  causes[$];
+    int          prefix[$];
+    logic [31:0] base, v0, v1, total, status;
+    int          start_beats, bin, i0, i1, j, edge0, edge1, reads, writes, done, lag;
+    logic [2:0]  sticky;
+
+    map_mode = READY_HIGH;
+    vox_prob = 100;
+    wait_quiet();
+    axi_read(ADDR_DROP_COUNT, base);
+    if (base != 32'(model_drops)) fail("DROP_COUNT before the clear experiment");
+
+    // the fill, then beats of one to four drops each
+    bin = 90 + shift;
+    full_bin(records, bin);
+    start_beats = vox_beats_done;
+    axi_drive_point();
+    wait_cycles(shift);
+    queue_tile(records);
+    vox_q[$].last = 1'b0;
+    for (int k = 0; k < 240; k++) begin
+      vox_beat_t beat;
+      int        count;
+      logic [2:0] cause;
+      beat.keep = 4'(k % 4 == 3 ? 4'hF : (k % 4 == 2 ? 4'h7 : (k % 4 == 1 ? 4'h3 : 4'h1)));
+      if (k % 7 == 3) beat.keep = 4'b1010;
+      beat.last = 1'b0;
+      beat.data = {rnd(), rnd(), rnd(), rnd()};
+      count = 0;
+      cause = '0;
+      for (int lane = 0; lane < 4; lane++) begin
+        if (!beat.keep[lane]) continue;
+        count++;
+        if (k < 40 && chance(50)) begin
+          beat.data[32*lane +: 32] = rec(bin, 100, rnd_range(0, 4095));
+          cause[STATUS_BIN] = 1'b1;
+        end else begin
+          beat.data[32*lane +: 32] = rec(bin, rnd_range(0, 62), 0) | 32'(rnd() & 32'hF800_0000);
+          cause[STATUS_SORT] = 1'b1;
+        end
+      end
+      vox_q.push_back(beat);
+      drops.push_back(count);
+      causes.push_back(cause);
+    end
+    queue_empty_tile();  // closes the tile
+    prefix.push_back(0);
+    foreach (drops[k]) prefix.push_back(prefix[k] + drops[k]);
+
+    // CLEAR and a DROP_COUNT read accepted at one edge, in the middle of the drops
+    while (vox_beats_done - start_beats < 256 + 100) wait_cycles(1);
+    axi_drive_point();
+    axil_awaddr  = ADDR_CONTROL;
+    axil_wdata   = 32'h1;
+    axil_wstrb   = 4'hF;
+    axil_awvalid = 1'b1;
+    axil_wvalid  = 1'b1;
+    axil_araddr  = ADDR_DROP_COUNT;
+    axil_arvalid = 1'b1;
+    reads  = r_accept_count;
+    writes = w_accept_count;
+    done   = r_done_count;
+    while (axil_arvalid || axil_awvalid) begin
+      axi_sample_point();
+      axi_drive_point();
+      if (r_accept_count != reads) axil_arvalid = 1'b0;
+      if (w_accept_count != writes) begin
+        axil_awvalid = 1'b0;
+        axil_wvalid  = 1'b0;
+      end
+    end
+    edge0 = r_accept_edge;
+    lag   = (w_accept_edge - r_accept_edge) / 2;
+    if (lag != 0) fail($sformatf("CLEAR accepted %0d aclk cycles after the DROP_COUNT read presented with it", lag));
+    while (r_done_count == done) axi_sample_point();
+    v0 = r_last_data;
+    axi_read(ADDR_DROP_COUNT, v1);
+    edge1 = r_accept_edge;
+    wait_quiet();
+    axi_read(ADDR_DROP_COUNT, total);
+    axi_read(ADDR_STATUS, status);
+
+    // decode where the clear fell among the drops
+    i0 = -1;
+    j  = -1;
+    i1 = -1;
+    foreach (prefix[k]) begin
+      if (32'(prefix[k]) == v0 - base) i0 = k;
+      if (32'(prefix[drops.size()] - prefix[k]) == total) j = k;
+    end
+    if (j >= 0)
+      for (int k = j; k < prefix.size(); k++)
+        if (32'(prefix[k] - prefix[j]) == v1) i1 = k;
+    if (i0 < 0 || j < 0 || i1 < 0) begin
+      fail($sformatf("clear: counts %0d (before), %0d, %0d match no split of the drops",
+                     v0 - base, v1, total));
+      model_drops  = int'(total);
+      model_sticky = status[2:0];
+      return;
+    end
+    note($sformatf("clear at edge %0d: %0d drop beats counted before it, first beat counted after %0d, %0d by edge %0d",
+                   edge0, i0, j, i1, edge1));
+    // the clear acts within the aclk cycle after its edge, at most one drop beat per core cycle
+    if (j < i0 || j > i0 + 2 * lag + 1)
+      fail($sformatf("CLEAR acted from drop beat %0d, but the read accepted %0d core cycles before it saw %0d",
+                     j, 2 * lag, i0));
+    sticky = '0;
+    for (int k = j; k < drops.size(); k++) sticky |= causes[k];
+    if (status !== {29'd0, sticky})
+      fail($sformatf("STATUS after the clear is %h, expected %h", status, sticky));
+    model_drops  = int'(total);
+    model_sticky = sticky;
+  endtask
+
+  task automatic run_errors();
+    logic [31:0] records[$];
+
+    // bins of odd sizes with duplicate and out-of-order records mid-beat
+    map_mode = READY_RANDOM;
+    map_prob = 60;
+    vox_prob = 70;
+    for (int t = 0; t < 3; t++) begin
+      int first_bin = rnd_range(0, 240);
+      records.delete();
+      for (int b = 0; b < 6; b++)
+        for (int i = 0; i < rnd_range(1, 13); i++)
+          records.push_back(rec(first_bin + b, 40 + i / 3, 1000 + i % 3 + b % 2));
+      sort_errors(records, 6);
+      queue_tile(records, t == 2 ? KEEP_SPARSE : KEEP_FULL);
+    end
+    wait_quiet();
+    check_counters("odd bins and sort drops");
+
+    // bin overflow, slots used up by sort drops
+    records.delete();
+    full_bin(records, 70);
+    records.insert(100, records[99]);
+    records.insert(601, records[3]);
+    add_run(records, 70, 100, 0, 5, 2);
+    add_run(records, 71, 0, 0, 3);
+    add_run(records, 72, 0, 0, 1);
+    queue_tile(records);
+    wait_quiet();
+    check_counters("bin overflow");
+
+    // CONTROL writes at rest
+    axi_write(ADDR_CONTROL, 32'hFFFF_FFFE);
+    check_counters("CONTROL without CLEAR");
+    axi_write(ADDR_CONTROL, 32'h1);
+    check_counters("after CLEAR");
+    records.delete();
+    add_run(records, 75, 0, 0, 8);
+    sort_errors(records, 3);
+    queue_tile(records);
+    wait_quiet();
+    check_counters("drops after CLEAR");
+    wait_cycles(100);
+    check_counters("drops after CLEAR, later");
+
+    // CLEAR among drops on every core cycle, both aclk phases
+    clear_experiment(0);
+    clear_experiment(1);
+    check_counters("after the clear experiments");
+
+    // tile overflow: index 65535 is a voxel, 65536 on are dropped
+    records.delete();
+    map_mode = READY_RANDOM;
+    vox_prob = 100;
+    records.push_back(rec(5, 0, 0));
+    for (int i = 0; i < 65534; i++) records.push_back(rec(rnd_range(0, 4), rnd_range(0, 127), 0));
+    records.push_back(rec(6, 0, 0));
+    records.push_back(rec(6, 0, 1));
+    records.push_back(rec(7, 0, 0));
+    records.push_back(rec(0, 0, 0));
+    queue_tile(records);
+    queue_empty_tile();
+    records.delete();
+    add_run(records, 6, 0, 0, 3);
+    queue_tile(records);
+    wait_quiet(200000);
+    check_counters("tile overflow");
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // alternating: sparse and dense bins over one span
+  // ----------------------------------------------------------------------------
+  task automatic run_alternating();
+    logic [31:0] records[$];
+    int first_col, first_bin;
+    map_mode = READY_HIGH;
+    vox_prob = 100;
+
+    measure_start();
+    first_col = rnd_range(0, 4095 - WORKLOAD_SPAN);
+    first_bin = rnd_range(0, 240);
+    for (int b = 0; b < 6; b++)
+      for (int r = 0; r < 16; r++)
+        add_row(records, first_bin + b, r, b % 2 == 0 ? 8 : 64, first_col, WORKLOAD_SPAN);
+    queue_tile(records);
+    wait_quiet();
+    report_density();
+    $display("FIGURE alternating_voxels_per_cycle %0.4f", measured_rate());
+
+    measure_start();
+    records.delete();
+    for (int b = 0; b < 6; b++)
+      for (int r = 0; r < 16; r++)
+        add_row(records, first_bin + b, r, b % 3 == 1 ? 64 : 8, first_col, WORKLOAD_SPAN);
+    queue_tile(records);
+    wait_quiet();
+    report_density();
+    $display("RATE stripes %0.4f", measured_rate());
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // clustered: dense slabs beside isolated voxels
+  // ----------------------------------------------------------------------------
+  task automatic run_clustered();
+    logic [31:0] records[$];
+    int first_bin;
+    map_mode = READY_HIGH;
+    vox_prob = 100;
+    measure_start();
+    for (int t = 0; t < 2; t++) begin
+      first_bin = rnd_range(0, 245);
+      records.delete();
+      for (int pair = 0; pair < 3; pair++)
+        for (int b = 0; b < 2; b++)
+          for (int r = 0; r < 3; r++) begin
+            add_run(records, first_bin + 3 * pair + b, r, 100, 64);
+            if (r == 1) add_run(records, first_bin + 3 * pair + b, r, 1000 + 1000 * b, 227 - b, 2);
+          end
+      queue_tile(records);
+    end
+    wait_quiet();
+    report_density();
+    $display("FIGURE clustered_voxels_per_cycle %0.4f", measured_rate());
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // registers: AXI access rules, odd beats and the stored vectors
+  // ----------------------------------------------------------------------------
+  task automatic same_cycle_access();
+    logic [31:0] data;
+    axi_write(ADDR_SCRATCH, 32'hAAAA_0001);
+    fork
+      axi_write(ADDR_SCRATCH, 32'hBBBB_0002);
+      axi_read(ADDR_SCRATCH, data);
+    join
+    if (r_accept_edge != w_accept_edge) fail("read and write of SCRATCH not accepted together");
+    if (data !== 32'hAAAA_0001) fail($sformatf("read beside a write returned %h", data));
+    expect_read(ADDR_SCRATCH, 32'hBBBB_0002, "SCRATCH after the paired access");
+    fork
+      axi_write(ADDR_ID, 32'h0);
+      axi_read(ADDR_ID, data);
+    join
+    if (r_accept_edge != w_accept_edge) fail("read and write of ID not accepted together");
+  endtask
+
+  // requests held valid continuously, each taken as soon as the rules allow
+  task automatic back_to_back(int count);
+    int writes, reads, w_start, r_start;
+    logic [11:0] addresses[6] = '{ADDR_ID, ADDR_SCRATCH, ADDR_CONTROL, 12'h018, ADDR_SCRATCH, 12'hFFC};
+    writes  = 0;
+    reads   = 0;
+    w_start = w_accept_count;
+    r_start = r_accept_count;
+    axi_drive_point();
+    axil_awaddr  = ADDR_SCRATCH;
+    axil_wdata   = rnd();
+    axil_wstrb   = 4'(rnd());
+    axil_awvalid = 1'b1;
+    axil_wvalid  = 1'b1;
+    axil_araddr  = addresses[0];
+    axil_arvalid = 1'b1;
+    for (int i = 0; writes < count || reads < count; i++) begin
+      axi_sample_point();
+      axi_drive_point();
+      if (w_accept_count - w_start != writes) begin
+        writes = w_accept_count - w_start;
+        axil_wdata = rnd();
+        axil_wstrb = 4'(rnd());
+        if (writes >= count) begin
+          axil_awvalid = 1'b0;
+          axil_wvalid  = 1'b0;
+        end
+      end
+      if (r_accept_count - r_start != reads) begin
+        reads = r_accept_count - r_start;
+        axil_araddr = addresses[reads % 6];
+        if (reads >= count) axil_arvalid = 1'b0;
+      end
+      if (i == 1000) begin
+        fail("back-to-back accesses stuck");
+        finish_run();
+      end
+    end
+    wait_cycles(8);
+  endtask
+
+  task automatic held_responses();
+    logic [31:0] data;
+    int done;
+
+    b_mode = READY_LOW;
+    fork
+      axi_write(ADDR_SCRATCH, 32'h0BAD_CAFE);
+      begin
+        wait_cycles(12);
+        axi_write(ADDR_SCRATCH, 32'h5EED_0003, 4'b0011);
+      end
+      begin
+        wait_cycles(40);
+        b_mode = READY_HIGH;
+      end
+    join
+    expect_read(ADDR_SCRATCH, 32'h0BAD_0003, "SCRATCH after held write responses");
+
+    r_mode = READY_LOW;
+    done = r_done_count;
+    fork
+      axi_read(ADDR_ID, data);
+      begin
+        wait_cycles(12);
+        expect_read(ADDR_SCRATCH, 32'h0BAD_0003, "read behind a held response");
+      end
+      begin
+        wait_cycles(40);
+        if (r_done_count != done) fail("read response completed with rready low");
+        r_mode = READY_HIGH;
+      end
+    join
+    if (data !== ID_VALUE) fail("ID read with a held response");
+  endtask
+
+  task automatic busy_check();
+    logic [31:0] records[$];
+    logic [31:0] status;
+    map_mode = READY_HIGH;
+    vox_prob = 100;
+    add_run(records, 9, 9, 9, 10);
+    queue_tile(records);
+    void'(vox_q.pop_back());
+    wait_vox_sent();
+    wait_cycles(50);
+    axi_read(ADDR_STATUS, status);
+    if (!status[STATUS_BUSY]) fail("STATUS.BUSY clear in the middle of a tile");
+    vox_q.push_back('{last: 1'b1, keep: 4'h3, data: {64'd0, rec(9, 9, 20), rec(9, 9, 19)}});
+    wait_quiet();
+    axi_read(ADDR_STATUS, status);
+    if (status[STATUS_BUSY]) fail("STATUS.BUSY set with the block idle");
+
+    // busy until the last map beat leaves
+    map_mode = READY_LOW;
+    records.delete();
+    add_run(records, 9, 10, 9, 5);
+    queue_tile(records);
+    wait_vox_sent();
+    wait_cycles(100);
+    axi_read(ADDR_STATUS, status);
+    if (!status[STATUS_BUSY]) fail("STATUS.BUSY clear with the last map beat waiting");
+    map_mode = READY_HIGH;
+    wait_quiet();
+  endtask
+
+  task automatic run_cases();
+    string names[7] = '{"partial_beats", "odd_bins", "sort_drops", "empty_tiles",
+                        "spanning", "bin_overflow", "random_mix"};
+    logic [143:0] words[CASE_WORDS];
+    map_mode = READY_RANDOM;
+    map_prob = 60;
+    vox_prob = 80;
+    foreach (names[n]) begin
+      int          pos;
+      int          tiles;
+      vox_beat_t   beats[$];
+      logic [31:0] records[$];
+      bit          model_entries[bit [39:0]];
+      tile_expect  t;
+      foreach (words[i]) words[i] = '0;
+      $readmemh({"tests/cases/", names[n], ".hex"}, words);
+      if (words[0][143:136] != 8'h01) begin
+        fail($sformatf("case %s missing or empty", names[n]));
+        continue;
+      end
+      pos   = 0;
+      tiles = 0;
+      while (pos < CASE_WORDS && words[pos][143:136] != 8'h0F) begin
+        case (words[pos][143:136])
+          8'h01: begin
+            vox_beat_t beat;
+            beat = words[pos][132:0];
+            beats.push_back(beat);
+            for (int lane = 0; lane < 4; lane++)
+              if (beat.keep[lane]) records.push_back(beat.data[32*lane +: 32]);
+          end
+          8'h02: model_entries[words[pos][39:0]] = 1'b1;
+          8'h03: begin
+            t = expect_tile(records);
+            if (t.entry_count != int'(words[pos][127:96]) || t.drop_tile != int'(words[pos][95:64]) ||
+                t.drop_sort != int'(words[pos][63:32]) || t.drop_bin != int'(words[pos][31:0]))
+              fail($sformatf("case %s tile %0d: scoreboard and model disagree on counts", names[n], tiles));
+            if (model_entries.size() != t.entries.size())
+              fail($sformatf("case %s tile %0d: model lists %0d entries, scoreboard %0d",
+                             names[n], tiles, model_entries.size(), t.entries.size()));
+            foreach (model_entries[e])
+              if (!t.entries.exists(e))
+                fail($sformatf("case %s tile %0d: scoreboard lacks model entry %h", names[n], tiles, e));
+            foreach (beats[b]) vox_q.push_back(beats[b]);
+            beats.delete();
+            records.delete();
+            model_entries.delete();
+            tiles++;
+          end
+          default: fail($sformatf("case %s: bad word %0d", names[n], pos));
+        endcase
+        pos++;
+      end
+      if (pos == CASE_WORDS) fail($sformatf("case %s has no end word", names[n]));
+      wait_quiet();
+      check_counters({"case ", names[n]});
+      note($sformatf("case %s: %0d tiles", names[n], tiles));
+    end
+  endtask
+
+  task automatic run_registers();
+    logic [31:0] records[$];
+    logic [11:0] unmapped[6] = '{12'h018, 12'h01C, 12'h020, 12'h100, 12'h7FC, 12'hFFC};
+
+    // identification, reset values, byte strobes
+    expect_read(ADDR_ID, ID_VALUE, "ID");
+    expect_read(12'h003, ID_VALUE, "ID with address bits 1:0 set");
+    expect_read(ADDR_SCRATCH, 32'h0, "SCRATCH after reset");
+    expect_read(ADDR_CONTROL, 32'h0, "CONTROL");
+    check_counters("after reset");
+    axi_write(ADDR_SCRATCH, 32'hDEAD_BEEF);
+    expect_read(ADDR_SCRATCH, 32'hDEAD_BEEF, "SCRATCH");
+    axi_write(ADDR_SCRATCH, 32'h1122_3344, 4'b0101);
+    axi_write(ADDR_SCRATCH | 12'h2, 32'h5566_7788, 4'b1000);
+    axi_write(ADDR_SCRATCH, 32'hFFFF_FFFF, 4'b0000);
+    expect_read(ADDR_SCRATCH, 32'h5522_BE44, "SCRATCH after strobed writes");
+
+    // unmapped and read-only addresses
+    foreach (unmapped[i]) expect_read(unmapped[i], 32'h0, "unmapped address");
+    axi_write(12'h018, 32'hFFFF_FFFF);
+    axi_write(ADDR_ID, 32'h0);
+    axi_write(ADDR_STATUS, 32'hFFFF_FFFF);
+    axi_write(ADDR_DROP_COUNT, 32'd1234);
+    axi_write(ADDR_TILE_COUNT, 32'd99);
+    expect_read(ADDR_ID, ID_VALUE, "ID after a write");
+    expect_read(12'h018, 32'h0, "unmapped address after a write");
+    expect_read(ADDR_SCRATCH, 32'h5522_BE44, "SCRATCH after writes elsewhere");
+    check_counters("after writes to read-only registers");
+
+    // address and data on different cycles
+    axi_write(ADDR_SCRATCH, 32'h0102_0304, 4'hF, 3, 0);
+    axi_write(ADDR_SCRATCH, 32'h0506_0708, 4'hF, 0, 4);
+    expect_read(ADDR_SCRATCH, 32'h0506_0708, "SCRATCH written with skewed channels");
+
+    same_cycle_access();
+    back_to_back(8);
+    held_responses();
+
+    // random response readiness
+    b_mode = READY_RANDOM;
+    r_mode = READY_RANDOM;
+    for (int i = 0; i < 16; i++) begin
+      logic [31:0] data;
+      if (chance(50)) axi_write(ADDR_SCRATCH, rnd(), 4'(rnd()));
+      else axi_read(chance(50) ? ADDR_SCRATCH : unmapped[rnd() % 6], data);
+    end
+    b_mode = READY_HIGH;
+    r_mode = READY_HIGH;
+
+    // odd voxel beats: partial, sparse keep, empty tiles, range ends
+    busy_check();
+    boundary_tile(records);
+    queue_tile(records, KEEP_SPARSE);
+    map_mode = READY_RANDOM;
+    map_prob = 50;
+    vox_prob = 60;
+    for (int t = 0; t < 20; t++) begin
+      case (rnd() % 3)
+        0: queue_empty_tile();
+        1: begin
+          short_tile(records);
+          queue_tile(records, KEEP_SPARSE);
+        end
+        default: begin
+          records.delete();
+          workload_tile(records, rnd_range(0, 250), 2, 6, 8, 24, 40);
+          sort_errors(records, rnd_range(0, 2));
+          queue_tile(records, chance(50) ? KEEP_SPARSE : KEEP_PARTIAL);
+        end
+      endcase
+    end
+    wait_quiet();
+    check_counters("odd voxel beats");
+
+    run_cases();
+  endtask
+
+  // ==========================================================================
+  // Start
+  // ==========================================================================
+  initial begin
+    rst_n        = 1'b0;
+    aresetn      = 1'b0;
+    vox_valid    = 1'b0;
+    vox_data     = '0;
+    vox_keep     = '0;
+    vox_last     = 1'b0;
+    map_ready    = 1'b0;
+    axil_bready  = 1'b1;
+    axil_rready  = 1'b1;
+    test_mode    = 1'b0;
+    scan_en      = 1'b0;
+    scan_in      = '0;
+    first_vox_edge = -1;
+    axi_idle_pins();
+
+    if (!$value$plusargs("test=%s", test_name)) test_name = "";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    verbose = $test$plusargs("verbose");
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.0;
+    if (period_ns < 0.1 || period_ns > 100.0) begin
+      fail("+period_ns=<clk period in ns> missing or out of range");
+      finish_run();
+    end
+    high_ps = $rtoi(period_ns * 1000.0 + 0.5) / 2;
+    low_ps  = $rtoi(period_ns * 1000.0 + 0.5) - high_ps;
+    step_ps = low_ps / 5;
+    rng_state = 32'(seed) * 32'd2654435761 + 32'h9E37_79B9;
+    if (rng_state == 0) rng_state = 1;
+    void'(rnd());
+    $timeformat(-9, 3, " ns", 0);
+    $display("[%s] seed %0d, clk period %0d ps", test_name, seed, high_ps + low_ps);
+    clocks_on = 1'b1;
+
+    // both resets from power-up
+    wait_cycles(10);
+    axi_drive_point();
+    rst_n   = 1'b1;
+    aresetn = 1'b1;
+    wait_cycles(8);
+
+    case (test_name)
+      "workload":    run_workload();
+      "throttle":    run_throttle();
+      "dense":       run_dense();
+      "bursts":      run_bursts();
+      "tiles":       run_tiles();
+      "fifo":        run_fifo();
+      "resets":      run_resets();
+      "errors":      run_errors();
+      "alternating": run_alternating();
+      "clustered":   run_clustered();
+      "registers":   run_registers();
+      default: begin
+        fail($sformatf("unknown run '%s'", test_name));
+        finish_run();
+      end
+    endcase
+
+    wait_quiet();
+    check_counters("end of run");
+    finish_run();
+  end
+
+endmodule

@@ -1,0 +1,43 @@
+#!/usr/bin/env bash
+# ----------------------------------------------------------------------------
+# run_queue_depths.sh: bench runs at match queue depths 4 and 16
+# ----------------------------------------------------------------------------
+set -u
+cd "$(dirname "$0")/.."
+
+period_ns=${PERIOD_NS:-0.943}
+build_root=build/work-verif
+mkdir -p "$build_root"
+failures=0
+
+for depth in 4 16; do
+  obj=$build_root/depth_$depth
+  echo "MATCH_QUEUE_DEPTH=$depth: building in $obj"
+  if ! verilator --binary --timing -j 4 --top-module kmb_tb -GMATCH_QUEUE_DEPTH=$depth \
+       -Mdir "$obj" rtl/*.sv tb/fakeram_256x64.sv tb/ICGx1_ASAP7_75t_R.sv tb/kmb_tb.sv \
+       > "$obj.build.log" 2>&1; then
+    echo "MATCH_QUEUE_DEPTH=$depth: build failed, see $obj.build.log"
+    failures=$((failures + 1))
+    continue
+  fi
+
+  for run in bursts workload; do
+    log=$obj/$run.log
+    "$obj/Vkmb_tb" +test=$run +period_ns=$period_ns +seed=1 > "$log" 2>&1
+    code=$?
+    last=$(grep -v '^- ' "$log" | tail -n 1)
+    grep -h '^FIGURE' "$log" | sed "s/^/  depth $depth: /"
+    if [[ $code -ne 0 || "$last" != "BENCH PASS" ]] || grep -q -e 'BENCH FAIL' -e '%Error' "$log"; then
+      echo "MATCH_QUEUE_DEPTH=$depth $run: FAIL, see $log"
+      failures=$((failures + 1))
+    else
+      echo "MATCH_QUEUE_DEPTH=$depth $run: pass"
+    fi
+  done
+done
+
+if [[ $failures -ne 0 ]]; then
+  echo "run_queue_depths: $failures failures"
+  exit 1
+fi
+echo "run_queue_depths: all runs pass"
