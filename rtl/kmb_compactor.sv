@@ -21,6 +21,7 @@ module kmb_compactor (
   localparam int ENTRY_WIDTH = 40;
   localparam int HEAD_WIDTH  = HEADS * ENTRY_WIDTH;
   localparam int BEAT_WIDTH  = SLOTS * ENTRY_WIDTH;
+  localparam int SLOT_WIDTH  = 37;
 
   // Everything holds while the finished beat waits for the FIFO
   logic stall;
@@ -143,6 +144,13 @@ module kmb_compactor (
   assign tile_last = (tiles_pending != 2'd0) && all_taken;
   assign complete  = total[5] || tile_last;
 
+  // tile_last is late, so it only selects between the two prepared counts
+  logic [1:0] tiles_kept;
+  logic [1:0] tiles_closed;
+
+  assign tiles_kept   = tiles_pending + 2'(tile_end);
+  assign tiles_closed = tiles_kept - 2'd1;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       first_queue   <= QUEUES'(1);
@@ -155,7 +163,7 @@ module kmb_compactor (
           first_queue <= crossing;
         end
       end
-      tiles_pending <= tiles_pending + 2'(tile_end) - 2'(tile_last && !stall);
+      tiles_pending <= (tile_last && !stall) ? tiles_closed : tiles_kept;
     end
   end
 
@@ -187,15 +195,19 @@ module kmb_compactor (
   end
 
   // ---------------------------------------------------------------------------
-  // Pop and capture
+  // Pop and placement
   // ---------------------------------------------------------------------------
 
-  logic [3:0]                   held_take [QUEUES];
-  logic [5:0]                   held_offset [QUEUES];
-  logic [QUEUES*HEAD_WIDTH-1:0] held_head;
-  logic                         held_complete;
-  logic                         held_last;
-  logic [5:0]                   held_fill;
+  // The entries are placed while the queues still show them at their heads,
+  // so only the six beat slots are held for the next stage instead of all
+  // 36 heads. Bits 39:37 of an entry are always zero and are not stored.
+  logic [SLOT_WIDTH-1:0] placed [SLOTS];
+  logic [SLOTS-1:0]      placed_mask;
+  logic [SLOT_WIDTH-1:0] held_slot [SLOTS];
+  logic [SLOTS-1:0]      held_mask;
+  logic                  held_complete;
+  logic                  held_last;
+  logic [5:0]            held_fill;
 
   always_comb begin
     for (int queue = 0; queue < QUEUES; queue++) begin
@@ -205,17 +217,29 @@ module kmb_compactor (
     end
   end
 
+  // Head h of a queue lands in slot offset + h
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      placed[slot]      = '0;
+      placed_mask[slot] = 1'b0;
+      for (int queue = 0; queue < QUEUES; queue++) begin
+        logic [6:0] position;
+        position = {issue_offset[queue], 1'b1};
+        for (int head = 0; head < HEADS && head <= slot; head++) begin
+          logic select;
+          select = issue_take[queue][head] && position[slot-head] && !position[slot-head+1];
+          placed[slot]      |= {SLOT_WIDTH{select}} & queue_head[HEAD_WIDTH*queue + ENTRY_WIDTH*head +: SLOT_WIDTH];
+          placed_mask[slot] |= select;
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      for (int queue = 0; queue < QUEUES; queue++) begin
-        held_take[queue] <= '0;
-      end
       held_complete <= 1'b0;
       held_last     <= 1'b0;
     end else if (!stall) begin
-      for (int queue = 0; queue < QUEUES; queue++) begin
-        held_take[queue] <= issue_take[queue];
-      end
       held_complete <= issue_complete;
       held_last     <= issue_last;
     end
@@ -223,37 +247,9 @@ module kmb_compactor (
 
   always_ff @(posedge clk) begin
     if (!stall) begin
-      for (int queue = 0; queue < QUEUES; queue++) begin
-        held_offset[queue] <= issue_offset[queue];
-      end
-      held_head <= queue_head;
+      held_slot <= placed;
+      held_mask <= placed_mask;
       held_fill <= issue_fill;
-    end
-  end
-
-  // ---------------------------------------------------------------------------
-  // Placement
-  // ---------------------------------------------------------------------------
-
-  logic [BEAT_WIDTH-1:0] placed;
-
-  always_comb begin
-    placed = '0;
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      for (int queue = 0; queue < QUEUES; queue++) begin
-        for (int head = 0; head < HEADS; head++) begin
-          logic       select;
-          logic [6:0] position;
-          position = {held_offset[queue], 1'b1};
-          if (slot < head) begin
-            select = 1'b0;
-          end else begin
-            select = held_take[queue][head] && position[slot-head] && !position[slot-head+1];
-          end
-          placed[ENTRY_WIDTH*slot +: ENTRY_WIDTH] |= {ENTRY_WIDTH{select}}
-                                                   & held_head[HEAD_WIDTH*queue + ENTRY_WIDTH*head +: ENTRY_WIDTH];
-        end
-      end
     end
   end
 
@@ -263,9 +259,10 @@ module kmb_compactor (
 
   // The beat register also collects the partial beat. beat_restart marks it
   // as free after reset and after a finished beat, which saves a reset on
-  // every entry bit.
+  // every entry bit. A slot is written once per beat, so it loads only on a
+  // restart or when it is placed, and holds otherwise.
   logic                  beat_restart;
-  logic [BEAT_WIDTH-1:0] beat_entries;
+  logic [SLOT_WIDTH-1:0] beat_slot [SLOTS];
   logic [SLOTS-1:0]      beat_mask;
   logic                  beat_last;
 
@@ -286,15 +283,26 @@ module kmb_compactor (
   end
 
   always_ff @(posedge clk) begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (!stall && (beat_restart || held_mask[slot])) begin
+        beat_slot[slot] <= held_slot[slot];
+      end
+    end
     if (!stall) begin
-      beat_entries <= (beat_restart ? '0 : beat_entries) | placed;
       for (int slot = 0; slot < SLOTS; slot++) begin
         beat_mask[slot] <= held_complete && held_fill[slot];
       end
     end
   end
 
-  assign beat_data = {beat_last, beat_mask, beat_entries};
+  always_comb begin
+    beat_data = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      beat_data[ENTRY_WIDTH*slot +: SLOT_WIDTH] = beat_slot[slot];
+    end
+    beat_data[BEAT_WIDTH +: SLOTS] = beat_mask;
+    beat_data[BEAT_WIDTH+SLOTS]    = beat_last;
+  end
 
   // ---------------------------------------------------------------------------
   // Thermometer sum, saturating at 7

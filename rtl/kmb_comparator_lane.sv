@@ -36,14 +36,16 @@ module kmb_comparator_lane #(
   localparam bit CENTER = (BLOCK == 1) && (ROW == 1);
   localparam int CANDIDATES = 15;
 
+  // Candidates that the lane can find, so that the others are not stored
+  localparam logic [CANDIDATES-1:0] USED = CENTER ? 15'b100_101_101_101_101 : 15'b000_111_111_111_111;
+
   // Candidate c pairs output position c/3 with column offset c%3 - 1.
   // Position 4 is the last voxel of the previous window, used by the center
   // lane only. Source 0..3 is a slot of the source word, 4 the carry.
 
   logic [CANDIDATES-1:0]      found;
   logic [CANDIDATES-1:0][2:0] found_source;
-  logic [4:0][15:0]           output_index;
-  logic [4:0][15:0]           source_slot_index;
+  logic [15:0]                carry_index;
 
   logic                       done_held;
   logic [3:0]                 pending_count;
@@ -66,7 +68,6 @@ module kmb_comparator_lane #(
 
       logic        carry_valid;
       logic [11:0] carry_column;
-      logic [15:0] carry_index;
       logic        carry_use;
 
       assign carry_use = carry_valid && !window_first;
@@ -94,15 +95,6 @@ module kmb_comparator_lane #(
             found_source[14]  = 3'(p);
           end
         end
-      end
-
-      always_comb begin
-        for (int slot = 0; slot < 4; slot++) begin
-          output_index[slot]      = window_index[slot];
-          source_slot_index[slot] = window_index[slot];
-        end
-        output_index[4]      = carry_index;
-        source_slot_index[4] = carry_index;
       end
 
       assign step       = window_valid && !done_held && push_ok;
@@ -144,7 +136,6 @@ module kmb_comparator_lane #(
       logic             carry_pending;
       logic             carry_live;
       logic [11:0]      carry_column;
-      logic [15:0]      carry_index;
       logic             carry_use;
 
       always_comb begin
@@ -221,15 +212,6 @@ module kmb_comparator_lane #(
         end
       end
 
-      always_comb begin
-        for (int slot = 0; slot < 4; slot++) begin
-          output_index[slot]      = window_index[slot];
-          source_slot_index[slot] = source_index + 16'(slot);
-        end
-        output_index[4]      = '0;
-        source_slot_index[4] = carry_index;
-      end
-
       // -----------------------------------------------------------------------
       // Carry to the next window
       // -----------------------------------------------------------------------
@@ -266,14 +248,20 @@ module kmb_comparator_lane #(
   // Push buffer
   // ---------------------------------------------------------------------------
 
+  // The buffer keeps the candidate mask, each candidate's source code and
+  // three base indices. Window and source indices run on from slot 0, so a
+  // push forms its indices from a base and a two-bit slot.
   logic [CANDIDATES-1:0]      pending;
   logic [CANDIDATES-1:0][2:0] pending_source;
-  logic [4:0][15:0]           pending_output_index;
-  logic [4:0][15:0]           pending_source_index;
+  logic [15:0]                pending_output_base;
+  logic [15:0]                pending_source_base;
+  logic [15:0]                pending_carry;
   logic [CANDIDATES-1:0][2:0] rank;
   logic [CANDIDATES-1:0]      pushed;
   logic [3:0]                 found_count;
   logic [2:0]                 pushed_count;
+  logic [13:0]                output_base_next;
+  logic [13:0]                source_base_next;
 
   // Exclusive prefix count of pending candidates, saturated at four
   logic [CANDIDATES-1:0][2:0] prefix_0;
@@ -300,35 +288,41 @@ module kmb_comparator_lane #(
 
   assign pushed_count = (pending_count < 4'(push_allow)) ? pending_count[2:0] : push_allow;
 
-  // Each push slot picks one candidate, then its output voxel, source and
-  // offset are selected separately to keep the selects narrow.
+  assign output_base_next = pending_output_base[15:2] + 14'd1;
+  assign source_base_next = pending_source_base[15:2] + 14'd1;
+
+  // Each push slot picks one candidate and forms its entry
   always_comb begin
     for (int slot = 0; slot < 4; slot++) begin
       logic [CANDIDATES-1:0] pick;
-      logic [4:0]            output_pick;
-      logic [4:0]            source_pick;
+      logic [2:0]            position;
+      logic [2:0]            source;
       logic [2:0]            offset_pick;
       logic [15:0]           output_value;
       logic [15:0]           source_value;
       logic [4:0]            code;
 
-      output_pick = '0;
-      source_pick = '0;
+      position    = '0;
+      source      = '0;
       offset_pick = '0;
       for (int c = 0; c < CANDIDATES; c++) begin
         pick[c] = pending[c] && rank[c] == 3'(slot);
-        output_pick[c/3] |= pick[c];
+        position         |= {3{pick[c]}} & 3'(c / 3);
+        source           |= {3{pick[c]}} & pending_source[c];
         offset_pick[c%3] |= pick[c];
-        for (int source = 0; source < 5; source++) begin
-          source_pick[source] |= pick[c] && pending_source[c] == 3'(source);
-        end
       end
 
-      output_value = '0;
-      source_value = '0;
-      for (int position = 0; position < 5; position++) begin
-        output_value |= {16{output_pick[position]}} & pending_output_index[position];
-        source_value |= {16{source_pick[position]}} & pending_source_index[position];
+      output_value = slot_index(pending_output_base, output_base_next, position[1:0]);
+      if (position[2]) begin
+        output_value = pending_carry;
+      end
+      if (CENTER) begin
+        source_value = slot_index(pending_output_base, output_base_next, source[1:0]);
+      end else begin
+        source_value = slot_index(pending_source_base, source_base_next, source[1:0]);
+      end
+      if (source[2]) begin
+        source_value = pending_carry;
       end
       code = 5'(9*BLOCK + 3*ROW) + {3'b000, offset_pick[2], offset_pick[1]};
 
@@ -349,20 +343,29 @@ module kmb_comparator_lane #(
       pending       <= '0;
       pending_count <= '0;
     end else if (compare) begin
-      pending       <= found;
+      pending       <= found & USED;
       pending_count <= found_count;
     end else begin
-      pending       <= pending & ~pushed;
+      pending       <= pending & ~pushed & USED;
       pending_count <= pending_count - 4'(pushed_count);
     end
     if (compare) begin
-      pending_source       <= found_source;
-      pending_output_index <= output_index;
-      pending_source_index <= source_slot_index;
+      for (int c = 0; c < CANDIDATES; c++) begin
+        pending_source[c] <= USED[c] ? found_source[c] : 3'd0;
+      end
+      pending_output_base <= window_index[0];
+      pending_source_base <= source_index;
+      pending_carry       <= carry_index;
     end
   end
 
   assign idle = (pending_count == 4'd0);
+
+  function automatic logic [15:0] slot_index(input logic [15:0] base, input logic [13:0] base_next, input logic [1:0] slot);
+    logic [2:0] low;
+    low = 3'(base[1:0]) + 3'(slot);
+    return {low[2] ? base_next : base[15:2], low[1:0]};
+  endfunction
 
   function automatic logic [CANDIDATES-1:0][2:0] prefix_step(input logic [CANDIDATES-1:0][2:0] value, input int distance);
     logic [CANDIDATES-1:0][2:0] result;

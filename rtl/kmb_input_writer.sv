@@ -109,8 +109,6 @@ module kmb_input_writer (
   logic [3:0]             pair_same_bin [4];
   logic [3:0]             base_greater;
   logic [3:0]             base_same_bin;
-  logic                   lead_valid;
-  logic [1:0]             lead;
 
   logic                   have_voxel;
   logic                   bin_open;
@@ -129,7 +127,8 @@ module kmb_input_writer (
 
   // Compares of the next beat are made while it waits, against every key
   // that can be the last kept one when it starts, so that no key compare
-  // sits in the processing loop.
+  // sits in the processing loop. Once a record of the beat is kept, its pair
+  // compares become the base, so that the loop starts from a register.
   logic [3:0][26:0] head_key;
   logic [3:0][7:0]  head_bin;
   logic [26:0]      kept_key;
@@ -144,6 +143,12 @@ module kmb_input_writer (
   endgenerate
 
   always_ff @(posedge clk) begin
+    if (!load && kept_any) begin
+      for (int record = 0; record < 4; record++) begin
+        base_greater[record]  <= pair_greater[record][kept_last];
+        base_same_bin[record] <= pair_same_bin[record][kept_last];
+      end
+    end
     if (load) begin
       beat_key  <= head_key;
       beat_last <= fifo_last[0];
@@ -197,8 +202,8 @@ module kmb_input_writer (
     logic [10:0] record_slot;
 
     have            = have_voxel;
-    use_base        = !lead_valid;
-    select          = lead;
+    use_base        = 1'b1;
+    select          = '0;
     open_after      = bin_open;
     stop            = 1'b0;
     opened          = 1'b0;
@@ -336,7 +341,6 @@ module kmb_input_writer (
     if (!reset_n) begin
       beat_valid     <= 1'b0;
       beat_remaining <= '0;
-      lead_valid     <= 1'b0;
       have_voxel     <= 1'b0;
       bin_open       <= 1'b0;
       slot           <= '0;
@@ -359,15 +363,11 @@ module kmb_input_writer (
       if (load) begin
         beat_valid     <= 1'b1;
         beat_remaining <= fifo_keep[0];
-        lead_valid     <= 1'b0;
       end else begin
         if (beat_done) begin
           beat_valid <= 1'b0;
         end
         beat_remaining <= remaining;
-        if (kept_any) begin
-          lead_valid <= 1'b1;
-        end
       end
       if (beat_valid) begin
         if (tile_ends) begin
@@ -395,7 +395,6 @@ module kmb_input_writer (
   always_ff @(posedge clk) begin
     if (kept_any) begin
       last_key <= kept_key;
-      lead     <= kept_last;
     end
     if (stop) begin
       frontier_bin <= stop_bin;

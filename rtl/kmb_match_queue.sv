@@ -16,56 +16,73 @@ module kmb_match_queue #(
   input  logic [2:0]   pop_count
 );
 
-  localparam int ENTRY_WIDTH = 40;
-  localparam int PORTS       = 4;
+  localparam int PORT_WIDTH  = 40;
+  localparam int ENTRY_WIDTH = 37;
+  localparam int BANKS       = 4;
+  localparam int ROWS        = (DEPTH + BANKS - 1) / BANKS;
+  localparam int ROW_WIDTH   = (ROWS > 1) ? $clog2(ROWS) : 1;
 
-  logic [3:0]             write_index;
-  logic [3:0]             read_index;
-  logic [ENTRY_WIDTH-1:0] storage [DEPTH];
+  // Entry n lives in bank n mod 4, row n / 4. A depth that is not a multiple
+  // of four keeps the unused tail of the last row, and room alone limits the
+  // occupancy to DEPTH.
+  logic [1:0]           write_bank;
+  logic [ROW_WIDTH-1:0] write_row;
+  logic [1:0]           read_bank;
+  logic [ROW_WIDTH-1:0] read_row;
 
   // ---------------------------------------------------------------------------
   // Push
   // ---------------------------------------------------------------------------
 
   logic [2:0]             push_total;
-  logic [3:0]             push_index [PORTS];
-  logic [DEPTH-1:0]       slot_load;
-  logic [ENTRY_WIDTH-1:0] slot_data [DEPTH];
-  logic                   storage_clk;
+  logic [BANKS-1:0]       bank_valid;
+  logic [ENTRY_WIDTH-1:0] bank_data [BANKS];
+  logic [ROW_WIDTH-1:0]   bank_write_row [BANKS];
 
-  assign push_total = 3'(push_valid[0]) + 3'(push_valid[1]) + 3'(push_valid[2]) + 3'(push_valid[3]);
+  // Pushes are contiguous from port 0
+  assign push_total = {push_valid[3],
+                       push_valid[1] & ~push_valid[3],
+                       (push_valid[0] & ~push_valid[1]) | (push_valid[2] & ~push_valid[3])};
 
+  // Port (bank - write_bank) mod 4 feeds each bank
   always_comb begin
-    for (int port = 0; port < PORTS; port++) begin
-      push_index[port] = wrap(5'(write_index) + 5'(port));
+    for (int bank = 0; bank < BANKS; bank++) begin
+      bank_valid[bank] = 1'b0;
+      bank_data[bank]  = '0;
+      for (int port = 0; port < BANKS; port++) begin
+        logic select;
+        select = write_bank == 2'(bank - port);
+        bank_valid[bank] |= select & push_valid[port];
+        bank_data[bank]  |= {ENTRY_WIDTH{select}} & push_entry[PORT_WIDTH*port +: ENTRY_WIDTH];
+      end
+      bank_write_row[bank] = (2'(bank) >= write_bank) ? write_row : next_row(write_row);
     end
   end
 
-  always_comb begin
-    for (int slot = 0; slot < DEPTH; slot++) begin
-      slot_load[slot] = 1'b0;
-      slot_data[slot] = '0;
-      for (int port = 0; port < PORTS; port++) begin
-        if (push_valid[port] && push_index[port] == 4'(slot)) begin
-          slot_load[slot] = 1'b1;
-        end
-        slot_data[slot] |= {ENTRY_WIDTH{push_index[port] == 4'(slot)}} & push_entry[ENTRY_WIDTH*port +: ENTRY_WIDTH];
-      end
-    end
-  end
+  // ---------------------------------------------------------------------------
+  // Storage
+  // ---------------------------------------------------------------------------
 
-  kmb_clock_gate storage_gate (
-    .clk         (clk),
-    .enable      (|push_valid),
-    .test_enable (test_enable),
-    .gated_clk   (storage_clk)
-  );
+  // Every entry has its own clock gate in place of a load multiplexer
+  logic [ENTRY_WIDTH-1:0] storage [BANKS][ROWS];
 
-  always_ff @(posedge storage_clk) begin
-    for (int slot = 0; slot < DEPTH; slot++) begin
-      if (slot_load[slot]) begin
-        storage[slot] <= slot_data[slot];
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+    for (genvar row = 0; row < ROWS; row++) begin : g_row
+      logic                   entry_clk;
+      logic [ENTRY_WIDTH-1:0] entry;
+
+      kmb_clock_gate entry_gate (
+        .clk         (clk),
+        .enable      (bank_valid[bank] && bank_write_row[bank] == ROW_WIDTH'(row)),
+        .test_enable (test_enable),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        entry <= bank_data[bank];
       end
+
+      assign storage[bank][row] = entry;
     end
   end
 
@@ -73,15 +90,28 @@ module kmb_match_queue #(
   // Head
   // ---------------------------------------------------------------------------
 
-  logic [3:0] head_index [PORTS];
+  logic [ENTRY_WIDTH-1:0] bank_head [BANKS];
 
   always_comb begin
-    for (int port = 0; port < PORTS; port++) begin
-      head_index[port] = wrap(5'(read_index) + 5'(port));
-      head_entry[ENTRY_WIDTH*port +: ENTRY_WIDTH] = '0;
-      for (int slot = 0; slot < DEPTH; slot++) begin
-        head_entry[ENTRY_WIDTH*port +: ENTRY_WIDTH] |= {ENTRY_WIDTH{head_index[port] == 4'(slot)}} & storage[slot];
+    for (int bank = 0; bank < BANKS; bank++) begin
+      logic [ROW_WIDTH-1:0] row;
+      row = (2'(bank) >= read_bank) ? read_row : next_row(read_row);
+      bank_head[bank] = '0;
+      for (int index = 0; index < ROWS; index++) begin
+        bank_head[bank] |= {ENTRY_WIDTH{row == ROW_WIDTH'(index)}} & storage[bank][index];
       end
+    end
+  end
+
+  // Oldest entry first
+  always_comb begin
+    for (int port = 0; port < BANKS; port++) begin
+      logic [ENTRY_WIDTH-1:0] head;
+      head = '0;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        head |= {ENTRY_WIDTH{read_bank == 2'(bank - port)}} & bank_head[bank];
+      end
+      head_entry[PORT_WIDTH*port +: PORT_WIDTH] = PORT_WIDTH'(head);
     end
   end
 
@@ -91,56 +121,70 @@ module kmb_match_queue #(
 
   // pop_count arrives late from the compactor, so every outcome is prepared
   // from the early terms and pop_count only drives the final selection.
-  logic [4:0] count_pushed;
-  logic [4:0] room_pushed;
-  logic [4:0] count_next;
-  logic [4:0] room_next;
-  logic [3:0] read_next;
+  logic [4:0]           count_pushed;
+  logic [4:0]           room_pushed;
+  logic [4:0]           count_next;
+  logic [4:0]           room_next;
+  logic [2:0]           write_sum;
+  logic [ROW_WIDTH-1:0] read_row_after;
+  logic [1:0]           read_bank_next;
+  logic [ROW_WIDTH-1:0] read_row_next;
 
-  assign count_pushed = count + 5'(push_total);
-  assign room_pushed  = room - 5'(push_total);
+  assign count_pushed   = count + 5'(push_total);
+  assign room_pushed    = room - 5'(push_total);
+  assign write_sum      = 3'(write_bank) + push_total;
+  assign read_row_after = next_row(read_row);
 
   always_comb begin
     case (pop_count)
       3'd1: begin
-        count_next = count_pushed - 5'd1;
-        room_next  = room_pushed + 5'd1;
-        read_next  = wrap(5'(read_index) + 5'd1);
+        count_next     = count_pushed - 5'd1;
+        room_next      = room_pushed + 5'd1;
+        read_bank_next = read_bank + 2'd1;
+        read_row_next  = (read_bank == 2'd3) ? read_row_after : read_row;
       end
       3'd2: begin
-        count_next = count_pushed - 5'd2;
-        room_next  = room_pushed + 5'd2;
-        read_next  = wrap(5'(read_index) + 5'd2);
+        count_next     = count_pushed - 5'd2;
+        room_next      = room_pushed + 5'd2;
+        read_bank_next = read_bank + 2'd2;
+        read_row_next  = read_bank[1] ? read_row_after : read_row;
       end
       3'd3: begin
-        count_next = count_pushed - 5'd3;
-        room_next  = room_pushed + 5'd3;
-        read_next  = wrap(5'(read_index) + 5'd3);
+        count_next     = count_pushed - 5'd3;
+        room_next      = room_pushed + 5'd3;
+        read_bank_next = read_bank + 2'd3;
+        read_row_next  = (read_bank != 2'd0) ? read_row_after : read_row;
       end
       3'd4: begin
-        count_next = count_pushed - 5'd4;
-        room_next  = room_pushed + 5'd4;
-        read_next  = wrap(5'(read_index) + 5'd4);
+        count_next     = count_pushed - 5'd4;
+        room_next      = room_pushed + 5'd4;
+        read_bank_next = read_bank;
+        read_row_next  = read_row_after;
       end
       default: begin
-        count_next = count_pushed;
-        room_next  = room_pushed;
-        read_next  = read_index;
+        count_next     = count_pushed;
+        room_next      = room_pushed;
+        read_bank_next = read_bank;
+        read_row_next  = read_row;
       end
     endcase
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      write_index <= '0;
-      read_index  <= '0;
-      count       <= '0;
-      room        <= 5'(DEPTH);
+      write_bank <= '0;
+      write_row  <= '0;
+      read_bank  <= '0;
+      read_row   <= '0;
+      count      <= '0;
+      room       <= 5'(DEPTH);
     end else begin
-      write_index <= wrap(5'(write_index) + 5'(push_total));
-      read_index  <= read_next;
-      count       <= count_next;
-      room        <= room_next;
+      write_bank <= write_sum[1:0];
+      write_row  <= write_sum[2] ? next_row(write_row) : write_row;
+      read_bank  <= read_bank_next;
+      read_row   <= read_row_next;
+      count      <= count_next;
+      room       <= room_next;
     end
   end
 
@@ -148,8 +192,8 @@ module kmb_match_queue #(
   // Helpers and checks
   // ---------------------------------------------------------------------------
 
-  function automatic logic [3:0] wrap(input logic [4:0] index);
-    return (index >= 5'(DEPTH)) ? index[3:0] - 4'(DEPTH) : index[3:0];
+  function automatic logic [ROW_WIDTH-1:0] next_row(input logic [ROW_WIDTH-1:0] row);
+    return (32'(row) == ROWS - 1) ? '0 : row + 1'b1;
   endfunction
 
   push_within_room: assert property (@(posedge clk) disable iff (!reset_n) 5'(push_total) <= room);

@@ -27,14 +27,13 @@ module kmb_row_pointer #(
   input  logic         pop
 );
 
-  logic                     present;
-  logic [8:0]               address;
-  logic [2:0]               in_flight;
-  logic [15:0]              capture_index;
-  logic [DEPTH-1:0]         entry_valid;
-  logic [DEPTH-1:0][127:0]  entry_data;
-  logic [DEPTH-1:0][15:0]   entry_index;
-  logic [2:0]               occupancy;
+  logic                          present;
+  logic [8:0]                    address;
+  logic [2:0]                    in_flight;
+  logic [DEPTH-1:0]              entry_valid;
+  logic [DEPTH-1:0][3:0][19:0]   entry_record;
+  logic [3:0][19:0]              read_record;
+  logic [2:0]                    occupancy;
 
   always_comb begin
     occupancy = '0;
@@ -43,9 +42,17 @@ module kmb_row_pointer #(
     end
   end
 
+  // Only the valid flag, row and column of a record are kept
+  always_comb begin
+    head_data = '0;
+    for (int slot = 0; slot < 4; slot++) begin
+      read_record[slot]        = {read_data[32*slot+31], read_data[32*slot +: 19]};
+      head_data[32*slot +: 19] = entry_record[0][slot][18:0];
+      head_data[32*slot+31]    = entry_record[0][slot][19];
+    end
+  end
+
   assign head_valid   = entry_valid[0];
-  assign head_data    = entry_data[0];
-  assign head_index   = entry_index[0];
   assign read_request = present && !hold && (occupancy + in_flight < 3'(DEPTH)) && (address < bank_count);
   assign read_address = address[7:0];
   assign ended        = present && bank_closed && (address == bank_count) && (in_flight == 3'd0) && !head_valid;
@@ -76,11 +83,12 @@ module kmb_row_pointer #(
     end
   end
 
+  // Words leave in order, four records apart
   always_ff @(posedge clk) begin
     if (start) begin
-      capture_index <= start_base;
-    end else if (read_valid) begin
-      capture_index <= capture_index + 16'd4;
+      head_index <= start_base;
+    end else if (pop) begin
+      head_index <= head_index + 16'd4;
     end
   end
 
@@ -111,11 +119,9 @@ module kmb_row_pointer #(
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < DEPTH; entry++) begin
       if (land[entry]) begin
-        entry_data[entry]  <= read_data;
-        entry_index[entry] <= capture_index;
+        entry_record[entry] <= read_record;
       end else if (pop && entry + 1 < DEPTH) begin
-        entry_data[entry]  <= entry_data[(entry + 1) % DEPTH];
-        entry_index[entry] <= entry_index[(entry + 1) % DEPTH];
+        entry_record[entry] <= entry_record[(entry + 1) % DEPTH];
       end
     end
   end

@@ -347,9 +347,9 @@ module kmb_row_pointers (
   logic [2:0][7:0]     next_target;
   logic [3:0]          next_slot_valid;
   logic [3:0][11:0]    next_column;
-  logic [3:0][15:0]    next_index;
+  logic [15:0]         next_index;
   logic [11:0]         next_last_column;
-  logic [15:0]         next_last_index;
+  logic [1:0]          next_last_slot;
   logic                next_free;
 
   assign window_load     = next_valid && (!window_valid[1] || window_advance);
@@ -391,29 +391,57 @@ module kmb_row_pointers (
       next_slot_valid     <= group;
       for (int slot = 0; slot < 4; slot++) begin
         next_column[slot] <= head_data[32*slot +: 12];
-        next_index[slot]  <= head_index + 16'(slot);
       end
+      next_index          <= head_index;
       next_last_column    <= head_data[32*group_last +: 12];
-      next_last_index     <= head_index + 16'(group_last);
+      next_last_slot      <= group_last;
     end
   end
 
   // Three window copies, one per pointer group
+  logic [2:0]            copy_valid;
+  logic [2:0]            copy_first;
+  logic [2:0][2:0][7:0]  copy_target;
+  logic [2:0][3:0]       copy_slot_valid;
+  logic [2:0][3:0][11:0] copy_column;
+  logic [2:0][15:0]      copy_index;
+  logic [2:0][11:0]      copy_last_column;
+  logic [2:0][1:0]       copy_last_slot;
+
+  // The copies split the fanout to the lanes. The keep attribute stops
+  // synthesis from merging them back into one register.
+  (* keep *)
   always_ff @(posedge clk) begin
     for (int block = 0; block < 3; block++) begin
       if (!reset_n) begin
-        window_valid[block] <= 1'b0;
+        copy_valid[block] <= 1'b0;
       end else begin
-        window_valid[block] <= window_load || (window_valid[block] && !window_advance);
+        copy_valid[block] <= window_load || (copy_valid[block] && !window_advance);
       end
       if (window_load) begin
-        window_first[block]       <= next_first;
-        window_target[block]      <= next_target;
-        window_slot_valid[block]  <= next_slot_valid;
-        window_column[block]      <= next_column;
-        window_index[block]       <= next_index;
-        window_last_column[block] <= next_last_column;
-        window_last_index[block]  <= next_last_index;
+        copy_first[block]       <= next_first;
+        copy_target[block]      <= next_target;
+        copy_slot_valid[block]  <= next_slot_valid;
+        copy_column[block]      <= next_column;
+        copy_index[block]       <= next_index;
+        copy_last_column[block] <= next_last_column;
+        copy_last_slot[block]   <= next_last_slot;
+      end
+    end
+  end
+
+  // Records of a word have consecutive indices
+  always_comb begin
+    for (int block = 0; block < 3; block++) begin
+      window_valid[block]       = copy_valid[block];
+      window_first[block]       = copy_first[block];
+      window_target[block]      = copy_target[block];
+      window_slot_valid[block]  = copy_slot_valid[block];
+      window_column[block]      = copy_column[block];
+      window_last_column[block] = copy_last_column[block];
+      window_last_index[block]  = copy_index[block] + 16'(copy_last_slot[block]);
+      for (int slot = 0; slot < 4; slot++) begin
+        window_index[block][slot] = copy_index[block] + 16'(slot);
       end
     end
   end

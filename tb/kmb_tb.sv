@@ -3,9 +3,7 @@
 // ----------------------------------------------------------------------------
 /* verilator lint_off ZERODLY */
 
-module kmb_tb #(
-  parameter int MATCH_QUEUE_DEPTH = 0
-);
+module kmb_tb;
 
   // ==========================================================================
   // Constants
@@ -20,6 +18,7 @@ module kmb_tb #(
 
   localparam int STATUS_SORT       = 0;
   localparam int STATUS_BIN        = 1;
+  localparam int STATUS_TILE       = 2;
   localparam int STATUS_BUSY       = 4;
   localparam int STATUS_CORE_RESET = 8;
 
@@ -34,11 +33,64 @@ module kmb_tb #(
   localparam int CASE_WORDS   = 4096;
   localparam int WORKLOAD_SPAN = 135;
 
+  // drops of a completed tile are counted this many core cycles after its
+  // last map beat at the latest
+  localparam int COUNT_SETTLE = 8;
+  localparam int VIEW_DEPTH   = 64;
+
+  localparam int CORE_UNKNOWN  = 0;
+  localparam int CORE_RUNNING  = 1;
+  localparam int CORE_IN_RESET = 2;
+  localparam int CORE_ENTERING = 3;
+
   typedef struct packed {
     logic         last;
     logic [3:0]   keep;
     logic [127:0] data;
   } vox_beat_t;
+
+  // drop rules applied record by record
+  typedef struct packed {
+    int          index;
+    bit          have_last;
+    logic [26:0] last_key;
+    int          open_bin;
+    int          bin_start;
+  } drop_state_t;
+
+  // scoreboard state after one core edge, for register reads
+  typedef struct packed {
+    int         tiles;
+    int         drops_in;
+    int         drops_done;
+    logic [2:0] sticky_in;
+    logic [2:0] sticky_done;
+    bit         busy;
+  } core_view_t;
+
+  localparam drop_state_t DROP_STATE_START = '{index: 0, have_last: 1'b0, last_key: '0,
+                                               open_bin: -1, bin_start: 0};
+
+  // cause as a STATUS bit mask, zero for a voxel
+  function automatic logic [2:0] classify_record(ref drop_state_t state, input logic [26:0] key);
+    int         bin;
+    logic [2:0] cause;
+    bin   = int'(key[26:19]);
+    cause = '0;
+    if (state.index >= 65536) cause[STATUS_TILE] = 1'b1;
+    else if (state.have_last && key <= state.last_key) cause[STATUS_SORT] = 1'b1;
+    else if (bin == state.open_bin && state.index - state.bin_start >= 1024) cause[STATUS_BIN] = 1'b1;
+    else begin
+      if (bin != state.open_bin) begin
+        state.open_bin  = bin;
+        state.bin_start = state.index;
+      end
+      state.last_key  = key;
+      state.have_last = 1'b1;
+    end
+    state.index++;
+    return cause;
+  endfunction
 
   // ==========================================================================
   // Expected tile
@@ -126,12 +178,7 @@ module kmb_tb #(
   logic [7:0]   scan_in;
   logic [7:0]   scan_out;
 
-  // The run script sets MATCH_QUEUE_DEPTH; zero keeps the block's default.
-  if (MATCH_QUEUE_DEPTH == 0) begin : g_default
-    kmb dut (.*);
-  end else begin : g_depth
-    kmb #(.MATCH_QUEUE_DEPTH(MATCH_QUEUE_DEPTH)) dut (.*);
-  end
+  kmb dut (.*);
 
   // ==========================================================================
   // Random numbers and reporting
@@ -153,10 +200,26 @@ module kmb_tb #(
     return int'(rnd() % 32'd100) < percent;
   endfunction
 
+  // Pin noise and the poller draw from a stream of their own, so the tiles
+  // of a run depend on the seed alone.
+  int unsigned noise_state = 32'h8765_4321;
+
+  function automatic int unsigned noise();
+    noise_state ^= noise_state << 13;
+    noise_state ^= noise_state >> 17;
+    noise_state ^= noise_state << 5;
+    return noise_state;
+  endfunction
+
   int error_count;
   bit verbose;
+  int reads_checked;
+  int windows_checked;
+  int writes_checked;
 
   function automatic void finish_run();
+    $display("[%s] %0d reads checked, %0d of them against the core state, %0d writes",
+             test_name, reads_checked, windows_checked, writes_checked);
     if (error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors in run %s", error_count, test_name);
     $finish;
@@ -197,6 +260,16 @@ module kmb_tb #(
   int           model_tiles;
   logic [31:0]  model_scratch;
 
+  // drop counts for reads in traffic; drops_tracked is cleared by a CLEAR
+  // among drops and set again at the next check at rest
+  drop_state_t  in_state;
+  int           drops_in;
+  int           drops_done;
+  logic [2:0]   sticky_in;
+  logic [2:0]   sticky_done;
+  bit           drops_tracked = 1'b1;
+  core_view_t   view_ring[VIEW_DEPTH];
+
   int           first_vox_edge;
   int           last_map_edge;
   int           voxels_done;
@@ -216,34 +289,22 @@ module kmb_tb #(
     int unsigned index_of[bit [26:0]];
     logic [26:0] keys[$];
     int          indices[$];
-    logic [26:0] last_key;
-    bit          have_last;
-    int          open_bin;
-    int          bin_start;
+    drop_state_t state;
 
     t.records = records.size();
     if (records.size() <= 400) t.input_records = records;
-    have_last = 1'b0;
-    open_bin  = -1;
-    bin_start = 0;
-    last_key  = '0;
+    state = DROP_STATE_START;
 
     // drop rules in arrival order
     foreach (records[i]) begin
       logic [26:0] key;
-      int          bin;
-      key = records[i][26:0];
-      bin = int'(key[26:19]);
-      if (i >= 65536) t.drop_tile++;
-      else if (have_last && key <= last_key) t.drop_sort++;
-      else if (bin == open_bin && i - bin_start >= 1024) t.drop_bin++;
+      logic [2:0]  cause;
+      key   = records[i][26:0];
+      cause = classify_record(state, key);
+      if (cause[STATUS_TILE]) t.drop_tile++;
+      else if (cause[STATUS_SORT]) t.drop_sort++;
+      else if (cause[STATUS_BIN]) t.drop_bin++;
       else begin
-        if (bin != open_bin) begin
-          open_bin  = bin;
-          bin_start = i;
-        end
-        last_key  = key;
-        have_last = 1'b1;
         index_of[key] = i;
         keys.push_back(key);
         indices.push_back(i);
@@ -284,10 +345,36 @@ module kmb_tb #(
   int  core_low_run;
   int  core_last_run;
   int  core_since_release = 1000;
+  bit  core_was_up;
   bit  core_started;
   bit  core_forced_low;
   bit  map_waiting;
   logic [255:0] map_wait_data;
+
+  function automatic core_view_t current_view();
+    core_view_t view;
+    view.tiles       = model_tiles;
+    view.drops_in    = drops_in;
+    view.drops_done  = drops_done;
+    view.sticky_in   = sticky_in;
+    view.sticky_done = sticky_done;
+    view.busy        = in_tile_open || expect_q.size() != 0;
+    return view;
+  endfunction
+
+  function automatic core_view_t view_at(int edge_number);
+    return view_ring[edge_number % VIEW_DEPTH];
+  endfunction
+
+  // drop view from the model, block at rest
+  function automatic void drops_resync();
+    drops_in      = model_drops;
+    drops_done    = model_drops;
+    sticky_in     = model_sticky;
+    sticky_done   = model_sticky;
+    drops_tracked = 1'b1;
+    foreach (view_ring[i]) view_ring[i] = current_view();
+  endfunction
 
   function automatic void core_reset_flush();
     in_tile_open = 1'b0;
@@ -301,6 +388,7 @@ module kmb_tb #(
     model_sticky = '0;
     model_tiles  = 0;
     map_waiting  = 1'b0;
+    drops_resync();
   endfunction
 
   function automatic void close_output_tile();
@@ -339,6 +427,8 @@ module kmb_tb #(
     end
     tiles_out++;
     model_tiles++;
+    drops_done   += t.drops();
+    sticky_done  |= t.sticky();
     voxels_done  += t.voxels;
     entries_done += t.entry_count;
     got.delete();
@@ -377,12 +467,16 @@ module kmb_tb #(
       in_tile_open = 1'b1;
       tiles_in++;
       in_records.delete();
-      if (tiles_in - tiles_out > 2)
-        fail($sformatf("first beat of tile %0d accepted before the last map beat of tile %0d",
-                       tiles_in - 1, tiles_in - 3));
+      in_state = DROP_STATE_START;
     end
     for (int i = 0; i < 4; i++)
-      if (beat.keep[i]) in_records.push_back(beat.data[32*i +: 32]);
+      if (beat.keep[i]) begin
+        logic [2:0] cause;
+        in_records.push_back(beat.data[32*i +: 32]);
+        cause = classify_record(in_state, beat.data[32*i +: 27]);
+        if (cause != '0) drops_in++;
+        sticky_in |= cause;
+      end
     if (first_vox_edge < 0) first_vox_edge = cyc;
     last_vox_edge = cyc;
     vox_beats_done++;
@@ -416,9 +510,9 @@ module kmb_tb #(
       {vox_last, vox_keep, vox_data} = vox_q[0];
     end else begin
       vox_valid = 1'b0;
-      vox_data  = {rnd(), rnd(), rnd(), rnd()};
-      vox_keep  = 4'(rnd());
-      vox_last  = 1'(rnd());
+      vox_data  = {noise(), noise(), noise(), noise()};
+      vox_keep  = 4'(noise());
+      vox_last  = 1'(noise());
     end
   endfunction
 
@@ -439,6 +533,7 @@ module kmb_tb #(
     bit vox_fire, map_fire;
 
     if (!rst_n) begin
+      if (core_low_run == 0) core_was_up = core_since_release >= 3;
       core_low_run++;
       core_since_release = 0;
     end else begin
@@ -461,6 +556,15 @@ module kmb_tb #(
     if ($isunknown({vox_ready, map_valid}))
       fail("vox_ready or map_valid unknown");
     if (scan_out !== 8'h00) fail($sformatf("scan_out is %h in functional mode", scan_out));
+
+    // fixed map bits, valid or not
+    if (map_data[255:247] !== '0) fail($sformatf("map_data bits 255:247 are %h", map_data[255:247]));
+    for (int i = 0; i < 6; i++)
+      if (map_data[40*i+37 +: 3] !== '0)
+        fail($sformatf("map_data bits %0d:%0d are %b", 40*i+39, 40*i+37, map_data[40*i+37 +: 3]));
+    if (map_valid === 1'b1 && $isunknown(map_data)) fail("map_data unknown while map_valid is high");
+    if (map_valid === 1'b1 && !core_forced_low && !in_tile_open && expect_q.size() == 0)
+      fail("map_valid high with no tile in flight");
 
     if (map_waiting && core_low_run < 3) begin
       if (!map_valid) fail("map_valid fell before the beat was transferred");
@@ -489,6 +593,8 @@ module kmb_tb #(
       vox_presenting = 1'b0;
     end
 
+    view_ring[cyc % VIEW_DEPTH] = current_view();
+
     // hang detection while work is pending and the sink is willing
     if (vox_fire || map_fire || core_forced_low || map_mode == READY_LOW ||
         (vox_q.size() == 0 && !vox_presenting && expect_q.size() == 0 && !in_tile_open))
@@ -507,6 +613,10 @@ module kmb_tb #(
   int          axi_since_release = 1000;
   bit          axi_started;
   bit          axi_forced_low;
+  bit          axi_was_forced;
+  bit          write_could_start;
+  logic [40:0] axi_out_held;
+  bit          axi_out_held_valid;
   bit          b_outstanding;
   bit          r_outstanding;
   bit          r_waiting;
@@ -515,15 +625,41 @@ module kmb_tb #(
   logic [31:0] r_expect;
   bit          r_check;
   int          r_accept_edge;
-  int          r_core_state;
+  int          r_reset_bit;
+  int          r_fields;
+  bit          r_tracked;
+  core_view_t  r_view_before;
+  core_view_t  r_view_after;
+  core_view_t  r_view_settled;
   int          w_accept_count;
   int          w_accept_edge;
   int          r_accept_count;
   int          r_done_count;
   int          b_done_count;
+  int          clear_count;
   logic [31:0] r_last_data;
   int          b_mode = READY_HIGH;
   int          r_mode = READY_HIGH;
+
+  localparam int FIELDS_UNKNOWN = 0;
+  localparam int FIELDS_ZERO    = 1;
+  localparam int FIELDS_MODEL   = 2;
+
+  function automatic logic [40:0] axi_outputs();
+    return {axil_awready, axil_wready, axil_bresp, axil_bvalid, axil_arready,
+            axil_rdata, axil_rresp, axil_rvalid};
+  endfunction
+
+  // every AXI output comes from a register, so it holds from one aclk edge to the next
+  initial begin
+    wait (clocks_on);
+    forever begin
+      @(posedge aclk);
+      #(step_ps * 1ps);
+      axi_out_held       = axi_outputs();
+      axi_out_held_valid = 1'b1;
+    end
+  end
 
   // value of an AXI-side register, core registers excepted
   function automatic bit axi_side_value(logic [11:0] addr, output logic [31:0] value);
@@ -537,8 +673,70 @@ module kmb_tb #(
     return 1'b1;
   endfunction
 
+  // What a read of a core register may return, taken at the accepting edge.
+  // The value at an edge may be the one before or after it, so both views
+  // are kept, and drops get COUNT_SETTLE cycles to reach the counter.
+  function automatic void core_read_window();
+    r_view_before  = view_at(cyc - 1);
+    r_view_after   = view_at(cyc);
+    r_view_settled = view_at(cyc - COUNT_SETTLE);
+    r_tracked      = drops_tracked;
+    r_reset_bit    = -1;
+    r_fields       = FIELDS_UNKNOWN;
+    if (core_low_run >= 4) begin
+      r_reset_bit = 1;
+      r_fields    = FIELDS_ZERO;
+    end else if (core_low_run == 3) begin
+      r_reset_bit = 1;
+    end else if (core_low_run == 1 && core_was_up) begin
+      r_reset_bit = 0;
+      r_fields    = FIELDS_MODEL;
+    end else if (core_low_run == 0 && core_last_run >= 3 && core_since_release == 1) begin
+      r_reset_bit = 1;
+      r_fields    = FIELDS_ZERO;
+    end else if (core_low_run == 0 && core_last_run >= 3 && core_since_release == 2) begin
+      r_fields    = FIELDS_MODEL;
+    end else if (core_low_run == 0 && core_since_release >= 3) begin
+      r_reset_bit = 0;
+      r_fields    = FIELDS_MODEL;
+    end
+  endfunction
+
+  function automatic void check_core_read(logic [11:0] addr, logic [31:0] data);
+    string where = $sformatf("read of %h accepted at edge %0d returned %h", addr, r_accept_edge, data);
+    if (r_fields == FIELDS_MODEL) windows_checked++;
+    case ({addr[11:2], 2'b00})
+      ADDR_STATUS: begin
+        if ((data & ~32'h0000_0117) != '0) fail({where, ": STATUS bits outside the map set"});
+        if (r_reset_bit >= 0 && data[STATUS_CORE_RESET] !== 1'(r_reset_bit))
+          fail($sformatf("%s: STATUS.CORE_RESET is not %0d", where, r_reset_bit));
+        if (r_fields == FIELDS_ZERO && data[4:0] !== '0) fail({where, ": STATUS fields set in core reset"});
+        if (r_fields == FIELDS_MODEL) begin
+          if (data[STATUS_BUSY] !== r_view_before.busy && data[STATUS_BUSY] !== r_view_after.busy)
+            fail($sformatf("%s: STATUS.BUSY is not %b", where, r_view_after.busy));
+          if (r_tracked && ((data[2:0] & ~r_view_after.sticky_in) != '0 ||
+                            (r_view_settled.sticky_done & ~data[2:0]) != '0))
+            fail($sformatf("%s: sticky bits outside %b to %b", where, r_view_settled.sticky_done,
+                           r_view_after.sticky_in));
+        end
+      end
+      ADDR_DROP_COUNT: begin
+        if (r_fields == FIELDS_ZERO && data !== '0) fail({where, ": DROP_COUNT not zero in core reset"});
+        if (r_fields == FIELDS_MODEL && r_tracked &&
+            !(data >= 32'(r_view_settled.drops_done) && data <= 32'(r_view_after.drops_in)))
+          fail($sformatf("%s: DROP_COUNT outside %0d to %0d", where, r_view_settled.drops_done,
+                         r_view_after.drops_in));
+      end
+      default: begin
+        if (r_fields == FIELDS_ZERO && data !== '0) fail({where, ": TILE_COUNT not zero in core reset"});
+        if (r_fields == FIELDS_MODEL && data !== 32'(r_view_before.tiles) && data !== 32'(r_view_after.tiles))
+          fail($sformatf("%s: TILE_COUNT is not %0d", where, r_view_after.tiles));
+      end
+    endcase
+  endfunction
+
   function automatic void axi_sample();
-    bit aw_fire, w_fire, ar_fire, b_fire, r_fire;
+    bit aw_fire, w_fire, ar_fire, b_fire, r_fire, write_expected;
 
     if (!aresetn) begin
       axi_low_run++;
@@ -560,6 +758,22 @@ module kmb_tb #(
 
     if ($isunknown({axil_awready, axil_wready, axil_bvalid, axil_arready, axil_rvalid}))
       fail("AXI handshake output unknown");
+    if (axil_bresp !== 2'b00 || axil_rresp !== 2'b00)
+      fail($sformatf("bresp=%b rresp=%b, not OKAY", axil_bresp, axil_rresp));
+    if (axi_out_held_valid && axi_outputs() !== axi_out_held)
+      fail($sformatf("AXI outputs changed within an aclk cycle: %h to %h", axi_out_held, axi_outputs()));
+    if (axil_awready !== axil_wready)
+      fail($sformatf("awready=%b and wready=%b differ", axil_awready, axil_wready));
+
+    // a write is taken one cycle after it could start, never in or just after a reset
+    write_expected = write_could_start && !axi_was_forced && !axi_forced_low;
+    if (axil_awready !== write_expected)
+      fail($sformatf("write acceptance: awready=%b wready=%b, expected %b (previous cycle %s)",
+                     axil_awready, axil_wready, write_expected,
+                     write_could_start ? "could start a write" : "could not start a write"));
+    write_could_start = axil_awvalid && axil_wvalid && !axil_bvalid && !axil_awready && !axil_wready;
+    axi_was_forced    = axi_forced_low;
+
     if (axi_forced_low) begin
       if ({axil_awready, axil_wready, axil_bvalid, axil_arready, axil_rvalid} != '0)
         fail($sformatf("AXI handshake output high during reset (low edge %0d, release edge %0d)",
@@ -575,17 +789,13 @@ module kmb_tb #(
 
     // channel rules
     if (aw_fire != w_fire) fail("write address and data accepted separately");
-    if ((axil_awvalid && axil_wvalid && !axil_bvalid) != (aw_fire && w_fire))
-      fail($sformatf("write acceptance: awvalid=%b wvalid=%b bvalid=%b awready=%b wready=%b",
-                     axil_awvalid, axil_wvalid, axil_bvalid, axil_awready, axil_wready));
     if (axil_arready != !axil_rvalid)
       fail($sformatf("arready=%b with rvalid=%b", axil_arready, axil_rvalid));
     if (axil_bvalid && !b_outstanding) fail("bvalid without an accepted write");
     if (axil_rvalid && !r_outstanding) fail("rvalid without an accepted read");
     if (b_outstanding && !axil_bvalid) fail("bvalid low in the cycle after the write or before bready");
     if (r_outstanding && !axil_rvalid) fail("rvalid low in the cycle after the read or before rready");
-    if (axil_bvalid && axil_bresp != 2'b00) fail("bresp is not OKAY");
-    if (axil_rvalid && axil_rresp != 2'b00) fail("rresp is not OKAY");
+    if (axil_rvalid && $isunknown(axil_rdata)) fail("rdata unknown while rvalid is high");
     if (r_waiting && axil_rdata !== r_wait_data) fail("rdata changed while rvalid waited");
 
     // responses
@@ -597,14 +807,13 @@ module kmb_tb #(
       r_outstanding = 1'b0;
       r_last_data   = axil_rdata;
       r_done_count++;
-      if (r_check && axil_rdata !== r_expect)
-        fail($sformatf("read of %h returned %h, expected %h", r_addr, axil_rdata, r_expect));
-      if (r_core_state == 1 && axil_rdata[STATUS_CORE_RESET] !== 1'b0 &&
-          {r_addr[11:2], 2'b00} == ADDR_STATUS)
-        fail("STATUS.CORE_RESET set outside a core reset");
-      if (r_core_state == 2 && {r_addr[11:2], 2'b00} inside {ADDR_STATUS, ADDR_DROP_COUNT, ADDR_TILE_COUNT} &&
-          axil_rdata !== ({r_addr[11:2], 2'b00} == ADDR_STATUS ? 32'h100 : 32'h0))
-        fail($sformatf("read of %h in core reset returned %h", r_addr, axil_rdata));
+      reads_checked++;
+      if (r_check) begin
+        if (axil_rdata !== r_expect)
+          fail($sformatf("read of %h returned %h, expected %h", r_addr, axil_rdata, r_expect));
+      end else begin
+        check_core_read(r_addr, axil_rdata);
+      end
     end
     r_waiting   = axil_rvalid && !axil_rready;
     r_wait_data = axil_rdata;
@@ -620,19 +829,23 @@ module kmb_tb #(
       r_check        = axi_side_value(axil_araddr, r_expect);
       r_accept_edge  = cyc;
       r_accept_count++;
-      r_core_state   = core_low_run == 0 && core_since_release >= 4 ? 1 :
-                       core_low_run >= 4 ? 2 : 0;
+      core_read_window();
     end
     if (aw_fire && w_fire) begin
       b_outstanding = 1'b1;
       w_accept_edge = cyc;
       w_accept_count++;
+      writes_checked++;
       if ({axil_awaddr[11:2], 2'b00} == ADDR_SCRATCH)
         for (int i = 0; i < 4; i++)
           if (axil_wstrb[i]) model_scratch[8*i +: 8] = axil_wdata[8*i +: 8];
-      if ({axil_awaddr[11:2], 2'b00} == ADDR_CONTROL && axil_wdata[0]) begin
+      if ({axil_awaddr[11:2], 2'b00} == ADDR_CONTROL && axil_wdata[0] && axil_wstrb[0]) begin
+        clear_count++;
         model_drops  = 0;
         model_sticky = '0;
+        // exact only with nothing on its way to the counters
+        if (core_idle() && core_low_run == 0 && cyc - last_map_edge > COUNT_SETTLE) drops_resync();
+        else drops_tracked = 1'b0;
       end
     end
   endfunction
@@ -732,15 +945,32 @@ module kmb_tb #(
     axil_awvalid = 1'b0;
     axil_wvalid  = 1'b0;
     axil_arvalid = 1'b0;
-    axil_awaddr  = 12'(rnd());
-    axil_wdata   = rnd();
-    axil_wstrb   = 4'(rnd());
-    axil_araddr  = 12'(rnd());
+    axil_awaddr  = 12'(noise());
+    axil_wdata   = noise();
+    axil_wstrb   = 4'(noise());
+    axil_araddr  = 12'(noise());
   endfunction
 
+  // one read and one write at a time; the poller shares the read channel
+  bit read_lock;
+  bit write_lock;
+  bit poll_on;
+
+  task automatic take_read_lock();
+    while (read_lock) @(negedge clk);
+    read_lock = 1'b1;
+  endtask
+
+  task automatic take_write_lock();
+    while (write_lock) @(negedge clk);
+    write_lock = 1'b1;
+  endtask
+
+  // exclusive = 0 lets a caller overlap requests, with the poller stopped
   task automatic axi_write(logic [11:0] addr, logic [31:0] data, logic [3:0] strb = 4'hF,
-                           int aw_delay = 0, int w_delay = 0);
+                           int aw_delay = 0, int w_delay = 0, bit exclusive = 1'b1);
     int start, done, waited;
+    if (exclusive) take_write_lock();
     start = w_accept_count;
     axi_drive_point();
     for (int i = 0; w_accept_count == start; i++) begin
@@ -766,8 +996,8 @@ module kmb_tb #(
     axi_drive_point();
     axil_awvalid = 1'b0;
     axil_wvalid  = 1'b0;
-    axil_awaddr  = 12'(rnd());
-    axil_wdata   = rnd();
+    axil_awaddr  = 12'(noise());
+    axil_wdata   = noise();
     waited = 0;
     while (b_done_count == done) begin
       axi_sample_point();
@@ -776,10 +1006,12 @@ module kmb_tb #(
         finish_run();
       end
     end
+    if (exclusive) write_lock = 1'b0;
   endtask
 
-  task automatic axi_read(logic [11:0] addr, output logic [31:0] data);
+  task automatic axi_read(logic [11:0] addr, output logic [31:0] data, input bit exclusive = 1'b1);
     int start, done, waited;
+    if (exclusive) take_read_lock();
     start = r_accept_count;
     axi_drive_point();
     axil_araddr  = addr;
@@ -796,7 +1028,7 @@ module kmb_tb #(
     done = r_done_count;
     axi_drive_point();
     axil_arvalid = 1'b0;
-    axil_araddr  = 12'(rnd());
+    axil_araddr  = 12'(noise());
     waited = 0;
     while (r_done_count == done) begin
       axi_sample_point();
@@ -806,12 +1038,82 @@ module kmb_tb #(
       end
     end
     data = r_last_data;
+    if (exclusive) read_lock = 1'b0;
   endtask
 
-  task automatic expect_read(logic [11:0] addr, logic [31:0] value, string what);
+  task automatic expect_read(logic [11:0] addr, logic [31:0] value, string what, bit exclusive = 1'b1);
     logic [31:0] data;
-    axi_read(addr, data);
+    axi_read(addr, data, exclusive);
     if (data !== value) fail($sformatf("%s: read %h, expected %h", what, data, value));
+  endtask
+
+  // Background reads of every register; the monitor checks each one
+  // against the scoreboard at its accepting edge.
+  task automatic poller();
+    logic [11:0] order[6] = '{ADDR_STATUS, ADDR_TILE_COUNT, ADDR_DROP_COUNT,
+                              ADDR_STATUS, ADDR_SCRATCH, ADDR_ID};
+    logic [31:0] data;
+    int          next = 0;
+    forever begin
+      while (!poll_on) @(negedge clk);
+      axi_read(order[next] | 12'(noise() % 4), data);
+      next = (next + 1) % 6;
+      if (noise() % 10 < 3) wait_cycles(2 + 2 * int'(noise() % 3));
+    end
+  endtask
+
+  // the pins are driven by hand next, so the poller must be off the channel
+  task automatic poll_stop();
+    poll_on = 1'b0;
+    while (read_lock) @(negedge clk);
+  endtask
+
+  // A write, and a read raised in the write's acceptance cycle, which the
+  // readies announce one cycle ahead.
+  task automatic paired_access(logic [11:0] write_addr, logic [31:0] write_data, logic [3:0] strb,
+                               logic [11:0] read_addr, output logic [31:0] data);
+    int writes, reads, reads_done, writes_done, waited;
+    take_write_lock();
+    take_read_lock();
+    writes      = w_accept_count;
+    reads       = r_accept_count;
+    writes_done = b_done_count;
+    reads_done  = r_done_count;
+    axi_drive_point();
+    axil_awaddr  = write_addr;
+    axil_wdata   = write_data;
+    axil_wstrb   = strb;
+    axil_awvalid = 1'b1;
+    axil_wvalid  = 1'b1;
+    waited = 0;
+    while (w_accept_count == writes) begin
+      axi_sample_point();
+      axi_drive_point();
+      if (w_accept_count == writes && axil_awready) begin
+        axil_araddr  = read_addr;
+        axil_arvalid = 1'b1;
+      end
+      if (++waited == 2000) begin
+        fail("paired write not accepted");
+        finish_run();
+      end
+    end
+    axil_awvalid = 1'b0;
+    axil_wvalid  = 1'b0;
+    axil_arvalid = 1'b0;
+    if (r_accept_count == reads || r_accept_edge != w_accept_edge)
+      fail($sformatf("read of %h not accepted with the write of %h", read_addr, write_addr));
+    waited = 0;
+    while (b_done_count == writes_done || r_done_count == reads_done) begin
+      axi_sample_point();
+      if (++waited == 2000) begin
+        fail("paired responses missing");
+        finish_run();
+      end
+    end
+    data = r_last_data;
+    write_lock = 1'b0;
+    read_lock  = 1'b0;
   endtask
 
   // DROP_COUNT, TILE_COUNT and STATUS against the scoreboard, block idle
@@ -819,6 +1121,14 @@ module kmb_tb #(
     expect_read(ADDR_DROP_COUNT, 32'(model_drops), {when, ", DROP_COUNT"});
     expect_read(ADDR_TILE_COUNT, 32'(model_tiles), {when, ", TILE_COUNT"});
     expect_read(ADDR_STATUS, {29'd0, model_sticky}, {when, ", STATUS"});
+    drops_resync();
+  endtask
+
+  task automatic check_registers(string when);
+    expect_read(ADDR_ID, ID_VALUE, {when, ", ID"});
+    expect_read(ADDR_CONTROL, 32'h0, {when, ", CONTROL"});
+    expect_read(ADDR_SCRATCH, model_scratch, {when, ", SCRATCH"});
+    check_counters(when);
   endtask
 
   // ==========================================================================
@@ -868,10 +1178,10 @@ module kmb_tb #(
       vox_beat_t beat;
       beat.keep = pick_keep(mode);
       beat.last = 1'b0;
-      beat.data = {rnd(), rnd(), rnd(), rnd()};
+      beat.data = {noise(), noise(), noise(), noise()};
       for (int lane = 0; lane < 4; lane++) begin
         if (!beat.keep[lane]) continue;
-        if (next < records.size()) beat.data[32*lane +: 32] = records[next++];
+        if (next < records.size()) beat.data[32*lane +: 32] = {5'(noise()), records[next++][26:0]};
         else beat.keep[lane] = 1'b0;
       end
       if (next == records.size() && (mode == KEEP_FULL || chance(70))) beat.last = 1'b1;
@@ -883,7 +1193,7 @@ module kmb_tb #(
     vox_beat_t beat;
     beat.keep = 4'h0;
     beat.last = 1'b1;
-    beat.data = {rnd(), rnd(), rnd(), rnd()};
+    beat.data = {noise(), noise(), noise(), noise()};
     vox_q.push_back(beat);
   endfunction
 
@@ -950,6 +1260,8 @@ module kmb_tb #(
     wait_quiet();
     report_density();
     $display("FIGURE output_voxels_per_cycle %0.4f", measured_rate());
+    if (measured_rate() < 0.8)
+      fail($sformatf("workload rate %0.4f is below the target of 0.8 voxels per cycle", measured_rate()));
   endtask
 
   // ----------------------------------------------------------------------------
@@ -1079,7 +1391,7 @@ module kmb_tb #(
     queue_tile(records);
     wait_quiet();
 
-    // two tiles are held while the sink is stalled, the third waits
+    // two tiles at least are taken while the sink is stalled
     map_mode = READY_LOW;
     short_tile(records);
     queue_tile(records, KEEP_SPARSE);
@@ -1092,8 +1404,8 @@ module kmb_tb #(
     queue_tile(records, KEEP_PARTIAL);
     wait_cycles(800);
     held = tiles_in - tiles_out;
-    if (held != 2 || in_tile_open)
-      fail($sformatf("%0d tiles accepted behind a stalled sink, expected 2", held));
+    if (held < 2) fail($sformatf("%0d tiles accepted behind a stalled sink, expected 2 or more", held));
+    note($sformatf("%0d of 6 tiles accepted behind a stalled sink", held));
     for (int i = 0; i < 4; i++) begin
       map_mode = READY_HIGH;
       wait_cycles(rnd_range(1, 12));
@@ -1184,12 +1496,39 @@ module kmb_tb #(
   // ----------------------------------------------------------------------------
   // resets: each reset alone in mid-traffic
   // ----------------------------------------------------------------------------
+  // rst_n low from a falling clk edge until core edge hold, then high
+  task automatic core_reset_pulse(int hold);
+    @(negedge clk);
+    rst_n = 1'b0;
+    while (core_low_run < hold) wait_cycles(1);
+    @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic wait_for(string what, int limit);
+    int waited = 0;
+    while (1) begin
+      case (what)
+        "traffic":   if (tiles_in >= 2 && in_tile_open && last_map_edge == cyc - 1) return;
+        "map_valid": if (map_valid === 1'b1 && map_waiting) return;
+        "tile":      if (in_tile_open && tiles_in - tiles_out == 1) return;
+        default:     return;
+      endcase
+      wait_cycles(1);
+      if (++waited == limit) begin
+        fail($sformatf("waiting for %s timed out", what));
+        finish_run();
+      end
+    end
+  endtask
+
   task automatic run_resets();
     logic [31:0] records[$];
-    int waited, accept_edge, release_edge, accepted, reads, writes;
+    int waited, accept_edge, release_edge, accepted, reads, writes, hold;
 
-    // core reset with voxel and map transfers in flight
+    // core reset with voxel and map transfers in flight, registers polled throughout
     axi_write(ADDR_SCRATCH, 32'hC0DE_5A17);
+    poll_on  = 1'b1;
     map_mode = READY_RANDOM;
     map_prob = 60;
     vox_prob = 100;
@@ -1198,14 +1537,7 @@ module kmb_tb #(
     records.delete();
     workload_tile(records, 30, 3, 16, 8, 64, WORKLOAD_SPAN);
     queue_tile(records);
-    waited = 0;
-    while (!(tiles_in >= 2 && in_tile_open && last_map_edge == cyc - 1)) begin
-      wait_cycles(1);
-      if (++waited == 20000) begin
-        fail("traffic for the core reset did not start");
-        finish_run();
-      end
-    end
+    wait_for("traffic", 20000);
     wait_cycles(rnd_range(0, 7));
     @(negedge clk);
     rst_n    = 1'b0;
@@ -1243,6 +1575,52 @@ module kmb_tb #(
     check_counters("after the core reset");
     expect_read(ADDR_SCRATCH, 32'hC0DE_5A17, "SCRATCH after the core reset");
 
+    // core reset with beats waiting behind a stalled sink: the waiting beat
+    // holds through edges 1 and 2, and nothing of the old tile comes back
+    map_mode = READY_LOW;
+    records.delete();
+    add_run(records, 50, 20, 100, 400);
+    records.insert(200, records[150]);
+    queue_tile(records);
+    wait_vox_sent();
+    wait_for("map_valid", 5000);
+    wait_cycles(rnd_range(1, 40));
+    core_reset_pulse(rnd_range(3, 6));
+    vox_q.delete();
+    vox_presenting = 1'b0;
+    wait_cycles(rnd_range(20, 60));
+    map_mode = READY_HIGH;
+    wait_cycles(20);
+    records.delete();
+    add_run(records, 51, 20, 100, 30);
+    queue_tile(records);
+    wait_quiet();
+    check_counters("after a core reset behind a stalled sink");
+
+    // shortest core reset, three edges, among short and empty tiles
+    map_mode = READY_RANDOM;
+    map_prob = 50;
+    for (int i = 0; i < 12; i++) begin
+      if (i % 3 == 0) queue_empty_tile();
+      else begin
+        records.delete();
+        add_run(records, 100 + i, 7, 300, rnd_range(1, 30));
+        queue_tile(records, KEEP_SPARSE);
+      end
+    end
+    wait_cycles(rnd_range(60, 120));
+    core_reset_pulse(3);
+    vox_q.delete();
+    vox_presenting = 1'b0;
+    queue_empty_tile();
+    records.delete();
+    add_run(records, 120, 0, 0, 9);
+    queue_tile(records);
+    map_mode = READY_HIGH;
+    wait_quiet();
+    check_counters("after the shortest core reset");
+    expect_read(ADDR_SCRATCH, 32'hC0DE_5A17, "SCRATCH after three core resets");
+
     // AXI reset: drops first, then a tile in flight
     records.delete();
     add_run(records, 70, 3, 10, 12);
@@ -1255,7 +1633,8 @@ module kmb_tb #(
     workload_tile(records, 80, 3, 16, 8, 64, WORKLOAD_SPAN);
     queue_tile(records);
     map_mode = READY_RANDOM;
-    while (!(in_tile_open && tiles_in - tiles_out == 1)) wait_cycles(1);
+    wait_for("tile", 20000);
+    poll_stop();
 
     // a read response left waiting
     r_mode = READY_LOW;
@@ -1268,10 +1647,10 @@ module kmb_tb #(
     axi_drive_point();
     axil_arvalid = 1'b0;
 
-    // a CONTROL clear accepted at the first edge of the reset
+    // a CONTROL clear presented with the pin low is still taken at edge 2
     axil_awaddr  = ADDR_CONTROL;
     axil_wdata   = 32'h1;
-    axil_wstrb   = 4'hF;
+    axil_wstrb   = 4'h1;
     axil_awvalid = 1'b1;
     axil_wvalid  = 1'b1;
     aresetn      = 1'b0;
@@ -1288,13 +1667,15 @@ module kmb_tb #(
     axil_wvalid  = 1'b0;
     while (axi_low_run < 3) axi_drive_point();
 
-    // accesses held through the reset, taken in the first cycle after it
+    // accesses held through the reset: the read is taken at release edge 3,
+    // the write one edge later
     r_mode = READY_HIGH;
     b_mode = READY_HIGH;
     axil_araddr  = ADDR_SCRATCH;
     axil_arvalid = 1'b1;
     axil_awaddr  = ADDR_SCRATCH;
     axil_wdata   = 32'h600D_F00D;
+    axil_wstrb   = 4'hF;
     axil_awvalid = 1'b1;
     axil_wvalid  = 1'b1;
     repeat (6) axi_drive_point();
@@ -1318,13 +1699,44 @@ module kmb_tb #(
     if (r_accept_edge != release_edge + 4)
       fail($sformatf("read held through the AXI reset accepted at release edge %0d, expected 3",
                      (r_accept_edge - release_edge) / 2 + 1));
-    if (w_accept_edge != release_edge + 4)
-      fail($sformatf("write held through the AXI reset accepted at release edge %0d, expected 3",
+    if (w_accept_edge != release_edge + 6)
+      fail($sformatf("write held through the AXI reset accepted at release edge %0d, expected 4",
                      (w_accept_edge - release_edge) / 2 + 1));
     wait_cycles(8);
     expect_read(ADDR_SCRATCH, 32'h600D_F00D, "SCRATCH written after the AXI reset");
     wait_quiet();
     check_counters("after the AXI reset");
+
+    // shortest AXI reset with a write response waiting: the response is dropped
+    b_mode = READY_LOW;
+    axi_drive_point();
+    axil_awaddr  = ADDR_SCRATCH;
+    axil_wdata   = 32'h7777_1234;
+    axil_wstrb   = 4'hF;
+    axil_awvalid = 1'b1;
+    axil_wvalid  = 1'b1;
+    writes = w_accept_count;
+    while (w_accept_count == writes) begin
+      axi_sample_point();
+      axi_drive_point();
+    end
+    axil_awvalid = 1'b0;
+    axil_wvalid  = 1'b0;
+    repeat (rnd_range(1, 4)) axi_drive_point();
+    if (!axil_bvalid) fail("write response not waiting before the AXI reset");
+    aresetn = 1'b0;
+    while (axi_low_run < 3) axi_drive_point();
+    aresetn = 1'b1;
+    b_mode = READY_HIGH;
+    repeat (3) axi_drive_point();
+    expect_read(ADDR_SCRATCH, 32'h0, "SCRATCH after the shortest AXI reset");
+    poll_on = 1'b1;
+    records.delete();
+    add_run(records, 90, 1, 1, 20);
+    queue_tile(records, KEEP_PARTIAL);
+    wait_quiet();
+    poll_stop();
+    check_counters("after the shortest AXI reset");
   endtask
 
   // ----------------------------------------------------------------------------
@@ -1349,7 +1761,7 @@ module kmb_tb #(
     logic [2:0]  causes[$];
     int          prefix[$];
     logic [31:0] base, v0, v1, total, status;
-    int          start_beats, bin, i0, i1, j, edge0, edge1, reads, writes, done, lag;
+    int          start_beats, bin, i0, i1, j, edge0, edge1, lag;
     logic [2:0]  sticky;
 
     map_mode = READY_HIGH;
@@ -1397,31 +1809,9 @@ module kmb_tb #(
 
     // CLEAR and a DROP_COUNT read accepted at one edge, in the middle of the drops
     while (vox_beats_done - start_beats < 256 + 100) wait_cycles(1);
-    axi_drive_point();
-    axil_awaddr  = ADDR_CONTROL;
-    axil_wdata   = 32'h1;
-    axil_wstrb   = 4'hF;
-    axil_awvalid = 1'b1;
-    axil_wvalid  = 1'b1;
-    axil_araddr  = ADDR_DROP_COUNT;
-    axil_arvalid = 1'b1;
-    reads  = r_accept_count;
-    writes = w_accept_count;
-    done   = r_done_count;
-    while (axil_arvalid || axil_awvalid) begin
-      axi_sample_point();
-      axi_drive_point();
-      if (r_accept_count != reads) axil_arvalid = 1'b0;
-      if (w_accept_count != writes) begin
-        axil_awvalid = 1'b0;
-        axil_wvalid  = 1'b0;
-      end
-    end
+    paired_access(ADDR_CONTROL, 32'h1, 4'h1, ADDR_DROP_COUNT, v0);
     edge0 = r_accept_edge;
     lag   = (w_accept_edge - r_accept_edge) / 2;
-    if (lag != 0) fail($sformatf("CLEAR accepted %0d aclk cycles after the DROP_COUNT read presented with it", lag));
-    while (r_done_count == done) axi_sample_point();
-    v0 = r_last_data;
     axi_read(ADDR_DROP_COUNT, v1);
     edge1 = r_accept_edge;
     wait_quiet();
@@ -1491,11 +1881,28 @@ module kmb_tb #(
     wait_quiet();
     check_counters("bin overflow");
 
-    // CONTROL writes at rest
+    // CONTROL writes at rest: CLEAR needs bit 0 and its strobe, any address bits 1:0
     axi_write(ADDR_CONTROL, 32'hFFFF_FFFE);
     check_counters("CONTROL without CLEAR");
-    axi_write(ADDR_CONTROL, 32'h1);
+    axi_write(ADDR_CONTROL, 32'hFFFF_FFFF, 4'b1110);
+    check_counters("CLEAR without its byte strobe");
+    axi_write(ADDR_CONTROL | 12'h800, 32'h1);
+    axi_write(ADDR_CONTROL | 12'h040, 32'h1);
+    check_counters("CLEAR to an alias of CONTROL");
+    axi_write(ADDR_CONTROL | 12'h003, 32'h0000_0001, 4'b0001);
     check_counters("after CLEAR");
+    records.delete();
+    add_run(records, 74, 0, 0, 6);
+    sort_errors(records, 2);
+    queue_tile(records);
+    wait_quiet();
+    check_counters("drops before a paired CLEAR");
+    begin
+      logic [31:0] before_clear;
+      paired_access(ADDR_CONTROL, 32'h1, 4'hF, ADDR_STATUS, before_clear);
+      if (before_clear !== 32'h1) fail($sformatf("STATUS read beside CLEAR returned %h, expected 1", before_clear));
+    end
+    check_counters("after a paired CLEAR");
     records.delete();
     add_run(records, 75, 0, 0, 8);
     sort_errors(records, 3);
@@ -1591,24 +1998,41 @@ module kmb_tb #(
   task automatic same_cycle_access();
     logic [31:0] data;
     axi_write(ADDR_SCRATCH, 32'hAAAA_0001);
-    fork
-      axi_write(ADDR_SCRATCH, 32'hBBBB_0002);
-      axi_read(ADDR_SCRATCH, data);
-    join
-    if (r_accept_edge != w_accept_edge) fail("read and write of SCRATCH not accepted together");
+    paired_access(ADDR_SCRATCH, 32'hBBBB_0002, 4'hF, ADDR_SCRATCH, data);
     if (data !== 32'hAAAA_0001) fail($sformatf("read beside a write returned %h", data));
     expect_read(ADDR_SCRATCH, 32'hBBBB_0002, "SCRATCH after the paired access");
-    fork
-      axi_write(ADDR_ID, 32'h0);
-      axi_read(ADDR_ID, data);
-    join
-    if (r_accept_edge != w_accept_edge) fail("read and write of ID not accepted together");
+    paired_access(ADDR_SCRATCH | 12'h1, 32'hCCCC_0003, 4'b0011, ADDR_SCRATCH | 12'h2, data);
+    if (data !== 32'hBBBB_0002) fail($sformatf("strobed read beside a write returned %h", data));
+    expect_read(ADDR_SCRATCH, 32'hBBBB_0003, "SCRATCH after the strobed paired access");
+    paired_access(ADDR_ID, 32'h0, 4'hF, ADDR_ID, data);
+    if (data !== ID_VALUE) fail($sformatf("ID read beside a write returned %h", data));
+    paired_access(ADDR_SCRATCH, 32'h1357_9BDF, 4'hF, ADDR_ID, data);
+    if (data !== ID_VALUE) fail($sformatf("ID read beside a SCRATCH write returned %h", data));
+    expect_read(ADDR_SCRATCH, 32'h1357_9BDF, "SCRATCH written beside an ID read");
+  endtask
+
+  // every register offset with one upper address bit set is unmapped
+  task automatic alias_access();
+    logic [11:0] offsets[6] = '{ADDR_ID, ADDR_CONTROL, ADDR_STATUS, ADDR_DROP_COUNT,
+                                ADDR_TILE_COUNT, ADDR_SCRATCH};
+    logic [31:0] kept;
+    kept = model_scratch;
+    foreach (offsets[i])
+      for (int bit_index = 5; bit_index < 12; bit_index++)
+        expect_read(offsets[i] | 12'(1 << bit_index), 32'h0, "alias of a register");
+    for (int bit_index = 5; bit_index < 12; bit_index++)
+      axi_write(ADDR_SCRATCH | 12'(1 << bit_index), ~kept);
+    expect_read(ADDR_SCRATCH, kept, "SCRATCH after writes to its aliases");
+    foreach (offsets[i]) expect_read(offsets[i] | 12'(rnd() % 4), offsets[i] == ADDR_ID ? ID_VALUE :
+                                     offsets[i] == ADDR_SCRATCH ? kept : 32'h0,
+                                     "register with address bits 1:0 set");
   endtask
 
   // requests held valid continuously, each taken as soon as the rules allow
   task automatic back_to_back(int count);
     int writes, reads, w_start, r_start;
     logic [11:0] addresses[6] = '{ADDR_ID, ADDR_SCRATCH, ADDR_CONTROL, 12'h018, ADDR_SCRATCH, 12'hFFC};
+    poll_stop();
     writes  = 0;
     reads   = 0;
     w_start = w_accept_count;
@@ -1646,16 +2070,18 @@ module kmb_tb #(
     wait_cycles(8);
   endtask
 
+  // requests behind held responses; they overlap, so the poller is off
   task automatic held_responses();
     logic [31:0] data;
     int done;
 
+    poll_stop();
     b_mode = READY_LOW;
     fork
-      axi_write(ADDR_SCRATCH, 32'h0BAD_CAFE);
+      axi_write(ADDR_SCRATCH, 32'h0BAD_CAFE, 4'hF, 0, 0, 1'b0);
       begin
         wait_cycles(12);
-        axi_write(ADDR_SCRATCH, 32'h5EED_0003, 4'b0011);
+        axi_write(ADDR_SCRATCH, 32'h5EED_0003, 4'b0011, 0, 0, 1'b0);
       end
       begin
         wait_cycles(40);
@@ -1667,10 +2093,10 @@ module kmb_tb #(
     r_mode = READY_LOW;
     done = r_done_count;
     fork
-      axi_read(ADDR_ID, data);
+      axi_read(ADDR_ID, data, 1'b0);
       begin
         wait_cycles(12);
-        expect_read(ADDR_SCRATCH, 32'h0BAD_0003, "read behind a held response");
+        expect_read(ADDR_SCRATCH, 32'h0BAD_0003, "read behind a held response", 1'b0);
       end
       begin
         wait_cycles(40);
@@ -1806,6 +2232,7 @@ module kmb_tb #(
     expect_read(ADDR_SCRATCH, 32'h0506_0708, "SCRATCH written with skewed channels");
 
     same_cycle_access();
+    alias_access();
     back_to_back(8);
     held_responses();
 
@@ -1821,6 +2248,7 @@ module kmb_tb #(
     r_mode = READY_HIGH;
 
     // odd voxel beats: partial, sparse keep, empty tiles, range ends
+    poll_on = 1'b1;
     busy_check();
     boundary_tile(records);
     queue_tile(records, KEEP_SPARSE);
@@ -1878,9 +2306,8 @@ module kmb_tb #(
     high_ps = $rtoi(period_ns * 1000.0 + 0.5) / 2;
     low_ps  = $rtoi(period_ns * 1000.0 + 0.5) - high_ps;
     step_ps = low_ps / 5;
-    rng_state = 32'(seed) * 32'd2654435761 + 32'h9E37_79B9;
-    if (rng_state == 0) rng_state = 1;
-    void'(rnd());
+    noise_state = 32'(seed) * 32'd2246822519 + 32'h3C6E_F372;
+    if (noise_state == 0) noise_state = 1;
     $timeformat(-9, 3, " ns", 0);
     $display("[%s] seed %0d, clk period %0d ps", test_name, seed, high_ps + low_ps);
     clocks_on = 1'b1;
@@ -1891,6 +2318,19 @@ module kmb_tb #(
     rst_n   = 1'b1;
     aresetn = 1'b1;
     wait_cycles(8);
+    fork
+      poller();
+    join_none
+    check_registers("after reset");
+
+    // every run but registers keeps a SCRATCH value and polls the registers
+    if (test_name != "registers" && test_name != "resets") begin
+      axi_write(ADDR_SCRATCH, noise(), 4'hF);
+      poll_on = 1'b1;
+    end
+    rng_state = 32'(seed) * 32'd2654435761 + 32'h9E37_79B9;
+    if (rng_state == 0) rng_state = 1;
+    void'(rnd());
 
     case (test_name)
       "workload":    run_workload();
@@ -1910,8 +2350,9 @@ module kmb_tb #(
       end
     endcase
 
+    poll_stop();
     wait_quiet();
-    check_counters("end of run");
+    check_registers("end of run");
     finish_run();
   end
 

@@ -12,9 +12,20 @@ failures=0
 
 for depth in 4 16; do
   obj=$build_root/depth_$depth
+  mkdir -p "$obj"
   echo "MATCH_QUEUE_DEPTH=$depth: building in $obj"
-  if ! verilator --binary --timing -j 4 --top-module kmb_tb -GMATCH_QUEUE_DEPTH=$depth \
-       -Mdir "$obj" rtl/*.sv tb/fakeram_256x64.sv tb/ICGx1_ASAP7_75t_R.sv tb/kmb_tb.sv \
+
+  # The bench may not override the block's parameters, so a copy of the top
+  # with another default stands in for rtl/kmb.sv here.
+  sed -E "s/(parameter int MATCH_QUEUE_DEPTH *= *)[0-9]+/\1$depth/" rtl/kmb.sv > "$obj/kmb.sv"
+  if ! grep -q "MATCH_QUEUE_DEPTH *= *$depth" "$obj/kmb.sv"; then
+    echo "MATCH_QUEUE_DEPTH=$depth: could not set the default in the copy of rtl/kmb.sv"
+    failures=$((failures + 1))
+    continue
+  fi
+  others=$(ls rtl/*.sv | grep -v '^rtl/kmb.sv$')
+  if ! verilator --binary --timing -j 4 --top-module kmb_tb \
+       -Mdir "$obj" $others "$obj/kmb.sv" tb/fakeram_256x64.sv tb/ICGx1_ASAP7_75t_R.sv tb/kmb_tb.sv \
        > "$obj.build.log" 2>&1; then
     echo "MATCH_QUEUE_DEPTH=$depth: build failed, see $obj.build.log"
     failures=$((failures + 1))
