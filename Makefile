@@ -1,0 +1,128 @@
+# ----------------------------------------------------------------------------
+# Makefile: Sibillini-KMB implementation flow
+# ----------------------------------------------------------------------------
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+# Pinned so that placement and repair give the same result on every machine
+NUM_CORES := 8
+export NUM_CORES
+
+ROOT         := $(abspath .)
+BUILD        := $(ROOT)/build
+PLATFORM_DIR := $(BUILD)/platform/asap7
+FLOW_DIR     := $(BUILD)/flow
+ORFS_WORK    := $(FLOW_DIR)/orfs
+ORFS_RESULTS := $(ORFS_WORK)/results/asap7/kmb/base
+ORFS_VARS    := $(ORFS_WORK)/objects/asap7/kmb/base/vars.tcl
+DESIGN_NAME   ?= kmb
+VERILOG_FILES ?= $(sort $(wildcard $(ROOT)/rtl/*.sv))
+
+# The platform's config.mk overwrites DONT_USE_CELLS, so it is given here.
+# DFFHQx4 has no scan twin.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(ROOT)/flow/config.mk \
+	PLATFORM_DIR=$(PLATFORM_DIR) \
+	WORK_HOME=$(ORFS_WORK) \
+	FLOW_VARIANT=base \
+	NUM_CORES=$(NUM_CORES) \
+	DESIGN_NAME=$(DESIGN_NAME) \
+	'VERILOG_FILES=$(VERILOG_FILES)' \
+	'DONT_USE_CELLS=$(DONT_USE_CELLS)'
+
+OPENROAD = FLOW_DIR=$(FLOW_DIR) ORFS_VARS=$(ORFS_VARS) \
+	openroad -no_init -no_splash -threads $(NUM_CORES) -exit
+
+.PHONY: platform synth scan floorplan place ci-flow check-floorplan cell-stats mode-slack \
+	check-withdrawn test-withdrawn test-check-floorplan test-flow-checks clean
+
+# ----------------------------------------------------------------------------
+# Kit
+# ----------------------------------------------------------------------------
+
+platform: $(PLATFORM_DIR)/GENERATED
+
+$(PLATFORM_DIR)/GENERATED: scripts/make_platform.sh
+	scripts/make_platform.sh $(PLATFORM_DIR)
+
+# ----------------------------------------------------------------------------
+# Synthesis (ORFS)
+# ----------------------------------------------------------------------------
+
+synth: $(FLOW_DIR)/1_synth.v
+
+$(FLOW_DIR)/1_synth.v: $(PLATFORM_DIR)/GENERATED flow/config.mk $(VERILOG_FILES)
+	@test -n "$(VERILOG_FILES)" || { echo "synth: no RTL in rtl/"; exit 1; }
+	mkdir -p $(FLOW_DIR)/logs
+	$(ORFS) $(ORFS_RESULTS)/1_2_yosys.v
+	rm -f $(ORFS_VARS)
+	$(ORFS) vars
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+	cp $(ORFS_WORK)/reports/asap7/kmb/base/synth_stat.txt $(FLOW_DIR)/1_synth_stat.txt
+	scripts/check_no_withdrawn.sh $@
+	grep -E "cells$$|Chip area" $(FLOW_DIR)/1_synth_stat.txt
+
+# ----------------------------------------------------------------------------
+# Scan swap, floorplan, placement (own OpenROAD stages)
+# ----------------------------------------------------------------------------
+
+scan: $(FLOW_DIR)/1_scan.odb
+
+$(FLOW_DIR)/1_scan.odb: $(FLOW_DIR)/1_synth.v flow/scan_swap.tcl flow/common.tcl
+	$(OPENROAD) flow/scan_swap.tcl 2>&1 | tee $(FLOW_DIR)/logs/1_scan.log
+
+floorplan: $(FLOW_DIR)/2_floorplan.odb
+
+$(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/1_scan.odb flow/floorplan.tcl flow/common.tcl flow/settings.tcl
+	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(FLOW_DIR)/logs/2_floorplan.log
+
+$(FLOW_DIR)/3_1_global_place.odb: $(FLOW_DIR)/2_floorplan.odb flow/place.tcl flow/common.tcl constraints/*.sdc
+	PLACE_UNTIL=global $(OPENROAD) flow/place.tcl 2>&1 | tee $(FLOW_DIR)/logs/3_1_global_place.log
+
+place: $(FLOW_DIR)/3_place.odb
+
+$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/3_1_global_place.odb flow/place.tcl
+	PLACE_UNTIL=detail $(OPENROAD) flow/place.tcl 2>&1 | tee $(FLOW_DIR)/logs/3_place.log
+
+# Clock tree, routing, ECO and the hand-off views follow as stages of their own.
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+ci-flow: $(FLOW_DIR)/3_1_global_place.odb
+	$(MAKE) --no-print-directory check-floorplan cell-stats CHECK_ODB=$(FLOW_DIR)/3_1_global_place_legal.odb
+
+CHECK_ODB ?= $(FLOW_DIR)/3_place.odb
+
+check-floorplan:
+	CHECK_ODB=$(CHECK_ODB) $(OPENROAD) scripts/check_floorplan.tcl
+
+cell-stats:
+	CHECK_ODB=$(CHECK_ODB) $(OPENROAD) scripts/cell_stats.tcl
+
+mode-slack:
+	for mode in func capture shift; do \
+		CHECK_ODB=$(CHECK_ODB) KMB_MODE=$$mode $(OPENROAD) scripts/mode_slack.tcl | grep -E "^$$mode:|ERROR"; \
+	done
+
+check-withdrawn: $(FLOW_DIR)/1_synth.v
+	scripts/check_no_withdrawn.sh $<
+
+test-withdrawn: $(PLATFORM_DIR)/GENERATED
+	tests/withdrawn_macro.sh
+
+test-check-floorplan:
+	tests/check_floorplan_bad.sh $(FLOW_DIR)/3_1_global_place_legal.odb
+
+test-flow-checks:
+	tests/flow_checks.sh $(FLOW_DIR)
+
+clean:
+	rm -rf $(FLOW_DIR)
