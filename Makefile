@@ -48,7 +48,28 @@ OPENROAD = FLOW_DIR=$(FLOW_DIR) ORFS_VARS=$(ORFS_VARS) \
 
 platform: $(PLATFORM_DIR)/GENERATED
 
-$(PLATFORM_DIR)/GENERATED: scripts/make_platform.sh
+# Stages depend on content stamps, not on the dates of their inputs
+STAMPS := $(BUILD)/stamps
+
+.PHONY: FORCE
+FORCE:
+
+$(STAMPS)/platform.sha: FORCE
+	@scripts/stamp.sh $@ scripts/make_platform.sh
+
+$(STAMPS)/synth.sha: FORCE
+	@scripts/stamp.sh $@ $(VERILOG_FILES) flow/config.mk
+
+$(STAMPS)/scan.sha: FORCE
+	@scripts/stamp.sh $@ flow/scan_swap.tcl flow/common.tcl flow/settings.tcl
+
+$(STAMPS)/floorplan.sha: FORCE
+	@scripts/stamp.sh $@ flow/floorplan.tcl flow/common.tcl flow/settings.tcl
+
+$(STAMPS)/place.sha: FORCE
+	@scripts/stamp.sh $@ flow/place.tcl flow/common.tcl flow/settings.tcl $(wildcard constraints/*.sdc)
+
+$(PLATFORM_DIR)/GENERATED: $(STAMPS)/platform.sha
 	scripts/make_platform.sh $(PLATFORM_DIR)
 
 # ----------------------------------------------------------------------------
@@ -57,7 +78,7 @@ $(PLATFORM_DIR)/GENERATED: scripts/make_platform.sh
 
 synth: $(FLOW_DIR)/1_synth.v
 
-$(FLOW_DIR)/1_synth.v: $(PLATFORM_DIR)/GENERATED flow/config.mk $(VERILOG_FILES)
+$(FLOW_DIR)/1_synth.v: $(PLATFORM_DIR)/GENERATED $(STAMPS)/synth.sha
 	@test -n "$(VERILOG_FILES)" || { echo "synth: no RTL in rtl/"; exit 1; }
 	mkdir -p $(FLOW_DIR)/logs
 	$(ORFS) $(ORFS_RESULTS)/1_2_yosys.v
@@ -74,20 +95,20 @@ $(FLOW_DIR)/1_synth.v: $(PLATFORM_DIR)/GENERATED flow/config.mk $(VERILOG_FILES)
 
 scan: $(FLOW_DIR)/1_scan.odb
 
-$(FLOW_DIR)/1_scan.odb: $(FLOW_DIR)/1_synth.v flow/scan_swap.tcl flow/common.tcl
+$(FLOW_DIR)/1_scan.odb: $(FLOW_DIR)/1_synth.v $(STAMPS)/scan.sha
 	$(OPENROAD) flow/scan_swap.tcl 2>&1 | tee $(FLOW_DIR)/logs/1_scan.log
 
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 
-$(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/1_scan.odb flow/floorplan.tcl flow/common.tcl flow/settings.tcl
+$(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/1_scan.odb $(STAMPS)/floorplan.sha
 	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(FLOW_DIR)/logs/2_floorplan.log
 
-$(FLOW_DIR)/3_1_global_place.odb: $(FLOW_DIR)/2_floorplan.odb flow/place.tcl flow/common.tcl constraints/*.sdc
+$(FLOW_DIR)/3_1_global_place.odb: $(FLOW_DIR)/2_floorplan.odb $(STAMPS)/place.sha
 	PLACE_UNTIL=global $(OPENROAD) flow/place.tcl 2>&1 | tee $(FLOW_DIR)/logs/3_1_global_place.log
 
 place: $(FLOW_DIR)/3_place.odb
 
-$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/3_1_global_place.odb flow/place.tcl
+$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/3_1_global_place.odb $(STAMPS)/place.sha
 	PLACE_UNTIL=detail $(OPENROAD) flow/place.tcl 2>&1 | tee $(FLOW_DIR)/logs/3_place.log
 
 # Clock tree, routing, ECO and the hand-off views follow as stages of their own.

@@ -15,6 +15,54 @@ odb   = "build/flow/6_final.odb"
 gds   = "build/flow/6_final.gds"
 
 # ------------------------------------------------------------------------------
+# Modes: one SDC, which takes the mode from SIGNOFF_MODE
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/kmb.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/kmb.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/kmb.sdc"]
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "core reset pin, asynchronous at the pin, sampled by the two-flop synchronizer u_core_reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["aresetn"]
+modes  = ["func"]
+reason = "AXI reset pin, asynchronous at the pin, sampled by the two-flop synchronizer u_axi_reset"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "aresetn"]
+modes  = ["shift", "capture"]
+reason = "test_mode bypasses both synchronizers, and the tester changes a reset pin only with the clocks stopped"
+
+# ------------------------------------------------------------------------------
+# Scan, added in the layout
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the chains are stitched after placement, so scan_in and scan_out are wired only in the layout"
+
+# ------------------------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------------------------
 
