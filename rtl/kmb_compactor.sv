@@ -247,7 +247,9 @@ module kmb_compactor (
 
   always_ff @(posedge clk) begin
     if (!stall) begin
-      held_slot <= placed;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        held_slot[slot] <= placed[slot];
+      end
       held_mask <= placed_mask;
       held_fill <= issue_fill;
     end

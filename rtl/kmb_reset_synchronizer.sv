@@ -9,16 +9,26 @@ module kmb_reset_synchronizer (
   output logic reset_out_n
 );
 
-  logic sync_first;
-  logic sync_second;
+  logic first_inverted;
+  logic second;
 
-  // No asynchronous clear: assertion also waits for a clock edge, because
-  // the scan flops of the kit have no reset pin.
-  always_ff @(posedge clk) begin
-    sync_first  <= reset_in_n;
-    sync_second <= sync_first;
-  end
+  // Kit flops are instantiated so that the first stage drives the second
+  // with no inverter between them. The library flop has only an inverting
+  // output, and the two inversions cancel. There is no asynchronous clear:
+  // assertion also waits for a clock edge, because the scan flops of the kit
+  // have no reset pin.
+  DFFHQNx1_ASAP7_75t_R sync_first (
+    .CLK (clk),
+    .D   (reset_in_n),
+    .QN  (first_inverted)
+  );
 
-  assign reset_out_n = test_mode ? reset_in_n : sync_second;
+  DFFHQNx1_ASAP7_75t_R sync_second (
+    .CLK (clk),
+    .D   (first_inverted),
+    .QN  (second)
+  );
+
+  assign reset_out_n = test_mode ? reset_in_n : second;
 
 endmodule

@@ -9,7 +9,7 @@ cd "$(dirname "$0")/.."
 out=build/work-verif/reset_xsim
 mkdir -p "$out"
 
-for model in tb/fakeram_256x64.sv tb/ICGx1_ASAP7_75t_R.sv; do
+for model in tb/fakeram_256x64.sv tb/ICGx1_ASAP7_75t_R.sv tb/DFFHQNx1_ASAP7_75t_R.sv; do
   if [[ ! -f $model ]]; then
     echo "RESET XSIM FAIL: simulation model $model missing"
     exit 1
@@ -17,7 +17,7 @@ for model in tb/fakeram_256x64.sv tb/ICGx1_ASAP7_75t_R.sv; do
 done
 
 if ! iverilog -g2012 -gsupported-assertions -o "$out/kmb_reset.vvp" -s kmb_reset_xsim_tb "$@" \
-     rtl/*.sv tb/fakeram_256x64.sv tb/ICGx1_ASAP7_75t_R.sv tests/kmb_reset_xsim_tb.sv \
+     rtl/*.sv tb/fakeram_256x64.sv tb/ICGx1_ASAP7_75t_R.sv tb/DFFHQNx1_ASAP7_75t_R.sv tests/kmb_reset_xsim_tb.sv \
      > "$out/iverilog.log" 2>&1; then
   grep -v 'sorry: constant selects' "$out/iverilog.log" | head -n 40
   echo "RESET XSIM FAIL: iverilog could not build the design, full log in $out/iverilog.log"

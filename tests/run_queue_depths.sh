@@ -25,7 +25,7 @@ for depth in 4 16; do
   fi
   others=$(ls rtl/*.sv | grep -v '^rtl/kmb.sv$')
   if ! verilator --binary --timing -j 4 --top-module kmb_tb \
-       -Mdir "$obj" $others "$obj/kmb.sv" tb/fakeram_256x64.sv tb/ICGx1_ASAP7_75t_R.sv tb/kmb_tb.sv \
+       -Mdir "$obj" $others "$obj/kmb.sv" tb/fakeram_256x64.sv tb/ICGx1_ASAP7_75t_R.sv tb/DFFHQNx1_ASAP7_75t_R.sv tb/kmb_tb.sv \
        > "$obj.build.log" 2>&1; then
     echo "MATCH_QUEUE_DEPTH=$depth: build failed, see $obj.build.log"
     failures=$((failures + 1))
