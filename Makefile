@@ -39,7 +39,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 OPENROAD = FLOW_DIR=$(FLOW_DIR) ORFS_VARS=$(ORFS_VARS) \
 	openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
-.PHONY: platform synth scan floorplan place ci-flow check-floorplan cell-stats mode-slack \
+.PHONY: ci platform synth scan floorplan place ci-flow check-floorplan cell-stats mode-slack picture \
 	check-withdrawn test-withdrawn test-check-floorplan test-flow-checks clean
 
 # ----------------------------------------------------------------------------
@@ -147,3 +147,31 @@ test-flow-checks:
 
 clean:
 	rm -rf $(FLOW_DIR)
+
+# ----------------------------------------------------------------------------
+# Continuous integration: the README's test command
+# ----------------------------------------------------------------------------
+
+SIGNOFF_CONFIG := signoff/kmb.toml
+
+ci:
+	python3 -m unittest discover -s model
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
+	tests/run_queue_depths.sh
+	tests/reset_xsim.sh
+	$(MAKE) --no-print-directory test-withdrawn
+	$(MAKE) --no-print-directory ci-flow
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_1_global_place_legal.odb --out $(BUILD)/signoff-early
+	$(MAKE) --no-print-directory test-check-floorplan test-flow-checks
+
+# ----------------------------------------------------------------------------
+# Layout picture for runs/
+# ----------------------------------------------------------------------------
+
+PICTURE_ODB ?= $(FLOW_DIR)/3_place.odb
+PICTURE_PNG ?= runs/kmb_placed.png
+
+picture:
+	PICTURE_ODB=$(PICTURE_ODB) PICTURE_BOXES=$(FLOW_DIR)/picture_boxes.txt \
+		openroad -no_init -no_splash -exit scripts/picture_boxes.tcl
+	$${PYTHON_EXE:-/opt/eda/bin/python3} scripts/layout_picture.py $(FLOW_DIR)/picture_boxes.txt $(PICTURE_PNG)

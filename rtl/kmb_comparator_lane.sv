@@ -121,7 +121,9 @@ module kmb_comparator_lane #(
       // -----------------------------------------------------------------------
 
       logic [3:0]       in_row;
-      logic [3:0]       above;
+      logic [3:0]       last_in_row;
+      logic [3:0]       column_beyond;
+      logic             last_beyond;
       logic [3:0][11:0] source_column;
       logic             any_in_row;
       logic             any_above;
@@ -138,11 +140,11 @@ module kmb_comparator_lane #(
       logic [11:0]      carry_column;
       logic             carry_use;
 
+      // The row pointer registers each record's row relation to the target
       always_comb begin
         for (int slot = 0; slot < 4; slot++) begin
           source_column[slot] = source_data[32*slot +: 12];
-          in_row[slot] = source_valid && source_data[32*slot+31] && source_data[32*slot+12 +: 7] == window_target[6:0];
-          above[slot]  = source_valid && source_data[32*slot+31] && source_data[32*slot+12 +: 7] > window_target[6:0];
+          in_row[slot]        = source_valid && source_data[32*slot+19];
         end
       end
 
@@ -157,16 +159,27 @@ module kmb_comparator_lane #(
         end
       end
 
+      // Every slot's column is compared with the window's last column, and
+      // the last in-row slot picks the result, to keep the column mux out of
+      // the step.
+      always_comb begin
+        for (int slot = 0; slot < 4; slot++) begin
+          last_in_row[slot]   = in_row[slot] && !(|(in_row >> (slot + 1)));
+          column_beyond[slot] = is_greater(source_column[slot], window_last_column);
+        end
+      end
+
       // A window is done once the source passes its last column, or the
       // source row has ended. On equal last columns only the word goes, and
       // its last record is carried to the next window, because the window's
       // last voxel may still pair with the first record of the next word.
       assign any_in_row     = |in_row;
-      assign any_above      = |above;
+      assign any_above      = source_valid && source_data[20];
+      assign last_beyond    = |(last_in_row & column_beyond);
       assign no_source      = source_absent || !window_target[7];
       assign skip           = source_valid && !any_in_row && !any_above;
-      assign source_done    = any_above || (source_last_column > window_last_column);
-      assign source_release = !any_above && (source_last_column <= window_last_column);
+      assign source_done    = any_above || last_beyond;
+      assign source_release = !any_above && !last_beyond;
       assign equal_release  = !any_above && (source_last_column == window_last_column);
       assign carry_use      = carry_live && !window_first;
 
@@ -360,6 +373,24 @@ module kmb_comparator_lane #(
   end
 
   assign idle = (pending_count == 4'd0);
+
+  // Magnitude compare written out as a flat sum of products, because the
+  // mapped carry chain is slow
+  function automatic logic is_greater(input logic [11:0] left, input logic [11:0] right);
+    logic [11:0] same;
+    logic        higher_same;
+    logic        result;
+    same   = ~(left ^ right);
+    result = 1'b0;
+    for (int position = 0; position < 12; position++) begin
+      higher_same = 1'b1;
+      for (int upper = position + 1; upper < 12; upper++) begin
+        higher_same = higher_same && same[upper];
+      end
+      result = result || (left[position] && !right[position] && higher_same);
+    end
+    return result;
+  endfunction
 
   function automatic logic [15:0] slot_index(input logic [15:0] base, input logic [13:0] base_next, input logic [1:0] slot);
     logic [2:0] low;

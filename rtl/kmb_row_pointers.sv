@@ -59,11 +59,16 @@ module kmb_row_pointers (
   logic [1:0]      closed_tiles;
   logic [2:0]      group_present;
   logic [2:0][1:0] group_bank;
+  logic [2:0][1:0] data_bank;
 
   logic [8:0]      pointer_ended;
   logic [8:0]      pointer_idle;
   logic            all_idle;
   logic            center_pop;
+
+  logic                 window_load;
+  logic [2:0][7:0]      next_target;
+  logic [2:0][2:0][7:0] copy_target;
 
   assign all_idle = &pointer_idle;
 
@@ -194,6 +199,18 @@ module kmb_row_pointers (
     end
   end
 
+  // The read data mux gets a copy of its own of the bank select, so that its
+  // fanout stays off the control paths. The keep attribute stops synthesis
+  // from merging the two copies.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      data_bank <= '0;
+    end else if (state == START && start_now) begin
+      data_bank <= start_bank;
+    end
+  end
+
   // A bank is released once the output bin has passed its tag plus one, and
   // every bank of the tile when its last output bin is done.
   always_comb begin
@@ -217,7 +234,7 @@ module kmb_row_pointers (
 
   always_comb begin
     for (int block = 0; block < 3; block++) begin
-      group_read_data[block] = read_data[group_bank[block]];
+      group_read_data[block] = read_data[data_bank[block]];
       group_grant[block]     = read_grant[group_bank[block]];
     end
   end
@@ -231,27 +248,33 @@ module kmb_row_pointers (
         assign pointer_read_valid[LANE] = group_present[block] && read_valid[group_bank[block]] &&
                                           read_pointer[group_bank[block]] == 2'(row);
 
-        kmb_row_pointer #(.DEPTH(BUFFER_DEPTH)) u_pointer (
-          .clk           (clk),
-          .reset_n       (reset_n),
-          .start         (start_now),
-          .start_present (start_found[block]),
-          .start_base    (bank_base[start_bank[block]]),
-          .hold          (state != RUN),
-          .bank_count    (bank_count[group_bank[block]]),
-          .bank_closed   (bank_closed[group_bank[block]]),
-          .read_request  (pointer_request[LANE]),
-          .read_address  (pointer_address[LANE]),
-          .read_grant    (pointer_grant[LANE]),
-          .read_valid    (pointer_read_valid[LANE]),
-          .read_data     (group_read_data[block]),
-          .head_valid    (source_valid[LANE]),
-          .head_data     (source_data[LANE]),
-          .head_index    (source_index[LANE]),
-          .ended         (pointer_ended[LANE]),
-          .absent        (source_absent[LANE]),
-          .idle          (pointer_idle[LANE]),
-          .pop           (pointer_pop[LANE])
+        kmb_row_pointer #(
+          .DEPTH    (BUFFER_DEPTH),
+          .CLASSIFY (LANE != CENTER)
+        ) u_pointer (
+          .clk             (clk),
+          .reset_n         (reset_n),
+          .start           (start_now),
+          .start_present   (start_found[block]),
+          .start_base      (bank_base[start_bank[block]]),
+          .hold            (state != RUN),
+          .bank_count      (bank_count[group_bank[block]]),
+          .bank_closed     (bank_closed[group_bank[block]]),
+          .read_request    (pointer_request[LANE]),
+          .read_address    (pointer_address[LANE]),
+          .read_grant      (pointer_grant[LANE]),
+          .read_valid      (pointer_read_valid[LANE]),
+          .read_data       (group_read_data[block]),
+          .target_row      (copy_target[block][row][6:0]),
+          .target_row_next (next_target[row][6:0]),
+          .target_load     (window_load),
+          .head_valid      (source_valid[LANE]),
+          .head_data       (source_data[LANE]),
+          .head_index      (source_index[LANE]),
+          .ended           (pointer_ended[LANE]),
+          .absent          (source_absent[LANE]),
+          .idle            (pointer_idle[LANE]),
+          .pop             (pointer_pop[LANE])
         );
       end
     end
@@ -306,7 +329,6 @@ module kmb_row_pointers (
   logic [1:0]       rest_first;
   logic [1:0]       group_last;
   logic             generate_window;
-  logic             window_load;
 
   assign head_data  = source_data[CENTER];
   assign head_index = source_index[CENTER];
@@ -344,12 +366,11 @@ module kmb_row_pointers (
   // Next window, one stage ahead of the three window copies
   logic                next_valid;
   logic                next_first;
-  logic [2:0][7:0]     next_target;
   logic [3:0]          next_slot_valid;
   logic [3:0][11:0]    next_column;
   logic [15:0]         next_index;
   logic [11:0]         next_last_column;
-  logic [1:0]          next_last_slot;
+  logic [15:0]         next_last_index;
   logic                next_free;
 
   assign window_load     = next_valid && (!window_valid[1] || window_advance);
@@ -394,19 +415,18 @@ module kmb_row_pointers (
       end
       next_index          <= head_index;
       next_last_column    <= head_data[32*group_last +: 12];
-      next_last_slot      <= group_last;
+      next_last_index     <= head_index + 16'(group_last);
     end
   end
 
   // Three window copies, one per pointer group
   logic [2:0]            copy_valid;
   logic [2:0]            copy_first;
-  logic [2:0][2:0][7:0]  copy_target;
   logic [2:0][3:0]       copy_slot_valid;
   logic [2:0][3:0][11:0] copy_column;
   logic [2:0][15:0]      copy_index;
   logic [2:0][11:0]      copy_last_column;
-  logic [2:0][1:0]       copy_last_slot;
+  logic [2:0][15:0]      copy_last_index;
 
   // The copies split the fanout to the lanes. The keep attribute stops
   // synthesis from merging them back into one register.
@@ -425,24 +445,22 @@ module kmb_row_pointers (
         copy_column[block]      <= next_column;
         copy_index[block]       <= next_index;
         copy_last_column[block] <= next_last_column;
-        copy_last_slot[block]   <= next_last_slot;
+        copy_last_index[block]  <= next_last_index;
       end
     end
   end
 
   // Records of a word have consecutive indices
-  always_comb begin
-    for (int block = 0; block < 3; block++) begin
-      window_valid[block]       = copy_valid[block];
-      window_first[block]       = copy_first[block];
-      window_target[block]      = copy_target[block];
-      window_slot_valid[block]  = copy_slot_valid[block];
-      window_column[block]      = copy_column[block];
-      window_last_column[block] = copy_last_column[block];
-      window_last_index[block]  = copy_index[block] + 16'(copy_last_slot[block]);
-      for (int slot = 0; slot < 4; slot++) begin
-        window_index[block][slot] = copy_index[block] + 16'(slot);
-      end
+  for (genvar block = 0; block < 3; block++) begin : g_window_out
+    assign window_valid[block]       = copy_valid[block];
+    assign window_first[block]       = copy_first[block];
+    assign window_target[block]      = copy_target[block];
+    assign window_slot_valid[block]  = copy_slot_valid[block];
+    assign window_column[block]      = copy_column[block];
+    assign window_last_column[block] = copy_last_column[block];
+    assign window_last_index[block]  = copy_last_index[block];
+    for (genvar slot = 0; slot < 4; slot++) begin : g_slot
+      assign window_index[block][slot] = copy_index[block] + 16'(slot);
     end
   end
 
