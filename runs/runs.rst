@@ -1,0 +1,47 @@
+.. ----------------------------------------------------------------------------
+.. runs.rst: table of the kmb implementation runs
+.. ----------------------------------------------------------------------------
+
+==========
+Run table
+==========
+
+1 Runs
+======
+
+Every run of the flow that decided something is listed in the table below,
+in order. Timing is at SS (0.63 V, 100 C) with the 5% derates and the clock
+uncertainties of the SDC. Up to placement the clocks are ideal and the
+parasitics are the placement estimate. Overflow is the global placer's
+final density overflow. Area is the placed standard-cell area. No run has
+reached routing, so the DRC column holds a dash. Runs marked private were placed
+from a snapshot of the RTL in a build folder of their own.
+
+.. table:: Runs
+
+   ==============================  ========  ===========  ========  ========  =========  ========  ========  =====  =========  ====================
+   Run                             Commit    Stage        core WNS  AXI WNS   TNS        Hold      Overflow  DRC    Area       Record
+                                                          (ps)      (ps)      (ns)       (ps)                       (um2)
+   ==============================  ========  ===========  ========  ========  =========  ========  ========  =====  =========  ====================
+   first placement                 dde69c2   placement    -304.1    +345.3    -453.9     +25.2     0.0997    –      20,923     first_placement
+   clock tree trial                dde69c2   clock tree   -347.9    +186.2    -789.0     -34.0               –      21,744     (below)
+   snapshot before the step fix    private   placement    -156.4              -227.1                         –      20,993     timing_loop
+   row relation registered         private   placement    -120.3              -130.8                         –                 timing_loop
+   plus flat column compares       private   placement    -201.1              -137.1                         –                 timing_loop
+   without the index adder         private   placement    -121.7              -38.7      +25                 –      21,147     timing_loop
+   circular row buffer             private   placement    -257.2              -158.9                         –                 timing_loop
+   placement of the landed RTL     333ff58   placement    -189.3    +354.0    -353.5     +25.4     0.1000    –      21,343     timing_loop
+   ==============================  ========  ===========  ========  ========  =========  ========  ========  =====  =========  ====================
+
+2 Clock tree trial
+==================
+
+The clock-tree stage was tried on the first placement, with the macro clock
+pins on the register tree and clock wires estimated on M5. It is not yet a
+stage of the committed flow. At SS the core_clk tree reached 10,737 sinks
+with an insertion delay of 315 to 392 ps, a skew of 76.9 ps against the
+30 ps target, and the macros 31 to 64 ps later than the mean. The axi_clk
+tree had 2.1 ps of skew, and the two trees' means were 15.7 ps apart, within
+the target. Registers at the ports lay within 22.5 ps of the mean. Setup
+after the tree was -347.9 ps on core_clk, so hold was not repaired and the
+run was not routed.
