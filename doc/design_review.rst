@@ -27,7 +27,7 @@ each covering test with its result.
          absent and nine of the 26 offsets are lost for            b + 1 is closed or absent.
          those rows.
 
-   R2    Three rows of 64 aligned voxels in one bin. A   high      The two-word row buffer is kept. Each lane      Bench runs dense (rate printed)
+   R2    Three rows of 64 aligned voxels in one bin. A   high      The row buffer holds four words. Each lane      Bench runs dense (rate printed)
          window needs the next source word before it               carries the last output voxel and last source   and workload (at least 0.8).
          closes, so each pointer has one read in flight            record of its previous step, so a window
          and the three pointers of a bank collide at               closes on its own word, the word is freed at

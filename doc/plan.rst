@@ -49,8 +49,9 @@ zero.
 ------------
 
 Data pass through the units in the order of the table below. The cell counts
-are estimates. They add up to about 44,000 synthesized cells, and the clock
-tree, scan and repair bring the placed count to about 50,000.
+are the planning estimates, which add up to about 44,000 synthesized cells.
+The built block is larger: its first complete synthesis gave 87,756 cells and
+the current one 91,470, and section 9.3 records the consequence.
 
 .. table:: Units
 
@@ -62,7 +63,7 @@ tree, scan and repair bring the placed count to about 50,000.
    Plane banks       kmb_plane_bank                one macro pair each, port arbiter for the   4,500
                      (u_bank_0 to u_bank_3)        writer and three pointers
    Row pointers      kmb_row_pointers              output-row sequencer, nine                  8,000
-                     (u_pointers)                  kmb_row_pointer with two-word row buffers
+                     (u_pointers)                  kmb_row_pointer with four-word row buffers
    Comparator array  kmb_comparator_array          nine kmb_comparator_lane, window advance    7,000
                      (u_comparators)
    Match queues      kmb_match_queue               MATCH_QUEUE_DEPTH entries per lane, up to   9,000
@@ -129,6 +130,17 @@ output row. Pointer (0, 0) walks the output row itself and supplies the output
 window of four voxels to all nine lanes. The window register is kept in three
 copies, one for each db group, to split the fanout of 36 comparator inputs.
 
+Each pointer has a row buffer of four words. With two words, a pointer's loop
+from a read to the release of its word takes four cycles, so it delivers at
+most half a word per cycle, and the workload ran at 0.68 voxels per cycle
+against 0.885 with four words. Each buffered record keeps only its column,
+row and slot-valid flag (20 bits). The pointer also registers, with its head
+word, which records sit in its target row and whether any record lies beyond
+it, for the current and the next target row, so that the lanes compare
+columns only. Because the writer drops every record whose key does not
+increase, the last valid record of a word decides whether the word reaches
+beyond the target row.
+
 3.4 Comparator lanes and match queues
 -------------------------------------
 
@@ -136,9 +148,11 @@ Lane l = 3(db + 1) + (dr + 1) compares the window with four source records
 from its pointer's row buffer, together with the last output voxel and the
 last source record of its previous step. A window can therefore close on its
 own source word. The word is released at once and the pointer requests the
-next word in the same step. Each pointer thus has two reads in flight. A lane
-is done with a window when its source row is exhausted or its largest source
-column reaches the window's largest column. Slots whose flag is clear or whose
+next word in the same step. A lane is done with a window when its source row
+is exhausted or its largest source column exceeds the window's largest
+column. When the two largest columns are equal, only the word is released and
+its last record is carried to the next window, because the next word's first
+record can still pair with the window's last voxel. Slots whose flag is clear or whose
 row is not the lane's target row are masked. Lane (0, 0) takes the window
 itself as its source, emits both directions of a pair in one row, and never
 emits the center.
@@ -358,11 +372,13 @@ synchronizers as described in section 6.2.
 8.1 Outline
 -----------
 
-The first outline is about 250 x 125 um, a rectangle of 2:1 with its long edge
-south. It follows from 8,427 um2 of macros and about 8,400 um2 of standard
+The first outline was planned at about 250 x 125 um, a rectangle of 2:1 with
+its long edge south, from 8,427 um2 of macros and about 8,400 um2 of standard
 cells at 54% starting utilization, counted as standard cells with scan flops
-plus macros over the core area (section 9.1). The outline is fixed at RTL
-freeze from the measured area.
+plus macros over the core area (section 9.1). The floorplan stage sizes the
+outline from the measured area instead. With the current netlist the core is
+276.3 x 138.2 um and the die 278.5 x 140.4 um, at 54.0%. The outline is fixed
+at RTL freeze from the measured area.
 
 8.2 Regions
 -----------
@@ -467,8 +483,6 @@ at its registers.
    Voxel inputs to the first register, and vox_ready   943 - 360 - 28 ps           555 ps
    Map head registers to the pins, and map_ready       943 - 380 - 28 ps           535 ps
    AXI4-Lite ports to and from registers               1886 - 900 - 55 ps          931 ps
-   axil_awvalid and axil_wvalid to axil_awready and    1886 - 900 - 900 - 55 ps    31 ps
-   axil_wready
    Macro input registers to the macro pins             943 - 28 - 55 ps            860 ps
    Macro output to the row buffer or prefetch stage    943 - 28 - 240 ps           675 ps
    Between core_clk and axi_clk, either way            943 ps less the capture     888 ps
@@ -483,21 +497,25 @@ input registers sit in the channel next to the macro pins, so their paths are
 limited by the macro hold time of 55 ps plus 8 ps of uncertainty rather than
 by setup, and they may need delay cells.
 
-A write on the AXI4-Lite port is accepted in the cycle in which both
-axil_awvalid and axil_wvalid are high, so axil_awready and axil_wready depend
-on them within the cycle. That path crosses the block from pin to pin with 31
-ps before derates, which leaves room for little more than one gate. It is the
-first path to check in each timing run.
+An AXI4-Lite write is accepted with readies that come from a flop, one
+cycle after both valids are seen. A same-cycle accept would run from pin to
+pin with 1886 - 900 - 900 - 55 = 31 ps, which is not enough for the input
+buffer, one gate and the output buffer.
 
 9.3 Sizing parameter
 --------------------
 
 MATCH_QUEUE_DEPTH sets the entries of each match queue, from 4 to 16. The
-first synthesis is run at 8, and the depth is then set to the value whose
-placed count comes nearest to 50,000. One entry more in each queue adds 360
-flops (nine queues of 40 bits) and their multiplexers. Where two depths come
-equally near, the deeper one is taken, because it helps the clustered case of
-section 10. The value is 8 (trial value; the run records give the count).
+rule was to synthesize at 8 and then take the depth whose placed count comes
+nearest to 50,000. Each queue of four interleaved banks maps to about 919
+cells at depth 4, 1,388 at 8 and 1,731 at 16, so the whole range moves the
+block by less than 8,000 cells, while the placed count at depth 8 is 103,480
+instances (97,106 standard cells). No depth comes near 50,000. Depth 4 would
+save about 4,200 cells and drops the workload rate to 0.63 voxels per cycle,
+below the required 0.8, so the depth stays at 8 (0.80). The count is listed
+as an open miss. Its cause is the size of the comparator lanes (the 48
+column compares of each lane), the four-word row buffers and the compactor,
+against estimates that assumed far leaner units.
 
 10 Throughput
 =============
