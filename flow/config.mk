@@ -36,7 +36,11 @@ export SYNTH_HDL_FRONTEND     = slang
 export SYNTH_HIERARCHICAL     = 0
 export SYNTH_ARGS             = -noabc
 export ABC_AREA               = 0
-export ABC_CLOCK_PERIOD_IN_PS = 943
+
+# ABC maps without wires, and placement adds about a quarter to the step of
+# the pointers and lanes, so it is given 700 ps for the 943 ps clock. That
+# took placed TNS from -353 ns to -71 ns for 0.6% more cells.
+export ABC_CLOCK_PERIOD_IN_PS = 700
 
 # The stock adder map (FAx1, HAxp5) gives slow carry chains at this period.
 export ADDER_MAP_FILE         =

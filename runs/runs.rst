@@ -31,6 +31,7 @@ from a snapshot of the RTL in a build folder of their own.
    without the index adder         private   placement    -121.7              -38.7      +25                 –      21,147     timing_loop
    circular row buffer             private   placement    -257.2              -158.9                         –                 timing_loop
    placement of the landed RTL     333ff58   placement    -189.3    +354.0    -353.5     +25.4     0.1000    –      21,343     timing_loop
+   placement with ABC at 700 ps    ABC700    placement    -157.1    +424.3    -70.8      +24.9     0.0996    –      21,151     (below)
    ==============================  ========  ===========  ========  ========  =========  ========  ========  =====  =========  ====================
 
 2 Clock tree trial
@@ -45,3 +46,15 @@ tree had 2.1 ps of skew, and the two trees' means were 15.7 ps apart, within
 the target. Registers at the ports lay within 22.5 ps of the mean. Setup
 after the tree was -347.9 ps on core_clk, so hold was not repaired and the
 run was not routed.
+
+3 ABC target
+============
+
+ABC maps the netlist without wires and took its 943 ps target as met, so it
+built the row compares of the pointers as ripple chains of majority gates
+that placement then left 189 ps short. Given 700 ps, it gave the placed
+design -157.1 ps of worst slack and cut the total from -353.5 ns to -70.8 ns,
+for 91,996 synthesized cells against 91,470. The worst path is still the
+bank word's row compare into ``head_above``, with six MAJx2 gates in a row
+after the macro's 240 ps. Placed in a build folder of its own from the RTL
+of 333ff58, with only the ABC target changed.
