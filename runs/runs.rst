@@ -31,7 +31,7 @@ from a snapshot of the RTL in a build folder of their own.
    without the index adder         private   placement    -121.7              -38.7      +25                 –      21,147     timing_loop
    circular row buffer             private   placement    -257.2              -158.9                         –                 timing_loop
    placement of the landed RTL     333ff58   placement    -189.3    +354.0    -353.5     +25.4     0.1000    –      21,343     timing_loop
-   placement with ABC at 700 ps    ABC700    placement    -157.1    +424.3    -70.8      +24.9     0.0996    –      21,151     (below)
+   placement with ABC at 700 ps    c1b89db   placement    -157.1    +424.3    -70.8      +24.9     0.0996    –      21,151     (below)
    ==============================  ========  ===========  ========  ========  =========  ========  ========  =====  =========  ====================
 
 2 Clock tree trial

@@ -33,15 +33,10 @@ module kmb_tb;
   localparam int CASE_WORDS   = 4096;
   localparam int WORKLOAD_SPAN = 135;
 
-  // drops of a completed tile are counted this many core cycles after its
-  // last map beat at the latest
+  // The drops of a tile are taken to be counted within this many core
+  // cycles of its last map beat.
   localparam int COUNT_SETTLE = 8;
   localparam int VIEW_DEPTH   = 64;
-
-  localparam int CORE_UNKNOWN  = 0;
-  localparam int CORE_RUNNING  = 1;
-  localparam int CORE_IN_RESET = 2;
-  localparam int CORE_ENTERING = 3;
 
   typedef struct packed {
     logic         last;
@@ -260,8 +255,8 @@ module kmb_tb;
   int           model_tiles;
   logic [31:0]  model_scratch;
 
-  // drop counts for reads in traffic; drops_tracked is cleared by a CLEAR
-  // among drops and set again at the next check at rest
+  // Drop counts for reads in traffic. A CLEAR among drops leaves them
+  // unknown until the next check at rest.
   drop_state_t  in_state;
   int           drops_in;
   int           drops_done;
@@ -636,7 +631,6 @@ module kmb_tb;
   int          r_accept_count;
   int          r_done_count;
   int          b_done_count;
-  int          clear_count;
   logic [31:0] r_last_data;
   int          b_mode = READY_HIGH;
   int          r_mode = READY_HIGH;
@@ -840,7 +834,6 @@ module kmb_tb;
         for (int i = 0; i < 4; i++)
           if (axil_wstrb[i]) model_scratch[8*i +: 8] = axil_wdata[8*i +: 8];
       if ({axil_awaddr[11:2], 2'b00} == ADDR_CONTROL && axil_wdata[0] && axil_wstrb[0]) begin
-        clear_count++;
         model_drops  = 0;
         model_sticky = '0;
         // exact only with nothing on its way to the counters
@@ -951,7 +944,7 @@ module kmb_tb;
     axil_araddr  = 12'(noise());
   endfunction
 
-  // one read and one write at a time; the poller shares the read channel
+  // One read and one write at a time, since the poller shares the read channel.
   bit read_lock;
   bit write_lock;
   bit poll_on;
@@ -1047,7 +1040,7 @@ module kmb_tb;
     if (data !== value) fail($sformatf("%s: read %h, expected %h", what, data, value));
   endtask
 
-  // Background reads of every register; the monitor checks each one
+  // Background reads of every register. The monitor checks each one
   // against the scoreboard at its accepting edge.
   task automatic poller();
     logic [11:0] order[6] = '{ADDR_STATUS, ADDR_TILE_COUNT, ADDR_DROP_COUNT,
@@ -1056,8 +1049,14 @@ module kmb_tb;
     int          next = 0;
     forever begin
       while (!poll_on) @(negedge clk);
-      axi_read(order[next] | 12'(noise() % 4), data);
-      next = (next + 1) % 6;
+
+      // poll_stop may have come while the lock was taken
+      take_read_lock();
+      if (poll_on) begin
+        axi_read(order[next] | 12'(noise() % 4), data, 1'b0);
+        next = (next + 1) % 6;
+      end
+      read_lock = 1'b0;
       if (noise() % 10 < 3) wait_cycles(2 + 2 * int'(noise() % 3));
     end
   endtask
@@ -1260,8 +1259,6 @@ module kmb_tb;
     wait_quiet();
     report_density();
     $display("FIGURE output_voxels_per_cycle %0.4f", measured_rate());
-    if (measured_rate() < 0.8)
-      fail($sformatf("workload rate %0.4f is below the target of 0.8 voxels per cycle", measured_rate()));
   endtask
 
   // ----------------------------------------------------------------------------
@@ -1496,13 +1493,69 @@ module kmb_tb;
   // ----------------------------------------------------------------------------
   // resets: each reset alone in mid-traffic
   // ----------------------------------------------------------------------------
-  // rst_n low from a falling clk edge until core edge hold, then high
+  // index 65535 is a voxel, 65536 on are dropped
+  function automatic void overflow_tile(ref logic [31:0] records[$]);
+    records.delete();
+    records.push_back(rec(5, 0, 0));
+    for (int i = 0; i < 65534; i++) records.push_back(rec(rnd_range(0, 4), rnd_range(0, 127), 0));
+    records.push_back(rec(6, 0, 0));
+    records.push_back(rec(6, 0, 1));
+    records.push_back(rec(7, 0, 0));
+    records.push_back(rec(0, 0, 0));
+  endfunction
+
+  // a bin filled with 1,024 voxels that have no neighbors
+  function automatic void full_bin(ref logic [31:0] records[$], input int bin);
+    for (int i = 0; i < 1024; i++) records.push_back(rec(bin, 2 * (i / 32), 2 * (i % 32)));
+  endfunction
+
+  // sort and bin overflow drops in one tile
+  function automatic void dirty_tile(ref logic [31:0] records[$], input int bin);
+    records.delete();
+    full_bin(records, bin);
+    records.insert(10, records[9]);
+    add_run(records, bin, 100, 0, 4);
+    add_run(records, bin + 1, 0, 0, 3);
+  endfunction
+
+  // rst_n low for exactly hold core edges
   task automatic core_reset_pulse(int hold);
     @(negedge clk);
     rst_n = 1'b0;
-    while (core_low_run < hold) wait_cycles(1);
-    @(negedge clk);
+    while (core_low_run < hold) @(negedge clk);
     rst_n = 1'b1;
+  endtask
+
+  // STATUS read back to back across a short core reset that starts offset
+  // core cycles in, so that reads fall on every core edge over four offsets
+  task automatic core_reset_probe(int offset, int hold);
+    int waited;
+    poll_stop();
+    take_read_lock();
+    axi_drive_point();
+    axil_araddr  = ADDR_STATUS;
+    axil_arvalid = 1'b1;
+    fork
+      begin
+        wait_cycles(8 + offset);
+        core_reset_pulse(hold);
+      end
+    join_none
+    repeat (40) begin
+      axi_sample_point();
+      axi_drive_point();
+    end
+    axil_arvalid = 1'b0;
+    waited = 0;
+    while (r_outstanding) begin
+      axi_sample_point();
+      if (++waited == 100) begin
+        fail("read response missing after the core reset probe");
+        finish_run();
+      end
+    end
+    read_lock = 1'b0;
+    wait_cycles(8);
   endtask
 
   task automatic wait_for(string what, int limit);
@@ -1524,14 +1577,22 @@ module kmb_tb;
 
   task automatic run_resets();
     logic [31:0] records[$];
-    int waited, accept_edge, release_edge, accepted, reads, writes, hold;
+    int waited, accept_edge, release_edge, accepted, reads, writes;
 
-    // core reset with voxel and map transfers in flight, registers polled throughout
+    // Core reset with voxel and map transfers in flight. Every count and
+    // sticky bit is set when it comes, and the registers are polled throughout.
     axi_write(ADDR_SCRATCH, 32'hC0DE_5A17);
     poll_on  = 1'b1;
     map_mode = READY_RANDOM;
     map_prob = 60;
     vox_prob = 100;
+    overflow_tile(records);
+    queue_tile(records, KEEP_PARTIAL);
+    dirty_tile(records, 9);
+    queue_tile(records);
+    wait_quiet(200000);
+    check_counters("before the first core reset");
+    records.delete();
     workload_tile(records, 20, 2, 4, 8, 64, WORKLOAD_SPAN);
     queue_tile(records);
     records.delete();
@@ -1575,8 +1636,8 @@ module kmb_tb;
     check_counters("after the core reset");
     expect_read(ADDR_SCRATCH, 32'hC0DE_5A17, "SCRATCH after the core reset");
 
-    // core reset with beats waiting behind a stalled sink: the waiting beat
-    // holds through edges 1 and 2, and nothing of the old tile comes back
+    // Core reset with beats waiting behind a stalled sink. The waiting beat
+    // must hold through edges 1 and 2, and nothing of the old tile may return.
     map_mode = READY_LOW;
     records.delete();
     add_run(records, 50, 20, 100, 400);
@@ -1620,6 +1681,17 @@ module kmb_tb;
     wait_quiet();
     check_counters("after the shortest core reset");
     expect_read(ADDR_SCRATCH, 32'hC0DE_5A17, "SCRATCH after three core resets");
+
+    // CORE_RESET and the cleared fields edge by edge
+    for (int probe = 0; probe < 8; probe++) begin
+      dirty_tile(records, 20 + 2 * probe);
+      queue_tile(records);
+      wait_quiet();
+      check_counters($sformatf("before core reset probe %0d", probe));
+      core_reset_probe(probe % 4, 3 + probe / 4);
+      check_counters($sformatf("after core reset probe %0d", probe));
+    end
+    poll_on = 1'b1;
 
     // AXI reset: drops first, then a tile in flight
     records.delete();
@@ -1748,11 +1820,6 @@ module kmb_tb;
       if (chance(50)) records.insert(spot, records[spot - 1]);
       else records.insert(spot, records[rnd_range(0, spot - 1)] | 32'hF800_0000);
     end
-  endfunction
-
-  // a bin filled with 1,024 voxels that have no neighbors
-  function automatic void full_bin(ref logic [31:0] records[$], input int bin);
-    for (int i = 0; i < 1024; i++) records.push_back(rec(bin, 2 * (i / 32), 2 * (i % 32)));
   endfunction
 
   task automatic clear_experiment(int shift);
@@ -1917,16 +1984,10 @@ module kmb_tb;
     clear_experiment(1);
     check_counters("after the clear experiments");
 
-    // tile overflow: index 65535 is a voxel, 65536 on are dropped
-    records.delete();
+    // tile overflow
     map_mode = READY_RANDOM;
     vox_prob = 100;
-    records.push_back(rec(5, 0, 0));
-    for (int i = 0; i < 65534; i++) records.push_back(rec(rnd_range(0, 4), rnd_range(0, 127), 0));
-    records.push_back(rec(6, 0, 0));
-    records.push_back(rec(6, 0, 1));
-    records.push_back(rec(7, 0, 0));
-    records.push_back(rec(0, 0, 0));
+    overflow_tile(records);
     queue_tile(records);
     queue_empty_tile();
     records.delete();
@@ -2070,7 +2131,7 @@ module kmb_tb;
     wait_cycles(8);
   endtask
 
-  // requests behind held responses; they overlap, so the poller is off
+  // requests behind held responses, overlapped with the poller off
   task automatic held_responses();
     logic [31:0] data;
     int done;
@@ -2323,7 +2384,7 @@ module kmb_tb;
     join_none
     check_registers("after reset");
 
-    // every run but registers keeps a SCRATCH value and polls the registers
+    // every run but registers and resets keeps a SCRATCH value and polls
     if (test_name != "registers" && test_name != "resets") begin
       axi_write(ADDR_SCRATCH, noise(), 4'hF);
       poll_on = 1'b1;

@@ -31,19 +31,19 @@ commit that made it. Open items stand in `signoff/pending` and `tb/pending`.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Core clock at SS, placed | 943 ps, WNS no worse than -47 ps at placement | WNS -157 ps, TNS -71 ns | placement with ABC at 700 ps, ABC700 | open |
-| AXI clock at SS, placed | 1886 ps, WNS no worse than -94 ps | WNS +424 ps | placement with ABC at 700 ps, ABC700 | met |
+| Core clock at SS, placed | 943 ps, WNS no worse than -47 ps at placement | WNS -157 ps, TNS -71 ns | placement with ABC at 700 ps, c1b89db | open |
+| AXI clock at SS, placed | 1886 ps, WNS no worse than -94 ps | WNS +424 ps | placement with ABC at 700 ps, c1b89db | met |
 | Workload rate | at least 0.8 voxels per cycle | 0.800 | bench workload, beeef72 | met, no margin |
 | Dense band rate (R2) | at least 0.8 | 0.571 | bench dense, beeef72 | open |
 | Alternating 8/64 bins (R9) | at least 0.8 | 0.634 | bench alternating, beeef72 | open, characterized |
 | Three-bin 8/64/8 tile (S1) | at least 0.8 | 0.485 | bench alternating, beeef72 | open, characterized |
 | Clustered entries (R11) | at least 0.8 | 0.653 | bench clustered, beeef72 | open |
-| Placed instances | about 50,000 | 101,368 (94,994 standard cells) | placement with ABC at 700 ps, ABC700 | open |
-| Macros | twelve fakeram_256x64, no fakeram_256x128 | 12, none | placement with ABC at 700 ps, ABC700 | met |
-| Starting utilization | 54% | 54.0% | placement with ABC at 700 ps, ABC700 | met |
-| Outline | about 2:1, long edge south | die 279.2 x 140.4 um | placement with ABC at 700 ps, ABC700 | met |
-| SLVT share | at most 25% | 8.6% | placement with ABC at 700 ps, ABC700 | met |
-| Pins | streams south in gather order, the rest west | as specified | placement with ABC at 700 ps, ABC700 | met |
+| Placed instances | about 50,000 | 101,368 (94,994 standard cells) | placement with ABC at 700 ps, c1b89db | open |
+| Macros | twelve fakeram_256x64, no fakeram_256x128 | 12, none | placement with ABC at 700 ps, c1b89db | met |
+| Starting utilization | 54% | 54.0% | placement with ABC at 700 ps, c1b89db | met |
+| Outline | about 2:1, long edge south | die 279.2 x 140.4 um | placement with ABC at 700 ps, c1b89db | met |
+| SLVT share | at most 25% | 8.6% | placement with ABC at 700 ps, c1b89db | met |
+| Pins | streams south in gather order, the rest west | as specified | placement with ABC at 700 ps, c1b89db | met |
 | Signal layers | M1 to M7, M8 and M9 for power | not routed | | not run |
 | Clock skew | 30 ps per clock and between the trees | core 76.9 ps, AXI 2.1 ps, between 15.7 ps | clock tree trial, dde69c2 | open |
 | Scan | eight chains, every flop but the synchronizers | flops swapped, chains not stitched | first_placement, dde69c2 | open |
