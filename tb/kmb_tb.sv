@@ -1311,6 +1311,30 @@ module kmb_tb;
             add_run(records, first_bin + b, 3 * pair + r, 100 + 200 * g, 4);
   endfunction
 
+  // A long row nearly fills the FIFO, and two aligned rows of four end the
+  // tile. Over the bursts and fifo runs together the long row grows by two
+  // voxels a pass, so that in some pass the FIFO fills between the two rows
+  // and the last comparison leaves matches waiting behind a full queue.
+  task automatic end_bursts(int first_fill);
+    logic [31:0] records[$];
+    vox_prob = 100;
+    for (int pass = 0; pass < 13; pass++) begin
+      map_mode = READY_LOW;
+      records.delete();
+      add_run(records, 10, 5, 200, first_fill + 4 * pass);
+      add_run(records, 12, 40, 1000, 4);
+      add_run(records, 12, 41, 1000, 4);
+      queue_tile(records);
+      wait_vox_sent(20000);
+      records.delete();
+      add_run(records, 60, 7, 300, 6);
+      queue_tile(records);
+      wait_cycles(4500);
+      map_mode = READY_HIGH;
+      wait_quiet();
+    end
+  endtask
+
   task automatic run_bursts();
     logic [31:0] records[$];
     map_mode = READY_HIGH;
@@ -1338,8 +1362,9 @@ module kmb_tb;
     wait_cycles(400);
     map_mode = READY_HIGH;
     wait_quiet();
-  endtask
 
+    end_bursts(750);
+  endtask
   // ----------------------------------------------------------------------------
   // tiles: back-to-back tiles, empty and short tiles behind a held sink
   // ----------------------------------------------------------------------------
@@ -1359,6 +1384,20 @@ module kmb_tb;
     for (int i = 0; i < count; i++)
       records.push_back(rec(bin + i / 4, row + i % 2, col + i % 3));
     records.sort();
+  endfunction
+
+  // Rows of one to five voxels at varied gaps, so that a bank word holds
+  // records of two or three rows. Rows next to a multiple of eight are
+  // taken more often, to cross the bit boundaries of the row number.
+  function automatic void stepped_tile(ref logic [31:0] records[$], input int first_bin, int bin_count);
+    int first_col = rnd_range(0, 4087);
+    records.delete();
+    for (int b = 0; b < bin_count; b++)
+      for (int r = 0; r < 128; r++) begin
+        int phase = r % 8;
+        if (chance(phase >= 6 || phase <= 1 ? 70 : 25))
+          add_row(records, first_bin + b, r, rnd_range(1, 5), first_col, 8);
+      end
   endfunction
 
   task automatic run_tiles();
@@ -1436,6 +1475,15 @@ module kmb_tb;
       map_mode = READY_RANDOM;
     end
     wait_quiet();
+
+    // short rows in neighbor bins
+    map_mode = READY_HIGH;
+    vox_prob = 100;
+    for (int i = 0; i < 24; i++) begin
+      stepped_tile(records, rnd_range(0, 253), rnd_range(2, 3));
+      queue_tile(records);
+    end
+    wait_quiet();
   endtask
 
   // ----------------------------------------------------------------------------
@@ -1488,6 +1536,8 @@ module kmb_tb;
     if (map_run_max < 260)
       fail($sformatf("full FIFO drained with a longest run of %0d beats, expected 260", map_run_max));
     note($sformatf("full FIFO drained in a run of %0d beats", map_run_max));
+
+    end_bursts(752);
   endtask
 
   // ----------------------------------------------------------------------------
