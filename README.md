@@ -24,7 +24,8 @@ name, and taps.
 ## Status
 
 The block is **not signed off**. RTL, testbench, constraints and the flow
-through placement are in place. The clock tree, routing and the complete
+through placement are in place, and `make ci` passes on a clean clone in
+about an hour. The clock tree, routing and the complete
 sign-off run have not yet produced a verdict. The table below gives each
 target of the specification against the latest measurement, with the run and
 commit that made it. Open items stand in `signoff/pending` and `tb/pending`.
@@ -33,11 +34,11 @@ commit that made it. Open items stand in `signoff/pending` and `tb/pending`.
 |---|---|---|---|---|
 | Core clock at SS, placed | 943 ps, WNS no worse than -47 ps at placement | WNS -157 ps, TNS -71 ns | placement with ABC at 700 ps, c1b89db | open |
 | AXI clock at SS, placed | 1886 ps, WNS no worse than -94 ps | WNS +424 ps | placement with ABC at 700 ps, c1b89db | met |
-| Workload rate | at least 0.8 voxels per cycle | 0.800 | bench workload, beeef72 | met, no margin |
-| Dense band rate (R2) | at least 0.8 | 0.571 | bench dense, beeef72 | open |
-| Alternating 8/64 bins (R9) | at least 0.8 | 0.634 | bench alternating, beeef72 | open, characterized |
-| Three-bin 8/64/8 tile (S1) | at least 0.8 | 0.485 | bench alternating, beeef72 | open, characterized |
-| Clustered entries (R11) | at least 0.8 | 0.653 | bench clustered, beeef72 | open |
+| Workload rate | at least 0.8 voxels per cycle | 0.800 at seed 1, 0.778 to 0.815 over seeds 1 to 16 | bench workload, fdff04e | met at seed 1, no margin |
+| Dense band rate (R2) | at least 0.8 | 0.571 | bench dense, fdff04e | open |
+| Alternating 8/64 bins (R9) | at least 0.8 | 0.634 | bench alternating, fdff04e | open, characterized |
+| Three-bin 8/64/8 tile (S1) | at least 0.8 | 0.485 | bench alternating, fdff04e | open, characterized |
+| Clustered entries (R11) | at least 0.8 | 0.653 | bench clustered, fdff04e | open |
 | Placed instances | about 50,000 | 101,368 (94,994 standard cells) | placement with ABC at 700 ps, c1b89db | open |
 | Macros | twelve fakeram_256x64, no fakeram_256x128 | 12, none | placement with ABC at 700 ps, c1b89db | met |
 | Starting utilization | 54% | 54.0% | placement with ABC at 700 ps, c1b89db | met |
@@ -48,7 +49,7 @@ commit that made it. Open items stand in `signoff/pending` and `tb/pending`.
 | Clock skew | 30 ps per clock and between the trees | core 76.9 ps, AXI 2.1 ps, between 15.7 ps | clock tree trial, dde69c2 | open |
 | Scan | eight chains, every flop but the synchronizers | flops swapped, chains not stitched | first_placement, dde69c2 | open |
 | Static IR drop | at most 3% per rail | not run | | not run |
-| Bench, coverage, mutants | BENCH PASS, 90%, 26/30 and 14/20 | pass, pass, pass | signoff --only, beeef72 | met |
+| Bench, coverage, mutants | BENCH PASS, 90%, 26/30 and 14/20 | pass, pass, pass (one survivor) | signoff --only, fdff04e | met |
 
 ## Layout of the repository
 
