@@ -40,7 +40,7 @@ OPENROAD = FLOW_DIR=$(FLOW_DIR) ORFS_VARS=$(ORFS_VARS) \
 	openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
 .PHONY: ci platform synth scan floorplan place ci-flow check-floorplan cell-stats mode-slack picture \
-	check-withdrawn test-withdrawn test-check-floorplan test-flow-checks clean
+	check-withdrawn test-withdrawn test-check-floorplan test-flow-checks test-cell-stats clean
 
 # ----------------------------------------------------------------------------
 # Kit
@@ -145,6 +145,9 @@ test-check-floorplan:
 test-flow-checks:
 	tests/flow_checks.sh $(FLOW_DIR)
 
+test-cell-stats:
+	tests/cell_stats_bad.sh $(FLOW_DIR)/3_1_global_place_legal.odb
+
 clean:
 	rm -rf $(FLOW_DIR)
 
@@ -162,7 +165,7 @@ ci:
 	$(MAKE) --no-print-directory test-withdrawn
 	$(MAKE) --no-print-directory ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_1_global_place_legal.odb --out $(BUILD)/signoff-early
-	$(MAKE) --no-print-directory test-check-floorplan test-flow-checks
+	$(MAKE) --no-print-directory test-check-floorplan test-flow-checks test-cell-stats
 
 # ----------------------------------------------------------------------------
 # Layout picture for runs/
