@@ -1,0 +1,156 @@
+# ----------------------------------------------------------------------------
+# backend.mk: scan chains, clock trees, routing, ECO and GDS
+# ----------------------------------------------------------------------------
+
+FLOW_HOME      ?= /opt/orfs/flow
+FLOW_DIR       ?= $(abspath build/flow)
+PLATFORM_DIR   ?= $(abspath build/platform/asap7)
+NUM_CORES      ?= 8
+DONT_USE_CELLS ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+BACKEND_LOGS    := $(FLOW_DIR)/logs
+BACKEND_REPORTS := $(FLOW_DIR)/reports
+PLACE_DB        ?= $(FLOW_DIR)/3_place.odb
+SCAN_CHAIN_FILE ?= $(FLOW_DIR)/scan_chains.txt
+KMB_SDC         ?= $(abspath constraints/kmb.sdc)
+
+# ----------------------------------------------------------------------------
+# Settings by stage (times in ps)
+# ----------------------------------------------------------------------------
+
+# Clock tree and repair
+CTS_APPLY_NDR           ?= none
+CTS_CLUSTER_SIZE        ?=
+CTS_CLUSTER_DIAMETER    ?=
+CTS_BALANCE_PS          ?= 10
+CTS_LEAF_PERCENTILE     ?= 97
+CTS_LEAF_ROUNDS         ?= 6
+CTS_LEAF_STEP_PS        ?= 14
+SETUP_SLACK_MARGIN      ?= 0
+HOLD_SLACK_MARGIN       ?= 10
+HOLD_MAX_BUFFER_PERCENT ?= 40
+REPAIR_TNS_PERCENT      ?= 100
+
+# Routing
+ROUTE_LAYER_ADJUSTMENT       ?= 0.25
+DETAILED_ROUTE_END_ITERATION ?= 64
+
+# ECO round
+ECO_HOLD_PASSES     ?= 3
+ECO_HOLD_SETUP_ROOM ?= 40
+ECO_SLVT_SHARE      ?= 25
+
+# Reports
+CLOCK_DB             ?= $(FLOW_DIR)/4_cts.odb
+CLOCK_SKEW_TARGET_PS ?= 30
+SCAN_SIM_DB          ?= $(FLOW_DIR)/6_final.odb
+SCAN_SIM_CORNER      ?= none
+
+BACKEND_ENV = FLOW_DIR=$(FLOW_DIR) REPORTS_DIR=$(BACKEND_REPORTS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	NUM_CORES=$(NUM_CORES) KMB_SDC=$(KMB_SDC) DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+	CTS_APPLY_NDR=$(CTS_APPLY_NDR) CTS_BALANCE_PS=$(CTS_BALANCE_PS) \
+	CTS_CLUSTER_SIZE='$(CTS_CLUSTER_SIZE)' CTS_CLUSTER_DIAMETER='$(CTS_CLUSTER_DIAMETER)' \
+	CTS_LEAF_PERCENTILE=$(CTS_LEAF_PERCENTILE) CTS_LEAF_ROUNDS=$(CTS_LEAF_ROUNDS) CTS_LEAF_STEP_PS=$(CTS_LEAF_STEP_PS) \
+	SETUP_SLACK_MARGIN=$(SETUP_SLACK_MARGIN) HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN) \
+	HOLD_MAX_BUFFER_PERCENT=$(HOLD_MAX_BUFFER_PERCENT) REPAIR_TNS_PERCENT=$(REPAIR_TNS_PERCENT) \
+	ROUTE_LAYER_ADJUSTMENT=$(ROUTE_LAYER_ADJUSTMENT) \
+	DETAILED_ROUTE_END_ITERATION=$(DETAILED_ROUTE_END_ITERATION) \
+	ECO_HOLD_PASSES=$(ECO_HOLD_PASSES) ECO_HOLD_SETUP_ROOM=$(ECO_HOLD_SETUP_ROOM) \
+	ECO_SLVT_SHARE=$(ECO_SLVT_SHARE)
+BACKEND_OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
+
+# Each stage reads the previous stage's database, so any one can be rerun
+define backend_stage
+	@mkdir -p $(BACKEND_LOGS) $(BACKEND_REPORTS)
+	set -o pipefail; $(BACKEND_ENV) $(1) $(BACKEND_OPENROAD) $(2) 2>&1 | tee $(BACKEND_LOGS)/$(3).log
+endef
+
+.PHONY: stitch cts route final eco gds scan-sim clock-report
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+stitch: $(FLOW_DIR)/3_scan.odb
+
+$(FLOW_DIR)/3_scan.odb: $(PLACE_DB) flow/scan_stitch.tcl
+	$(call backend_stage,STITCH_INPUT=$< STITCH_OUTPUT=$@ SCAN_CHAIN_FILE=$(SCAN_CHAIN_FILE),flow/scan_stitch.tcl,3_scan)
+
+# ----------------------------------------------------------------------------
+# Clock trees: the trees with functional repair, then shift hold
+# ----------------------------------------------------------------------------
+
+cts: $(FLOW_DIR)/4_cts.odb
+
+$(FLOW_DIR)/4_1_cts.odb: $(FLOW_DIR)/3_scan.odb flow/cts.tcl
+	$(call backend_stage,CTS_STEP=tree CTS_INPUT=$< CTS_OUTPUT=$@,flow/cts.tcl,4_1_cts)
+
+$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/4_1_cts.odb
+	$(call backend_stage,CTS_STEP=shift CTS_INPUT=$< CTS_OUTPUT=$@,flow/cts.tcl,4_2_cts_shift)
+
+# ----------------------------------------------------------------------------
+# Routing and the final database
+# ----------------------------------------------------------------------------
+
+route: $(FLOW_DIR)/5_route.odb
+
+$(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/4_cts.odb flow/route.tcl
+	$(call backend_stage,ROUTE_STEP=global ROUTE_INPUT=$< ROUTE_OUTPUT=$@,flow/route.tcl,5_1_grt)
+
+$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_1_grt.odb
+	$(call backend_stage,ROUTE_STEP=detail ROUTE_INPUT=$< ROUTE_OUTPUT=$@,flow/route.tcl,5_2_route)
+
+final: $(FLOW_DIR)/6_final.odb
+
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_route.odb
+	$(call backend_stage,ROUTE_STEP=final ROUTE_INPUT=$< ROUTE_OUTPUT=$@,flow/route.tcl,6_final)
+
+# One scripted repair round on the routed block; it replaces 6_final.*
+ECO_INPUT ?= $(FLOW_DIR)/5_route.odb
+ECO_SPEF  ?= $(basename $(ECO_INPUT)).spef
+
+eco: $(ECO_INPUT)
+	$(call backend_stage,ECO_INPUT=$(ECO_INPUT) ECO_SPEF=$(ECO_SPEF) ECO_OUTPUT=$(FLOW_DIR)/6_final.odb,flow/eco.tcl,6_eco)
+
+# ----------------------------------------------------------------------------
+# GDS by KLayout from the final DEF
+# ----------------------------------------------------------------------------
+
+BACKEND_FLAVORS := L R SL
+BACKEND_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach flavor,$(BACKEND_FLAVORS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/fakeram_256x64.lef
+BACKEND_GDS = $(foreach flavor,$(BACKEND_FLAVORS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+
+# KLayout finds the LEFs relative to the DEF's folder, so the technology
+# file is written there
+$(FLOW_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(BACKEND_LEFS) --reference-dir $(FLOW_DIR)
+
+gds: $(FLOW_DIR)/6_final.gds
+
+# The SRAM is an abstract with no layout
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/klayout.lyt
+	set -o pipefail; GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=kmb \
+	  -rd in_def=$(FLOW_DIR)/6_final.def -rd 'in_files=$(BACKEND_GDS)' -rd seal_file= \
+	  -rd out_file=$@ -rd tech_file=$(FLOW_DIR)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BACKEND_LOGS)/6_gds.log
+
+# ----------------------------------------------------------------------------
+# Scan shift simulation and clock report
+# ----------------------------------------------------------------------------
+
+scan-sim: $(SCAN_SIM_DB) $(SCAN_CHAIN_FILE)
+	FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) KMB_SDC=$(KMB_SDC) FLOW_HOME=$(FLOW_HOME) \
+	  scripts/scan_shift_sim.sh --db $(SCAN_SIM_DB) --chains $(SCAN_CHAIN_FILE) --corner $(SCAN_SIM_CORNER)
+
+# Both corners are reported before a miss fails the target
+clock-report: $(CLOCK_DB)
+	@mkdir -p $(BACKEND_LOGS)
+	status=0; for corner in ss ff; do \
+	  CLOCK_DB=$(CLOCK_DB) CLOCK_CORNER=$$corner CLOCK_SKEW_TARGET_PS=$(CLOCK_SKEW_TARGET_PS) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) KMB_SDC=$(KMB_SDC) $(BACKEND_OPENROAD) scripts/clock_report.tcl \
+	    > $(BACKEND_LOGS)/clock_report_$$corner.log 2>&1 || status=1; \
+	  grep '^clock_report' $(BACKEND_LOGS)/clock_report_$$corner.log || status=1; \
+	done; exit $$status

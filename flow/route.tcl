@@ -1,0 +1,182 @@
+# ----------------------------------------------------------------------------
+# route.tcl: global and detailed routing, final database
+# ----------------------------------------------------------------------------
+
+set flow_dir    $::env(FLOW_DIR)
+set reports_dir $::env(REPORTS_DIR)
+set step        $::env(ROUTE_STEP)
+
+set_thread_count $::env(NUM_CORES)
+read_db $::env(ROUTE_INPUT)
+set db    [ord::get_db]
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Slow and fast corners
+# ----------------------------------------------------------------------------
+
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
+set flavors {}
+set macro_libs {}
+foreach lib [$db getLibs] {
+  if {[regexp {asap7sc7p5t_28_(SL|L|R)_} [$lib getName] -> tag]} { lappend flavors $tag }
+  foreach master [$lib getMasters] {
+    if {[$master isBlock]} { lappend macro_libs $lib_dir/[$master getName].lib }
+  }
+}
+
+# Standard cells first: the first Liberty read sets the units (ps, fF)
+define_corners slow fast
+foreach {corner process} {slow SS fast FF} {
+  foreach tag $flavors {
+    set vt ${tag}VT
+    foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
+                   SIMPLE_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib} {
+      read_liberty -corner $corner $lib_dir/asap7sc7p5t_[format $group $vt $process]
+    }
+  }
+  foreach lib $macro_libs { read_liberty -corner $corner $lib }
+}
+
+set ::clock_tree_built 1
+foreach sdc $::env(KMB_SDC) { source $sdc }
+set_propagated_clock [all_clocks]
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+set_wire_rc -clock -layer M5
+
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 $::env(ROUTE_LAYER_ADJUSTMENT)
+
+# Worst and total negative slack of each clock over both corners, then of
+# each corner over both clocks
+proc report_clock_slacks {stage} {
+  foreach clock {core_clk axi_clk} {
+    set line [format "%s %-8s" $stage $clock]
+    foreach side {max min} {
+      set worst Inf
+      set total 0.0
+      foreach pin [sta::endpoints] {
+        set slack [sta::endpoint_slack $pin $clock $side]
+        if {$slack > 1e20} continue
+        set worst [expr {min($worst, $slack)}]
+        if {$slack < 0} { set total [expr {$total + $slack}] }
+      }
+      append line [format "  %s wns %8.1f tns %10.1f" [expr {$side eq "max" ? "setup" : "hold"}] $worst $total]
+    }
+    puts $line
+  }
+  foreach corner {slow fast} {
+    puts [format "%s %-8s  setup wns %8.1f tns %10.1f  hold wns %8.1f tns %10.1f" $stage $corner \
+      [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] \
+      [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]
+  }
+}
+
+set fill_cells {}
+foreach tag $flavors {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$tag
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Global route, repair on its parasitics, antennas, fill
+# ----------------------------------------------------------------------------
+
+if {$step eq "global"} {
+  global_route -congestion_report_file $reports_dir/5_1_congestion.rpt -congestion_iterations 50 -verbose
+  estimate_parasitics -global_routing
+  report_clock_slacks 5_1_grt_before_repair
+
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(REPAIR_TNS_PERCENT)
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) \
+    -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports_dir/5_1_congestion_repair.rpt
+
+  repair_antennas -iterations 5 -ratio_margin 30
+  check_antennas -report_file $reports_dir/5_1_antennas.rpt
+
+  # Fill and decap go in ahead of detailed routing: the decap cells' M1
+  # shapes then stand in the router's way instead of shorting a finished wire
+  filler_placement $fill_cells
+  global_connect
+  check_placement -verbose
+
+  estimate_parasitics -global_routing
+  report_clock_slacks 5_1_grt
+  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $reports_dir/5_1_grt_setup.rpt
+  report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $reports_dir/5_1_grt_hold.rpt
+  report_design_area
+  write_db $::env(ROUTE_OUTPUT)
+}
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+if {$step eq "detail"} {
+  if {![grt::have_routes]} { error "$::env(ROUTE_INPUT) holds no global routes" }
+  detailed_route \
+    -output_drc          $reports_dir/5_2_route_drc.rpt \
+    -output_maze         $reports_dir/5_2_maze.log \
+    -droute_end_iter     $::env(DETAILED_ROUTE_END_ITERATION) \
+    -drc_report_iter_step 5 \
+    -verbose 1
+  check_antennas -report_file $reports_dir/5_2_antennas.rpt
+  global_connect
+  set file [open $reports_dir/5_2_route_drc.rpt]
+  puts "5_route router violations: [regexp -all -line {^\s*violation type:} [read $file]]"
+  close $file
+
+  # Extraction drops the router's patches: database first, then parasitics
+  # for the timing report and for a later repair round
+  write_db $::env(ROUTE_OUTPUT)
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef [file rootname $::env(ROUTE_OUTPUT)].spef
+  foreach corner {slow fast} { read_spef -corner $corner [file rootname $::env(ROUTE_OUTPUT)].spef }
+  report_clock_slacks 5_route
+  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $reports_dir/5_route_setup.rpt
+  report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $reports_dir/5_route_hold.rpt
+}
+
+# ----------------------------------------------------------------------------
+# Final database, DEF and netlist, then extracted timing
+# ----------------------------------------------------------------------------
+
+if {$step eq "final"} {
+  global_connect
+  check_placement -verbose
+
+  # The router's patches are lost once parasitics are extracted, so every
+  # file is written first
+  write_db $::env(ROUTE_OUTPUT)
+  write_def $flow_dir/6_final.def
+  write_verilog -remove_cells $fill_cells $flow_dir/6_final.v
+
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $flow_dir/6_final.spef
+  foreach corner {slow fast} { read_spef -corner $corner $flow_dir/6_final.spef }
+
+  report_clock_slacks 6_final
+  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $reports_dir/6_final_setup.rpt
+  report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $reports_dir/6_final_hold.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports_dir/6_final_drv.rpt
+  report_clock_skew -setup > $reports_dir/6_final_skew.rpt
+  report_clock_skew -hold >> $reports_dir/6_final_skew.rpt
+  report_design_area
+
+  if {[file exists $reports_dir/5_2_route_drc.rpt]} {
+    set file [open $reports_dir/5_2_route_drc.rpt]
+    set markers [regexp -all -line {^\s*violation type:} [read $file]]
+    close $file
+    puts "6_final router violations: $markers"
+  }
+}
