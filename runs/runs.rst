@@ -24,7 +24,7 @@ from a snapshot of the RTL in a build folder of their own.
                                                           (ps)      (ps)      (ns)       (ps)                       (um2)
    ==============================  ========  ===========  ========  ========  =========  ========  ========  =====  =========  ====================
    first placement                 dde69c2   placement    -304.1    +345.3    -453.9     +25.2     0.0997    –      20,923     first_placement
-   clock tree trial                dde69c2   clock tree   -347.9    +186.2    -789.0     -34.0               –      21,744     (below)
+   clock tree trial                dde69c2   clock tree   -347.9    +186.2    -789.0     -34.0               –      21,744     scan_and_clock_trial
    snapshot before the step fix    private   placement    -156.4              -227.1                         –      20,993     timing_loop
    row relation registered         private   placement    -120.3              -130.8                         –                 timing_loop
    plus flat column compares       private   placement    -201.1              -137.1                         –                 timing_loop

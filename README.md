@@ -47,7 +47,7 @@ commit that made it. Open items stand in `signoff/pending` and `tb/pending`.
 | Pins | streams south in gather order, the rest west | as specified | placement with ABC at 700 ps, c1b89db | met |
 | Signal layers | M1 to M7, M8 and M9 for power | not routed | | not run |
 | Clock skew | 30 ps per clock and between the trees | core 76.9 ps, AXI 2.1 ps, between 15.7 ps | clock tree trial, dde69c2 | open |
-| Scan | eight chains, every flop but the synchronizers | flops swapped, chains not stitched | first_placement, dde69c2 | open |
+| Scan | eight chains, every flop but the synchronizers | eight chains of 1,350 to 1,351 flops, shift simulation passes (trial, not in the committed flow) | scan_and_clock_trial, dde69c2 | open |
 | Static IR drop | at most 3% per rail | not run | | not run |
 | Bench, coverage, mutants | BENCH PASS, 90%, 26/30 and 14/20 | pass, pass, pass (one survivor) | signoff --only, fdff04e | met |
 
