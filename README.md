@@ -18,17 +18,18 @@ The picture shows the placed database of the latest run in `runs/runs.rst`
 (placement with ABC at 700 ps), coloured by unit: plane banks (dark) in the
 north band, FIFO pairs in the south east with the FIFO logic (green) below,
 writer (orange) behind the voxel pins in the south west, pointers (blue),
-lanes (purple), match queues (red) and the compactor (dark orange). Grey cells are logic that flat synthesis left without a unit
-name, and taps.
+lanes (purple), match queues (red) and the compactor (dark orange). Grey
+cells are logic that flat synthesis left without a unit name, and taps.
 
 ## Status
 
 The block is **not signed off**. RTL, testbench, constraints and the flow
 through placement are in place, and `make ci` passes on a clean clone in
-about an hour. The clock tree, routing and the complete
-sign-off run have not yet produced a verdict. The table below gives each
-target of the specification against the latest measurement, with the run and
-commit that made it. Open items stand in `signoff/pending` and `tb/pending`.
+about an hour. The scan chains and the clock tree have only been tried on
+an earlier placement, and routing and the complete sign-off run have not run.
+The table below gives each target of the specification against the latest
+measurement, with the run and commit that made it. Open items stand in
+`signoff/pending` with their figures.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
@@ -57,7 +58,7 @@ commit that made it. Open items stand in `signoff/pending` and `tb/pending`.
 |---|---|
 | `doc/` | The plan (specification, floorplan, clocking), the interface specification, the design review table, integration notes |
 | `rtl/` | SystemVerilog of `kmb`, one module per file |
-| `tb/` | Self-checking testbench, simulation models of the macro and two kit cells, `tb/pending` |
+| `tb/` | Self-checking testbench, simulation models of the macro and two kit cells |
 | `model/` | Reference model of the kernel map and its tests; generator of `tests/cases/` |
 | `constraints/` | SDC by mode (func, shift, capture) |
 | `flow/` | ORFS synthesis settings and the project's OpenROAD stages |
@@ -85,8 +86,11 @@ lock,design,bench,coverage,mutants`, the bench at MATCH_QUEUE_DEPTH 4 and 16,
 the four-state reset simulation, the withdrawn-macro test, the flow through
 global placement (which stops on an unconstrained endpoint, a constraint that
 matches nothing, an illegal macro or an unconnected supply), `signoff run
---early` on the placed database, and the floorplan check with its failing
-cases. Other targets: `make synth`, `make place`, `make picture`.
+--early` on the placed database, and the floorplan, flow and cell-statistics
+checks with their failing cases. Other targets: `make synth`, `make place`,
+`make picture`, and in flow/backend.mk the trial stages `stitch`, `cts`,
+`route`, `eco`, `scan-sim` and `clock-report`, which the main Makefile does
+not include yet.
 
 `build/` holds every result and is never committed. Stages depend on content
 stamps, so a checkout with an old build folder redoes only the stages whose
