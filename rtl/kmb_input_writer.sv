@@ -448,7 +448,7 @@ module kmb_input_writer (
   end
 
   // ---------------------------------------------------------------------------
-  // Helpers
+  // Functions
   // ---------------------------------------------------------------------------
 
   function automatic logic [2:0] count_class(input logic [2:0] kind);

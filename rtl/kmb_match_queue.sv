@@ -189,7 +189,7 @@ module kmb_match_queue #(
   end
 
   // ---------------------------------------------------------------------------
-  // Helpers and checks
+  // Functions and checks
   // ---------------------------------------------------------------------------
 
   function automatic logic [ROW_WIDTH-1:0] next_row(input logic [ROW_WIDTH-1:0] row);
