@@ -65,6 +65,11 @@ if {$until eq "global"} {
 
 estimate_parasitics -placement
 repair_design
+
+# Setup repair by sizing and threshold flavor ahead of the clock tree, so
+# that the placed figure is the one the tree starts from
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
 global_connect
 
 detailed_placement
