@@ -181,6 +181,9 @@ if {$step eq "tree"} {
     puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName]"
   }
 
+  # Balancing works on legal places: legalizing the builder's buffers moves
+  # leaf arrivals by up to 20 ps
+  detailed_placement
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
   set units [$block getDbUnitsPerMicron]

@@ -89,6 +89,63 @@ foreach corner {slow fast} { read_spef -corner $corner $::env(ECO_SPEF) }
 report_clock_slacks eco_before
 
 # ----------------------------------------------------------------------------
+# Clock leaves
+# ----------------------------------------------------------------------------
+
+# Routing spreads the leaves further than the tree's estimate did. Leaves
+# whose sinks arrive early at the slow corner get delay buffers ahead of
+# their driver, as many as bring them within half a buffer of the target.
+proc leaf_means {clock} {
+  set means {}
+  foreach pin [all_registers -edge_triggered -clock_pins -clock $clock] {
+    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
+    dict lappend means [$pin net] [get_property $pin arrival_max_rise]
+  }
+  dict map {net times} $means { expr {[tcl::mathop::+ {*}$times] / [llength $times]} }
+}
+
+set flavor ""
+foreach inst [$block getInsts] {
+  if {[regexp {^SDFH\w+(_ASAP7_75t_\w+)$} [[$inst getMaster] getName] -> flavor]} break
+}
+set units [$block getDbUnitsPerMicron]
+set new_cells {}
+set leaf_buffers 0
+if {$::env(ECO_CLOCK_BALANCE)} {
+  foreach clock {core_clk axi_clk} {
+    set means [leaf_means $clock]
+    set sorted [lsort -real [dict values $means]]
+    set target [lindex $sorted [expr {int([llength $sorted] * $::env(CTS_LEAF_PERCENTILE) / 100.0)}]]
+    dict for {net mean} $means {
+      set count [expr {min(3, int(round(($target - $mean) / $::env(CTS_LEAF_STEP_PS))))}]
+      if {$count < 1} continue
+      set driver ""
+      set pins [$net pin_iterator]
+      while {[$pins has_next]} {
+        set pin [$pins next]
+        if {[$pin is_driver] && ![$pin is_top_level_port]} { set driver [$pin instance] }
+      }
+      $pins finish
+      if {$driver eq ""} continue
+      set input [$driver find_pin A]
+      if {$input eq "NULL"} { set input [$driver find_pin CLK] }
+      if {$input eq "NULL"} continue
+      lassign [[sta::sta_to_db_inst $driver] getLocation] x y
+      for {set index 0} {$index < $count} {incr index} {
+        set buffer [insert_buffer -buffer_cell BUFx2$flavor -load_pins [list $input] \
+          -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+          -buffer_name eco_clock_delay -net_name eco_clock_delay_net]
+        lappend new_cells [sta::sta_to_db_inst $buffer]
+        set input [$buffer find_pin A]
+        incr leaf_buffers
+      }
+    }
+    puts [format "eco clock %s: target %.1f ps, leaf means %.1f to %.1f ps" $clock $target [lindex $sorted 0] [lindex $sorted end]]
+  }
+}
+puts "eco clock leaf buffers: $leaf_buffers"
+
+# ----------------------------------------------------------------------------
 # Setup: faster threshold flavor on the failing paths
 # ----------------------------------------------------------------------------
 
@@ -152,10 +209,8 @@ foreach tag {R L SL} {
     break
   }
 }
-set units [$block getDbUnitsPerMicron]
 set inserted 0
 set skipped {}
-set new_cells {}
 for {set pass 0} {$pass < $::env(ECO_HOLD_PASSES)} {incr pass} {
   # Path ends die with the first edit, so the pins are taken first
   set count 0

@@ -161,8 +161,14 @@ if {$step eq "final"} {
   write_def $flow_dir/6_final.def
   write_verilog -remove_cells $fill_cells $flow_dir/6_final.v
 
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $flow_dir/6_final.spef
+  # The routed database's own extraction serves when it lies beside it
+  set routed_spef [file rootname $::env(ROUTE_INPUT)].spef
+  if {[file exists $routed_spef] && [file mtime $routed_spef] >= [file mtime $::env(ROUTE_INPUT)]} {
+    file copy -force $routed_spef $flow_dir/6_final.spef
+  } else {
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $flow_dir/6_final.spef
+  }
   foreach corner {slow fast} { read_spef -corner $corner $flow_dir/6_final.spef }
 
   report_clock_slacks 6_final

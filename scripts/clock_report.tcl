@@ -44,7 +44,8 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
-# Routed databases are extracted; placed ones get the tree's own M5 estimate
+# Routed databases take the extraction beside them, or a fresh one; placed
+# ones get the tree's own M5 estimate
 set routed 0
 foreach net [$block getNets] {
   if {[$net getWire] ne "NULL"} {
@@ -52,7 +53,10 @@ foreach net [$block getNets] {
     break
   }
 }
-if {$routed} {
+set spef [file rootname $::env(CLOCK_DB)].spef
+if {$routed && [file exists $spef] && [file mtime $spef] >= [file mtime $::env(CLOCK_DB)]} {
+  read_spef $spef
+} elseif {$routed} {
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   close [file tempfile spef .spef]
   write_spef $spef
