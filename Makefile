@@ -39,7 +39,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 OPENROAD = FLOW_DIR=$(FLOW_DIR) ORFS_VARS=$(ORFS_VARS) \
 	openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
-.PHONY: ci platform synth scan floorplan place ci-flow check-floorplan cell-stats mode-slack picture \
+.PHONY: ci signoff platform synth scan floorplan place ci-flow check-floorplan cell-stats mode-slack picture \
 	check-withdrawn test-withdrawn test-check-floorplan test-flow-checks test-cell-stats clean
 
 # ----------------------------------------------------------------------------
@@ -111,7 +111,8 @@ place: $(FLOW_DIR)/3_place.odb
 $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/3_1_global_place.odb $(STAMPS)/place.sha
 	PLACE_UNTIL=detail $(OPENROAD) flow/place.tcl 2>&1 | tee $(FLOW_DIR)/logs/3_place.log
 
-# Clock tree, routing, ECO and the hand-off views follow as stages of their own.
+# Scan chains, clock trees, routing, ECO and GDS
+include flow/backend.mk
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -166,6 +167,26 @@ ci:
 	$(MAKE) --no-print-directory ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_1_global_place_legal.odb --out $(BUILD)/signoff-early
 	$(MAKE) --no-print-directory test-check-floorplan test-flow-checks test-cell-stats
+
+# ----------------------------------------------------------------------------
+# Complete sign-off: every stage to GDS, the signoff command, own checks
+# ----------------------------------------------------------------------------
+
+SIGNOFF_OUT := $(BUILD)/signoff/kmb
+FINAL_ODB   := $(FLOW_DIR)/6_final.odb
+
+# Every check runs and reports before a miss fails the target
+signoff: gds
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory scan-sim SCAN_SIM_DB=$(FINAL_ODB) || status=1; \
+	$(MAKE) --no-print-directory clock-report CLOCK_DB=$(FINAL_ODB) || status=1; \
+	$(MAKE) --no-print-directory cell-stats CHECK_ODB=$(FINAL_ODB) || status=1; \
+	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(FLOW_DIR)/3_place.odb || status=1; \
+	tests/reset_xsim.sh || status=1; \
+	scripts/check_no_withdrawn.sh $(FLOW_DIR)/1_synth.v $(FLOW_DIR)/6_final.v || status=1; \
+	if [ $$status -ne 0 ]; then echo "make signoff: a check failed, see above"; fi; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Layout picture for runs/
