@@ -13,8 +13,8 @@ Every run of the flow that decided something is listed in the table below,
 in order. Timing is at SS (0.63 V, 100 C) with the 5% derates and the clock
 uncertainties of the SDC. Up to placement the clocks are ideal and the
 parasitics are the placement estimate. Overflow is the global placer's
-final density overflow. Area is the placed standard-cell area. No run has
-reached routing, so the DRC column holds a dash. Runs marked private were placed
+final density overflow. Area is the placed standard-cell area. The DRC column counts the detailed router's
+markers; runs that stopped before routing hold a dash. Runs marked private were placed
 from a snapshot of the RTL in a build folder of their own.
 
 .. table:: Runs
@@ -32,6 +32,10 @@ from a snapshot of the RTL in a build folder of their own.
    circular row buffer             private   placement    -257.2              -158.9                         –                 timing_loop
    placement of the landed RTL     333ff58   placement    -189.3    +354.0    -353.5     +25.4     0.1000    –      21,343     timing_loop
    placement with ABC at 700 ps    c1b89db   placement    -157.1    +424.3    -70.8      +24.9     0.0996    –      21,151     (below)
+   placement with setup repair     f6d1386   placement    -5.8      +424.3    -0.07      +24.9               –      21,160     first_full_pass
+   first full pass, clock tree     f3439d1   clock tree   -7.3      +404.2    -0.02      +9.6                –      21,961     first_full_pass
+   first full pass, global route   f3439d1   global rte   -19.0     +387.6    -0.75      +10.0     0          –      22,024     first_full_pass
+   first full pass, final          f3439d1   routed       -62.8     +409.4    -2.30      +0.6      0          0      22,024     first_full_pass
    ==============================  ========  ===========  ========  ========  =========  ========  ========  =====  =========  ====================
 
 2 Clock tree trial
