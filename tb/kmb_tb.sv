@@ -1335,6 +1335,32 @@ module kmb_tb;
     end
   endtask
 
+  // A row of 780 voxels gives 259 full beats and a last beat of four, which
+  // fill the FIFO exactly, so the tile behind it stalls in the compactor
+  // after a beat or two. A count of entries divisible by six can end in an
+  // extra empty beat, which would not fit. The tile behind is one row of
+  // whole words, each adding eight entries to the center queue. For one
+  // length of the sweep the last word's entries no longer fit, and the lane
+  // still holds them when the row ends. They must leave in that tile, before
+  // its last beat.
+  task automatic held_row_ends();
+    logic [31:0] records[$];
+    vox_prob = 100;
+    for (int words = 1; words <= 6; words++) begin
+      map_mode = READY_LOW;
+      records.delete();
+      add_run(records, 20, 3, 100, 780);
+      queue_tile(records);
+      records.delete();
+      add_run(records, 24, 9, 500, 4 * words);
+      queue_tile(records);
+      wait_vox_sent(20000);
+      wait_cycles(2000);
+      map_mode = READY_HIGH;
+      wait_quiet();
+    end
+  endtask
+
   task automatic run_bursts();
     logic [31:0] records[$];
     map_mode = READY_HIGH;
@@ -1364,6 +1390,7 @@ module kmb_tb;
     wait_quiet();
 
     end_bursts(750);
+    held_row_ends();
   endtask
   // ----------------------------------------------------------------------------
   // tiles: back-to-back tiles, empty and short tiles behind a held sink

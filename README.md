@@ -57,7 +57,7 @@ against the latest measurement, with the run and commit that made it.
 | Scan | eight chains, every flop but the synchronizers | eight chains of 1,358 to 1,359 flops, one lockup latch, shift simulation passes | first full pass, f3439d1 | met |
 | Slew | Liberty limits | 11,042 pins over, all on the scan enable net | first full pass, f3439d1 | open |
 | Static IR drop | at most 3% per rail | not measured, the workload on the final netlist fails | first full pass, f3439d1 | open |
-| Bench, coverage, mutants | BENCH PASS, 90%, 26/30 and 14/20 | pass, pass, pass (one survivor) | first full pass, f3439d1 | met |
+| Bench, coverage, mutants | BENCH PASS, 90%, 26/30 and 14/20 | pass, pass, pass (the lane idle survivor is now caught by the bursts run; the mutants check has not rerun since) | first full pass, f3439d1 | met |
 | Gate-level bench | BENCH PASS on both netlists | every run fails at cycle 4 | first full pass, f3439d1 | open |
 
 ## Layout of the repository
