@@ -65,7 +65,8 @@ seen from the block.
 
 In functional operation test_mode and scan_en are held at 0. The RTL leaves
 scan_in unread and drives scan_out to 0. The chains are stitched in the
-layout.
+layout, so in functional operation scan_out is not defined: in the layout
+netlist each bit follows the last flop of its chain.
 
 3 Data formats
 ==============
@@ -194,7 +195,8 @@ however long map_ready is held low.
 
 A beat is transferred at a rising clk edge at which map_valid and map_ready
 are both high. Once map_valid is high, it stays high and map_data stays
-unchanged until the beat is transferred, unless the core is reset.
+unchanged until the beat is transferred, unless the core is reset. While
+map_valid is low, map_data is not defined and may hold any value.
 map_valid does not depend on map_ready in the same cycle. The output FIFO
 holds 256 beats beyond its four-beat output stage, so the block keeps
 accepting voxels while the gather unit holds map_ready low, until that much is
@@ -315,3 +317,7 @@ pins act directly, and the read data of every SRAM pair is replaced by the
 write data held in its input registers. With scan_en high, every clock gate
 passes the clock. The functional behaviour above assumes test_mode and scan_en
 low.
+
+In test mode a reset pin may change only while scan_en is high, and at least
+one shift period before the next capture pulse. The constraints of the capture
+mode bound the bypassed resets by that period.

@@ -550,13 +550,17 @@ module kmb_tb;
                      vox_ready, map_valid, core_low_run, core_since_release));
     if ($isunknown({vox_ready, map_valid}))
       fail("vox_ready or map_valid unknown");
-    if (scan_out !== 8'h00) fail($sformatf("scan_out is %h in functional mode", scan_out));
+    // scan_out is not judged here: the specification leaves it undefined in
+    // functional operation, where a stitched netlist shows each chain's last
+    // flop. map_data is judged only while map_valid is high.
 
-    // fixed map bits, valid or not
-    if (map_data[255:247] !== '0) fail($sformatf("map_data bits 255:247 are %h", map_data[255:247]));
-    for (int i = 0; i < 6; i++)
-      if (map_data[40*i+37 +: 3] !== '0)
-        fail($sformatf("map_data bits %0d:%0d are %b", 40*i+39, 40*i+37, map_data[40*i+37 +: 3]));
+    // fixed map bits of every beat offered
+    if (map_valid === 1'b1) begin
+      if (map_data[255:247] !== '0) fail($sformatf("map_data bits 255:247 are %h", map_data[255:247]));
+      for (int i = 0; i < 6; i++)
+        if (map_data[40*i+37 +: 3] !== '0)
+          fail($sformatf("map_data bits %0d:%0d are %b", 40*i+39, 40*i+37, map_data[40*i+37 +: 3]));
+    end
     if (map_valid === 1'b1 && $isunknown(map_data)) fail("map_data unknown while map_valid is high");
     if (map_valid === 1'b1 && !core_forced_low && !in_tile_open && expect_q.size() == 0)
       fail("map_valid high with no tile in flight");
