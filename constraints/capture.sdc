@@ -6,14 +6,22 @@
 set core_period 943
 set axi_period  1886
 
-# Outside delay at each interface. The tester strobes the scan ports only in
-# shift, so here they leave the whole period to the block.
+# Outside delay at each interface. The tester uses the scan ports only in
+# shift. Here they get a budget like the streams', so that a path from
+# scan_in or to scan_out is still held to one.
 array set budget {
     vox   360
     map   380
     axil  900
-    scan  0
+    scan  300
     reset 0
+}
+
+# Reset pins bounded by the shift period, in which alone the tester
+# changes them
+array set reset_bound {
+    core 10000
+    axi  10000
 }
 
 # Test mode bypasses the SRAMs and the reset synchronizers

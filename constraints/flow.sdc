@@ -12,9 +12,12 @@ array set budget {
     vox   360
     map   380
     axil  900
-    scan  0
+    scan  300
     reset 0
 }
+
+# Reset pins bounded as in func
+array set reset_bound [list core $core_period axi $axi_period]
 
 # test_mode is held by case analysis in every sign-off mode, so no path from
 # it is ever timed there. It stays free here only so that repair buffers its

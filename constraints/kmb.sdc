@@ -112,13 +112,14 @@ set_input_delay {*}$core_edge -min 0              [get_ports rst_n]
 set_input_delay {*}$axi_edge  -max $budget(reset) [get_ports aresetn]
 set_input_delay {*}$axi_edge  -min 0              [get_ports aresetn]
 
-# Bound rst_n by one core period without clock latency, and drop its hold
-# check, because the pin is asynchronous. In func it reaches only the first
-# synchronizer stage. In test modes the bypass takes it to every core register
-# and handshake output while the tester holds it steady.
-set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_n]
+# Bound rst_n without clock latency, and drop its hold check, because the pin
+# is asynchronous. In func it reaches only the first synchronizer stage and
+# gets one core period. In the test modes the bypass takes it to every core
+# register and handshake output, and the tester changes it only in shift, one
+# shift period or more ahead of a capture pulse, so the bound is that period.
+set_max_delay -ignore_clock_latency $reset_bound(core) -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
-# aresetn likewise, bounded by one AXI period
-set_max_delay -ignore_clock_latency $axi_period -from [get_ports aresetn]
+# aresetn likewise, with one AXI period in func
+set_max_delay -ignore_clock_latency $reset_bound(axi) -from [get_ports aresetn]
 set_false_path -hold -from [get_ports aresetn]

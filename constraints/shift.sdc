@@ -15,6 +15,9 @@ array set budget {
     reset 3000
 }
 
+# Reset pins bounded by the shift period
+array set reset_bound [list core $core_period axi $axi_period]
+
 # Test mode bypasses the SRAMs and the reset synchronizers
 set_case_analysis 1 [get_ports test_mode]
 # Shift: every flop takes SI and every clock gate is open
