@@ -178,7 +178,7 @@ FINAL_ODB   := $(FLOW_DIR)/6_final.odb
 # Every check runs and reports before a miss fails the target
 signoff: gds
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory scan-sim SCAN_SIM_DB=$(FINAL_ODB) || status=1; \
 	$(MAKE) --no-print-directory clock-report CLOCK_DB=$(FINAL_ODB) || status=1; \
 	$(MAKE) --no-print-directory cell-stats CHECK_ODB=$(FINAL_ODB) || status=1; \

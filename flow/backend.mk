@@ -39,7 +39,9 @@ DETAILED_ROUTE_END_ITERATION ?= 64
 ECO_HOLD_PASSES     ?= 3
 ECO_HOLD_SETUP_ROOM ?= 40
 ECO_SLVT_SHARE      ?= 25
-ECO_CLOCK_BALANCE   ?= 1
+# Leaf delay buffers need an incremental reroute, which has not yet been
+# run on this block: off by default, so the round only swaps flavors
+ECO_CLOCK_BALANCE   ?= 0
 
 # Reports
 CLOCK_DB             ?= $(FLOW_DIR)/4_cts.odb
@@ -101,17 +103,15 @@ $(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/4_cts.odb flow/route.tcl
 $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_1_grt.odb
 	$(call backend_stage,ROUTE_STEP=detail ROUTE_INPUT=$< ROUTE_OUTPUT=$@,flow/route.tcl,5_2_route)
 
-final: $(FLOW_DIR)/6_final.odb
+# The final database is the routed one after one scripted repair round
+# (flow/eco.tcl), which writes 6_final.* with its own extraction
+final eco: $(FLOW_DIR)/6_final.odb
 
-$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_route.odb
-	$(call backend_stage,ROUTE_STEP=final ROUTE_INPUT=$< ROUTE_OUTPUT=$@,flow/route.tcl,6_final)
-
-# One scripted repair round on the routed block; it replaces 6_final.*
 ECO_INPUT ?= $(FLOW_DIR)/5_route.odb
 ECO_SPEF  ?= $(basename $(ECO_INPUT)).spef
 
-eco: $(ECO_INPUT)
-	$(call backend_stage,ECO_INPUT=$(ECO_INPUT) ECO_SPEF=$(ECO_SPEF) ECO_OUTPUT=$(FLOW_DIR)/6_final.odb,flow/eco.tcl,6_eco)
+$(FLOW_DIR)/6_final.odb: $(ECO_INPUT) flow/eco.tcl
+	$(call backend_stage,ECO_INPUT=$(ECO_INPUT) ECO_SPEF=$(ECO_SPEF) ECO_OUTPUT=$@,flow/eco.tcl,6_eco)
 
 # ----------------------------------------------------------------------------
 # GDS by KLayout from the final DEF

@@ -244,6 +244,10 @@ dict for {name reason} $skipped { puts "  $name: no buffer ($reason)" }
 # Legalize the new cells, route their nets
 # ----------------------------------------------------------------------------
 
+# A round of flavor swaps alone keeps every footprint and every wire, so
+# placement and routing are left as they are
+if {[llength $new_cells]} {
+
 # Cells that were there before are locked, so that only new buffers move
 remove_fillers
 set fresh {}
@@ -296,6 +300,10 @@ if {[catch { detailed_route {*}$route_args } message]} {
 }
 check_antennas -report_file $reports_dir/6_eco_antennas.rpt
 
+} else {
+  puts "eco: no new cells, placement and routing unchanged"
+}
+
 # ----------------------------------------------------------------------------
 # Final database, DEF and netlist, then extracted timing
 # ----------------------------------------------------------------------------
@@ -315,8 +323,9 @@ report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > 
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports_dir/6_eco_drv.rpt
 report_design_area
 
-if {[file exists $reports_dir/6_eco_route_drc.rpt]} {
-  set file [open $reports_dir/6_eco_route_drc.rpt]
+set drc_report [expr {[llength $new_cells] ? "$reports_dir/6_eco_route_drc.rpt" : "$reports_dir/5_2_route_drc.rpt"}]
+if {[file exists $drc_report]} {
+  set file [open $drc_report]
   puts "eco router violations: [regexp -all -line {^\s*violation type:} [read $file]]"
   close $file
 }

@@ -35,6 +35,10 @@ foreach tag $flavors {
 }
 foreach lib $macros { read_liberty $lib }
 
+# The implementation mode leaves scan_en and test_mode free. Under the
+# sign-off modes' case analysis the enable net is a constant, and repair
+# leaves it unbuffered: every scan flop on one driver.
+set ::env(KMB_MODE) flow
 foreach sdc $::env(KMB_SDC) { source $sdc }
 source $::env(PLATFORM_DIR)/setRC.tcl
 
@@ -378,6 +382,15 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 check_placement -verbose
+
+# The enable must now reach its loads through a buffer tree
+estimate_parasitics -placement
+set enable_fanout [llength [lmap iterm [$enable_net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]]
+puts "scan enable net [$enable_net getName]: $enable_fanout loads after repair"
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+if {$enable_fanout > 64} {
+  error "repair left $enable_fanout loads on the scan enable net"
+}
 global_connect
 
 # ----------------------------------------------------------------------------
