@@ -63,6 +63,36 @@ stage  = "layout"
 reason = "the chains are stitched after placement, so scan_in and scan_out are wired only in the layout"
 
 # ------------------------------------------------------------------------------
+# Structure of the final netlist
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to the other; transparent while the launching clock is low, so a bit crosses the two trees' skew in shift"
+
+[[allow]]
+what   = "constant_output"
+names  = ["axil_bresp", "axil_rresp"]
+reason = "every AXI4-Lite response is OKAY (Sibillini-KMB ports and registers, section 6.1)"
+
+[[allow]]
+what   = "constant_output"
+names  = ["map_data[247]", "map_data[248]", "map_data[249]", "map_data[250]", "map_data[251]",
+          "map_data[252]", "map_data[253]", "map_data[254]", "map_data[255]"]
+reason = "bits 255:247 of every map beat are zero (Sibillini-KMB ports and registers, section 3.3)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axil_awaddr[0]", "axil_awaddr[1]", "axil_araddr[0]", "axil_araddr[1]"]
+reason = "registers are 32 bits wide and bits 1:0 of the address are ignored (Sibillini-KMB ports and registers, section 6.1)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["vox_data[27]", "vox_data[28]", "vox_data[29]", "vox_data[30]", "vox_data[31]", "vox_data[59]", "vox_data[60]", "vox_data[61]", "vox_data[62]", "vox_data[63]", "vox_data[91]", "vox_data[92]", "vox_data[93]", "vox_data[94]", "vox_data[95]", "vox_data[123]", "vox_data[124]", "vox_data[125]", "vox_data[126]", "vox_data[127]"]
+reason = "bits 31:27 of each voxel record are reserved and ignored (Sibillini-KMB ports and registers, section 3.1)"
+
+# ------------------------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------------------------
 
