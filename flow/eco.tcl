@@ -167,9 +167,9 @@ foreach inst [$block getInsts] {
 set fast_limit [expr {int($cells * $::env(ECO_SLVT_SHARE) / 100.0)}]
 
 set swaps 0
-for {set pass 0} {$pass < 3} {incr pass} {
+for {set pass 0} {$pass < $::env(ECO_SETUP_PASSES)} {incr pass} {
   set candidates {}
-  foreach end [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 \
+  foreach end [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
                  -slack_max $::env(SETUP_SLACK_MARGIN)] {
     foreach pin [[$end path] pins] {
       if {[get_property $pin is_register_clock]} break
@@ -215,7 +215,7 @@ for {set pass 0} {$pass < $::env(ECO_HOLD_PASSES)} {incr pass} {
   # Path ends die with the first edit, so the pins are taken first
   set count 0
   set pins [lmap end [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
-                        -slack_max $::env(HOLD_SLACK_MARGIN)] { $end pin }]
+                        -slack_max $::env(ECO_HOLD_MARGIN)] { $end pin }]
   foreach pin $pins {
     set name [get_full_name $pin]
     if {[$pin is_top_level_port]} {
