@@ -376,9 +376,23 @@ The first outline was planned at about 250 x 125 um, a rectangle of 2:1 with
 its long edge south, from 8,427 um2 of macros and about 8,400 um2 of standard
 cells at 54% starting utilization, counted as standard cells with scan flops
 plus macros over the core area (section 9.1). The floorplan stage sizes the
-outline from the measured area instead. With the current netlist the core is
-276.3 x 138.2 um and the die 278.5 x 140.4 um, at 54.0%. The outline is fixed
-at RTL freeze from the measured area.
+outline from the measured area instead.
+
+The RTL is frozen at the netlist of the second complete pass. Its measured
+areas and the outline that they give are listed in the next table. Later RTL
+changes need a reason from a report, a review or a failing test.
+
+.. table:: Outline at RTL freeze
+
+   ==========================  ==============================================
+   Item                        Value
+   ==========================  ==============================================
+   Standard cells              12,252 um2 after the scan swap, ties included
+   Macros                      12 x 702.24 um2 = 8,427 um2
+   Starting utilization        54.0%
+   Core                        277.02 x 138.24 um (38,295 um2), 2.00:1
+   Die                         279.18 x 140.40 um, long edge south
+   ==========================  ==============================================
 
 8.2 Regions
 -----------

@@ -36,6 +36,12 @@ from a snapshot of the RTL in a build folder of their own.
    first full pass, clock tree     f3439d1   clock tree   -7.3      +404.2    -0.02      +9.6                –      21,961     first_full_pass
    first full pass, global route   f3439d1   global rte   -19.0     +387.6    -0.75      +10.0     0          –      22,024     first_full_pass
    first full pass, final          f3439d1   routed       -62.8     +409.4    -2.30      +0.6      0          0      22,024     first_full_pass
+   second pass, placement          265a3e4   placement    -7.8      +309.2    -0.06      +24.8               –      21,156     second_full_pass
+   second pass, clock tree         265a3e4   clock tree   -21.4     +330.9    -1.07      +9.5                –      21,994     second_full_pass
+   second pass, global route       265a3e4   global rte   -19.4     +291.3    -1.40      +8.4      0          –      22,069     second_full_pass
+   second pass, routed             265a3e4   routed       -23.3     +339.0    -0.97      +1.4      0          0      22,069     second_full_pass
+   second pass, ECO round          658c669   routed       -6.5      +339.0    -0.01      +1.4      0          0      22,069     second_full_pass
+   ECO trial with slew swaps       private   routed       -6.5      +339.0    -0.01      +1.4      0          0      22,069     second_full_pass
    ==============================  ========  ===========  ========  ========  =========  ========  ========  =====  =========  ====================
 
 2 Clock tree trial

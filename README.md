@@ -14,8 +14,8 @@ macros: four plane banks and a 256-beat output FIFO.
 
 ![Routed layout of kmb](runs/kmb_routed.png)
 
-The picture shows the routed database of the first complete pass in
-`runs/runs.rst` (commit f3439d1), coloured by unit: plane banks (dark) in
+The picture shows the final database of the second complete pass in
+`runs/runs.rst` (commit 658c669), coloured by unit: plane banks (dark) in
 the north band, FIFO pairs in the south east with the FIFO logic (green)
 below, writer (orange) behind the voxel pins in the south west, pointers
 (blue), lanes (purple), match queues (red) and the compactor (dark orange).
@@ -24,41 +24,53 @@ fill.
 
 ## Status
 
-The block is **not signed off**. `make signoff` has run once from the
-placed database through scan stitching, the clock trees, routing and GDS,
-then the signoff command with every check and the project's own scripts
-(runs/first_full_pass.rst). Its verdict is SIGNOFF FAIL, with the open
-items listed in `signoff/pending`: core_clk setup after routing, the
-unbuffered scan enable, the scan ports' budgets, the gate-level bench runs
-and the power and IR checks that depend on them. The ECO stage
-(`flow/eco.tcl`) is written but has not run on this database. RTL freeze is
-not declared. The table below gives each target of the specification
-against the latest measurement, with the run and commit that made it.
+The block is **not signed off**. `make signoff` has run twice from a clean
+build folder to GDS, then `signoff run signoff/kmb.toml` with every check in
+func, shift and capture at SS and FF (power and IR at TT), then the
+project's own scripts (runs/second_full_pass.rst). The last verdict is
+SIGNOFF FAIL. Every miss stands in `signoff/pending` with its figure and
+cause: core_clk setup (-6.5 ps on two endpoints), slew on the scan enable
+branches, clock-pin slew on two pins, the rtl check's register pairing, the
+three shape rates, the placed instance count and core_clk skew.
+
+**RTL freeze** is declared at the RTL of commit 265a3e4. The measured areas
+are 12,252 um2 of standard cells (scan flops and ties included) and 8,427
+um2 of macros. At 54% starting utilization they give a core of 277.02 x
+138.24 um (2.00:1) and a die of 279.18 x 140.40 um, long edge south
+(doc/plan.rst, section 8.1). Later RTL changes need a reason from a report,
+a review or a failing test.
+
+The table below gives each target of the specification against the latest
+measurement, with the run and commit that made it. "Second pass" is the
+second complete pass (placement to routing at 265a3e4, ECO round at
+658c669).
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Core clock at SS, placed | 943 ps, WNS no worse than -47 ps at placement | WNS -5.8 ps, TNS -0.07 ns | placement with setup repair, f6d1386 | met |
-| Core clock at SS, routed | WNS 0 | WNS -62.8 ps, TNS -2.3 ns, 159 endpoints | first full pass, f3439d1 | open |
-| AXI clock at SS, routed | 1886 ps | WNS +409 ps | first full pass, f3439d1 | met |
-| Hold, routed | 0 at SS and FF | +0.6 ps (FF) | first full pass, f3439d1 | met |
+| Core clock at SS, placed | 943 ps, WNS no worse than -47 ps at placement | WNS -7.8 ps, TNS -0.06 ns | second pass, 265a3e4 | met |
+| Core clock at SS, routed | WNS 0 in func and capture | -6.5 ps on 2 endpoints in func, TNS -8.0 ps; capture and shift pass | second pass, 658c669 | open |
+| AXI clock at SS, routed | 1886 ps | WNS +339 ps | second pass, 658c669 | met |
+| Hold, routed | 0 at SS and FF, every mode | +1.4 ps (FF) | second pass, 658c669 | met |
 | Workload rate | at least 0.8 voxels per cycle | 0.800 at seed 1, 0.778 to 0.815 over seeds 1 to 16 | bench workload, fdff04e | met at seed 1, no margin |
-| Dense band rate (R2) | at least 0.8 | 0.571 | bench dense, fdff04e | open |
-| Alternating 8/64 bins (R9) | at least 0.8 | 0.634 | bench alternating, fdff04e | open, characterized |
+| Dense band rate (R2) | at least 0.8 | 0.571 | bench dense, second pass | open |
+| Alternating 8/64 bins (R9) | at least 0.8 | 0.634 | bench alternating, second pass | open, characterized |
 | Three-bin 8/64/8 tile (S1) | at least 0.8 | 0.485 | bench alternating, fdff04e | open, characterized |
-| Clustered entries (R11) | at least 0.8 | 0.653 | bench clustered, fdff04e | open |
-| Placed instances | about 50,000 | 102,795 standard cells after routing | first full pass, f3439d1 | open |
-| Macros | twelve fakeram_256x64, no fakeram_256x128 | 12, none in either netlist | first full pass, f3439d1 | met |
-| Starting utilization | 54% | 54.0% | first full pass, f3439d1 | met |
-| Outline | about 2:1, long edge south | die 279.2 x 140.4 um | first full pass, f3439d1 | met |
-| SLVT share | at most 25% | 12.0% | first full pass, f3439d1 | met |
-| Pins | streams south in gather order, the rest west | as specified | first full pass, f3439d1 | met |
-| Routing | no router marker, signals on M1 to M7 | 0 markers; layers, antennas, DRC and LVS checks pass | first full pass, f3439d1 | met |
-| Clock skew | 30 ps per clock and between the trees | core 40.7 ps (SS) and 36.0 ps (FF), AXI 2.6 ps, between 21.2 ps | first full pass, f3439d1 | open |
-| Scan | eight chains, every flop but the synchronizers | eight chains of 1,358 to 1,359 flops, one lockup latch, shift simulation passes | first full pass, f3439d1 | met |
-| Slew | Liberty limits | 11,042 pins over, all on the scan enable net | first full pass, f3439d1 | open |
-| Static IR drop | at most 3% per rail | not measured, the workload on the final netlist fails | first full pass, f3439d1 | open |
-| Bench, coverage, mutants | BENCH PASS, 90%, 26/30 and 14/20 | pass, pass, pass (the lane idle survivor is now caught by the bursts run; the mutants check has not rerun since) | first full pass, f3439d1 | met |
-| Gate-level bench | BENCH PASS on both netlists | every run fails at cycle 4 | first full pass, f3439d1 | open |
+| Clustered entries (R11) | at least 0.8 | 0.653 | bench clustered, second pass | open |
+| Placed instances | about 50,000 | 102,782 standard cells after routing | second pass, 658c669 | open |
+| Macros | twelve fakeram_256x64, no fakeram_256x128 | 12, none in either netlist | second pass, 658c669 | met |
+| Starting utilization | 54% | 54.0% | second pass, 265a3e4 | met |
+| Outline | about 2:1, long edge south | die 279.18 x 140.40 um | second pass, 265a3e4 | met |
+| SLVT share | at most 25% | 12.2% | second pass, 658c669 | met |
+| Pins | streams south in gather order, the rest west | as specified | second pass, 265a3e4 | met |
+| Routing | no router marker, signals on M1 to M7 | 0 markers; routing, DRC and LVS checks pass | second pass, 658c669 | met |
+| Clock skew | 30 ps per clock and between the trees | core 48.8 ps (SS) and 32.3 ps (FF), AXI 2.3 ps, between 11.4 ps | second pass, 658c669 | open |
+| Clock-pin slew | at most 60 ps at TT | 63.4 ps on 2 of 10,873 pins | second pass, 658c669 | open |
+| Scan | eight chains, every flop but the synchronizers | eight chains of 1,358 to 1,359 flops, one lockup latch, shift simulation passes | second pass, 658c669 | met |
+| Slew | Liberty limits | 417 pins over at SS (389 ps), on scan enable branches | second pass, 658c669 | open |
+| Power and static IR drop | IR at most 3% per rail | 84.7 mW; the IR check passes | second pass, 658c669 | met |
+| Bench, coverage, mutants | BENCH PASS, 90%, 26/30 and 14/20 | pass | second pass | met |
+| Gate-level bench | BENCH PASS on both netlists | pass, from three random starts and all ones | second pass, 658c669 | met |
+| Netlist against RTL | rtl check | 7,399 of 10,916 registers not paired | second pass, 658c669 | open |
 
 ## Layout of the repository
 
@@ -100,10 +112,12 @@ checks with their failing cases. Other targets: `make synth`, `make place`,
 and `eco`, the own checks `scan-sim` and `clock-report`, and `make signoff`,
 which builds to GDS, runs `signoff run signoff/kmb.toml` with every check,
 then the scan shift simulation, clock report, cell statistics, floorplan
-check, four-state reset simulation and withdrawn-macro check. It takes about
-six hours on eight threads and runs outside CI. Routing layers, antennas, DRC
+check, four-state reset simulation and withdrawn-macro check. It takes
+about five hours on eight threads, runs outside CI, and writes the sign-off
+figures to `runs/signoff.csv` (`signoff run --record`). Routing layers, DRC
 and LVS are judged by the signoff command, so the project has no script of
-its own for them.
+its own for them. The antenna check has nothing to judge on ASAP7, whose kit
+has no antenna rules; the flow still runs the router's antenna repair.
 
 `build/` holds every result and is never committed. Stages depend on content
 stamps, so a checkout with an old build folder redoes only the stages whose
