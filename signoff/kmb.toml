@@ -93,6 +93,21 @@ names  = ["vox_data[27]", "vox_data[28]", "vox_data[29]", "vox_data[30]", "vox_d
 reason = "bits 31:27 of each voxel record are reserved and ignored (Sibillini-KMB ports and registers, section 3.1)"
 
 # ------------------------------------------------------------------------------
+# Port budgets that the specification leaves open
+# ------------------------------------------------------------------------------
+
+# The scan ports are used only in shift, yet scan_in reaches every chain's
+# first flop and scan_out leaves its last in func and capture too. They are
+# held to the SDC's budget there.
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func", "capture"]
+input_ns  = [0.0, 0.300]
+output_ns = [0.0, 0.300]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 4.0
+
+# ------------------------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------------------------
 
