@@ -123,7 +123,9 @@ set as follows:
 The chains are stitched in the layout, so their order and lengths come with
 the final netlist. Chains pass between the two clock trees through lockup
 latches, and both clocks must pulse in shift. The scan ports are timed in
-shift with 3.0 ns each way. Scan patterns do not test the macro arrays, which
+shift with 3.0 ns each way, and with 300 ps in func and capture. A reset pin
+may change in test mode only while scan_en is high, at least one shift
+period before the next capture pulse. Scan patterns do not test the macro arrays, which
 are bypassed in test mode, and the four reset synchronizer flops are not on
 the chains.
 

@@ -308,7 +308,9 @@ the ASAP7 scan flops have no asynchronous reset. In functional mode the raw
 pin reaches only the first stage of the synchronizer. That path is bounded by
 set_max_delay with its hold check removed, because no clock of the block
 launches the pin. In test mode the synchronizer is bypassed and the pin drives
-the domain's reset directly.
+the domain's reset directly. The tester changes a reset pin only in shift, at
+least one shift period ahead of a capture pulse, so in shift and capture the
+bound is the shift period of 10 ns.
 
 vox_ready and map_valid are gated by the core reset, and all AXI4-Lite ready
 and valid outputs by the AXI reset. map_ready is gated by the core reset as
