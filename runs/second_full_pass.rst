@@ -73,8 +73,8 @@ swaps are spent there.
 3 Sign-off verdict
 ==================
 
-``signoff run signoff/kmb.toml --record`` gave SIGNOFF FAIL with 18 checks
-passed. Gatesim, structure, power and IR passed and failed only on their
+The first ``signoff run signoff/kmb.toml --record`` on this pass gave
+SIGNOFF FAIL with 18 checks passed. Gatesim, structure, power and IR passed and failed only on their
 stale pending rows, which were then removed. The workload on the final
 netlist gave 84.7 mW. The other misses:
 
@@ -119,3 +119,21 @@ and the failure spreads to every register that they feed. With
 1,842 registers unpaired and passed the macros. The remainder comes from
 flops that only ever load a constant or hold, which synthesis folds. This
 change is not in the flow yet, because it needs a new pass from synthesis.
+
+5 Final sign-off run
+====================
+
+With the stale pending rows removed, the new rows added and the scan ports
+held to the SDC's 300 ps in func and capture, ``make signoff`` ran again at
+commit f601c51 on the same final database (the ECO round reran and gave the
+same 428 swaps and -6.5 ps)::
+
+    PASS  gatesim      22 of 22 items passed, 1909 s
+    PASS  sdc          30 of 30 items passed, 1979 s
+    PASS  power        4 of 4 items passed, 2118 s
+    PASS  ir           2 of 2 items passed, 2250 s
+    SIGNOFF OPEN kmb (not signed off): 23 passed; open: rtl, slack, clocks, electrical, goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every open item is a row of signoff/pending. Of the project's own checks
+only the clock report fails (core_clk skew 48.8 ps at SS, 32.3 ps at FF),
+so the target ends with ``make signoff: a check failed``.

@@ -27,11 +27,12 @@ fill.
 The block is **not signed off**. `make signoff` has run twice from a clean
 build folder to GDS, then `signoff run signoff/kmb.toml` with every check in
 func, shift and capture at SS and FF (power and IR at TT), then the
-project's own scripts (runs/second_full_pass.rst). The last verdict is
-SIGNOFF FAIL. Every miss stands in `signoff/pending` with its figure and
-cause: core_clk setup (-6.5 ps on two endpoints), slew on the scan enable
+project's own scripts (runs/second_full_pass.rst). The last verdict, at
+commit f601c51, is SIGNOFF OPEN: 23 checks pass, and every miss stands in
+`signoff/pending` with its figure and cause: core_clk setup (-6.5 ps on two endpoints), slew on the scan enable
 branches, clock-pin slew on two pins, the rtl check's register pairing, the
-three shape rates, the placed instance count and core_clk skew.
+three shape rates, the placed instance count and core_clk skew. Of the
+project's own scripts only the clock report fails, on that skew.
 
 **RTL freeze** is declared at the RTL of commit 265a3e4. The measured areas
 are 12,252 um2 of standard cells (scan flops and ties included) and 8,427
