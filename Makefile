@@ -58,7 +58,7 @@ $(STAMPS)/platform.sha: FORCE
 	@scripts/stamp.sh $@ scripts/make_platform.sh
 
 $(STAMPS)/synth.sha: FORCE
-	@scripts/stamp.sh $@ $(VERILOG_FILES) flow/config.mk
+	@scripts/stamp.sh $@ $(VERILOG_FILES) flow/config.mk flow/synth_canonicalize.tcl
 
 $(STAMPS)/scan.sha: FORCE
 	@scripts/stamp.sh $@ flow/scan_swap.tcl flow/common.tcl flow/settings.tcl
@@ -81,6 +81,8 @@ synth: $(FLOW_DIR)/1_synth.v
 $(FLOW_DIR)/1_synth.v: $(PLATFORM_DIR)/GENERATED $(STAMPS)/synth.sha
 	@test -n "$(VERILOG_FILES)" || { echo "synth: no RTL in rtl/"; exit 1; }
 	mkdir -p $(FLOW_DIR)/logs
+	# ORFS follows dates, and only this recipe knows that the inputs changed
+	rm -f $(ORFS_RESULTS)/1_*
 	$(ORFS) $(ORFS_RESULTS)/1_2_yosys.v
 	rm -f $(ORFS_VARS)
 	$(ORFS) vars

@@ -34,8 +34,14 @@ export CORNER                 = WC
 
 export SYNTH_HDL_FRONTEND     = slang
 export SYNTH_HIERARCHICAL     = 0
-export SYNTH_ARGS             = -noabc
+export SYNTH_ARGS             = -noabc -nofsm
 export ABC_AREA               = 0
+
+# Registers are mapped to library flops before synthesis, so that it can
+# neither widen, recode, merge nor fold them, and the sign-off rtl check
+# pairs each with the RTL. Recoded and widened registers failed 7,399 of
+# 10,916. With the flops mapped first, -nofsm has nothing left to do.
+export SYNTH_CANONICALIZE_TCL = $(KMB_ROOT)/flow/synth_canonicalize.tcl
 
 # ABC maps without wires, and placement adds about a quarter to the step of
 # the pointers and lanes, so it is given 700 ps for the 943 ps clock. That
