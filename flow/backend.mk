@@ -36,13 +36,18 @@ ROUTE_LAYER_ADJUSTMENT       ?= 0.25
 DETAILED_ROUTE_END_ITERATION ?= 64
 
 # ECO round
-ECO_SETUP_PASSES    ?= 6
+ECO_SETUP_PASSES    ?= 10
 ECO_HOLD_PASSES     ?= 3
 ECO_HOLD_MARGIN     ?= 0
 ECO_HOLD_SETUP_ROOM ?= 40
-ECO_SLVT_SHARE      ?= 25
-# Leaf delay buffers need an incremental reroute, which has not yet been
-# run on this block: off by default, so the round only swaps flavors
+ECO_SLVT_SHARE      ?= 24
+ECO_SIZE_PASSES     ?= 2
+ECO_SIZE_ENDPOINTS  ?= 100
+ECO_ROUTE_ATTEMPTS  ?= 3
+ECO_SLEW_GROUP      ?= 24
+# Leaf delay buffers after routing moved about 1,250 cells on the second
+# pass's database, and the reroute then stopped on pins without access
+# (DRT-1231): off by default
 ECO_CLOCK_BALANCE   ?= 0
 
 # Reports
@@ -61,7 +66,9 @@ BACKEND_ENV = FLOW_DIR=$(FLOW_DIR) REPORTS_DIR=$(BACKEND_REPORTS) PLATFORM_DIR=$
 	ROUTE_LAYER_ADJUSTMENT=$(ROUTE_LAYER_ADJUSTMENT) \
 	DETAILED_ROUTE_END_ITERATION=$(DETAILED_ROUTE_END_ITERATION) \
 	ECO_SETUP_PASSES=$(ECO_SETUP_PASSES) ECO_HOLD_PASSES=$(ECO_HOLD_PASSES) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_SETUP_ROOM=$(ECO_HOLD_SETUP_ROOM) \
-	ECO_SLVT_SHARE=$(ECO_SLVT_SHARE) ECO_CLOCK_BALANCE=$(ECO_CLOCK_BALANCE)
+	ECO_SLVT_SHARE=$(ECO_SLVT_SHARE) ECO_CLOCK_BALANCE=$(ECO_CLOCK_BALANCE) \
+	ECO_SIZE_PASSES=$(ECO_SIZE_PASSES) ECO_SIZE_ENDPOINTS=$(ECO_SIZE_ENDPOINTS) ECO_SLEW_GROUP=$(ECO_SLEW_GROUP) \
+	ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS) ECO_LOG=$(BACKEND_LOGS)/6_eco.log
 BACKEND_OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
 # Each stage reads the previous stage's database, so any one can be rerun

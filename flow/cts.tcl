@@ -158,27 +158,48 @@ if {$step eq "tree"} {
     return $leaves
   }
 
+  # Each SRAM gets a twin of the nearest leaf driver, fed from that driver's
+  # input, so that it shares the leaf's insertion delay. Hung on the leaf
+  # itself, the SRAM's pin and wire slowed the registers' clock edge past
+  # the 60 ps clock-pin slew limit.
+  set index 0
+  set macro_twins {}
   foreach entry $macro_clocks {
     lassign $entry iterm root_name
     set root [$block findNet $root_name]
     set box [$iterm getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set best $root
+    set best ""
     set best_distance Inf
     foreach leaf [tree_leaves $root] {
       foreach driver [$leaf getITerms] {
         if {![$driver isOutputSignal]} continue
+        if {![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
         lassign [[$driver getInst] getLocation] driver_x driver_y
         set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
         if {$distance < $best_distance} {
-          set best $leaf
+          set best [$driver getInst]
           set best_distance $distance
         }
       }
     }
-    $iterm connect $best
-    puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName]"
+    if {$best eq "" || [$best findITerm A] eq "NULL"} {
+      error "no leaf buffer found for [[$iterm getInst] getName]"
+    }
+    # The twin is named after its leaf driver, so the ECO round finds it
+    set name [$best getName]_sram_$index
+    set twin [odb::dbInst_create $block [$best getMaster] $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    [$twin findITerm A] connect [[$best findITerm A] getNet]
+    [$twin findITerm Y] connect $output
+    $iterm connect $output
+    $twin setLocation [expr {max([[$block getCoreArea] xMin], $x)}] $y
+    $twin setPlacementStatus PLACED
+    dict lappend macro_twins [$best getName] $name
+    puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on $name beside [$best getName]"
+    incr index
   }
 
   # Balancing works on legal places: legalizing the builder's buffers moves
@@ -227,8 +248,15 @@ if {$step eq "tree"} {
         set input [$driver find_pin A]
         if {$input eq "NULL"} { set input [$driver find_pin CLK] }
         if {$input eq "NULL"} continue
+        # An SRAM's twin buffer takes the same delay as its leaf
+        set loads [list $input]
+        if {[dict exists $macro_twins [get_full_name $driver]]} {
+          foreach twin [dict get $macro_twins [get_full_name $driver]] {
+            lappend loads [get_pins $twin/A]
+          }
+        }
         lassign [[sta::sta_to_db_inst $driver] getLocation] x y
-        insert_buffer -buffer_cell $leaf_buffer -load_pins [list $input] \
+        insert_buffer -buffer_cell $leaf_buffer -load_pins $loads \
           -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
           -buffer_name clock_leaf_delay -net_name clock_leaf_delay_net
         incr count

@@ -88,6 +88,28 @@ foreach tag $flavors {
 foreach corner {slow fast} { read_spef -corner $corner $::env(ECO_SPEF) }
 report_clock_slacks eco_before
 
+# The incremental global router follows every net that the edits below
+# touch, so it starts before them. Fill is taken out for the new cells and
+# put back where they leave room (below).
+set old_fill {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[regexp {^(FILLER|DECAP)} [$master getName]]} {
+    lassign [$inst getLocation] x y
+    lappend old_fill [list $master $x $y [$inst getOrient]]
+  }
+}
+remove_fillers
+global_route -start_incremental
+
+set flavor ""
+foreach inst [$block getInsts] {
+  if {[regexp {^SDFH\w+(_ASAP7_75t_\w+)$} [[$inst getMaster] getName] -> flavor]} break
+}
+set units [$block getDbUnitsPerMicron]
+set new_cells {}
+set resized_cells {}
+
 # ----------------------------------------------------------------------------
 # Clock leaves
 # ----------------------------------------------------------------------------
@@ -95,6 +117,7 @@ report_clock_slacks eco_before
 # Routing spreads the leaves further than the tree's estimate did. Leaves
 # whose sinks arrive early at the slow corner get delay buffers ahead of
 # their driver, as many as bring them within half a buffer of the target.
+# An SRAM's twin leaf buffer (named after its driver) takes the same delay.
 proc leaf_means {clock} {
   set means {}
   foreach pin [all_registers -edge_triggered -clock_pins -clock $clock] {
@@ -104,12 +127,6 @@ proc leaf_means {clock} {
   dict map {net times} $means { expr {[tcl::mathop::+ {*}$times] / [llength $times]} }
 }
 
-set flavor ""
-foreach inst [$block getInsts] {
-  if {[regexp {^SDFH\w+(_ASAP7_75t_\w+)$} [[$inst getMaster] getName] -> flavor]} break
-}
-set units [$block getDbUnitsPerMicron]
-set new_cells {}
 set leaf_buffers 0
 if {$::env(ECO_CLOCK_BALANCE)} {
   foreach clock {core_clk axi_clk} {
@@ -128,15 +145,18 @@ if {$::env(ECO_CLOCK_BALANCE)} {
       $pins finish
       if {$driver eq ""} continue
       set input [$driver find_pin A]
-      if {$input eq "NULL"} { set input [$driver find_pin CLK] }
       if {$input eq "NULL"} continue
+      set loads [list $input]
+      foreach twin [get_pins -quiet -of_objects [$input net] -filter "direction == input"] {
+        if {[string match "[get_full_name $driver]_sram_*" [get_full_name [$twin instance]]]} { lappend loads $twin }
+      }
       lassign [[sta::sta_to_db_inst $driver] getLocation] x y
       for {set index 0} {$index < $count} {incr index} {
-        set buffer [insert_buffer -buffer_cell BUFx2$flavor -load_pins [list $input] \
+        set buffer [insert_buffer -buffer_cell BUFx2$flavor -load_pins $loads \
           -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
           -buffer_name eco_clock_delay -net_name eco_clock_delay_net]
         lappend new_cells [sta::sta_to_db_inst $buffer]
-        set input [$buffer find_pin A]
+        set loads [list [$buffer find_pin A]]
         incr leaf_buffers
       }
     }
@@ -146,13 +166,67 @@ if {$::env(ECO_CLOCK_BALANCE)} {
 puts "eco clock leaf buffers: $leaf_buffers"
 
 # ----------------------------------------------------------------------------
+# Slew: split the loads of each net over its limit
+# ----------------------------------------------------------------------------
+
+# repair_design judges slew by its own estimate, which found 9 of the 688
+# pins that the routed parasitics put over the limit. Nets are taken here
+# from the extracted timing instead, and their loads are split by place
+# into groups, each behind a buffer at the group's centre.
+proc split_by_place {pins limit} {
+  if {[llength $pins] <= $limit} { return [list $pins] }
+  set xs {}
+  set ys {}
+  foreach entry $pins { lappend xs [lindex $entry 1]; lappend ys [lindex $entry 2] }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $pins]
+  set half [expr {[llength $sorted] / 2}]
+  concat [split_by_place [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+         [split_by_place [lrange $sorted $half end] $limit]
+}
+
+set slew_file [file join $reports_dir 6_eco_slew_before.rpt]
+report_check_types -max_slew -violators > $slew_file
+set file [open $slew_file]
+set slew_nets {}
+foreach line [split [read $file] "\n"] {
+  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} continue
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} continue
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net ne ""} { dict set slew_nets [get_full_name $net] $net }
+}
+close $file
+
+set slew_buffers 0
+dict for {name net} $slew_nets {
+  set loads {}
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
+    lappend loads [list $pin $x $y]
+  }
+  if {[llength $loads] < 2} continue
+  foreach group [split_by_place $loads $::env(ECO_SLEW_GROUP)] {
+    set x 0
+    set y 0
+    foreach entry $group { incr x [lindex $entry 1]; incr y [lindex $entry 2] }
+    set x [expr {double($x) / [llength $group] / $units}]
+    set y [expr {double($y) / [llength $group] / $units}]
+    set buffer [insert_buffer -buffer_cell BUFx4f$flavor -load_pins [lmap entry $group { lindex $entry 0 }] \
+      -location [list $x $y] -buffer_name eco_slew -net_name eco_slew_net]
+    lappend new_cells [sta::sta_to_db_inst $buffer]
+    incr slew_buffers
+  }
+}
+puts "eco slew nets: [dict size $slew_nets], buffers: $slew_buffers"
+
+# ----------------------------------------------------------------------------
 # Setup: faster threshold flavor on the failing paths
 # ----------------------------------------------------------------------------
 
-# repair_timing on a routed block re-estimates every net it touches with the
-# incremental global router, which fails wherever a pin leaves its net's old
-# guides. The round is scripted instead. Threshold flavors share one
-# footprint, so a swap keeps every wire.
+# Threshold flavors share one footprint, so a swap keeps every wire
 set faster {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL}
 
 # SLVT stays within its share of the cells
@@ -166,20 +240,25 @@ foreach inst [$block getInsts] {
 }
 set fast_limit [expr {int($cells * $::env(ECO_SLVT_SHARE) / 100.0)}]
 
-set swaps 0
-for {set pass 0} {$pass < $::env(ECO_SETUP_PASSES)} {incr pass} {
+# Cells on the paths that miss setup, driving pin by driving pin
+proc failing_cells {{endpoints 2000}} {
   set candidates {}
-  foreach end [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
+  foreach end [find_timing_paths -path_delay max -group_path_count $endpoints -endpoint_path_count 1 \
                  -slack_max $::env(SETUP_SLACK_MARGIN)] {
     foreach pin [[$end path] pins] {
       if {[get_property $pin is_register_clock]} break
       if {[get_property $pin direction] ne "output" || [$pin instance] eq "NULL"} continue
       set inst [sta::sta_to_db_inst [$pin instance]]
-      if {$inst ne "NULL"} { dict set candidates [$inst getName] [list $inst [$pin instance]] }
+      if {$inst ne "NULL" && ![[$inst getMaster] isBlock]} { dict set candidates [$inst getName] [list $inst [$pin instance]] }
     }
   }
+  return $candidates
+}
+
+set swaps 0
+for {set pass 0} {$pass < $::env(ECO_SETUP_PASSES)} {incr pass} {
   set count 0
-  dict for {name entry} $candidates {
+  dict for {name entry} [failing_cells] {
     lassign $entry inst instance
     set master [[$inst getMaster] getName]
     foreach {from to} $faster {
@@ -197,6 +276,70 @@ for {set pass 0} {$pass < $::env(ECO_SETUP_PASSES)} {incr pass} {
   if {!$count} break
 }
 puts [format "eco flavor swaps: %d, SLVT %.1f%% of %d cells" $swaps [expr {100.0 * $fast_cells / $cells}] $cells]
+
+# ----------------------------------------------------------------------------
+# Setup: larger drive where the flavor is spent
+# ----------------------------------------------------------------------------
+
+# Drive strengths of one function and flavor, from the masters in the
+# database that the flow may use
+proc drive_of {master} {
+  if {![regexp {^(.+)x(\d+)(p\d+)?(f?)(_ASAP7_75t_\w+)$} $master -> base whole fraction fast suffix]} { return "" }
+  set value [expr {$whole + ($fraction eq "" ? 0.0 : "0.[string range $fraction 1 end]")}]
+  return [list $base$fast$suffix $value]
+}
+set drives {}
+foreach lib [$db getLibs] {
+  foreach master [$lib getMasters] {
+    set name [$master getName]
+    set entry [drive_of $name]
+    if {$entry eq "" || [get_lib_cells -quiet $name] eq ""} continue
+    set barred 0
+    foreach pattern $::env(DONT_USE_CELLS) { if {[string match $pattern $name]} { set barred 1 } }
+    if {!$barred} { dict lappend drives [lindex $entry 0] [list [lindex $entry 1] $name] }
+  }
+}
+
+# Each cell on the worst failing paths takes the next drive in turn, and keeps it
+# only if the total negative slack gains half a picosecond and the worst
+# does not fall. A larger input loads the stage before, so a blanket upsize
+# lost 20 ps.
+for {set pass 0} {$pass < $::env(ECO_SIZE_PASSES)} {incr pass} {
+  set worst [worst_slack -max]
+  if {$worst >= $::env(SETUP_SLACK_MARGIN)} break
+  set total [total_negative_slack -max]
+  set kept 0
+  set tried 0
+  set started [clock seconds]
+  dict for {name entry} [failing_cells $::env(ECO_SIZE_ENDPOINTS)] {
+    lassign $entry inst instance
+    if {[dict exists $resized_cells $inst]} continue
+    set master [[$inst getMaster] getName]
+    set key [drive_of $master]
+    if {$key eq "" || ![dict exists $drives [lindex $key 0]]} continue
+    set next ""
+    foreach option [lsort -real -index 0 [dict get $drives [lindex $key 0]]] {
+      if {[lindex $option 0] > [lindex $key 1]} { set next [lindex $option 1]; break }
+    }
+    if {$next eq ""} continue
+    incr tried
+    replace_cell $instance [lindex [get_lib_cells $next] 0]
+    set new_worst [worst_slack -max]
+    set new_total [total_negative_slack -max]
+    if {$new_total > $total + 0.5 && $new_worst >= $worst} {
+      dict set resized_cells $inst 1
+      set worst $new_worst
+      set total $new_total
+      incr kept
+    } else {
+      replace_cell $instance [lindex [get_lib_cells $master] 0]
+    }
+  }
+  puts [format "eco sizing pass %d: %d of %d kept, worst %.1f ps, total %.1f ps, %d s" $pass $kept $tried $worst $total \
+    [expr {[clock seconds] - $started}]]
+  if {!$kept} break
+}
+puts "eco upsized cells: [dict size $resized_cells]"
 
 # ----------------------------------------------------------------------------
 # Hold: a buffer in front of each failing endpoint
@@ -241,30 +384,124 @@ puts "eco hold buffers: $inserted, endpoints left: [dict size $skipped]"
 dict for {name reason} $skipped { puts "  $name: no buffer ($reason)" }
 
 # ----------------------------------------------------------------------------
-# Legalize the new cells, route their nets
+# Legalize the new and resized cells, route their nets
 # ----------------------------------------------------------------------------
 
-# A round of flavor swaps alone keeps every footprint and every wire, so
-# placement and routing are left as they are
-if {[llength $new_cells]} {
+set moving $resized_cells
+foreach inst $new_cells { dict set moving $inst 1 }
 
-# Cells that were there before are locked, so that only new buffers move
-remove_fillers
-set fresh {}
-foreach inst $new_cells { dict set fresh $inst 1 }
+# Cells that were there before keep their places, so only new buffers and
+# resized cells move
+set windows {}
+foreach inst [dict keys $moving] {
+  set box [$inst getBBox]
+  dict lappend windows [$box yMin] [list [$box xMin] [$box xMax]]
+}
 set status {}
 foreach inst [$block getInsts] {
-  if {[dict exists $fresh $inst]} continue
+  if {[dict exists $moving $inst]} continue
   dict set status $inst [$inst getPlacementStatus]
   $inst setPlacementStatus LOCKED
 }
 detailed_placement
 dict for {inst placement} $status { $inst setPlacementStatus $placement }
-filler_placement $fill_cells
+
+# Old fill goes back wherever no moved cell now stands, and plain filler
+# closes the gaps. A decap cell placed anew would short finished wires with
+# its M1 shapes: refilled with decap, a round of 166 nets began routing with
+# 5,515 violations.
+set rows {}
+set fill_width 0
+foreach name $fill_cells {
+  set master [$db findMaster $name]
+  if {$master ne "NULL"} { set fill_width [expr {max($fill_width, [$master getWidth])}] }
+}
+foreach inst [dict keys $moving] {
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
+  dict lappend windows [$box yMin] [list [expr {[$box xMin] - $fill_width}] [expr {[$box xMax] + $fill_width}]]
+}
+set restored 0
+foreach entry $old_fill {
+  lassign $entry master x y orient
+  set right [expr {$x + [$master getWidth]}]
+  set clear 1
+  if {[dict exists $rows $y]} {
+    foreach span [dict get $rows $y] {
+      if {$x < [lindex $span 1] && $right > [lindex $span 0]} { set clear 0; break }
+    }
+  }
+  if {!$clear} continue
+  set inst [odb::dbInst_create $block $master FILLER_eco_$restored]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr restored
+}
+puts "eco fill restored: $restored of [llength $old_fill]"
+
+# filler_placement does not see fill that is already placed, so the gaps
+# that the moved cells left are closed here with plain filler, widest first
+set plain_fill {}
+foreach name [lsearch -all -inline -regexp $fill_cells {^FILLER}] {
+  set master [$db findMaster $name]
+  if {$master ne "NULL"} { lappend plain_fill [list [$master getWidth] $master] }
+}
+set plain_fill [lsort -integer -decreasing -index 0 $plain_fill]
+set taken {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+  if {[[$inst getMaster] isBlock]} {
+    foreach row [$block getRows] {
+      set row_box [$row getBBox]
+      if {[$row_box yMin] >= [$box yMin] && [$row_box yMin] < [$box yMax]} {
+        dict lappend taken [$row_box yMin] [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+}
+set gap_fill 0
+foreach row [$block getRows] {
+  set row_box [$row getBBox]
+  set y [$row_box yMin]
+  if {![dict exists $windows $y]} continue
+  set spans [expr {[dict exists $taken $y] ? [lsort -integer -index 0 [dict get $taken $y]] : {}}]
+  lappend spans [list [$row_box xMax] [$row_box xMax]]
+  set x [$row_box xMin]
+  foreach span $spans {
+    lassign $span left right
+    set open 0
+    foreach window [dict get $windows $y] {
+      if {$x < [lindex $window 1] && $left > [lindex $window 0]} { set open 1 }
+    }
+    while {$open && $x < $left} {
+      set placed 0
+      foreach entry $plain_fill {
+        lassign $entry width master
+        if {$x + $width > $left} continue
+        set inst [odb::dbInst_create $block $master FILLER_eco_gap_$gap_fill]
+        $inst setOrient [$row getOrient]
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        incr gap_fill
+        incr x $width
+        set placed 1
+        break
+      }
+      if {!$placed} break
+    }
+    set x [expr {max($x, $right)}]
+  }
+}
+puts "eco gap fill: $gap_fill cells"
 global_connect
 
+if {[dict size $moving]} {
+
+# Every net on a moved pin loses its wires and is routed again
 set nets {}
-foreach inst $new_cells {
+foreach inst [dict keys $moving] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set nets [$net getName] $net }
@@ -272,13 +509,9 @@ foreach inst $new_cells {
 }
 dict for {name net} $nets {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  foreach guide [$net getGuides] { odb::dbGuide_destroy $guide }
-  grt::add_net_to_route $net
 }
 puts "eco nets rerouted: [dict size $nets]"
-if {[dict size $nets]} {
-  global_route -congestion_report_file $reports_dir/6_eco_congestion.rpt -verbose
-}
+global_route -end_incremental -congestion_report_file $reports_dir/6_eco_congestion.rpt
 
 # ----------------------------------------------------------------------------
 # Detailed route of the changed nets
@@ -290,18 +523,50 @@ set route_args [list \
   -verbose 1]
 
 # A pin without an access point (DRT-1231) can stop the router on nets the
-# round never touched; the fallback reroutes every signal net on its guides
-if {[catch { detailed_route {*}$route_args } message]} {
-  puts "detailed_route stopped: $message"
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+# round never touched. The pins are read back from this stage's log, their
+# nets lose their wires too, and the router runs again. Stripping the nets
+# beside every moved cell took 84,552 of 113,000 nets, no fewer than all.
+proc strip_wires {nets} {
+  set count 0
+  foreach net $nets {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
   }
+  return $count
+}
+
+set routed 0
+set stripped {}
+for {set attempt 0} {$attempt < $::env(ECO_ROUTE_ATTEMPTS)} {incr attempt} {
+  if {![catch { detailed_route {*}$route_args } message]} {
+    set routed 1
+    break
+  }
+  puts "detailed_route stopped: $message"
+  set file [open $::env(ECO_LOG)]
+  set text [read $file]
+  close $file
+  set nets {}
+  foreach {line name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+    set iterm [$block findITerm $name]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && ![dict exists $stripped [[$iterm getNet] getName]]} {
+      dict set nets [[$iterm getNet] getName] [$iterm getNet]
+    }
+  }
+  if {![dict size $nets]} break
+  foreach name [dict keys $nets] { dict set stripped $name 1 }
+  puts "eco nets without pin access stripped: [strip_wires [dict values $nets]]"
+}
+if {!$routed} {
+  puts "eco signal nets stripped: [strip_wires [$block getNets]]"
   detailed_route {*}$route_args
 }
 check_antennas -report_file $reports_dir/6_eco_antennas.rpt
 
 } else {
-  puts "eco: no new cells, placement and routing unchanged"
+  puts "eco: no new or resized cells, placement and routing unchanged"
 }
 
 # ----------------------------------------------------------------------------
@@ -323,7 +588,7 @@ report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > 
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports_dir/6_eco_drv.rpt
 report_design_area
 
-set drc_report [expr {[llength $new_cells] ? "$reports_dir/6_eco_route_drc.rpt" : "$reports_dir/5_2_route_drc.rpt"}]
+set drc_report [expr {[dict size $moving] ? "$reports_dir/6_eco_route_drc.rpt" : "$reports_dir/5_2_route_drc.rpt"}]
 if {[file exists $drc_report]} {
   set file [open $drc_report]
   puts "eco router violations: [regexp -all -line {^\s*violation type:} [read $file]]"

@@ -94,7 +94,7 @@ if {$step eq "global"} {
   report_clock_slacks 5_1_grt_before_repair
 
   global_route -start_incremental
-  repair_design
+  repair_design -slew_margin 20
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(REPAIR_TNS_PERCENT)
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) \
     -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)

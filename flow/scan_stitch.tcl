@@ -377,9 +377,11 @@ foreach inst $excluded {
 # Legalize and buffer the new nets
 # ----------------------------------------------------------------------------
 
+# The enable branches reach about a hundred loads each, and their routed
+# slew came out 30% above the placement estimate, so repair aims lower
 detailed_placement
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 30 -cap_margin 20
 detailed_placement
 check_placement -verbose
 
