@@ -45,6 +45,10 @@ ECO_SIZE_PASSES     ?= 2
 ECO_SIZE_ENDPOINTS  ?= 100
 ECO_ROUTE_ATTEMPTS  ?= 3
 ECO_SLEW_GROUP      ?= 24
+# New and resized cells need an incremental reroute, which stopped twice on
+# pins without access (DRT-1231) on the third pass's database: off by
+# default, so the round only swaps flavors
+ECO_CELL_EDITS      ?= 0
 # Leaf delay buffers after routing moved about 1,250 cells on the second
 # pass's database, and the reroute then stopped on pins without access
 # (DRT-1231): off by default
@@ -68,7 +72,7 @@ BACKEND_ENV = FLOW_DIR=$(FLOW_DIR) REPORTS_DIR=$(BACKEND_REPORTS) PLATFORM_DIR=$
 	ECO_SETUP_PASSES=$(ECO_SETUP_PASSES) ECO_HOLD_PASSES=$(ECO_HOLD_PASSES) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_SETUP_ROOM=$(ECO_HOLD_SETUP_ROOM) \
 	ECO_SLVT_SHARE=$(ECO_SLVT_SHARE) ECO_CLOCK_BALANCE=$(ECO_CLOCK_BALANCE) \
 	ECO_SIZE_PASSES=$(ECO_SIZE_PASSES) ECO_SIZE_ENDPOINTS=$(ECO_SIZE_ENDPOINTS) ECO_SLEW_GROUP=$(ECO_SLEW_GROUP) \
-	ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS) ECO_LOG=$(BACKEND_LOGS)/6_eco.log
+	ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS) ECO_CELL_EDITS=$(ECO_CELL_EDITS) ECO_LOG=$(BACKEND_LOGS)/6_eco.log
 BACKEND_OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
 # Each stage reads the previous stage's database, so any one can be rerun

@@ -201,6 +201,7 @@ foreach line [split [read $file] "\n"] {
 close $file
 
 set slew_buffers 0
+if {!$::env(ECO_CELL_EDITS)} { set slew_nets {} }
 dict for {name net} $slew_nets {
   set loads {}
   foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
@@ -226,7 +227,10 @@ puts "eco slew nets: [dict size $slew_nets], buffers: $slew_buffers"
 # Setup: faster threshold flavor on the failing paths
 # ----------------------------------------------------------------------------
 
-# Threshold flavors share one footprint, so a swap keeps every wire
+# Threshold flavors share one footprint, so a swap keeps every wire. With
+# ECO_CELL_EDITS at 0 the round makes only these swaps: new and resized
+# cells need a reroute, which stopped twice on a pin without access
+# (DRT-1231) at the third pass's size.
 set faster {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL}
 
 # SLVT stays within its share of the cells
@@ -304,7 +308,7 @@ foreach lib [$db getLibs] {
 # only if the total negative slack gains half a picosecond and the worst
 # does not fall. A larger input loads the stage before, so a blanket upsize
 # lost 20 ps.
-for {set pass 0} {$pass < $::env(ECO_SIZE_PASSES)} {incr pass} {
+for {set pass 0} {$::env(ECO_CELL_EDITS) && $pass < $::env(ECO_SIZE_PASSES)} {incr pass} {
   set worst [worst_slack -max]
   if {$worst >= $::env(SETUP_SLACK_MARGIN)} break
   set total [total_negative_slack -max]
@@ -354,7 +358,7 @@ foreach tag {R L SL} {
 }
 set inserted 0
 set skipped {}
-for {set pass 0} {$pass < $::env(ECO_HOLD_PASSES)} {incr pass} {
+for {set pass 0} {$::env(ECO_CELL_EDITS) && $pass < $::env(ECO_HOLD_PASSES)} {incr pass} {
   # Path ends die with the first edit, so the pins are taken first
   set count 0
   set pins [lmap end [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
