@@ -380,21 +380,27 @@ cells at 54% starting utilization, counted as standard cells with scan flops
 plus macros over the core area (section 9.1). The floorplan stage sizes the
 outline from the measured area instead.
 
-The RTL is frozen at the netlist of the second complete pass. Its measured
-areas and the outline that they give are listed in the next table. Later RTL
-changes need a reason from a report, a review or a failing test.
+The RTL is frozen at the RTL of the second complete pass. Later RTL changes
+need a reason from a report, a review or a failing test. Since the third
+pass, synthesis maps the registers to library flops before it optimizes, so
+that none is merged or folded, and the standard-cell area of the same RTL
+grew by 5.6%. The measured areas and the outline that they give are listed
+in the next table, with the second pass's for comparison.
 
 .. table:: Outline at RTL freeze
 
-   ==========================  ==============================================
-   Item                        Value
-   ==========================  ==============================================
-   Standard cells              12,252 um2 after the scan swap, ties included
-   Macros                      12 x 702.24 um2 = 8,427 um2
-   Starting utilization        54.0%
-   Core                        277.02 x 138.24 um (38,295 um2), 2.00:1
-   Die                         279.18 x 140.40 um, long edge south
-   ==========================  ==============================================
+   ==========================  ================================  ================================
+   Item                        Third pass (current)              Second pass
+   ==========================  ================================  ================================
+   Standard cells              12,934 um2 after the scan swap,   12,252 um2
+                               ties included
+   Macros                      12 x 702.24 um2 = 8,427 um2       8,427 um2
+   Starting utilization        54.0%                             54.0%
+   Core                        281.18 x 140.67 um (39,553 um2),  277.02 x 138.24 um (38,295 um2),
+                               2.00:1                            2.00:1
+   Die                         283.34 x 142.83 um, long edge     279.18 x 140.40 um
+                               south
+   ==========================  ================================  ================================
 
 8.2 Regions
 -----------

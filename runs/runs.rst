@@ -42,6 +42,15 @@ from a snapshot of the RTL in a build folder of their own.
    second pass, routed             265a3e4   routed       -23.3     +339.0    -0.97      +1.4      0          0      22,069     second_full_pass
    second pass, ECO round          658c669   routed       -6.5      +339.0    -0.01      +1.4      0          0      22,069     second_full_pass
    ECO trial with slew swaps       private   routed       -6.5      +339.0    -0.01      +1.4      0          0      22,069     second_full_pass
+   ECO trial, leaf balance         private   routed       -21.0     +339.0               +1.4      0          –      –          third_full_pass
+   ECO trial, slew and sizing      private   routed       -1.5      +339.0    -0.00      +1.4      0          0      –          third_full_pass
+   third pass trial, placement     private   placement    -12.8     +442.0    -0.17      +25.0     0.0988    –      21,143     third_full_pass
+   third pass trial, clock tree    private   clock tree   -17.9     +293.6    -0.39      +9.0                –                 third_full_pass
+   third pass, placement           fb2295d   placement    -49.6     +336.2    -38.88     +24.9     0.0996    –      22,296     third_full_pass
+   third pass, clock tree          32df3c0   clock tree   -57.9     +238.0    -88.40     +9.3                –      23,253     third_full_pass
+   third pass, global route        32df3c0   global rte   -84.1     +203.6    -135.16    +8.9      0          –      23,347     third_full_pass
+   third pass, routed              32df3c0   routed       -74.0     +225.0    -103.51    -2.6      0          0      23,347     third_full_pass
+   third pass, ECO round           545d503   routed       -69.1     +225.0    -10.39     -4.4      0          0      23,347     third_full_pass
    ==============================  ========  ===========  ========  ========  =========  ========  ========  =====  =========  ====================
 
 2 Clock tree trial

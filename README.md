@@ -14,64 +14,69 @@ macros: four plane banks and a 256-beat output FIFO.
 
 ![Routed layout of kmb](runs/kmb_routed.png)
 
-The picture shows the final database of the second complete pass in
-`runs/runs.rst` (commit 658c669), coloured by unit: plane banks (dark) in
+The picture shows the final database of the third complete pass in
+`runs/runs.rst` (commit 545d503), coloured by unit: plane banks (dark) in
 the north band, FIFO pairs in the south east with the FIFO logic (green)
 below, writer (orange) behind the voxel pins in the south west, pointers
 (blue), lanes (purple), match queues (red) and the compactor (dark orange).
-Grey cells are logic that flat synthesis left without a unit name, taps and
-fill.
+Since registers are mapped before synthesis, mostly registers keep a unit
+name. Grey cells are logic without one, taps and fill.
 
 ## Status
 
-The block is **not signed off**. `make signoff` has run twice from a clean
-build folder to GDS, then `signoff run signoff/kmb.toml` with every check in
-func, shift and capture at SS and FF (power and IR at TT), then the
-project's own scripts (runs/second_full_pass.rst). The last verdict, at
-commit f601c51, is SIGNOFF OPEN: 23 checks pass, and every miss stands in
-`signoff/pending` with its figure and cause: core_clk setup (-6.5 ps on two endpoints), slew on the scan enable
-branches, clock-pin slew on two pins, the rtl check's register pairing, the
-three shape rates, the placed instance count and core_clk skew. Of the
-project's own scripts only the clock report fails, on that skew.
+The block is **not signed off**. `make signoff` has run three times to GDS,
+then `signoff run signoff/kmb.toml` with every check in func, shift and
+capture at SS and FF (power and IR at TT), then the project's own scripts.
+The last run, at commit 545d503 (runs/third_full_pass.rst), printed SIGNOFF
+FAIL with 23 checks passed: the rtl check and the clock check passed every
+item and failed only on their stale pending rows, which were then removed,
+and the run was not repeated. Open in `signoff/pending` with figure and
+cause: core_clk setup (-69.1 ps) and hold (-4.4 ps on seven endpoints),
+slew on 38 pins of two nets, the three shape rates, the placed instance
+count and core_clk skew. Mapping every register before synthesis closed the
+rtl check but made the placed netlist 19% longer in wire, so setup fell
+from -6.5 ps in the second pass. Of the project's own scripts only the
+clock report fails, on that skew.
 
-**RTL freeze** is declared at the RTL of commit 265a3e4. The measured areas
-are 12,252 um2 of standard cells (scan flops and ties included) and 8,427
-um2 of macros. At 54% starting utilization they give a core of 277.02 x
-138.24 um (2.00:1) and a die of 279.18 x 140.40 um, long edge south
-(doc/plan.rst, section 8.1). Later RTL changes need a reason from a report,
-a review or a failing test.
+**RTL freeze** is declared at the RTL of commit 265a3e4. With the
+registers mapped before synthesis (third pass), the measured areas are
+12,934 um2 of standard cells (scan flops and ties included) and 8,427 um2 of
+macros. At 54% starting utilization they give a core of 281.18 x 140.67 um
+(2.00:1) and a die of 283.34 x 142.83 um, long edge south (doc/plan.rst,
+section 8.1). Later RTL changes need a reason from a report, a review or a
+failing test.
 
 The table below gives each target of the specification against the latest
-measurement, with the run and commit that made it. "Second pass" is the
-second complete pass (placement to routing at 265a3e4, ECO round at
-658c669).
+measurement, with the run and commit that made it. "Third pass" is the
+third complete pass (placement at fb2295d, clock tree to routing at 32df3c0,
+ECO round and sign-off at 545d503).
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Core clock at SS, placed | 943 ps, WNS no worse than -47 ps at placement | WNS -7.8 ps, TNS -0.06 ns | second pass, 265a3e4 | met |
-| Core clock at SS, routed | WNS 0 in func and capture | -6.5 ps on 2 endpoints in func, TNS -8.0 ps; capture and shift pass | second pass, 658c669 | open |
-| AXI clock at SS, routed | 1886 ps | WNS +339 ps | second pass, 658c669 | met |
-| Hold, routed | 0 at SS and FF, every mode | +1.4 ps (FF) | second pass, 658c669 | met |
+| Core clock at SS, placed | 943 ps, WNS no worse than -47 ps at placement | WNS -49.6 ps, TNS -38.9 ns | third pass, fb2295d | open (-7.8 ps in the second pass) |
+| Core clock at SS, routed | WNS 0 in func and capture | -69.1 ps on 674 endpoints in func, TNS -10.4 ns; capture -44.2 ps; shift passes | third pass, 545d503 | open |
+| AXI clock at SS, routed | 1886 ps | WNS +225 ps | third pass, 545d503 | met |
+| Hold, routed | 0 at SS and FF, every mode | -4.4 ps at FF on 7 endpoints (a scan input, voxel data inputs) | third pass, 545d503 | open |
 | Workload rate | at least 0.8 voxels per cycle | 0.800 at seed 1, 0.778 to 0.815 over seeds 1 to 16 | bench workload, fdff04e | met at seed 1, no margin |
-| Dense band rate (R2) | at least 0.8 | 0.571 | bench dense, second pass | open |
-| Alternating 8/64 bins (R9) | at least 0.8 | 0.634 | bench alternating, second pass | open, characterized |
+| Dense band rate (R2) | at least 0.8 | 0.571 | bench dense, third pass | open |
+| Alternating 8/64 bins (R9) | at least 0.8 | 0.634 | bench alternating, third pass | open, characterized |
 | Three-bin 8/64/8 tile (S1) | at least 0.8 | 0.485 | bench alternating, fdff04e | open, characterized |
-| Clustered entries (R11) | at least 0.8 | 0.653 | bench clustered, second pass | open |
-| Placed instances | about 50,000 | 102,782 standard cells after routing | second pass, 658c669 | open |
-| Macros | twelve fakeram_256x64, no fakeram_256x128 | 12, none in either netlist | second pass, 658c669 | met |
-| Starting utilization | 54% | 54.0% | second pass, 265a3e4 | met |
-| Outline | about 2:1, long edge south | die 279.18 x 140.40 um | second pass, 265a3e4 | met |
-| SLVT share | at most 25% | 12.2% | second pass, 658c669 | met |
-| Pins | streams south in gather order, the rest west | as specified | second pass, 265a3e4 | met |
-| Routing | no router marker, signals on M1 to M7 | 0 markers; routing, DRC and LVS checks pass | second pass, 658c669 | met |
-| Clock skew | 30 ps per clock and between the trees | core 48.8 ps (SS) and 32.3 ps (FF), AXI 2.3 ps, between 11.4 ps | second pass, 658c669 | open |
-| Clock-pin slew | at most 60 ps at TT | 63.4 ps on 2 of 10,873 pins | second pass, 658c669 | open |
-| Scan | eight chains, every flop but the synchronizers | eight chains of 1,358 to 1,359 flops, one lockup latch, shift simulation passes | second pass, 658c669 | met |
-| Slew | Liberty limits | 417 pins over at SS (389 ps), on scan enable branches | second pass, 658c669 | open |
-| Power and static IR drop | IR at most 3% per rail | 84.7 mW; the IR check passes | second pass, 658c669 | met |
-| Bench, coverage, mutants | BENCH PASS, 90%, 26/30 and 14/20 | pass | second pass | met |
-| Gate-level bench | BENCH PASS on both netlists | pass, from three random starts and all ones | second pass, 658c669 | met |
-| Netlist against RTL | rtl check | 7,399 of 10,916 registers not paired | second pass, 658c669 | open |
+| Clustered entries (R11) | at least 0.8 | 0.653 | bench clustered, third pass | open |
+| Placed instances | about 50,000 | 113,718 standard cells after routing | third pass, 545d503 | open |
+| Macros | twelve fakeram_256x64, no fakeram_256x128 | 12, none in either netlist | third pass, 545d503 | met |
+| Starting utilization | 54% | 54.0% | third pass, fb2295d | met |
+| Outline | about 2:1, long edge south | die 283.34 x 142.83 um | third pass, fb2295d | met |
+| SLVT share | at most 25% | 17.5% | third pass, 545d503 | met |
+| Pins | streams south in gather order, the rest west | as specified | third pass, fb2295d | met |
+| Routing | no router marker, signals on M1 to M7 | 0 markers; routing, DRC and LVS checks pass | third pass, 545d503 | met |
+| Clock skew | 30 ps per clock and between the trees | core 60.6 ps (SS) and 46.8 ps (FF), AXI 2.3 ps, between 15.6 ps | third pass, 545d503 | open |
+| Clock-pin slew | at most 60 ps at TT | every item of the clock check passes | third pass, 545d503 | met |
+| Scan | eight chains, every flop but the synchronizers | eight chains of 1,409 to 1,410 flops, one lockup latch, shift simulation passes | third pass, 545d503 | met |
+| Slew | Liberty limits | 38 pins over at SS (395 ps) on two nets | third pass, 545d503 | open |
+| Power and static IR drop | IR at most 3% per rail | 88.0 mW; the IR check passes | third pass, 545d503 | met |
+| Bench, coverage, mutants | BENCH PASS, 90%, 26/30 and 14/20 | pass | third pass | met |
+| Gate-level bench | BENCH PASS on both netlists | pass, from three random starts and all ones | third pass, 545d503 | met |
+| Netlist against RTL | rtl check | every item passes | third pass, 545d503 | met |
 
 ## Layout of the repository
 
