@@ -189,10 +189,13 @@ check in func, shift and capture at SS and FF::
     SIGNOFF FAIL kmb (not signed off): 23 passed; failed: rtl, clocks; open: slack, electrical, goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 The rtl check and the clock check passed every item of their own, and
-failed only because their pending rows were still listed. The rows were
-then removed. The run was not repeated, so the verdict with the new pending
-list (expected SIGNOFF OPEN, with slack, electrical and goals open) has not
-been printed by the tool.
+failed only because their pending rows were still listed. With the rows
+removed, ``signoff run signoff/kmb.toml --record`` ran again at commit
+6d8a4a7 on the same final database::
+
+    PASS  rtl          6 of 6 items passed, 1208 s
+    PASS  clocks       24 of 24 items passed, 1918 s
+    SIGNOFF OPEN kmb (not signed off): 25 passed; open: slack, electrical, goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 .. table:: Open checks
 

@@ -27,10 +27,10 @@ name. Grey cells are logic without one, taps and fill.
 The block is **not signed off**. `make signoff` has run three times to GDS,
 then `signoff run signoff/kmb.toml` with every check in func, shift and
 capture at SS and FF (power and IR at TT), then the project's own scripts.
-The last run, at commit 545d503 (runs/third_full_pass.rst), printed SIGNOFF
-FAIL with 23 checks passed: the rtl check and the clock check passed every
-item and failed only on their stale pending rows, which were then removed,
-and the run was not repeated. Open in `signoff/pending` with figure and
+The run at commit 545d503 (runs/third_full_pass.rst) failed the rtl and
+clock checks only on their stale pending rows. With those removed, the last
+verdict, at commit 6d8a4a7 on the same final database, is SIGNOFF OPEN: 25
+checks pass, and every miss stands in `signoff/pending` with its figure and
 cause: core_clk setup (-69.1 ps) and hold (-4.4 ps on seven endpoints),
 slew on 38 pins of two nets, the three shape rates, the placed instance
 count and core_clk skew. Mapping every register before synthesis closed the
