@@ -38,17 +38,27 @@ DETAILED_ROUTE_END_ITERATION ?= 64
 # ECO round
 ECO_SETUP_PASSES    ?= 10
 ECO_HOLD_PASSES     ?= 3
-ECO_HOLD_MARGIN     ?= 0
+ECO_HOLD_MARGIN     ?= 5
 ECO_HOLD_SETUP_ROOM ?= 40
+ECO_SWAP_HOLD_ROOM  ?= 10
 ECO_SLVT_SHARE      ?= 24
-ECO_SIZE_PASSES     ?= 2
+# Sizing by trial: 25 cells kept of about 435 tried, -69.1 ps to -65.5 ps by
+# the round's own timing on the third pass's database; repair_timing below
+# replaces it
+ECO_SIZE_PASSES     ?= 0
 ECO_SIZE_ENDPOINTS  ?= 100
-ECO_ROUTE_ATTEMPTS  ?= 3
 ECO_SLEW_GROUP      ?= 24
-# New and resized cells need an incremental reroute, which stopped twice on
-# pins without access (DRT-1231) on the third pass's database: off by
-# default, so the round only swaps flavors
-ECO_CELL_EDITS      ?= 0
+# The resizer's own setup repair on the routed timing: -69.1 ps to -17.9 ps
+# by the round's own timing on the third pass's database (138 cells upsized,
+# 7 cloned, 210 pin swaps)
+ECO_REPAIR_TIMING   ?= 1
+ECO_REPAIR_PASSES   ?= 500
+# Incremental reroutes before every signal wire is stripped and the nets are
+# routed again on their guides. On the third pass's database the incremental
+# reroute of 81 nets stopped twice on pins without access (DRT-1231) on nets
+# that the round had not touched, about 25 minutes in each time.
+ECO_ROUTE_ATTEMPTS  ?= 0
+ECO_CELL_EDITS      ?= 1
 # Leaf delay buffers after routing moved about 1,250 cells on the second
 # pass's database, and the reroute then stopped on pins without access
 # (DRT-1231): off by default
@@ -69,10 +79,11 @@ BACKEND_ENV = FLOW_DIR=$(FLOW_DIR) REPORTS_DIR=$(BACKEND_REPORTS) PLATFORM_DIR=$
 	HOLD_MAX_BUFFER_PERCENT=$(HOLD_MAX_BUFFER_PERCENT) REPAIR_TNS_PERCENT=$(REPAIR_TNS_PERCENT) \
 	ROUTE_LAYER_ADJUSTMENT=$(ROUTE_LAYER_ADJUSTMENT) \
 	DETAILED_ROUTE_END_ITERATION=$(DETAILED_ROUTE_END_ITERATION) \
-	ECO_SETUP_PASSES=$(ECO_SETUP_PASSES) ECO_HOLD_PASSES=$(ECO_HOLD_PASSES) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_SETUP_ROOM=$(ECO_HOLD_SETUP_ROOM) \
+	ECO_SETUP_PASSES=$(ECO_SETUP_PASSES) ECO_HOLD_PASSES=$(ECO_HOLD_PASSES) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_SETUP_ROOM=$(ECO_HOLD_SETUP_ROOM) ECO_SWAP_HOLD_ROOM=$(ECO_SWAP_HOLD_ROOM) \
 	ECO_SLVT_SHARE=$(ECO_SLVT_SHARE) ECO_CLOCK_BALANCE=$(ECO_CLOCK_BALANCE) \
 	ECO_SIZE_PASSES=$(ECO_SIZE_PASSES) ECO_SIZE_ENDPOINTS=$(ECO_SIZE_ENDPOINTS) ECO_SLEW_GROUP=$(ECO_SLEW_GROUP) \
-	ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS) ECO_CELL_EDITS=$(ECO_CELL_EDITS) ECO_LOG=$(BACKEND_LOGS)/6_eco.log
+	ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS) ECO_CELL_EDITS=$(ECO_CELL_EDITS) \
+	ECO_REPAIR_TIMING=$(ECO_REPAIR_TIMING) ECO_REPAIR_PASSES=$(ECO_REPAIR_PASSES) ECO_LOG=$(BACKEND_LOGS)/6_eco.log
 BACKEND_OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
 # Each stage reads the previous stage's database, so any one can be rerun

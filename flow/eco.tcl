@@ -88,6 +88,15 @@ foreach tag $flavors {
 foreach corner {slow fast} { read_spef -corner $corner $::env(ECO_SPEF) }
 report_clock_slacks eco_before
 
+# Hold slack at each cell output, read once here: read later in the round
+# (get_property slack_min, after global_route -start_incremental), it
+# crashed OpenROAD (signal 11) on the third pass's database
+set hold_at {}
+foreach pin [get_pins -hierarchical -filter "direction == output" *] {
+  dict set hold_at [get_full_name $pin] [get_property $pin slack_min]
+}
+puts "eco hold slacks read: [dict size $hold_at] cell outputs"
+
 # The incremental global router follows every net that the edits below
 # touch, so it starts before them. Fill is taken out for the new cells and
 # put back where they leave room (below).
@@ -166,6 +175,71 @@ if {$::env(ECO_CLOCK_BALANCE)} {
 puts "eco clock leaf buffers: $leaf_buffers"
 
 # ----------------------------------------------------------------------------
+# Setup: faster threshold flavor on the failing paths
+# ----------------------------------------------------------------------------
+
+# Threshold flavors share one footprint, so a swap keeps every wire. With
+# ECO_CELL_EDITS at 0 the round makes only these swaps.
+set faster {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL}
+
+# SLVT stays within its share of the cells
+set cells 0
+set fast_cells 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(TAPCELL|FILLER|DECAP)} $master] || [[$inst getMaster] isBlock]} continue
+  incr cells
+  if {[string match *_ASAP7_75t_SL $master]} { incr fast_cells }
+}
+set fast_limit [expr {int($cells * $::env(ECO_SLVT_SHARE) / 100.0)}]
+
+# Cells on the paths that miss setup, driving pin by driving pin, each with
+# its output's hold slack from the start of the round (INF for a new cell)
+proc failing_cells {{endpoints 2000}} {
+  set candidates {}
+  foreach end [find_timing_paths -path_delay max -group_path_count $endpoints -endpoint_path_count 1 \
+                 -slack_max $::env(SETUP_SLACK_MARGIN)] {
+    foreach pin [[$end path] pins] {
+      if {[get_property $pin is_register_clock]} break
+      if {[get_property $pin direction] ne "output" || [$pin instance] eq "NULL"} continue
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {$inst ne "NULL" && ![[$inst getMaster] isBlock]} {
+        set name [get_full_name $pin]
+        set hold [expr {[dict exists $::hold_at $name] ? [dict get $::hold_at $name] : "INF"}]
+        dict set candidates [$inst getName] [list $inst [$pin instance] $hold]
+      }
+    }
+  }
+  return $candidates
+}
+
+set swaps 0
+for {set pass 0} {$pass < $::env(ECO_SETUP_PASSES)} {incr pass} {
+  set count 0
+  dict for {name entry} [failing_cells] {
+    lassign $entry inst instance hold_slack
+    # A faster flavor also shortens the hold paths through the cell. Swaps
+    # of earlier passes are not in the figure, and the hold step below
+    # mends what they take.
+    if {$hold_slack < $::env(ECO_SWAP_HOLD_ROOM)} continue
+    set master [[$inst getMaster] getName]
+    foreach {from to} $faster {
+      if {![string match *$from $master]} continue
+      set twin [string range $master 0 end-[string length $from]]$to
+      if {$to eq "_ASAP7_75t_SL" && $fast_cells >= $fast_limit} break
+      if {[$db findMaster $twin] eq "NULL" || [get_lib_cells -quiet $twin] eq ""} break
+      replace_cell $instance [lindex [get_lib_cells $twin] 0]
+      if {$to eq "_ASAP7_75t_SL"} { incr fast_cells }
+      incr count
+      break
+    }
+  }
+  incr swaps $count
+  if {!$count} break
+}
+puts [format "eco flavor swaps: %d, SLVT %.1f%% of %d cells" $swaps [expr {100.0 * $fast_cells / $cells}] $cells]
+
+# ----------------------------------------------------------------------------
 # Slew: split the loads of each net over its limit
 # ----------------------------------------------------------------------------
 
@@ -223,63 +297,6 @@ dict for {name net} $slew_nets {
 }
 puts "eco slew nets: [dict size $slew_nets], buffers: $slew_buffers"
 
-# ----------------------------------------------------------------------------
-# Setup: faster threshold flavor on the failing paths
-# ----------------------------------------------------------------------------
-
-# Threshold flavors share one footprint, so a swap keeps every wire. With
-# ECO_CELL_EDITS at 0 the round makes only these swaps: new and resized
-# cells need a reroute, which stopped twice on a pin without access
-# (DRT-1231) at the third pass's size.
-set faster {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL}
-
-# SLVT stays within its share of the cells
-set cells 0
-set fast_cells 0
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {[regexp {^(TAPCELL|FILLER|DECAP)} $master] || [[$inst getMaster] isBlock]} continue
-  incr cells
-  if {[string match *_ASAP7_75t_SL $master]} { incr fast_cells }
-}
-set fast_limit [expr {int($cells * $::env(ECO_SLVT_SHARE) / 100.0)}]
-
-# Cells on the paths that miss setup, driving pin by driving pin
-proc failing_cells {{endpoints 2000}} {
-  set candidates {}
-  foreach end [find_timing_paths -path_delay max -group_path_count $endpoints -endpoint_path_count 1 \
-                 -slack_max $::env(SETUP_SLACK_MARGIN)] {
-    foreach pin [[$end path] pins] {
-      if {[get_property $pin is_register_clock]} break
-      if {[get_property $pin direction] ne "output" || [$pin instance] eq "NULL"} continue
-      set inst [sta::sta_to_db_inst [$pin instance]]
-      if {$inst ne "NULL" && ![[$inst getMaster] isBlock]} { dict set candidates [$inst getName] [list $inst [$pin instance]] }
-    }
-  }
-  return $candidates
-}
-
-set swaps 0
-for {set pass 0} {$pass < $::env(ECO_SETUP_PASSES)} {incr pass} {
-  set count 0
-  dict for {name entry} [failing_cells] {
-    lassign $entry inst instance
-    set master [[$inst getMaster] getName]
-    foreach {from to} $faster {
-      if {![string match *$from $master]} continue
-      set twin [string range $master 0 end-[string length $from]]$to
-      if {$to eq "_ASAP7_75t_SL" && $fast_cells >= $fast_limit} break
-      if {[$db findMaster $twin] eq "NULL" || [get_lib_cells -quiet $twin] eq ""} break
-      replace_cell $instance [lindex [get_lib_cells $twin] 0]
-      if {$to eq "_ASAP7_75t_SL"} { incr fast_cells }
-      incr count
-      break
-    }
-  }
-  incr swaps $count
-  if {!$count} break
-}
-puts [format "eco flavor swaps: %d, SLVT %.1f%% of %d cells" $swaps [expr {100.0 * $fast_cells / $cells}] $cells]
 
 # ----------------------------------------------------------------------------
 # Setup: larger drive where the flavor is spent
@@ -344,6 +361,31 @@ for {set pass 0} {$::env(ECO_CELL_EDITS) && $pass < $::env(ECO_SIZE_PASSES)} {in
   if {!$kept} break
 }
 puts "eco upsized cells: [dict size $resized_cells]"
+
+# The resizer's own setup repair on the routed timing, behind its switch:
+# sizing, buffering, cloning and pin swaps, without flavor swaps (the SLVT
+# share is kept above) or buffer removal. Its new cells and resized cells
+# join the legalization and the reroute below.
+if {$::env(ECO_CELL_EDITS) && $::env(ECO_REPAIR_TIMING)} {
+  set before {}
+  foreach inst [$block getInsts] { dict set before [$inst getName] [$inst getMaster] }
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 \
+    -skip_buffer_removal -skip_vt_swap -skip_crit_vt_swap -max_passes $::env(ECO_REPAIR_PASSES)
+  set added 0
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+      lappend new_cells $inst
+      incr added
+    } elseif {[[dict get $before $name] getWidth] != [[$inst getMaster] getWidth]} {
+      dict set resized_cells $inst 1
+      incr changed
+    }
+  }
+  puts [format "eco repair_timing: %d new cells, %d resized, worst %.1f ps, total %.1f ps" $added $changed \
+    [worst_slack -max] [total_negative_slack -max]]
+}
 
 # ----------------------------------------------------------------------------
 # Hold: a buffer in front of each failing endpoint
