@@ -512,7 +512,15 @@ foreach row [$block getRows] {
   set row_box [$row getBBox]
   set y [$row_box yMin]
   if {![dict exists $windows $y]} continue
-  set spans [expr {[dict exists $taken $y] ? [lsort -integer -index 0 [dict get $taken $y]] : {}}]
+  # A row that a macro splits stands as several rows at one height: each
+  # fills only within its own extent
+  set spans {}
+  if {[dict exists $taken $y]} {
+    foreach span [dict get $taken $y] {
+      if {[lindex $span 1] > [$row_box xMin] && [lindex $span 0] < [$row_box xMax]} { lappend spans $span }
+    }
+  }
+  set spans [lsort -integer -index 0 $spans]
   lappend spans [list [$row_box xMax] [$row_box xMax]]
   set x [$row_box xMin]
   foreach span $spans {
@@ -542,6 +550,11 @@ foreach row [$block getRows] {
 }
 puts "eco gap fill: $gap_fill cells"
 global_connect
+
+# The placement is final here, so a fault in it stops the round before the
+# reroute. A first run of this round placed gap fill across the macros'
+# row splits and found it only after 35 minutes of routing.
+check_placement -verbose
 
 if {[dict size $moving]} {
 
