@@ -5,6 +5,11 @@
 set flow_dir    $::env(FLOW_DIR)
 set reports_dir $::env(REPORTS_DIR)
 
+# Each round names its reports after itself, and its DEF, netlist and
+# extraction after its database
+set eco_name    $::env(ECO_NAME)
+set eco_root    [file rootname $::env(ECO_OUTPUT)]
+
 set_thread_count $::env(NUM_CORES)
 read_db $::env(ECO_INPUT)
 set db    [ord::get_db]
@@ -261,7 +266,7 @@ proc split_by_place {pins limit} {
          [split_by_place [lrange $sorted $half end] $limit]
 }
 
-set slew_file [file join $reports_dir 6_eco_slew_before.rpt]
+set slew_file [file join $reports_dir ${eco_name}_slew_before.rpt]
 report_check_types -max_slew -violators > $slew_file
 set file [open $slew_file]
 set slew_nets {}
@@ -403,8 +408,14 @@ set skipped {}
 for {set pass 0} {$::env(ECO_CELL_EDITS) && $pass < $::env(ECO_HOLD_PASSES)} {incr pass} {
   # Path ends die with the first edit, so the pins are taken first
   set count 0
-  set pins [lmap end [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
-                        -slack_max $::env(ECO_HOLD_MARGIN)] { $end pin }]
+  # Paths from an input port take a margin of their own
+  set pins {}
+  foreach end [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
+                 -slack_max [expr {max($::env(ECO_HOLD_MARGIN), $::env(ECO_HOLD_PORT_MARGIN))}]] {
+    set from_port [[get_property $end startpoint] is_top_level_port]
+    set margin [expr {$from_port ? $::env(ECO_HOLD_PORT_MARGIN) : $::env(ECO_HOLD_MARGIN)}]
+    if {[get_property $end slack] < $margin} { lappend pins [$end pin] }
+  }
   foreach pin $pins {
     set name [get_full_name $pin]
     if {[$pin is_top_level_port]} {
@@ -570,14 +581,14 @@ dict for {name net} $nets {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 puts "eco nets rerouted: [dict size $nets]"
-global_route -end_incremental -congestion_report_file $reports_dir/6_eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports_dir/${eco_name}_congestion.rpt
 
 # ----------------------------------------------------------------------------
 # Detailed route of the changed nets
 # ----------------------------------------------------------------------------
 
 set route_args [list \
-  -output_drc          $reports_dir/6_eco_route_drc.rpt \
+  -output_drc          $reports_dir/${eco_name}_route_drc.rpt \
   -droute_end_iter     $::env(DETAILED_ROUTE_END_ITERATION) \
   -verbose 1]
 
@@ -622,7 +633,19 @@ if {!$routed} {
   puts "eco signal nets stripped: [strip_wires [$block getNets]]"
   detailed_route {*}$route_args
 }
-check_antennas -report_file $reports_dir/6_eco_antennas.rpt
+
+# The router ends without an error at its last iteration whatever it left:
+# a trial second round stopped at 1,593 violations after 64 iterations and
+# still wrote its database. Any violation stops the round here.
+set file [open $reports_dir/${eco_name}_route_drc.rpt]
+set violations [regexp -all -line {^\s*violation type:} [read $file]]
+close $file
+puts "eco router violations: $violations"
+if {$violations} {
+  write_db $eco_root.unrouted.odb
+  error "detailed routing left $violations violations (database in $eco_root.unrouted.odb)"
+}
+check_antennas -report_file $reports_dir/${eco_name}_antennas.rpt
 
 } else {
   puts "eco: no new or resized cells, placement and routing unchanged"
@@ -635,21 +658,18 @@ check_antennas -report_file $reports_dir/6_eco_antennas.rpt
 global_connect
 check_placement -verbose
 write_db $::env(ECO_OUTPUT)
-write_def $flow_dir/6_final.def
-write_verilog -remove_cells $fill_cells $flow_dir/6_final.v
+write_def $eco_root.def
+write_verilog -remove_cells $fill_cells $eco_root.v
 
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $flow_dir/6_final.spef
-foreach corner {slow fast} { read_spef -corner $corner $flow_dir/6_final.spef }
+write_spef $eco_root.spef
+foreach corner {slow fast} { read_spef -corner $corner $eco_root.spef }
 report_clock_slacks eco_after
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $reports_dir/6_eco_setup.rpt
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $reports_dir/6_eco_hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports_dir/6_eco_drv.rpt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $reports_dir/${eco_name}_setup.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $reports_dir/${eco_name}_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports_dir/${eco_name}_drv.rpt
 report_design_area
 
-set drc_report [expr {[dict size $moving] ? "$reports_dir/6_eco_route_drc.rpt" : "$reports_dir/5_2_route_drc.rpt"}]
-if {[file exists $drc_report]} {
-  set file [open $drc_report]
-  puts "eco router violations: [regexp -all -line {^\s*violation type:} [read $file]]"
-  close $file
+if {![dict size $moving]} {
+  puts "eco router violations: not rerouted, the input database's wires are kept"
 }
