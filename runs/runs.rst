@@ -51,6 +51,11 @@ from a snapshot of the RTL in a build folder of their own.
    third pass, global route        32df3c0   global rte   -84.1     +203.6    -135.16    +8.9      0          –      23,347     third_full_pass
    third pass, routed              32df3c0   routed       -74.0     +225.0    -103.51    -2.6      0          0      23,347     third_full_pass
    third pass, ECO round           545d503   routed       -69.1     +225.0    -10.39     -4.4      0          0      23,347     third_full_pass
+   placement, timing mode only     private   placement    -59.1     +207.2    -65.82                         –      22,303     eco_repair_round
+   placement, density 0.72         private   placement    -70.8     +354.9    -49.83                         –      22,196     eco_repair_round
+   placement, density 0.80         private   placement    -79.0     +327.5    -135.08                        –      22,069     eco_repair_round
+   resizer ECO, fill fault         55a1fa1   routed                                                0         0                 eco_repair_round
+   resizer ECO round               43954f1   routed       -59.8     +223.4    -12.14     +4.0      0         0      23,355     eco_repair_round
    ==============================  ========  ===========  ========  ========  =========  ========  ========  =====  =========  ====================
 
 2 Clock tree trial

@@ -14,8 +14,9 @@ macros: four plane banks and a 256-beat output FIFO.
 
 ![Routed layout of kmb](runs/kmb_routed.png)
 
-The picture shows the final database of the third complete pass in
-`runs/runs.rst` (commit 545d503), coloured by unit: plane banks (dark) in
+The picture shows the final database of the third complete pass after the
+resizer's ECO round in the run table (commit 43954f1), coloured by unit:
+plane banks (dark) in
 the north band, FIFO pairs in the south east with the FIFO logic (green)
 below, writer (orange) behind the voxel pins in the south west, pointers
 (blue), lanes (purple), match queues (red) and the compactor (dark orange).
@@ -24,19 +25,20 @@ name. Grey cells are logic without one, taps and fill.
 
 ## Status
 
-The block is **not signed off**. `make signoff` has run three times to GDS,
-then `signoff run signoff/kmb.toml` with every check in func, shift and
-capture at SS and FF (power and IR at TT), then the project's own scripts.
-The run at commit 545d503 (runs/third_full_pass.rst) failed the rtl and
-clock checks only on their stale pending rows. With those removed, the last
-verdict, at commit 6d8a4a7 on the same final database, is SIGNOFF OPEN: 25
-checks pass, and every miss stands in `signoff/pending` with its figure and
-cause: core_clk setup (-69.1 ps) and hold (-4.4 ps on seven endpoints),
-slew on 38 pins of two nets, the three shape rates, the placed instance
-count and core_clk skew. Mapping every register before synthesis closed the
-rtl check but made the placed netlist 19% longer in wire, so setup fell
-from -6.5 ps in the second pass. Of the project's own scripts only the
-clock report fails, on that skew.
+The block is **not signed off**. `make signoff` has run to GDS, then
+`signoff run signoff/kmb.toml` with every check in func, shift and capture
+at SS and FF (power and IR at TT), then the project's own scripts. The last
+verdict, at commit 43954f1 on the final database of the third complete pass
+after the resizer's ECO round (run record "Placement trials and the ECO
+round"), is SIGNOFF OPEN:
+25 checks pass, and every miss stands in `signoff/pending` with its figure
+and cause: core_clk setup (-59.8 ps) and hold (-3.5 ps on seven voxel-data
+inputs), slew on three high-fanout nets, the three shape rates, the placed
+instance count and core_clk skew. Mapping every register before synthesis
+closed the rtl check but made the placed netlist 19% longer in wire, so
+setup fell from -6.5 ps in the second pass to -69.1 ps in the third; the
+ECO round's setup repair and reroute of every net took it to -59.8 ps. Of
+the project's own scripts only the clock report fails, on that skew.
 
 **RTL freeze** is declared at the RTL of commit 265a3e4. With the
 registers mapped before synthesis (third pass), the measured areas are
@@ -48,35 +50,36 @@ failing test.
 
 The table below gives each target of the specification against the latest
 measurement, with the run and commit that made it. "Third pass" is the
-third complete pass (placement at fb2295d, clock tree to routing at 32df3c0,
-ECO round and sign-off at 545d503).
+third complete pass (placement at fb2295d, clock tree to routing at 32df3c0).
+Its routed database was repaired by the resizer's ECO round and signed off
+at 43954f1 (run record "Placement trials and the ECO round").
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
 | Core clock at SS, placed | 943 ps, WNS no worse than -47 ps at placement | WNS -49.6 ps, TNS -38.9 ns | third pass, fb2295d | open (-7.8 ps in the second pass) |
-| Core clock at SS, routed | WNS 0 in func and capture | -69.1 ps on 674 endpoints in func, TNS -10.4 ns; capture -44.2 ps; shift passes | third pass, 545d503 | open |
-| AXI clock at SS, routed | 1886 ps | WNS +225 ps | third pass, 545d503 | met |
-| Hold, routed | 0 at SS and FF, every mode | -4.4 ps at FF on 7 endpoints (a scan input, voxel data inputs) | third pass, 545d503 | open |
+| Core clock at SS, routed | WNS 0 in func and capture | -59.8 ps on 784 endpoints in func, TNS -12.1 ns; capture -44.1 ps; shift passes | third pass with the resizer ECO round, 43954f1 | open |
+| AXI clock at SS, routed | 1886 ps | WNS +223 ps | third pass with the resizer ECO round, 43954f1 | met |
+| Hold, routed | 0 at SS and FF, every mode | -3.5 ps at FF on 7 endpoints (voxel data inputs into the writer) | third pass with the resizer ECO round, 43954f1 | open |
 | Workload rate | at least 0.8 voxels per cycle | 0.800 at seed 1, 0.778 to 0.815 over seeds 1 to 16 | bench workload, fdff04e | met at seed 1, no margin |
 | Dense band rate (R2) | at least 0.8 | 0.571 | bench dense, third pass | open |
 | Alternating 8/64 bins (R9) | at least 0.8 | 0.634 | bench alternating, third pass | open, characterized |
 | Three-bin 8/64/8 tile (S1) | at least 0.8 | 0.485 | bench alternating, fdff04e | open, characterized |
 | Clustered entries (R11) | at least 0.8 | 0.653 | bench clustered, third pass | open |
-| Placed instances | about 50,000 | 113,718 standard cells after routing | third pass, 545d503 | open |
-| Macros | twelve fakeram_256x64, no fakeram_256x128 | 12, none in either netlist | third pass, 545d503 | met |
+| Placed instances | about 50,000 | 113,742 standard cells after routing | third pass with the resizer ECO round, 43954f1 | open |
+| Macros | twelve fakeram_256x64, no fakeram_256x128 | 12, none in either netlist | third pass with the resizer ECO round, 43954f1 | met |
 | Starting utilization | 54% | 54.0% | third pass, fb2295d | met |
 | Outline | about 2:1, long edge south | die 283.34 x 142.83 um | third pass, fb2295d | met |
-| SLVT share | at most 25% | 17.5% | third pass, 545d503 | met |
+| SLVT share | at most 25% | 17.5% | third pass with the resizer ECO round, 43954f1 | met |
 | Pins | streams south in gather order, the rest west | as specified | third pass, fb2295d | met |
-| Routing | no router marker, signals on M1 to M7 | 0 markers; routing, DRC and LVS checks pass | third pass, 545d503 | met |
-| Clock skew | 30 ps per clock and between the trees | core 60.6 ps (SS) and 46.8 ps (FF), AXI 2.3 ps, between 15.6 ps | third pass, 545d503 | open |
-| Clock-pin slew | at most 60 ps at TT | every item of the clock check passes | third pass, 545d503 | met |
-| Scan | eight chains, every flop but the synchronizers | eight chains of 1,409 to 1,410 flops, one lockup latch, shift simulation passes | third pass, 545d503 | met |
-| Slew | Liberty limits | 38 pins over at SS (395 ps) on two nets | third pass, 545d503 | open |
-| Power and static IR drop | IR at most 3% per rail | 88.0 mW; the IR check passes | third pass, 545d503 | met |
-| Bench, coverage, mutants | BENCH PASS, 90%, 26/30 and 14/20 | pass | third pass | met |
-| Gate-level bench | BENCH PASS on both netlists | pass, from three random starts and all ones | third pass, 545d503 | met |
-| Netlist against RTL | rtl check | every item passes | third pass, 545d503 | met |
+| Routing | no router marker, signals on M1 to M7 | 0 markers; routing, DRC and LVS checks pass | third pass with the resizer ECO round, 43954f1 | met |
+| Clock skew | 30 ps per clock and between the trees | core 62.2 ps (SS) and 47.7 ps (FF), AXI 2.5 ps, between 14.3 ps | third pass with the resizer ECO round, 43954f1 | open |
+| Clock-pin slew | at most 60 ps at TT | every item of the clock check passes | third pass with the resizer ECO round, 43954f1 | met |
+| Scan | eight chains, every flop but the synchronizers | eight chains of 1,409 to 1,410 flops, one lockup latch, shift simulation passes | third pass with the resizer ECO round, 43954f1 | met |
+| Slew | Liberty limits | 93 pins over at FF and 15 at TT (353 ps) on three nets | third pass with the resizer ECO round, 43954f1 | open |
+| Power and static IR drop | IR at most 3% per rail | 88.0 mW; the IR check passes | third pass with the resizer ECO round, 43954f1 | met |
+| Bench, coverage, mutants | BENCH PASS, 90%, 26/30 and 14/20 | pass | sign-off run at 43954f1 | met |
+| Gate-level bench | BENCH PASS on both netlists | pass, from three random starts and all ones | third pass with the resizer ECO round, 43954f1 | met |
+| Netlist against RTL | rtl check | every item passes | third pass with the resizer ECO round, 43954f1 | met |
 
 ## Layout of the repository
 
