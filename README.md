@@ -34,7 +34,8 @@ round"), is SIGNOFF OPEN:
 25 checks pass, and every miss stands in `signoff/pending` with its figure
 and cause: core_clk setup (-59.8 ps) and hold (-3.5 ps on seven voxel-data
 inputs), slew on three high-fanout nets, the three shape rates, the placed
-instance count and core_clk skew. Mapping every register before synthesis
+timing (-49.6 ps against -47 ps), the placed instance count and core_clk
+skew. Mapping every register before synthesis
 closed the rtl check but made the placed netlist 19% longer in wire, so
 setup fell from -6.5 ps in the second pass to -69.1 ps in the third; the
 ECO round's setup repair and reroute of every net took it to -59.8 ps. Of
