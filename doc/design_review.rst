@@ -161,22 +161,35 @@ covering test with its result.
          the three cycles of the requirements. The                 pointer still starts four cycles after its
          frozen RTL has the same two stages.                       read.
 
-   T5    Generic synthesis of the comparator array       medium    None in this revision. Flat synthesis folds     The rtl check of signoff on the
-         removes 192 of its 1,291 flops: bits of                   the constant bits and merges the equal          fifth pass's final database fails
-         pending and pending_source that only hold                 registers (the netlist has no center_high or    on it: 19 registers of the RTL
-         zero (unused candidates and source bits), the             lead[2]), and carry_valid stays as one flop.    have no partner (center_high,
-         equal center_low and center_high, and                     Keeping pending and pending_source for the      entry bit 34 of queue 5 and bit 35
-         carry_valid of lane (0, 0), which is 1 from               used candidates only, one grant register per    of queue 4) and 2,976 of 11,170
-         its first step. In the compactor, lead[2] and             center lane, and removing carry_valid and the   registers are not proved equal.
-         taken_lead[1] are one flop.                               shared compactor bit are left to a later        The match-queue bits were found by
-                                                                   revision, with the constant entry bits of       that run, not by the review.
-                                                                   queues 4 and 5.
+   T5    Generic synthesis of the comparator array       medium    Fixed after the fifth pass. pending and         Bench, coverage and mutants of
+         removes 192 of its 1,291 flops: bits of                   pending_source are stored for the used          signoff on the changed RTL. The
+         pending and pending_source that only hold                 candidates only, with the carry code only       rtl check passes on the sixth
+         zero (unused candidates and source bits), the             where a carried record can be the source.       pass's stitched placement (6 of 6
+         equal center_low and center_high, and                     center_low and center_high are one register,    items). On the fifth pass's final
+         carry_valid of lane (0, 0), which is 1 from               taken_lead is lead rotated back by one, and     database it had failed, with 19
+         its first step. In the compactor, lead[2] and             a match queue stores the rank of an entry's     registers of the RTL without a
+         taken_lead[1] are one flop.                               offset code among the codes that reach it       partner (center_high, entry bit 34
+                                                                   (plan, section 3.4). carry_valid stays, since   of queue 5 and bit 35 of queue 4).
+                                                                   synthesis keeps it (T7).                        A generic Yosys run of the review
+                                                                                                                   found no constant or merged
+                                                                                                                   register outside the macro pairs.
 
    T6    A tile of four voxels in one row gives six      low       The two sentences of the plan were corrected    Plan text only. Bench run tiles
-         entries, sent as one full beat with the last              (sections 3.4 and 3.5). Both behaviours are     checks the entries and the last
-         flag, while the plan said that such a tile                allowed by the interface specification          flag of every tile.
-         ends with an empty last beat. The plan also               (section 4.4). The host rule's comment in
-         said that a lane asks for a host when its                 kmb_comparator_array still states the old
-         matches exceed the room in its own queue, and             sentence, and is left until the RTL changes
-         the RTL asks above four matches.                          again, since the fifth pass builds this RTL.
+         entries, sent as one full beat with the last              (sections 3.4 and 3.5), and the host rule's     checks the entries and the last
+         flag, while the plan said that such a tile                comment in kmb_comparator_array with the T5     flag of every tile.
+         ends with an empty last beat. The plan also               change. Both behaviours are allowed by the
+         said that a lane asks for a host when its                 interface specification (section 4.4).
+         matches exceed the room in its own queue, and
+         the RTL asks above four matches.
+
+   T7    The writer keeps the records of a row in        low       None in this revision. Synthesis cannot prove   Not covered by a project test.
+         rising column order, so in lane (0, 0) the                these values from the RTL, so the registers
+         source of each candidate follows from its                 stay and the rtl check pairs them. Forming
+         index, candidate 11 is never found, and the               the center lane's sources from the candidate
+         carry code of candidates 3, 6 and 9 is zero in            index, with an assertion of rising columns,
+         the other lanes: 47 flops that hold fixed                 and removing carry_valid are left to a later
+         values in operation. carry_valid of lane                  revision.
+         (0, 0) is always masked by window_first where
+         it is read.
+
    ====  ==============================================  ========  ==============================================  ==================================

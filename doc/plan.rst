@@ -211,7 +211,19 @@ pointer (0, 0) delivers output words.
 
 Each match queue holds MATCH_QUEUE_DEPTH entries in four interleaved banks. It
 takes up to four pushes and gives up to four pops per cycle, and it reports
-its count and its room from registers.
+its count and its room from registers. An entry is stored with its two
+indices and the rank of its kernel offset among the offsets that can reach
+the queue, and the offset is formed again at the head. The rank takes one bit
+in the queue of lane (0, 0), two bits in the queues of lanes (0, -1) and
+(0, +1), three bits in those of lanes (-1, 0) and (+1, 0) and four bits in the
+other four queues.
+
+The push buffer of a lane stores a match flag only for the candidates that
+the lane can find, and the carry code of a match source only where a carried
+record can be the source. The grant of each center lane is one register.
+Neither holds a bit that only ever holds a constant or copies another, so
+that synthesis keeps every register of the RTL and the sign-off rtl check
+can pair them.
 
 3.5 Compactor and output FIFO
 -----------------------------

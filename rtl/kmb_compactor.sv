@@ -154,10 +154,12 @@ module kmb_compactor (
   logic [HEADS-1:0]   taken [GROUPS];
   logic [GROUPS-1:0]  taken_lead;
 
+  // The lead of the pop cycle is the lead rotated back by one
+  assign taken_lead = {lead[0], lead[GROUPS-1:1]};
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       lead       <= GROUPS'(1);
-      taken_lead <= GROUPS'(1);
       for (int group = 0; group < GROUPS; group++) begin
         pick[group]   <= '0;
         turn[group]   <= MEMBERS'(1);
@@ -169,7 +171,6 @@ module kmb_compactor (
       end
     end else if (!stall) begin
       lead       <= {lead[GROUPS-2:0], lead[GROUPS-1]};
-      taken_lead <= lead;
       for (int group = 0; group < GROUPS; group++) begin
         pick[group]   <= pick_next[group];
         select[group] <= pick[group];

@@ -38,13 +38,13 @@ module kmb_comparator_array (
   // The three lanes of one row offset share their queues. The block 1 lane
   // may push into the queues of blocks 0 and 2, and the lanes of blocks 0
   // and 2 into each other's queue. A lane asks for a host while its pending
-  // matches exceed its own room and keeps it while it has matches left. The
+  // matches exceed what its own queue takes in a cycle (its room, at most
+  // four), and keeps it while it has matches left. The
   // grants are registered to keep the lanes' step free of each other's
   // state, and a granted queue is used only while its own lane has nothing
   // to push and four entries fit.
   logic [8:0] want;
-  logic [2:0] center_low;
-  logic [2:0] center_high;
+  logic [2:0] center_grant;
   logic [2:0] low_high;
   logic [2:0] high_low;
   logic [8:0] free;
@@ -52,23 +52,21 @@ module kmb_comparator_array (
   always_comb begin
     for (int row = 0; row < 3; row++) begin
       want[row]   = lane_needs_host[row] || (low_high[row] && !lane_idle[row]);
-      want[3+row] = lane_needs_host[3+row] || ((center_low[row] || center_high[row]) && !lane_idle[3+row]);
+      want[3+row] = lane_needs_host[3+row] || (center_grant[row] && !lane_idle[3+row]);
       want[6+row] = lane_needs_host[6+row] || (high_low[row] && !lane_idle[6+row]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      center_low  <= '0;
-      center_high <= '0;
-      low_high    <= '0;
-      high_low    <= '0;
+      center_grant <= '0;
+      low_high     <= '0;
+      high_low     <= '0;
     end else begin
       for (int row = 0; row < 3; row++) begin
-        center_low[row]  <= want[3+row];
-        center_high[row] <= want[3+row];
-        low_high[row]    <= want[row] && !want[3+row];
-        high_low[row]    <= want[6+row] && !want[3+row];
+        center_grant[row] <= want[3+row];
+        low_high[row]     <= want[row] && !want[3+row];
+        high_low[row]     <= want[6+row] && !want[3+row];
       end
     end
   end
@@ -79,7 +77,7 @@ module kmb_comparator_array (
     end
     for (int row = 0; row < 3; row++) begin
       host_use[row]   = {1'b0, low_high[row] && free[6+row]};
-      host_use[3+row] = {center_high[row] && free[6+row], center_low[row] && free[row]};
+      host_use[3+row] = {center_grant[row] && free[6+row], center_grant[row] && free[row]};
       host_use[6+row] = {1'b0, high_low[row] && free[row]};
     end
   end

@@ -388,21 +388,45 @@ module kmb_comparator_lane #(
     end
   end
 
+  // Only candidates that the lane can find are stored, and the source code
+  // keeps its carry bit only where a carried record can be the source
+  for (genvar c = 0; c < CANDIDATES; c++) begin : g_candidate
+    if (USED[c]) begin : g_used
+      localparam int SOURCE_WIDTH = (c % 3 == 0 && c < 12) ? 3 : 2;
+
+      logic                    held;
+      logic [SOURCE_WIDTH-1:0] source;
+
+      always_ff @(posedge clk) begin
+        if (!reset_n) begin
+          held <= 1'b0;
+        end else if (compare) begin
+          held <= found[c];
+        end else begin
+          held <= held && !pushed[c];
+        end
+        if (compare) begin
+          source <= found_source[c][SOURCE_WIDTH-1:0];
+        end
+      end
+
+      assign pending[c]        = held;
+      assign pending_source[c] = 3'(source);
+    end else begin : g_unused
+      assign pending[c]        = 1'b0;
+      assign pending_source[c] = 3'd0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      pending       <= '0;
       pending_count <= '0;
     end else if (compare) begin
-      pending       <= found & USED;
       pending_count <= found_count;
     end else begin
-      pending       <= pending & ~pushed & USED;
       pending_count <= pending_count - pushed_count;
     end
     if (compare) begin
-      for (int c = 0; c < CANDIDATES; c++) begin
-        pending_source[c] <= USED[c] ? found_source[c] : 3'd0;
-      end
       pending_output_base <= window_index[0];
       pending_source_base <= source_index;
       pending_carry       <= carry_index;

@@ -3,7 +3,8 @@
 // ----------------------------------------------------------------------------
 
 module kmb_match_queue #(
-  parameter int DEPTH = 8
+  parameter int          DEPTH = 8,
+  parameter logic [31:0] CODES = '1
 ) (
   input  logic         clk,
   input  logic         reset_n,
@@ -16,8 +17,12 @@ module kmb_match_queue #(
   input  logic [2:0]   pop_count
 );
 
+  // An entry keeps the rank of its offset code among the codes that can
+  // reach this queue, so that no stored bit is constant or a copy of another
   localparam int PORT_WIDTH  = 40;
-  localparam int ENTRY_WIDTH = 37;
+  localparam int CODE_COUNT  = $countones(CODES);
+  localparam int RANK_WIDTH  = (CODE_COUNT > 1) ? $clog2(CODE_COUNT) : 1;
+  localparam int ENTRY_WIDTH = 32 + RANK_WIDTH;
   localparam int BANKS       = 4;
   localparam int ROWS        = (DEPTH + BANKS - 1) / BANKS;
   localparam int ROW_WIDTH   = (ROWS > 1) ? $clog2(ROWS) : 1;
@@ -53,7 +58,8 @@ module kmb_match_queue #(
         logic select;
         select = write_bank == 2'(bank - port);
         bank_valid[bank] |= select & push_valid[port];
-        bank_data[bank]  |= {ENTRY_WIDTH{select}} & push_entry[PORT_WIDTH*port +: ENTRY_WIDTH];
+        bank_data[bank]  |= {ENTRY_WIDTH{select}} & {code_rank(push_entry[PORT_WIDTH*port+32 +: 5]),
+                                                      push_entry[PORT_WIDTH*port +: 32]};
       end
       bank_write_row[bank] = (2'(bank) >= write_bank) ? write_row : next_row(write_row);
     end
@@ -111,7 +117,7 @@ module kmb_match_queue #(
       for (int bank = 0; bank < BANKS; bank++) begin
         head |= {ENTRY_WIDTH{read_bank == 2'(bank - port)}} & bank_head[bank];
       end
-      head_entry[PORT_WIDTH*port +: PORT_WIDTH] = PORT_WIDTH'(head);
+      head_entry[PORT_WIDTH*port +: PORT_WIDTH] = {3'b000, rank_code(head[ENTRY_WIDTH-1:32]), head[31:0]};
     end
   end
 
@@ -194,6 +200,34 @@ module kmb_match_queue #(
 
   function automatic logic [ROW_WIDTH-1:0] next_row(input logic [ROW_WIDTH-1:0] row);
     return (32'(row) == ROWS - 1) ? '0 : row + 1'b1;
+  endfunction
+
+  function automatic logic [RANK_WIDTH-1:0] code_rank(input logic [4:0] code);
+    int rank;
+    code_rank = '0;
+    rank      = 0;
+    for (int value = 0; value < 32; value++) begin
+      if (CODES[value]) begin
+        if (code == 5'(value)) begin
+          code_rank = RANK_WIDTH'(rank);
+        end
+        rank++;
+      end
+    end
+  endfunction
+
+  function automatic logic [4:0] rank_code(input logic [RANK_WIDTH-1:0] stored);
+    int rank;
+    rank_code = '0;
+    rank      = 0;
+    for (int value = 0; value < 32; value++) begin
+      if (CODES[value]) begin
+        if (stored == RANK_WIDTH'(rank)) begin
+          rank_code = 5'(value);
+        end
+        rank++;
+      end
+    end
   endfunction
 
   push_within_room: assert property (@(posedge clk) disable iff (!reset_n) 5'(push_total) <= room);
