@@ -52,7 +52,8 @@ set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
 set_dont_use $::env(DONT_USE_CELLS)
-set_routing_layers -signal M2-M7 -clock M4-M7
+# Clock layers as in the global route
+set_routing_layers -signal M2-M7 -clock M6-M7
 set_global_routing_layer_adjustment M2-M7 $::env(ROUTE_LAYER_ADJUSTMENT)
 
 # Worst and total negative slack of each clock over both corners, then of

@@ -50,7 +50,12 @@ set_wire_rc -clock -layer M5
 
 set_dont_use $::env(DONT_USE_CELLS)
 source [file join [file dirname [info script]] clock_balance.tcl]
-set_routing_layers -signal M2-M7 -clock M4-M7
+# The router keeps only the clock nets that drive no register to the clock
+# layers. On M4 those trunks went round the SRAMs, which block M1 to M4: on
+# the fifth pass's tree a trunk into the clock gates ran 226 um for a 96 um
+# pin box. From M6 up they cross the macros: on global routes of the sixth
+# pass's tree the flops' clock arrivals spread over 56 ps instead of 78 ps.
+set_routing_layers -signal M2-M7 -clock M6-M7
 set_global_routing_layer_adjustment M2-M7 $::env(ROUTE_LAYER_ADJUSTMENT)
 
 # Worst and total negative slack of each clock over both corners, then of
