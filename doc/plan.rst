@@ -555,9 +555,12 @@ all twelve.
 clk and aclk enter on the west edge, and each drives its own tree. The clock
 pins of the macros are sinks of the core tree together with the registers
 around them, so that each macro is clocked with its input registers and the
-registers that capture its output. The skew target is 30 ps within each tree,
-and the two trees must arrive within 30 ps of each other. Registers on port
-paths must lie within 30 ps of the mean arrival of their clock.
+registers that capture its output. Clock nets that drive no register are
+routed on M6 and M7, above the macros' obstructions on M1 to M4, and the
+nets into registers take the signal layers. The skew target is 30 ps within
+each tree, and the two trees must arrive within 30 ps of each other.
+Registers on port paths must lie within 30 ps of the mean arrival of their
+clock.
 
 9 Sizes and margins
 ===================
