@@ -75,6 +75,11 @@ from a snapshot of the RTL in a build folder of their own.
    resistance-aware, third try     private   global rte   -88.2     +398.0    -126.90    +3.5      stopped   –                 fifth_full_pass
    fifth pass, routed              5df88f1   routed       -141.1    +420.7    -142.95    -5.9      0         0      24,444     fifth_full_pass
    fifth pass, ECO round           5df88f1   routed       -109.7    +420.7    -20.55     +2.5      0         0      24,460     fifth_full_pass
+   sixth pass, placement           7c693dc   placement    -15.2     +343.6    -1.19      +25.2               –      22,956     sixth_full_pass
+   sixth pass, clock tree          7c693dc   clock tree   -29.3     +243.6    -28.95     +8.9                –      23,937     sixth_full_pass
+   clock trunks M4-M7, no repair   private   global rte   -247.0              -328.80    -24.9               –                 sixth_full_pass
+   clock trunks M6-M7, no repair   private   global rte   -338.9              -301.99    -18.3               –                 sixth_full_pass
+   sixth pass, global route        8db654d   global rte   -67.3     +244.3    -99.32     +9.4      0         –      24,048     sixth_full_pass
    ==============================  ========  ===========  ========  ========  =========  ========  ========  =====  =========  ====================
 
 2 Clock tree trial

@@ -1,0 +1,112 @@
+.. ----------------------------------------------------------------------------
+.. sixth_full_pass.rst: sixth complete pass of kmb, registers of T5 removed
+.. ----------------------------------------------------------------------------
+
+=================================
+Sixth complete pass
+=================================
+
+1 Run
+=====
+
+The sixth pass builds the RTL of 7c693dc, in which no register holds only a
+constant or copies another (design review T5), with the flow of the fifth
+pass and the clock layers of section 4. It ran on eight threads in
+build/flow, from synthesis on. Timing is at SS with the 5% derates and the
+SDC's uncertainties.
+
+The netlist was synthesized from the RTL one comment before 7c693dc (the
+host rule's comment in kmb_comparator_array, design review T6). A second
+synthesis of 7c693dc in a folder of its own gave the same cells and nets,
+with other source line attributes and 74 buffer statements in another order.
+
+2 Synthesis and placement
+=========================
+
+Flat synthesis gives 107,261 cells (21,163 um2), 900 fewer than the fifth
+pass. The cells and macros fill 56.1% of the fixed core at the floorplan.
+
+.. table:: Placement (core_clk at SS, placement estimate)
+
+   ======================================  ========  ========  ==========
+   Run                                     WNS (ps)  TNS (ns)  Area (um2)
+   ======================================  ========  ========  ==========
+   fifth pass                              -17.5     -2.23     23,214
+   sixth pass                              -15.2     -1.19     22,956
+   ======================================  ========  ========  ==========
+
+The worst placed path now runs from a push-buffer flag of lane (0, +1) into
+the source index bits of its match queue's entries. The placed target of at
+least 0 ps is still not met.
+
+The rtl check of signoff, run on the stitched placement (3_scan.odb) with a
+copy of the sign-off configuration that names that database, passes all six
+items in 128 s. Its only notes are that scan_en is held at 0 and the scan
+outputs are not compared. On the fifth pass's final database the same check
+had failed with 19 registers of the RTL without a partner.
+
+3 Clock tree
+============
+
+The tree stage is unchanged. The gate balance added 86 buffers ahead of the
+clock gates and the leaf balance 1,494 leaf delay buffers, and the repair
+after the tree took setup from -103.7 ps to -29.3 ps (the fifth pass: -92.2
+ps to -49.5 ps). The hold repair inserted 6,485 buffers, most of them on
+scan-in paths::
+
+    4_cts_tree core_clk  setup wns   -103.7 tns  -189823.4  hold wns    -30.7 tns   -20712.3
+    4_cts_func core_clk  setup wns    -29.3 tns   -28947.7  hold wns      8.9 tns        0.0
+
+The stage holds 121,592 cells (SLVT 14.0%) in 23,937 um2.
+
+4 Clock layers and global route
+===============================
+
+The global router applies the clock layer range only to clock nets that
+drive no register, so the tree's trunks ran on M4 to M7 and the nets into
+registers on the signal layers. The SRAMs block M1 to M4, and the trunks
+went round them: on the fifth pass's global routes a trunk into the clock
+gates ran 226 um for a 96 um pin box (11.9 ps of wire placed, 53.7 ps
+routed), and the latest 5% of the flops sat behind it. A level-6 net that
+crosses an SRAM ran 223 um for an 82 um pin box.
+
+Global routes of the sixth pass's tree without repair, in a folder of their
+own on four threads, compare the two layer ranges (core_clk at SS):
+
+.. table:: Clock layers on the sixth pass's tree (global routes, no repair)
+
+   ============  ========  ========  ========  ========  =========  =========
+   Clock layers  p0 (ps)   p50 (ps)  p99 (ps)  p100      Setup WNS  Setup TNS
+                                               (ps)      (ps)       (ns)
+   ============  ========  ========  ========  ========  =========  =========
+   M4 to M7      408.6     433.1     476.8     486.8     -247.0     -328.8
+   M6 to M7      403.6     420.0     456.6     459.2     -338.9     -302.0
+   ============  ========  ========  ========  ========  =========  =========
+
+The flops' clock arrivals spread over 55.6 ps with M6 and M7, against
+78.2 ps. The worst slack before repair is lower, but the stage's design
+repair takes it to -240.4 ps, so it comes from a slew that repair removes.
+The stage now routes the trunks on M6 and M7 (8db654d), and so does the ECO
+round.
+
+5 Global route
+==============
+
+The stage ended without overflow (1,130,999 um of wire, 52% of M2 and 38% of
+M6 used). Design repair inserted 284 buffers, the setup repair of the worst
+20% of the endpoints resized 3,576 cells (3,166 by threshold flavor) and
+inserted 153 buffers, and the hold repair 305 buffers::
+
+    5_1_grt_before_repair core_clk  setup wns   -338.9 tns  -301985.2  hold wns    -18.3 tns     -317.6
+    5_1_grt_repair_design core_clk  setup wns   -240.4 tns  -279469.9  hold wns    -18.3 tns     -322.4
+    5_1_grt core_clk  setup wns    -67.3 tns   -99316.7  hold wns      9.4 tns        0.0
+
+.. table:: Global route of the fifth and sixth passes (core_clk at SS)
+
+   ===========  =========  =========  =========  ===========================
+   Pass         Setup WNS  Setup TNS  Hold WNS   Clock arrivals, p0 to p100
+                (ps)       (ns)       (ps)       (ps)
+   ===========  =========  =========  =========  ===========================
+   fifth        -149.1     -161.40    -26.0      402 to 534
+   sixth        -67.3      -99.32     +9.4       403.6 to 459.7
+   ===========  =========  =========  =========  ===========================
