@@ -80,6 +80,8 @@ from a snapshot of the RTL in a build folder of their own.
    clock trunks M4-M7, no repair   private   global rte   -247.0              -328.80    -24.9               –                 sixth_full_pass
    clock trunks M6-M7, no repair   private   global rte   -338.9              -301.99    -18.3               –                 sixth_full_pass
    sixth pass, global route        8db654d   global rte   -67.3     +244.3    -99.32     +9.4      0         –      24,048     sixth_full_pass
+   sixth pass, routed              8db654d   routed       -85.6     +264.7    -98.07     +0.1      0         0      24,048     sixth_full_pass
+   sixth pass, ECO round           8db654d   routed       -69.9     +264.6    -12.65     +4.9      0         0      24,055     sixth_full_pass
    ==============================  ========  ===========  ========  ========  =========  ========  ========  =====  =========  ====================
 
 2 Clock tree trial

@@ -110,3 +110,47 @@ inserted 153 buffers, and the hold repair 305 buffers::
    fifth        -149.1     -161.40    -26.0      402 to 534
    sixth        -67.3      -99.32     +9.4       403.6 to 459.7
    ===========  =========  =========  =========  ===========================
+
+6 Detailed route
+================
+
+Detailed routing of the global-route database took 42 minutes on eight
+threads (peak 20.7 GB) and ended with no router violation after five
+iterations (47,468 violations after the first). The routed database reads
+setup -85.6 ps (TNS -98.1 ns) and hold +0.1 ps, against -141.1 ps
+(TNS -143.0 ns) and -5.9 ps in the fifth pass::
+
+    5_route router violations: 0
+    5_route core_clk  setup wns    -85.6 tns   -98068.6  hold wns      0.1 tns        0.0
+
+The worst path runs from u_pointers.window_last_column[26] through 24
+stages into the head_above register of pointer (+1, 0). Its launch clock
+arrives at 424 ps, about the tree's median, so the miss is logic and wire
+(three BUFx12f in a row on one net carry 121 ps) rather than skew.
+
+7 ECO round
+===========
+
+One ECO round (flow/eco.tcl, unchanged apart from the clock layers) swapped
+7,053 cells' threshold flavor (SLVT 18.3% of 122,441 cells), split one slew
+net with four buffers, added 9 cells and resized 116 in repair_timing (which
+ended at -13.3 ps by its own estimate), and inserted 11 hold buffers. It
+rerouted 561 nets in one run of the detailed router, with no violation. Its
+own extraction reads::
+
+    eco_after core_clk  setup wns    -69.9 tns   -12645.9  hold wns      4.9 tns        0.0
+
+.. table:: Routed database before and after the ECO round (core_clk at SS)
+
+   ===============  =========  =========  ========  ==========
+   Database         Setup WNS  Setup TNS  Hold WNS  Area (um2)
+                    (ps)       (ns)       (ps)
+   ===============  =========  =========  ========  ==========
+   fifth, routed    -141.1     -142.95    -5.9      24,444
+   fifth, ECO       -109.7     -20.55     +2.5      24,460
+   sixth, routed    -85.6      -98.07     +0.1      24,048
+   sixth, ECO       -69.9      -12.65     +4.9      24,055
+   ===============  =========  =========  ========  ==========
+
+The ECO round's repair estimate (-13.3 ps) again lies far above the
+extracted result, as in the fifth pass (-60.7 ps against -109.7 ps).
