@@ -154,3 +154,53 @@ own extraction reads::
 
 The ECO round's repair estimate (-13.3 ps) again lies far above the
 extracted result, as in the fifth pass (-60.7 ps against -109.7 ps).
+
+8 Sign-off
+==========
+
+``make signoff`` ran on the ECO round's database (flow and RTL of 8db654d),
+then the project's own scripts. Every check of the sign-off run passed on
+its own items except setup, and three of them were still marked failed
+because the pending list named rows for items that now pass::
+
+    FAIL  rtl          6 of 7 items passed, 1278 s
+            fail pending/*: nothing fails under the pending row kmb:rtl: remove the row
+    FAIL  electrical   19 of 20 items passed, 1263 s
+    FAIL  clocks       24 of 25 items passed, 2062 s
+    SIGNOFF FAIL kmb (not signed off): 23 passed; failed: rtl, clocks, electrical; open: slack, goals; ...
+
+The rtl check pairs every register of the RTL with the final netlist (its
+points list holds only the lockup latch, which the RTL lacks), no pin breaks
+a slew limit, and no clock pin has more than 60 ps of slew at TT. The three
+rows were removed from the pending list and the sign-off run was repeated
+on the same database (section 9).
+
+.. table:: Sign-off figures of the fifth and sixth passes
+
+   ==========================  ==========================  ==========================
+   Figure                      Fifth pass (5df88f1)        Sixth pass (8db654d)
+   ==========================  ==========================  ==========================
+   Setup at SS, func           -109.7 ps, 697 endpoints,   -69.9 ps, 773 endpoints,
+                               -20.56 ns                   -12.65 ns
+   Hold                        met                         met
+   rtl check                   2,976 registers not proved  pass
+   Clock-pin slew at TT        80.0 ps on 23 pins          within 60 ps
+   Slew                        one pin, 377.5 ps           pass
+   Power                       89.7 mW                     88.9 mW
+   Wire length                                             913,660 um
+   ==========================  ==========================  ==========================
+
+The worst path runs from u_pointers.window_last_column[26] into
+head_equal[2] of pointer (-1, 0), the same cone as the flow's worst.
+
+The project's own scripts on the same database:
+
+* scan shift simulation: pass, eight chains of 1,373 to 1,374 flops
+  (10,988), one lockup latch
+* clock report: fail, core_clk skew 63.4 ps at SS (insertion 358.7 to
+  422.1 ps) and 46.7 ps at FF against 30 ps; axi_clk 4.3 ps, the two means
+  6.7 ps apart, core port registers within 15.8 ps; the fifth pass read
+  145.6 ps
+* cell statistics: pass, 122,465 standard cells, SLVT 18.3%
+* floorplan check, four-state reset simulation (65 samples) and the
+  withdrawn-macro check: pass
