@@ -164,13 +164,14 @@ covering test with its result.
    T5    Generic synthesis of the comparator array       medium    Fixed after the fifth pass. pending and         Bench, coverage and mutants of
          removes 192 of its 1,291 flops: bits of                   pending_source are stored for the used          signoff on the changed RTL. The
          pending and pending_source that only hold                 candidates only, with the carry code only       rtl check passes on the sixth
-         zero (unused candidates and source bits), the             where a carried record can be the source.       pass's stitched placement (6 of 6
-         equal center_low and center_high, and                     center_low and center_high are one register,    items). On the fifth pass's final
-         carry_valid of lane (0, 0), which is 1 from               taken_lead is lead rotated back by one, and     database it had failed, with 19
-         its first step. In the compactor, lead[2] and             a match queue stores the rank of an entry's     registers of the RTL without a
-         taken_lead[1] are one flop.                               offset code among the codes that reach it       partner (center_high, entry bit 34
-                                                                   (plan, section 3.4). carry_valid stays, since   of queue 5 and bit 35 of queue 4).
-                                                                   synthesis keeps it (T7).                        A generic Yosys run of the review
+         zero (unused candidates and source bits), the             where a carried record can be the source.       pass's stitched placement and on
+         equal center_low and center_high, and                     center_low and center_high are one register,    its final database (make signoff
+         carry_valid of lane (0, 0), which is 1 from               taken_lead is lead rotated back by one, and     at 8db654d). On the fifth pass's
+         its first step. In the compactor, lead[2] and             a match queue stores the rank of an entry's     final database it had failed, with
+         taken_lead[1] are one flop.                               offset code among the codes that reach it       19 registers of the RTL without a
+                                                                   (plan, section 3.4). carry_valid stays, since   partner (center_high, entry bit 34
+                                                                   synthesis keeps it (T7).                        of queue 5 and bit 35 of queue 4).
+                                                                                                                   A generic Yosys run of the review
                                                                                                                    found no constant or merged
                                                                                                                    register outside the macro pairs.
 

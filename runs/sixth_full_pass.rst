@@ -204,3 +204,37 @@ The project's own scripts on the same database:
 * cell statistics: pass, 122,465 standard cells, SLVT 18.3%
 * floorplan check, four-state reset simulation (65 samples) and the
   withdrawn-macro check: pass
+
+9 Sign-off with the pending list brought up to date
+===================================================
+
+``signoff run signoff/kmb.toml --record`` on the same database, with the
+rows of rtl, electrical and clocks removed from the pending list and the
+rows of slack and clock skew given the sixth pass's figures::
+
+    PASS  rtl          6 of 6 items passed, 490 s
+    PASS  electrical   19 of 19 items passed, 1620 s
+    OPEN  slack        52 of 54 items passed, 1623 s
+    PASS  clocks       24 of 24 items passed, 2325 s
+    OPEN  goals        4 of 6 items passed, 0 s
+    SIGNOFF OPEN kmb (not signed off): 26 passed; open: slack, goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup misses by 69.9 ps at SS in func and capture and passes at TT
+(+150.5 ps) and FF (+240.9 ps). Hold passes in every mode and corner
+(+4.9 ps at FF). Coverage reaches 100% of the lines and 415 of 416 branches,
+and the mutants 29 of 30 and 20 of 20. Power is 88.9 mW at TT.
+
+10 Not done
+===========
+
+* Placed WNS of at least 0 ps before routing (-15.2 ps).
+* Setup closure: one ECO round only, -69.9 ps left on 773 endpoints. The
+  ECO round's repair estimate (-13.3 ps) and the extraction disagree by
+  56 ps, and the cause was not read.
+* Skew: 63.4 ps against 30 ps. The nets into registers still take the
+  signal layers (mostly M2 and M3), and 62 tree nets span an SRAM. The tree
+  is balanced on placement estimates, and a clock wire fitted to the fifth
+  pass's global routes (0.030 kohm/um, 0.18 fF/um) was measured but not
+  tried in the tree stage.
+* The fixed-value registers of design review T7 and carry_valid of lane
+  (0, 0) stay in the RTL.

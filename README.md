@@ -14,8 +14,8 @@ macros: four plane banks and a 256-beat output FIFO.
 
 ![Routed layout of kmb](runs/kmb_routed.png)
 
-The picture shows the final database of the fifth complete pass after its
-ECO round in the run table (RTL revision, commit 5df88f1; `make picture`),
+The picture shows the final database of the sixth complete pass after its
+ECO round in the run table (commit 8db654d; `make picture`),
 coloured by unit:
 plane banks (dark) in
 the north band, FIFO pairs in the south east with the FIFO logic (green)
@@ -28,22 +28,19 @@ Synthesis flattens the design, so mostly registers keep a unit name. Grey cells 
 The block is **not signed off**. `make signoff` has run to GDS, then
 `signoff run signoff/kmb.toml` with every check in func, shift and capture
 at SS and FF (power and IR at TT), then the project's own scripts. The last
-verdict, on the fifth complete pass's database after one ECO round (RTL
-revision, flow and RTL of commit 5df88f1; run record "Fifth complete pass",
-section 8), is SIGNOFF FAIL: 23 checks pass, and
-every miss stands in `signoff/pending` with its figure and cause. The two
-failed checks are rtl (2,976 of 11,170 registers not proved equal to the
-RTL, since synthesis removed or merged registers of the revision that hold a
-constant or copy another, design review T5; equivalence, gate-level bench
-and LVS pass on the same netlists) and clocks (clock-pin slew 80.0 ps at TT
-against 60 ps on 23 pins). Open: core_clk setup -109.7 ps at SS (697
-endpoints, TNS -20.6 ns), slew on one pin (377.5 ps), and the clustered and
-alternating rates. Hold passes in every mode and corner. Of the project's
-own scripts only the clock report fails (core_clk skew 145.6 ps at SS);
-scan shift through all eight chains, cell statistics, the floorplan check,
-the four-state reset simulation and the withdrawn-macro check pass. The previous
-verdict, SIGNOFF OPEN at 43954f1 on the frozen RTL (third complete pass),
-is kept in the run records.
+verdict, on the sixth complete pass's database after one ECO round (flow and
+RTL of commit 8db654d; run record "Sixth complete pass", sections 8 and 9),
+is SIGNOFF OPEN: every check passes except core_clk setup (-69.9 ps at SS in
+func and capture, 773 endpoints, TNS -12.65 ns) and the clustered and
+alternating rates, which stand in `signoff/pending` with their figures.
+Hold passes in every mode and corner, the rtl check pairs every register of
+the RTL with the final netlist, and no pin breaks a slew or clock-pin slew
+limit. Of the project's own scripts only the clock report fails (core_clk
+skew 63.4 ps at SS against 30 ps); scan shift through all eight chains, cell
+statistics, the floorplan check, the four-state reset simulation and the
+withdrawn-macro check pass. The earlier verdicts (SIGNOFF OPEN at 43954f1 on
+the frozen RTL, SIGNOFF FAIL at 5df88f1 on the fifth pass) are kept in the
+run records.
 
 **RTL freeze** is declared at the RTL of commit 265a3e4. With the
 registers mapped before synthesis (third pass), the measured areas are
@@ -102,6 +99,15 @@ database. Its routed core_clk tree spreads 145.6 ps at SS (clock report),
 against 30.3 ps on the placement estimate: the branches behind the clock
 gates come out up to 100 ps late on real wires.
 
+The sixth complete pass (run record "Sixth complete pass") builds the RTL
+of 7c693dc, in which no register holds only a constant or copies another
+(design review T5), so that the rtl check pairs every register. Its flow
+routes the clock trunks on M6 and M7, above the SRAMs' obstructions, where
+they had gone round the macros on M4. It placed at -15.2 ps, ended global
+routing at -67.3 ps with hold met (fifth pass: -149.1 ps), routed with no
+violation at -85.6 ps and reached -69.9 ps after one ECO round. The routed
+core_clk tree spreads 63.4 ps at SS, against 145.6 ps in the fifth pass.
+
 Each row pointer has a four-word row buffer, not the two words of the
 requirements' description, because with two words a pointer's four-cycle
 loop from a read to the release of its word delivers at most half a word per
@@ -113,37 +119,37 @@ measurement, with the run and commit that made it. "Third pass" is the
 third complete pass (placement at fb2295d, clock tree to routing at 32df3c0).
 Its routed database was repaired by the resizer's ECO round and signed off
 at 43954f1 (run record "Placement trials and the ECO round"). Rows that
-name 5df88f1 come from the fifth complete pass on the RTL revision, routed,
-taken through one ECO round and run through `make signoff` (run record
-"Fifth complete pass", sections 8 and 10).
+name 8db654d come from the sixth complete pass, routed, taken through one
+ECO round and run through `make signoff` (run record "Sixth complete pass",
+sections 7 to 9).
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Core clock at SS, placed | 943 ps, WNS no worse than -47 ps at placement | WNS -17.5 ps, TNS -2.23 ns (the closure's own aim of 0 ps is not met) | fifth pass placement, d293fb6 | met |
-| Core clock at SS, routed | WNS 0 in func and capture | -109.7 ps on 697 endpoints in func, TNS -20.6 ns; capture -109.7 ps on 694; shift passes | fifth pass after one ECO round, make signoff, 5df88f1 | open |
-| AXI clock at SS, routed | 1886 ps | WNS +420.7 ps (the ECO round's own timing on its extraction) | fifth pass ECO round, 5df88f1 | met |
-| Hold, routed | 0 at SS and FF, every mode | met in every mode and corner (+2.5 ps at FF in the ECO round's timing) | fifth pass after one ECO round, make signoff, 5df88f1 | met |
+| Core clock at SS, placed | 943 ps, WNS no worse than -47 ps at placement | WNS -15.2 ps, TNS -1.19 ns (the closure's own aim of 0 ps is not met) | sixth pass placement, 7c693dc | met |
+| Core clock at SS, routed | WNS 0 in func and capture | -69.9 ps on 773 endpoints in func, TNS -12.65 ns; capture -69.9 ps on 773; shift passes | sixth pass after one ECO round, make signoff, 8db654d | open |
+| AXI clock at SS, routed | 1886 ps | WNS +264.6 ps (the ECO round's own timing on its extraction) | sixth pass ECO round, 8db654d | met |
+| Hold, routed | 0 at SS and FF, every mode | met in every mode and corner (+4.9 ps at FF in the ECO round's timing) | sixth pass after one ECO round, make signoff, 8db654d | met |
 | Workload rate | at least 0.8 voxels per cycle at every seed | 0.8341 at seed 1, minimum 0.8123 (seed 3), mean 0.8323 over seeds 1 to 16 | tests/cycle_account.sh, ab2aea9 | met |
-| Dense band rate (R2) | at least 0.8 | 0.8240 | bench dense, signoff --only bench, ab2aea9 | met |
-| Alternating 8/64 bins (R9) | at least 0.8 | 0.6848 (bound 0.75) | bench alternating, signoff --only bench, ab2aea9 | open, characterized |
+| Dense band rate (R2) | at least 0.8 | 0.8240 | bench dense, sixth pass after one ECO round, make signoff, 8db654d | met |
+| Alternating 8/64 bins (R9) | at least 0.8 | 0.6848 (bound 0.75) | bench alternating, sixth pass after one ECO round, make signoff, 8db654d | open, characterized |
 | Three-bin 8/64/8 tile (S1) | at least 0.8 | 0.5103 (bound 0.56) | tests/cycle_account.sh, ab2aea9 | open, characterized |
-| Clustered entries (R11) | at least 0.8 | 0.6729 | bench clustered, signoff --only bench, ab2aea9 | open |
+| Clustered entries (R11) | at least 0.8 | 0.6729 | bench clustered, sixth pass after one ECO round, make signoff, 8db654d | open |
 | Bank read to comparator array | within 3 cycles of the address | 5 cycles for the output window of pointer (0, 0), 3 for the neighbor pointers | design review T4, ab2aea9 | open |
-| Placed instances | about 114,000 as corrected (plan, section 9.3), at most 131,000 | 125,912 standard cells after the ECO round | fifth pass after one ECO round, make signoff, 5df88f1 (cell statistics) | met |
-| Macros | twelve fakeram_256x64, no fakeram_256x128 | 12, none in either netlist | fifth pass after one ECO round, make signoff, 5df88f1 | met |
+| Placed instances | about 114,000 as corrected (plan, section 9.3), at most 131,000 | 122,465 standard cells after the ECO round | sixth pass after one ECO round, make signoff, 8db654d (cell statistics) | met |
+| Macros | twelve fakeram_256x64, no fakeram_256x128 | 12, none in either netlist | sixth pass after one ECO round, make signoff, 8db654d | met |
 | Starting utilization | 54% | 54.0% | third pass, fb2295d | met |
 | Outline | fixed at RTL freeze: die 283.338 x 142.830 um, long edge south | die 283.338 x 142.830 um | fourth pass floorplan, 1dc8957 | met |
-| SLVT share | at most 25% | 17.1% | fifth pass after one ECO round, make signoff, 5df88f1 (cell statistics) | met |
+| SLVT share | at most 25% | 18.3% | sixth pass after one ECO round, make signoff, 8db654d (cell statistics) | met |
 | Pins | streams south in gather order, the rest west | as specified | third pass, fb2295d | met |
-| Routing | no router marker, signals on M1 to M7 | 0 markers; routing, DRC and LVS checks pass | fifth pass after one ECO round, make signoff, 5df88f1 | met |
-| Clock skew | 30 ps per clock and between the trees | core 145.6 ps (SS) and 105.9 ps (FF), AXI 2.6 ps, between 5.7 ps; core port registers within 31.6 ps (SS) | fifth pass after one ECO round, make signoff, 5df88f1 (clock report) | open |
-| Clock-pin slew | at most 60 ps at TT | 80.0 ps on 23 of 11,099 clock pins (clocks check fails) | fifth pass after one ECO round, make signoff, 5df88f1 | open |
-| Scan | eight chains, every flop but the synchronizers | eight chains of 1,386 to 1,387 flops (11,094), one lockup latch, shift simulation passes | fifth pass after one ECO round, make signoff, 5df88f1 (scan shift simulation) | met |
-| Slew | Liberty limits | one pin over in every corner (377.5 ps at SS) | fifth pass after one ECO round, make signoff, 5df88f1 | open |
-| Power and static IR drop | IR at most 3% per rail | 89.7 mW; the IR check passes | fifth pass after one ECO round, make signoff, 5df88f1 | met |
-| Bench, coverage, mutants | BENCH PASS, 90%, 26/30 and 14/20 | pass: lines 100%, branches 99.8%, mutants 29/30 and 20/20 | signoff --only lock,design,bench,coverage,mutants, ab2aea9 | met |
-| Gate-level bench | BENCH PASS on both netlists | pass (gatesim check) | fifth pass after one ECO round, make signoff, 5df88f1 | met |
-| Netlist against RTL | rtl check | fails: 2,976 of 11,170 registers not proved equal (registers of T5 removed or merged by synthesis); equiv check passes | fifth pass after one ECO round, make signoff, 5df88f1 | open |
+| Routing | no router marker, signals on M1 to M7 | 0 markers; routing, DRC and LVS checks pass | sixth pass after one ECO round, make signoff, 8db654d | met |
+| Clock skew | 30 ps per clock and between the trees | core 63.4 ps (SS) and 46.7 ps (FF), AXI 4.3 ps, between 6.7 ps; core port registers within 15.8 ps (SS) | sixth pass after one ECO round, make signoff, 8db654d (clock report) | open |
+| Clock-pin slew | at most 60 ps at TT | within 60 ps on every clock pin (clocks check passes) | sixth pass after one ECO round, make signoff, 8db654d | met |
+| Scan | eight chains, every flop but the synchronizers | eight chains of 1,373 to 1,374 flops (10,988), one lockup latch, shift simulation passes | sixth pass after one ECO round, make signoff, 8db654d (scan shift simulation) | met |
+| Slew | Liberty limits | no pin over (electrical check passes) | sixth pass after one ECO round, make signoff, 8db654d | met |
+| Power and static IR drop | IR at most 3% per rail | 88.9 mW; the IR check passes | sixth pass after one ECO round, make signoff, 8db654d | met |
+| Bench, coverage, mutants | BENCH PASS, 90%, 26/30 and 14/20 | pass: lines 100%, branches 99.8%, mutants 29/30 and 20/20 | sixth pass after one ECO round, make signoff, 8db654d | met |
+| Gate-level bench | BENCH PASS on both netlists | pass (gatesim check) | sixth pass after one ECO round, make signoff, 8db654d | met |
+| Netlist against RTL | rtl check | pass: every register of the RTL paired (design review T5, fixed in 7c693dc); equiv check passes | sixth pass after one ECO round, make signoff, 8db654d | met |
 
 ## Layout of the repository
 
@@ -185,8 +191,9 @@ checks with their failing cases. Other targets: `make synth`, `make place`,
 and `eco`, the own checks `scan-sim` and `clock-report`, and `make signoff`,
 which builds to GDS, runs `signoff run signoff/kmb.toml` with every check,
 then the scan shift simulation, clock report, cell statistics, floorplan
-check, four-state reset simulation and withdrawn-macro check. It takes
-about five hours on eight threads, runs outside CI, and writes the sign-off
+check, four-state reset simulation and withdrawn-macro check. From
+synthesis to its end the sixth pass took about four hours on eight threads.
+It runs outside CI, and writes the sign-off
 figures to `runs/signoff.csv` (`signoff run --record`). Routing layers, DRC
 and LVS are judged by the signoff command, so the project has no script of
 its own for them. The antenna check has nothing to judge on ASAP7, whose kit
