@@ -39,7 +39,16 @@ HOLD_SLACK_MARGIN       ?= 10
 HOLD_MAX_BUFFER_PERCENT ?= 40
 PORT_HOLD_MARGIN        ?= 25
 REPAIR_TNS_PERCENT      ?= 100
+# Setup repair on the global routes takes the worst 20% of the failing
+# endpoints and aims at zero. On the sixth pass's tree, every endpoint with
+# a 20 ps margin ended its repair at -68.5 ps against -51.5 ps, and at
+# -84.8 ps against -67.3 ps once rerouted (run record "Seventh pass",
+# section 2).
 GRT_REPAIR_TNS_PERCENT  ?= 20
+GRT_SETUP_MARGIN        ?= 0
+# A last route of every net with resistance-aware layer assignment
+# (flow/route.tcl): off, since it cost 89 ps of setup on the sixth pass
+GRT_RESISTANCE_AWARE    ?= 0
 
 # Routing
 ROUTE_LAYER_ADJUSTMENT       ?= 0.25
@@ -67,6 +76,18 @@ ECO_SLEW_GROUP      ?= 24
 # their wires (EST-0027).
 ECO_REPAIR_TIMING   ?= 1
 ECO_REPAIR_PASSES   ?= 500
+# The resizer's estimate of the nets that it changes (flow/eco.tcl): 0 for
+# none (wire load models, no wire), 1 for the placement estimate; and with
+# ECO_REPAIR_BUFFERING at 0, sizing and pin swaps only. On the sixth pass's
+# routed database (-85.6 ps) one round gave -69.9 ps with no estimate and
+# every move, -81.7 ps with the estimate and every move (58 buffers, one of
+# them 27 ps on the worst path), and -66.8 ps (TNS -9.58 ns against -12.65
+# ns) with the estimate and sizing only. A second round with buffering
+# stopped in repair_timing with RSZ-0074 (no tree from the first round's
+# global routes of a net), and one with sizing only lost 9 ps. Run record
+# "Repair of the routed sixth pass".
+ECO_REPAIR_ESTIMATE  ?= 1
+ECO_REPAIR_BUFFERING ?= 0
 # Detailed routing runs of the changed nets. Kept wires that end on a GCell
 # line inside a pin are routed again from the start, so a second run serves
 # only a pin that the router still names without access (DRT-1231). The
@@ -91,7 +112,7 @@ BACKEND_ENV = FLOW_DIR=$(FLOW_DIR) REPORTS_DIR=$(BACKEND_REPORTS) PLATFORM_DIR=$
 	CTS_LEAF_PERCENTILE=$(CTS_LEAF_PERCENTILE) CTS_LEAF_ROUNDS=$(CTS_LEAF_ROUNDS) CTS_GATE_ROUNDS=$(CTS_GATE_ROUNDS) CTS_LEAF_STEP_PS=$(CTS_LEAF_STEP_PS) \
 	GRT_LEAF_PERCENTILE=$(GRT_LEAF_PERCENTILE) GRT_LEAF_ROUNDS=$(GRT_LEAF_ROUNDS) GRT_LEAF_FINE_PS=$(GRT_LEAF_FINE_PS) \
 	SETUP_SLACK_MARGIN=$(SETUP_SLACK_MARGIN) HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN) \
-	HOLD_MAX_BUFFER_PERCENT=$(HOLD_MAX_BUFFER_PERCENT) REPAIR_TNS_PERCENT=$(REPAIR_TNS_PERCENT) GRT_REPAIR_TNS_PERCENT=$(GRT_REPAIR_TNS_PERCENT) \
+	HOLD_MAX_BUFFER_PERCENT=$(HOLD_MAX_BUFFER_PERCENT) REPAIR_TNS_PERCENT=$(REPAIR_TNS_PERCENT) GRT_REPAIR_TNS_PERCENT=$(GRT_REPAIR_TNS_PERCENT) GRT_SETUP_MARGIN=$(GRT_SETUP_MARGIN) GRT_RESISTANCE_AWARE=$(GRT_RESISTANCE_AWARE) \
 	PORT_HOLD_MARGIN=$(PORT_HOLD_MARGIN) \
 	ROUTE_LAYER_ADJUSTMENT=$(ROUTE_LAYER_ADJUSTMENT) \
 	DETAILED_ROUTE_END_ITERATION=$(DETAILED_ROUTE_END_ITERATION) \
@@ -99,7 +120,8 @@ BACKEND_ENV = FLOW_DIR=$(FLOW_DIR) REPORTS_DIR=$(BACKEND_REPORTS) PLATFORM_DIR=$
 	ECO_SLVT_SHARE=$(ECO_SLVT_SHARE) ECO_CLOCK_BALANCE=$(ECO_CLOCK_BALANCE) \
 	ECO_SIZE_PASSES=$(ECO_SIZE_PASSES) ECO_SIZE_ENDPOINTS=$(ECO_SIZE_ENDPOINTS) ECO_SLEW_GROUP=$(ECO_SLEW_GROUP) \
 	ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS) ECO_CELL_EDITS=$(ECO_CELL_EDITS) \
-	ECO_REPAIR_TIMING=$(ECO_REPAIR_TIMING) ECO_REPAIR_PASSES=$(ECO_REPAIR_PASSES) ECO_LOG=$(BACKEND_LOGS)/6_eco.log
+	ECO_REPAIR_TIMING=$(ECO_REPAIR_TIMING) ECO_REPAIR_PASSES=$(ECO_REPAIR_PASSES) \
+	ECO_REPAIR_ESTIMATE=$(ECO_REPAIR_ESTIMATE) ECO_REPAIR_BUFFERING=$(ECO_REPAIR_BUFFERING)
 BACKEND_OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
 # Each stage reads the previous stage's database, so any one can be rerun
@@ -144,14 +166,17 @@ $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_1_grt.odb
 	$(call backend_stage,ROUTE_STEP=detail ROUTE_INPUT=$< ROUTE_OUTPUT=$@,flow/route.tcl,5_2_route)
 
 # The final database is the routed one after one scripted repair round
-# (flow/eco.tcl), which writes 6_final.* with its own extraction
+# (flow/eco.tcl), which writes 6_final.* with its own extraction. A second
+# round on the sixth pass took setup from -66.8 ps to -76.0 ps: its 24
+# resized cells and the reroute of their nets lost more than they gained.
 final eco: $(FLOW_DIR)/6_final.odb
 
 ECO_INPUT ?= $(FLOW_DIR)/5_route.odb
 ECO_SPEF  ?= $(basename $(ECO_INPUT)).spef
 
 $(FLOW_DIR)/6_final.odb: $(ECO_INPUT) flow/eco.tcl flow/clock_balance.tcl
-	$(call backend_stage,ECO_NAME=6_eco ECO_INPUT=$(ECO_INPUT) ECO_SPEF=$(ECO_SPEF) ECO_OUTPUT=$@,flow/eco.tcl,6_eco)
+	$(call backend_stage,ECO_NAME=6_eco ECO_INPUT=$(ECO_INPUT) ECO_SPEF=$(ECO_SPEF) ECO_OUTPUT=$@ \
+	  ECO_LOG=$(BACKEND_LOGS)/6_eco.log,flow/eco.tcl,6_eco)
 
 # ----------------------------------------------------------------------------
 # GDS by KLayout from the final DEF

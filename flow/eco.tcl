@@ -221,6 +221,24 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+
+# The resizer drops a net's extracted parasitics when it resizes, buffers or
+# clones on it, and estimates the net again from its own source. With no
+# source set, it uses wire load models (EST-0027), that is no wire at all,
+# and judged its repair 56 ps better than the extraction after the reroute
+# (-13.3 ps against -69.9 ps on the sixth pass). With ECO_REPAIR_ESTIMATE at
+# 1 the placement estimate is set here as that source, and the extraction
+# read again after it replaces the estimate on every net (the same worst
+# slack, -69.9 ps, on the sixth pass's final database, where the estimate
+# alone reads -32.5 ps). Set before the incremental global route starts,
+# the estimate left the first insert_buffer with EST-0104 (inconsistent
+# parasitics state). Flavor swaps keep a net's extraction.
+if {$::env(ECO_REPAIR_ESTIMATE)} {
+  estimate_parasitics -placement
+  foreach corner {slow fast} { read_spef -corner $corner $::env(ECO_SPEF) }
+  report_clock_slacks eco_estimate_source
+}
+
 set new_cells {}
 set resized_cells {}
 
@@ -396,7 +414,10 @@ puts "eco upsized cells: [dict size $resized_cells]"
 if {$::env(ECO_CELL_EDITS) && $::env(ECO_REPAIR_TIMING)} {
   set before {}
   foreach inst [$block getInsts] { dict set before [$inst getName] [$inst getMaster] }
-  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 \
+  # ECO_REPAIR_BUFFERING at 0 leaves sizing and pin swaps only
+  set moves {}
+  if {!$::env(ECO_REPAIR_BUFFERING)} { set moves {-skip_buffering -skip_gate_cloning} }
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 {*}$moves \
     -skip_buffer_removal -skip_vt_swap -skip_crit_vt_swap -max_passes $::env(ECO_REPAIR_PASSES)
   set added 0
   set changed 0

@@ -187,10 +187,29 @@ if {$step eq "global"} {
   # Each repair move here reroutes its nets, so the setup repair takes only
   # the worst share of the endpoints: on the trial tree of the fifth pass,
   # a repair of every endpoint printed no progress line in 30 minutes
-  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(GRT_REPAIR_TNS_PERCENT)
+  repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -repair_tns $::env(GRT_REPAIR_TNS_PERCENT)
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) \
     -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)
   reroute_changed repair_timing
+
+  # Long nets on the failing paths run partly on M2 to M4: on the sixth
+  # pass's final database the worst wire delays of the failing paths (up to
+  # 59 ps on nets of 100 to 160 um) came from such nets. With
+  # GRT_RESISTANCE_AWARE at 1, every net is routed once more from scratch
+  # with resistance-aware layer assignment, after the last repair. An
+  # incremental route after a resistance-aware one stopped with GRT-0183 in
+  # three runs of the fifth pass, so none follows it here: antenna repair
+  # finds no diode cell and routes nothing. On the sixth pass's tree the
+  # route ran through, but setup fell from -67.3 ps to -156.2 ps and hold
+  # from +9.4 ps to -9.0 ps, since the clock nets were routed again too; the
+  # switch is off (run record "Repair of the routed sixth pass", section 3).
+  if {$::env(GRT_RESISTANCE_AWARE)} {
+    report_clock_slacks 5_1_grt_stock_routes
+    global_route -resistance_aware -congestion_report_file $reports_dir/5_1_congestion_resistance.rpt \
+      -congestion_iterations 50 -verbose
+    grt::set_resistance_aware 0
+    estimate_parasitics -global_routing
+  }
 
   repair_antennas -iterations 5 -ratio_margin 30
   check_antennas -report_file $reports_dir/5_1_antennas.rpt

@@ -82,6 +82,11 @@ from a snapshot of the RTL in a build folder of their own.
    sixth pass, global route        8db654d   global rte   -67.3     +244.3    -99.32     +9.4      0         –      24,048     sixth_full_pass
    sixth pass, routed              8db654d   routed       -85.6     +264.7    -98.07     +0.1      0         0      24,048     sixth_full_pass
    sixth pass, ECO round           8db654d   routed       -69.9     +264.6    -12.65     +4.9      0         0      24,055     sixth_full_pass
+   GR repair of every endpoint     private   global rte   -84.8     +244.3    -105.35    +9.2                –                 routed_repair
+   resistance-aware last route     private   global rte   -156.2    +258.3    -104.61    -9.0                –                 routed_repair
+   ECO, estimate, every move       private   routed       -81.7     +264.7    -11.20     +5.5      0         0      24,058     routed_repair
+   ECO, estimate, sizing only      SEVENTH   routed       -66.8     +264.6    -9.58      +5.5      0         0      24,053     routed_repair
+   second ECO round, sizing only   private   routed       -76.0     +264.6    -14.32     +5.5      0         0      24,054     routed_repair
    ==============================  ========  ===========  ========  ========  =========  ========  ========  =====  =========  ====================
 
 2 Clock tree trial

@@ -1,0 +1,169 @@
+.. ----------------------------------------------------------------------------
+.. routed_repair.rst: repair of the routed sixth pass
+.. ----------------------------------------------------------------------------
+
+================================
+Repair of the routed sixth pass
+================================
+
+1 Runs
+======
+
+The sixth pass's ECO round judged its own repair at -13.3 ps, and its
+extraction after the reroute read -69.9 ps (run record "Sixth complete
+pass", section 7). The runs below look for the cause, try a stronger setup
+repair on the global routes, and change the ECO stage. They start from the
+sixth pass's databases (RTL of 7c693dc), each in a build folder of its own,
+on eight threads. Timing is core_clk at SS with the 5% derates and the SDC's
+uncertainties.
+
+2 Parasitic estimates against the extraction
+============================================
+
+OpenROAD sessions on the sixth pass's final database (two corners, the
+flow's constraints) read the same netlist with each source of parasitics:
+
+.. table:: One netlist, four sources of parasitics (sixth pass, final database)
+
+   ===========================================  =========  =========
+   Parasitics                                   Setup WNS  Setup TNS
+                                                (ps)       (ns)
+   ===========================================  =========  =========
+   extraction (its own SPEF)                    -69.9      -12.65
+   placement estimate, kit's wire RC            -32.5      -0.14
+   placement estimate, wire C x 1.2             -92.8      -3.56
+   placement estimate, wire R x 1.5, C x 1.2    -180.4     -56.45
+   ===========================================  =========  =========
+
+On the 773 endpoints that fail with the extraction, the endpoint slacks of
+the estimate correlate with the extracted ones at 0.39 with the kit's values
+and at 0.46 to 0.54 with eight scaled settings (R x 1 to 2.5, C x 1 to 1.6).
+No single wire RC reproduces the extraction: a scale that brings the mean of
+those endpoints to the extracted mean (-16.4 ps) puts the worst estimate
+100 ps below the extracted worst. The placement estimate that the
+placement and tree stages repair against therefore misses both the size
+and the order of the failures, which is why the placed figure (-15.2 ps)
+predicts the routed one (-85.6 ps) so poorly. Global routes come closer
+(-67.3 ps at the stage's end, -85.6 ps routed).
+
+The wire delays on the 400 worst failing paths of the same database were
+read from the extraction (input pin arrival less driver pin arrival). The
+largest are on two-pin nets of 100 to 160 um that run partly on M2 to M4:
+59.2 ps on net22869 (158 um: 75 um on M3 and M4, 45 um on M5), 55.1 ps on
+net26185 and 53.8 ps on net26930. 21 nets carry more than 15 ps.
+
+3 Global-route trials
+=====================
+
+The global-route stage repairs the worst 20% of the failing endpoints and
+aims at zero. A run of the stage on the sixth pass's tree repaired every
+endpoint (6,654) with a 20 ps margin. It ended its repair at -68.5 ps by
+its own estimate (the sixth pass: -51.5 ps) and at -84.8 ps (TNS -105.4 ns)
+once the changed nets were routed again (the sixth pass: -67.3 ps, TNS
+-99.3 ns). It was stopped before detailed routing, and the stage keeps its
+setting (GRT_SETUP_MARGIN at 0).
+
+A second run kept the stage as it is and, after its last repair, routed
+every net once more from scratch with ``global_route -resistance_aware``,
+to take the long nets of section 2 to the upper layers without an
+incremental route after it (which stopped three runs of the fifth pass with
+GRT-0183). The route ran through, but the stage then read::
+
+    5_1_grt_stock_routes core_clk  setup wns    -67.3 tns   -99316.7  hold wns      9.4
+    5_1_grt              core_clk  setup wns   -156.2 tns  -104609.5  hold wns     -9.0
+
+The new routes move the clock nets as well, against which the tree and the
+repairs had been balanced. The run was stopped; the switch
+(GRT_RESISTANCE_AWARE) stays off.
+
+4 ECO rounds
+============
+
+OpenROAD's resizer drops a net's extracted parasitics when it resizes,
+buffers or clones on it, and then estimates the net from its own source.
+The ECO stage set none, so the resizer used wire load models, that is no
+wire at all (EST-0027 in the sixth pass's log), and took its changes to be
+worth 56 ps. A threshold-flavor swap keeps the net's extraction (the same
+-69.9 ps after a swap and a swap back). The stage now sets the placement
+estimate as the resizer's source once the incremental global route has
+started, and reads the extraction again over it (ECO_REPAIR_ESTIMATE). Set
+before the incremental global route, the estimate stopped the first
+insert_buffer with EST-0104 (inconsistent parasitics state).
+
+.. table:: One ECO round on the sixth pass's routed database (-85.6 ps, TNS -98.07 ns)
+
+   ==================================  ========  =========  =========  =========  ========
+   Round                               Estimate  Setup WNS  Setup WNS  Setup TNS  Hold WNS
+                                       source    own (ps)   (ps)       (ns)       (ps)
+   ==================================  ========  =========  =========  =========  ========
+   sixth pass, every move              none      -13.3      -69.9      -12.65     +4.9
+   every move                          placement -12.7      -81.7      -11.20     +5.5
+   sizing and pin swaps only           placement -15.1      -66.8      -9.58      +5.5
+   ==================================  ========  =========  =========  =========  ========
+
+All three rounds swapped the same 7,053 cells' flavor first (-85.6 ps to
+-71.9 ps by the extraction), so the resizer's part is the rest. With every
+move and the estimate, the resizer inserted 58 buffers, one of them a
+BUFx2 of 27 ps on the worst path, and the routed result fell below the
+sixth pass's. With sizing and pin swaps only (ECO_REPAIR_BUFFERING at 0) it
+resized 118 cells and gained 3.1 ps of worst slack and 3.1 ns of total over
+the sixth pass's round. The own estimate still lies about 50 ps above the
+extraction, since the placement estimate of a resized cell's nets is the
+optimistic one of section 2.
+
+A second round, on the database of the round with sizing only and with the
+same settings, swapped 176 more cells' flavor (SLVT stays at 18.3% against
+the round's limit of 24%; which of the round's conditions held the rest
+back was not read), resized
+24 cells and rerouted 241 nets. It ended at -76.0 ps (TNS -14.32 ns): the
+reroute of the changed nets lost more than the changes gained. The stage
+keeps one round.
+
+A second round on the sixth pass's final database with every move stopped
+in repair_timing at its first move::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin
+    'u_pointers.window_last_column\[9\]$_DFFE_PP_/QN' and net '_003010_' at
+    grid (163875, 89775): found route to 1 pins, expected 2
+
+The buffering move builds its tree from the net's global route, which the
+first round's reroute left out of step with the net. With sizing only, the
+move is not made.
+
+5 The worst paths
+=================
+
+The worst paths of every database above form one loop: the window copy of
+the last column (u_pointers.window_last_column) feeds each lane's column
+compares, the lanes' done flags form the window advance, and the advance
+drives the pointers' pops and the selects of their registered row
+relation (head_equal, head_above), the window load and the window copies'
+enables. Endpoints on both sides of the window registers fail, so useful
+skew cannot help, and the loop holds about 24 stages with several of the
+long nets of section 2. The flavor swaps, the sizing and the repairs of the
+stages above have taken it as far as they can; the remaining miss needs a
+shorter loop in the RTL (for example the source columns' relation to the
+next window registered in the pointers, as the row relation already is) or
+a floorplan that keeps the pointers, lanes and window copies together.
+
+6 Clock tree
+============
+
+The routed core_clk arrivals of the sixth pass (late, at SS) run from 386.3
+to 451.4 ps. The latest 11% (1,243 flops above 425 ps) lie in one region
+(x 120 to 200 um, y 80 to 135 um) behind clkbuf_3_6_0_clk_regs. Its net to
+clkbuf_4_13_0_clk_regs runs 75 um for a 30 um span, 40 um of it on M4 and
+M5 (15.5 ps of wire), and level-6 nets such as clknet_6_26__leaf_clk_regs
+run wholly on M4 and M5 (61 um), although the trunks are meant for M6 and
+M7. The tree is balanced on the M5 estimate of section 2's kind. The worst
+setup path's capture register lies in that late region, so pulling the
+region earlier would cost setup there. No clock change was run.
+
+7 Not done
+==========
+
+The second-round and resistance-aware runs were stopped or kept out as
+described; nothing of them is in the final database. No RTL change was
+made. The resizer's own estimate still lies about 50 ps above the
+extraction, and no better source for it was found. The skew target was not
+worked on beyond the reading of section 6.
