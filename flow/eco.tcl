@@ -344,6 +344,75 @@ puts "eco slew nets: [dict size $slew_nets], buffers: $slew_buffers"
 
 
 # ----------------------------------------------------------------------------
+# Setup: repeaters on the long wires of the failing paths
+# ----------------------------------------------------------------------------
+
+# The worst paths of the sixth pass lost up to 54 ps in the wire of one
+# two-pin net of 161 um, and as much again in the slow edge that it gave
+# the next cell (run record "Repair of the routed sixth pass", section 2).
+# The extraction's wire delay of each net on the failing paths is read from
+# a path report with input pins: a load that takes at least ECO_REPEATER_PS
+# of wire, at least ECO_REPEATER_UM from its driver, gets a buffer halfway
+# between the two, which drives that load alone. The load's wire delay
+# then falls to about half, since a wire's delay grows with the square of
+# its length.
+set repeaters 0
+if {$::env(ECO_CELL_EDITS) && $::env(ECO_REPEATER_PS) > 0} {
+  set repeater_cell ""
+  foreach tag {SL L R} {
+    if {$tag in $flavors} {
+      set repeater_cell BUFx6f_ASAP7_75t_$tag
+      break
+    }
+  }
+  set report [file join $reports_dir ${eco_name}_wires.rpt]
+  report_checks -path_delay max -group_path_count $::env(ECO_REPEATER_ENDPOINTS) -endpoint_path_count 1 \
+    -slack_max 0 -format full -fields {input_pins} -digits 1 > $report
+  set file [open $report]
+  set driver ""
+  set long {}
+  foreach line [split [read $file] "\n"] {
+    if {![regexp {^\s+([-0-9.]+)\s+[-0-9.]+\s+[v^]\s+(\S+)/(\w+)\s+\(\S+\)$} $line -> delay inst pin]} {
+      set driver ""
+      continue
+    }
+    set sta_pin [get_pins -quiet [string map {[ \\[ ] \\]} $inst/$pin]]
+    if {$sta_pin eq "" || [$sta_pin is_top_level_port]} { set driver ""; continue }
+    if {[get_property $sta_pin direction] eq "output"} {
+      set driver $sta_pin
+      continue
+    }
+    if {$driver eq "" || [get_property $sta_pin is_clock]} { set driver ""; continue }
+    set name [get_full_name $sta_pin]
+    if {$delay >= $::env(ECO_REPEATER_PS) && ![dict exists $long $name]} {
+      dict set long $name [list $sta_pin $driver $delay]
+    }
+    set driver ""
+  }
+  close $file
+  dict for {name entry} $long {
+    lassign $entry load driver delay
+    set load_inst [sta::sta_to_db_inst [$load instance]]
+    set driver_inst [sta::sta_to_db_inst [$driver instance]]
+    if {$load_inst eq "NULL" || $driver_inst eq "NULL"} continue
+    set a [[$driver_inst findITerm [get_property $driver lib_pin_name]] getBBox]
+    set b [[$load_inst findITerm [get_property $load lib_pin_name]] getBBox]
+    set ax [expr {([$a xMin] + [$a xMax]) / 2.0}]
+    set ay [expr {([$a yMin] + [$a yMax]) / 2.0}]
+    set bx [expr {([$b xMin] + [$b xMax]) / 2.0}]
+    set by [expr {([$b yMin] + [$b yMax]) / 2.0}]
+    if {(abs($ax - $bx) + abs($ay - $by)) / $units < $::env(ECO_REPEATER_UM)} continue
+    set buffer [insert_buffer -buffer_cell $repeater_cell -load_pins [list $load] \
+      -location [list [expr {($ax + $bx) / 2.0 / $units}] [expr {($ay + $by) / 2.0 / $units}]] \
+      -buffer_name eco_repeater -net_name eco_repeater_net]
+    lappend new_cells [sta::sta_to_db_inst $buffer]
+    incr repeaters
+    puts [format "  %s: %.1f ps of wire over %.1f um" $name $delay [expr {(abs($ax - $bx) + abs($ay - $by)) / $units}]]
+  }
+}
+puts "eco repeaters: $repeaters"
+
+# ----------------------------------------------------------------------------
 # Setup: larger drive where the flavor is spent
 # ----------------------------------------------------------------------------
 

@@ -130,7 +130,42 @@ The buffering move builds its tree from the net's global route, which the
 first round's reroute left out of step with the net. With sizing only, the
 move is not made.
 
-5 The worst paths
+5 Repeaters on long wires
+=========================
+
+The wire delays of section 2 call for repeaters. The ECO stage now reads
+the extraction's wire delay of every net on the worst paths of 1,000
+failing endpoints from a path report with input pins, and gives each load
+that takes at least 20 ps of wire, at least 40 um from its driver, a
+BUFx6f (SLVT) halfway between the two, which then drives that load alone
+(ECO_REPEATER_PS, ECO_REPEATER_UM). A wire's delay grows with the square of
+its length, so each half takes about a quarter of it. The round found 29
+such loads, from 21.3 ps over 63.7 um to 59.4 ps over 89.1 um, among them
+the 52.9 ps wire into _133776_ on the sixth pass's worst path; it then
+resized 123 cells (sizing and pin swaps only), inserted 9 hold buffers and
+rerouted 587 nets with no violation::
+
+    eco_after core_clk  setup wns    -45.4 tns    -1502.1  hold wns      5.5 tns        0.0
+
+.. table:: One ECO round on the sixth pass's routed database, with and without repeaters
+
+   ==================================  =========  =========  ========  ==========
+   Round                               Setup WNS  Setup TNS  Hold WNS  Area (um2)
+                                       (ps)       (ns)       (ps)
+   ==================================  =========  =========  ========  ==========
+   sixth pass                          -69.9      -12.65     +4.9      24,055
+   sizing and pin swaps                -66.8      -9.58      +5.5      24,053
+   repeaters, sizing and pin swaps     -45.4      -1.50      +5.5      24,058
+   ==================================  =========  =========  ========  ==========
+
+This round is the stage's default and gives the final database that sign-off
+reads (section 8).
+
+The worst path keeps the same ends (window_last_column[26] into head_equal[2]
+of pointer (-1, 0)), now through the lanes' compare chain of MAJx2 gates,
+and still holds cells of 68 to 72 ps behind wires of 15 to 30 ps.
+
+6 The worst paths
 =================
 
 The worst paths of every database above form one loop: the window copy of
@@ -140,13 +175,13 @@ drives the pointers' pops and the selects of their registered row
 relation (head_equal, head_above), the window load and the window copies'
 enables. Endpoints on both sides of the window registers fail, so useful
 skew cannot help, and the loop holds about 24 stages with several of the
-long nets of section 2. The flavor swaps, the sizing and the repairs of the
-stages above have taken it as far as they can; the remaining miss needs a
-shorter loop in the RTL (for example the source columns' relation to the
+long nets of section 2. Its cells are SLVT already, and the repeaters of
+section 5 took its longest wires. What remains needs a shorter loop in the
+RTL (for example the source columns' relation to the
 next window registered in the pointers, as the row relation already is) or
 a floorplan that keeps the pointers, lanes and window copies together.
 
-6 Clock tree
+7 Clock tree
 ============
 
 The routed core_clk arrivals of the sixth pass (late, at SS) run from 386.3
@@ -159,11 +194,14 @@ M7. The tree is balanced on the M5 estimate of section 2's kind. The worst
 setup path's capture register lies in that late region, so pulling the
 region earlier would cost setup there. No clock change was run.
 
-7 Not done
+9 Not done
 ==========
 
 The second-round and resistance-aware runs were stopped or kept out as
-described; nothing of them is in the final database. No RTL change was
+described; nothing of them is in the final database. The ECO round of
+section 5 was built in a folder of its own and its database copied into
+build/flow for sign-off; make rebuilds it from the routed database with the
+committed defaults. No RTL change was
 made. The resizer's own estimate still lies about 50 ps above the
 extraction, and no better source for it was found. The skew target was not
 worked on beyond the reading of section 6.
