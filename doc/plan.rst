@@ -687,7 +687,8 @@ pass fills 56.6% of the fixed core at the floorplan and holds 23,214 um2 of
 placed standard cells. The per-unit table above was not made again for it.
 The RTL of 7c693dc, which removes the constant and repeated registers of
 design review T5, synthesizes to 107,261 cells (21,163 um2), and its sixth
-complete pass holds 122,465 placed standard cells after its ECO round.
+complete pass holds 122,483 placed standard cells after the ECO round with
+repeaters.
 
 MATCH_QUEUE_DEPTH sets the entries of each match queue, from 4 to 16. The
 rule was to take the depth whose placed count comes nearest to the planned

@@ -158,7 +158,10 @@ rerouted 587 nets with no violation::
    repeaters, sizing and pin swaps     -45.4      -1.50      +5.5      24,058
    ==================================  =========  =========  ========  ==========
 
-This round is the stage's default and gives the final database that sign-off
+A round with a 15 ps threshold on the worst paths of 2,000 endpoints placed
+40 repeaters and ended at -72.4 ps (TNS -1.59 ns); which repeater or move
+made its worst path worse was not read. This round, at 20 ps, is the
+stage's default and gives the final database that sign-off
 reads (section 8).
 
 The worst path keeps the same ends (window_last_column[26] into head_equal[2]
@@ -193,6 +196,29 @@ run wholly on M4 and M5 (61 um), although the trunks are meant for M6 and
 M7. The tree is balanced on the M5 estimate of section 2's kind. The worst
 setup path's capture register lies in that late region, so pulling the
 region earlier would cost setup there. No clock change was run.
+
+8 Sign-off
+==========
+
+``make signoff`` on the final database of section 5 (flow of b541e34, RTL of
+7c693dc) gave SIGNOFF OPEN with 26 checks passed; open are slack and goals::
+
+    OPEN  slack        52 of 54 items passed, 859 s
+            fail setup/func/SS: -0.04538 ns (at least 0), u_pointers.window_last_column[26]$_DFFE_PP_/QN to
+            u_pointers.g_block[0].g_row[1].u_pointer.head_equal[2]$_DFF_P_/D; 178 of 22949 endpoints miss, by 1.502 ns in all
+            fail setup/capture/SS: -0.04538 ns (at least 0), ... 172 of 22947 endpoints miss, by 1.408 ns in all
+    SIGNOFF OPEN kmb (not signed off): 26 passed; open: slack, goals
+
+Setup passes at TT (+145.7 ps) and FF (+232.1 ps), shift passes, and hold
+passes in every mode and corner (worst +5.5 ps at FF). Power is 88.96 mW
+on the workload at TT. The goals left open are the alternating (0.6848) and
+clustered (0.6729) rates, unchanged with the RTL. The own checks: scan shift
+through all eight chains passes (11,084 samples, no mismatch), cell
+statistics pass (122,483 standard cells, SLVT 18.3%), the floorplan check,
+the four-state reset simulation (65 samples) and the withdrawn-macro check
+pass; the clock report fails on core_clk skew, 59.2 ps at SS (insertion
+366.0 to 425.2 ps) and 43.7 ps at FF, against 30 ps, with axi_clk at 4.3 ps,
+the tree means 2.2 ps apart and the port registers within 14.7 ps.
 
 9 Not done
 ==========

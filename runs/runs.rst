@@ -87,7 +87,8 @@ from a snapshot of the RTL in a build folder of their own.
    ECO, estimate, every move       private   routed       -81.7     +264.7    -11.20     +5.5      0         0      24,058     routed_repair
    ECO, estimate, sizing only      06c86c9   routed       -66.8     +264.6    -9.58      +5.5      0         0      24,053     routed_repair
    second ECO round, sizing only   private   routed       -76.0     +264.6    -14.32     +5.5      0         0      24,054     routed_repair
-   ECO with repeaters              REPEAT    routed       -45.4     +261.1    -1.50      +5.5      0         0      24,058     routed_repair
+   ECO with repeaters              b541e34   routed       -45.4     +261.1    -1.50      +5.5      0         0      24,058     routed_repair
+   repeaters at 15 ps              private   routed       -72.4     +261.1    -1.59      +5.5      0         0                 routed_repair
    ==============================  ========  ===========  ========  ========  =========  ========  ========  =====  =========  ====================
 
 2 Clock tree trial
