@@ -209,6 +209,38 @@ region earlier would cost setup there. No clock change was run.
             fail setup/capture/SS: -0.04538 ns (at least 0), ... 172 of 22947 endpoints miss, by 1.408 ns in all
     SIGNOFF OPEN kmb (not signed off): 26 passed; open: slack, goals
 
+The worst path of the final database at SS in func, from the sign-off
+run's setup report (clock tree stages left out; delay and arrival in ns)::
+
+    u_pointers.window_last_column[26]$_DFFE_PP_/CLK (SDFHx1_SL)   0.0007  0.4278
+    u_pointers.window_last_column[26]$_DFFE_PP_/QN                 0.0562  0.4841
+    place34923/Y (BUFx6f_SL)                                       0.0266  0.5106
+    _133619_/Y (INVx5_SL)                                          0.0168  0.5275
+    place32814/Y (BUFx12f_SL)                                      0.0196  0.5471
+    rebuffer46292/Y (BUFx3_L)                                      0.0351  0.5822
+    _134636_ .. _134654_ (NAND2, OA31, MAJ, AO221, AOI22, MAJ,
+      OA211, OR4, AND4; the lane's column compare)                  0.2290  0.8112
+    _134655_/Y (OA211x2_SL, 18.1 fF)                               0.0685  0.8797
+    _134656_/Y (AO221x2_SL)                                        0.0706  0.9503
+    rebuffer37086, _134657_, _134658_, _134662_ (done, advance)    0.1326  1.0829
+    place23988/Y (BUFx10_SL), place23985/Y (BUFx16f_SL)            0.0743  1.1572
+    eco_repeater46935/Y (BUFx6f_SL)                                0.0393  1.1965
+    _135422_/Y (AND2x2_SL)                                         0.0234  1.2198
+    _135423_/Y (AO21x2_SL, 20.8 fF)                                0.0476  1.2674
+    _135424_/Y (AO21x1_SL)                                         0.0717  1.3391
+    u_pointers.g_block[0].g_row[1].u_pointer.head_equal[2]/D       0.0001  1.3392
+    required (capture clock 1.3147, uncertainty, CRPR, setup)              1.2938
+    slack                                                                 -0.0454
+
+Two single-load nets of 18 and 21 fF (_134655_ and _135423_) slow their
+drivers and the next cells by about 70 ps each. The net of _135423_ takes
+28 ps of wire on the routed database and still got no repeater; the only
+condition left that excludes it is the 40 um from driver to load, so its
+wire, about 20 fF, runs far longer than its pins lie apart (inferred from
+the round's selection, not measured). A trial round that also took every
+single load behind 15 fF or more chose the same 29 loads, for the same
+reason, and was stopped; its rule was not kept.
+
 Setup passes at TT (+145.7 ps) and FF (+232.1 ps), shift passes, and hold
 passes in every mode and corner (worst +5.5 ps at FF). Power is 88.96 mW
 on the workload at TT. The goals left open are the alternating (0.6848) and
