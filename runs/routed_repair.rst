@@ -258,8 +258,10 @@ the tree means 2.2 ps apart and the port registers within 14.7 ps.
 The second-round and resistance-aware runs were stopped or kept out as
 described; nothing of them is in the final database. The ECO round of
 section 5 was built in a folder of its own and its database copied into
-build/flow for sign-off; make rebuilds it from the routed database with the
-committed defaults. No RTL change was
+build/flow for sign-off. The stage run again by make in another folder
+from the same routed database, with the committed defaults (flow of
+b541e34), gave the same figures (-45.4 ps, TNS -1.502 ns) and a netlist and
+DEF identical byte for byte. No RTL change was
 made. The resizer's own estimate still lies about 50 ps above the
 extraction, and no better source for it was found. The skew target was not
 worked on beyond the reading of section 6.
