@@ -13,9 +13,13 @@ The plan was reviewed by reading the plan and the requirements only, and by
 working concrete cases through it step by step. Rows R1 to R11 come from the
 first review of the plan, and rows S1 to S4 from a second review after those
 fixes. Row D1 states a deviation from the requirements' description. Rows
-from T1 on come from the review of the one RTL revision after RTL freeze,
+from T1 to T7 come from the review of the one RTL revision after RTL freeze,
 which was read against the requirements and the plan by concrete cases
-before the revision was built to a routed database. Each
+before the revision was built to a routed database. Rows T8 to T11 come from
+the review of the window advance and last-column copies (plan, section 3.3),
+a timing change without a change of function, which was read, simulated on
+eight bench runs beside the unchanged RTL with identical output, and whose
+assertions were each seen to fail on a broken copy. Each
 finding is listed in the table below with its severity, its fix or the reason
 for none, and the test or run that covers it. The run records list each
 covering test with its result.
@@ -192,5 +196,28 @@ covering test with its result.
          values in operation. carry_valid of lane                  revision.
          (0, 0) is always masked by window_first where
          it is read.
+
+   T8    The three last-column registers of a block      low       None needed. The synthesized netlist holds      The rtl check of signoff, which
+         have the same data and the same enable, so                the 108 last-column flops and the five valid    pairs every register of the RTL,
+         only the keep attribute on each copy's                    flags. A generic Yosys run of the pointers      on the final database.
+         process holds them apart. Without it a                    keeps the valid flags without the attribute,
+         generic Yosys run merges all 72 added flops               since each feeds back its own output.
+         back (3,334 enable flops against 3,406).
+
+   T9    bin_end reads window_valid[1], the center       low       None in function. A comment at bin_end states   valid_copies_equal, and the bench
+         copy's flag, the one reader of the old flag               that it reads the center copy's flag, which     runs of the review with identical
+         that was given no load group. The values are              equals the others.                              cycle counts.
+         equal in every cycle.
+
+   T10   A slip in one of the five load or advance       low       Fixed. Assertions load_copies_equal and         The two assertions, run in every
+         gates hides from assertions on the registers              advance_copies_equal state that every copy of   bench run. Not seen to fail on a
+         alone. With window_load[POINTER_LOAD] =                   window_load and window_advance equals copy 1    planted slip.
+         next_valid, copy_valid[3] keeps its value,                in every cycle.
+         but target_load rises while a window is held
+         and the pointers compare against the next row.
+
+   T11   A new comment pointed to a section that does    low       Fixed in the comments and the layout of the     Reading only.
+         not exist, and the array's idle assignment                array.
+         kept the padding of the removed line.
 
    ====  ==============================================  ========  ==============================================  ==================================

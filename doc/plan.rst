@@ -142,8 +142,19 @@ window of four voxels to all nine lanes. The window register is kept in three
 copies, one for each db group, to split the fanout of 36 comparator inputs.
 Each copy holds the output row r with a flag for each of rows r - 1 and r + 1
 that it exists, and pointer (db, dr) forms its target row r + dr from it.
-Only lane (0, 0) reads the window's last index, so that field has a single
-register.
+The window's last column, which every source slot of a lane compares, has a
+copy for each of the nine lanes. Only lane (0, 0) reads the window's last
+index, so that field has a single register.
+
+The window advances when all nine lanes are done, and the advance loads the
+window copies, the pointers' row relation and the next-window stage, which
+took one deep buffer tree on the sixth pass's worst paths. It is formed five times from the lanes' done
+flags, once for each of these groups (each copy, the pointers, the next
+window with the pop of pointer (0, 0)), and each time from a valid flag of
+its own. The five valid flags are copies of the window's valid flag, kept
+apart in synthesis, so that the advance reaches its loads through five short
+buffer trees instead of one deep tree. Assertions check in simulation that
+every copy equals its original.
 
 A pointer's read request is formed from its registers only, because the grant
 returns from the bank in the same cycle. One register counts the words that

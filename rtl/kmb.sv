@@ -160,9 +160,10 @@ module kmb #(
   logic [2:0][3:0]         window_slot_valid;
   logic [2:0][3:0][11:0]   window_column;
   logic [2:0][3:0][15:0]   window_index;
-  logic [2:0][11:0]        window_last_column;
+  logic [2:0][2:0][11:0]   window_last_column;
   logic [2:0][15:0]        window_last_index;
-  logic                    window_advance;
+  logic [4:0]              advance_valid;
+  logic [4:0]              window_advance;
   logic [8:0]              source_valid;
   logic [8:0][127:0]       source_data;
   logic [8:0][15:0]        source_index;
@@ -202,6 +203,7 @@ module kmb #(
     .window_index       (window_index),
     .window_last_column (window_last_column),
     .window_last_index  (window_last_index),
+    .advance_valid      (advance_valid),
     .window_advance     (window_advance),
     .source_valid       (source_valid),
     .source_data        (source_data),
@@ -229,6 +231,7 @@ module kmb #(
     .window_index       (window_index),
     .window_last_column (window_last_column),
     .window_last_index  (window_last_index),
+    .advance_valid      (advance_valid),
     .window_advance     (window_advance),
     .source_valid       (source_valid),
     .source_data        (source_data),

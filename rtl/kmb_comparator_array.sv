@@ -11,9 +11,10 @@ module kmb_comparator_array (
   input  logic [2:0][3:0]         window_slot_valid,
   input  logic [2:0][3:0][11:0]   window_column,
   input  logic [2:0][3:0][15:0]   window_index,
-  input  logic [2:0][11:0]        window_last_column,
+  input  logic [2:0][2:0][11:0]   window_last_column,
   input  logic [2:0][15:0]        window_last_index,
-  output logic                    window_advance,
+  input  logic [4:0]              advance_valid,
+  output logic [4:0]              window_advance,
   input  logic [8:0]              source_valid,
   input  logic [8:0][127:0]       source_data,
   input  logic [8:0][15:0]        source_index,
@@ -110,9 +111,9 @@ module kmb_comparator_array (
           .window_slot_valid  (window_slot_valid[block]),
           .window_column      (window_column[block]),
           .window_index       (window_index[block]),
-          .window_last_column (window_last_column[block]),
+          .window_last_column (window_last_column[block][row]),
           .window_last_index  (window_last_index[block]),
-          .window_advance     (window_advance),
+          .window_advance     (window_advance[block]),
           .source_valid       (source_valid[LANE]),
           .source_data        (source_data[LANE]),
           .source_index       (source_index[LANE]),
@@ -164,7 +165,13 @@ module kmb_comparator_array (
     end
   endgenerate
 
-  assign window_advance = window_valid[1] && (&lane_done);
-  assign idle           = &lane_idle;
+  // Each window load group gets an advance formed from its copy of the
+  // valid flag, so that the fanout splits after the last gate of the done
+  // tree.
+  for (genvar load = 0; load < 5; load++) begin : g_advance
+    assign window_advance[load] = advance_valid[load] && (&lane_done);
+  end
+
+  assign idle = &lane_idle;
 
 endmodule

@@ -29,9 +29,10 @@ module kmb_row_pointers (
   output logic [2:0][3:0]         window_slot_valid,
   output logic [2:0][3:0][11:0]   window_column,
   output logic [2:0][3:0][15:0]   window_index,
-  output logic [2:0][11:0]        window_last_column,
+  output logic [2:0][2:0][11:0]   window_last_column,
   output logic [2:0][15:0]        window_last_index,
-  input  logic                    window_advance,
+  output logic [4:0]              advance_valid,
+  input  logic [4:0]              window_advance,
   output logic [8:0]              source_valid,
   output logic [8:0][127:0]       source_data,
   output logic [8:0][15:0]        source_index,
@@ -50,6 +51,10 @@ module kmb_row_pointers (
   localparam logic [2:0] WAIT   = 3'd4;
 
   localparam int CENTER = 4;
+  // Window load groups beside the three copies: the pointers' row relation,
+  // and the next-window stage with the center pointer's pop
+  localparam int POINTER_LOAD = 3;
+  localparam int NEXT_LOAD    = 4;
   // Four words per row buffer keep a pointer streaming through the
   // four-cycle loop from a read to the release of its word.
   localparam int BUFFER_DEPTH = 4;
@@ -68,7 +73,8 @@ module kmb_row_pointers (
   logic            all_idle;
   logic            center_pop;
 
-  logic                 window_load;
+  logic [4:0]           window_load;
+  logic [4:0]           copy_valid;
   logic [6:0]           next_row;
   logic [2:0][6:0]      copy_row;
   logic [2:0]           copy_row_below;
@@ -285,7 +291,7 @@ module kmb_row_pointers (
           .read_data       (group_read_data[block]),
           .target_row      (copy_target[block][row]),
           .target_row_next (next_target[row]),
-          .target_load     (window_load),
+          .target_load     (window_load[POINTER_LOAD]),
           .head_valid      (source_valid[LANE]),
           .head_data       (source_data[LANE]),
           .head_index      (source_index[LANE]),
@@ -390,10 +396,17 @@ module kmb_row_pointers (
   logic [15:0]         next_last_index;
   logic                next_free;
 
-  assign window_load     = next_valid && (!window_valid[1] || window_advance);
-  assign next_free       = !next_valid || window_load;
+  // The window load is formed once for each group of registers that it
+  // enables, each from a separate copy of the valid flag, so that no one
+  // net carries the load to all of them.
+  for (genvar load = 0; load < 5; load++) begin : g_load
+    assign window_load[load] = next_valid && (!copy_valid[load] || window_advance[load]);
+  end
+
+  assign next_free       = !next_valid || window_load[NEXT_LOAD];
   assign generate_window = (state == RUN) && head_valid && (|live) && next_free;
   assign center_pop      = (state == RUN) && head_valid && (!(|live) || (generate_window && !(|rest)));
+  // The bin end reads the center copy's valid flag, which equals the others
   assign bin_end         = pointer_ended[CENTER] && !next_valid && !window_valid[1];
 
   always_ff @(posedge clk) begin
@@ -410,7 +423,7 @@ module kmb_row_pointers (
         next_valid <= 1'b1;
         row_known  <= 1'b1;
         cursor     <= (|rest) ? rest_first : 2'd0;
-      end else if (window_load) begin
+      end else if (window_load[NEXT_LOAD]) begin
         next_valid <= 1'b0;
       end
       if (center_pop && !generate_window) begin
@@ -434,26 +447,26 @@ module kmb_row_pointers (
   end
 
   // Three window copies, one per pointer group
-  logic [2:0]            copy_valid;
-  logic [2:0]            copy_first;
-  logic [2:0][3:0]       copy_slot_valid;
-  logic [2:0][3:0][11:0] copy_column;
-  logic [2:0][15:0]      copy_index;
-  logic [2:0][11:0]      copy_last_column;
-  logic [15:0]           copy_last_index;
+  logic [2:0]                 copy_first;
+  logic [2:0][3:0]            copy_slot_valid;
+  logic [2:0][3:0][11:0]      copy_column;
+  logic [2:0][15:0]           copy_index;
+  logic [2:0][2:0][11:0]      copy_last_column;
+  logic [15:0]                copy_last_index;
 
   // The copies split the fanout to the lanes. Each copy is written by a
   // process of its own with the keep attribute, which stops synthesis from
-  // merging the copies back into one register.
+  // merging the copies back into one register. The last column, which every
+  // source slot of a lane compares, has one copy per lane.
   for (genvar block = 0; block < 3; block++) begin : g_copy
     (* keep *)
     always_ff @(posedge clk) begin
       if (!reset_n) begin
         copy_valid[block] <= 1'b0;
       end else begin
-        copy_valid[block] <= window_load || (copy_valid[block] && !window_advance);
+        copy_valid[block] <= window_load[block] || (copy_valid[block] && !window_advance[block]);
       end
-      if (window_load) begin
+      if (window_load[block]) begin
         copy_first[block]       <= next_first;
         copy_row[block]         <= next_row;
         copy_row_below[block]   <= next_row != 7'd0;
@@ -461,14 +474,36 @@ module kmb_row_pointers (
         copy_slot_valid[block]  <= next_slot_valid;
         copy_column[block]      <= next_column;
         copy_index[block]       <= next_index;
-        copy_last_column[block] <= next_last_column;
+      end
+    end
+    for (genvar row = 0; row < 3; row++) begin : g_lane
+      (* keep *)
+      always_ff @(posedge clk) begin
+        if (window_load[block]) begin
+          copy_last_column[block][row] <= next_last_column;
+        end
       end
     end
   end
 
+  // Two more valid flags, equal to the copies' flags, pace the window load
+  // of the pointers' row relation and of the next-window stage
+  for (genvar load = 3; load < 5; load++) begin : g_valid
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        copy_valid[load] <= 1'b0;
+      end else begin
+        copy_valid[load] <= window_load[load] || (copy_valid[load] && !window_advance[load]);
+      end
+    end
+  end
+
+  assign advance_valid = copy_valid;
+
   // Only the center lane reads the last index, so it has one register
   always_ff @(posedge clk) begin
-    if (window_load) begin
+    if (window_load[1]) begin
       copy_last_index <= next_last_index;
     end
   end
@@ -493,5 +528,16 @@ module kmb_row_pointers (
       assign window_index[block][slot] = copy_index[block] + 16'(slot);
     end
   end
+
+  // ---------------------------------------------------------------------------
+  // Checks
+  // ---------------------------------------------------------------------------
+
+  // Copies for fanout must equal their originals in every cycle
+  valid_copies_equal:       assert property (@(posedge clk) disable iff (!reset_n) copy_valid == {5{copy_valid[1]}});
+  load_copies_equal:        assert property (@(posedge clk) disable iff (!reset_n) window_load == {5{window_load[1]}});
+  advance_copies_equal:     assert property (@(posedge clk) disable iff (!reset_n) window_advance == {5{window_advance[1]}});
+  last_column_copies_equal: assert property (@(posedge clk) disable iff (!reset_n)
+                                             !copy_valid[1] || copy_last_column == {9{copy_last_column[1][1]}});
 
 endmodule
