@@ -210,11 +210,12 @@ covering test with its result.
          equal in every cycle.
 
    T10   A slip in one of the five load or advance       low       Fixed. Assertions load_copies_equal and         The two assertions, run in every
-         gates hides from assertions on the registers              advance_copies_equal state that every copy of   bench run. Not seen to fail on a
-         alone. With window_load[POINTER_LOAD] =                   window_load and window_advance equals copy 1    planted slip.
-         next_valid, copy_valid[3] keeps its value,                in every cycle.
-         but target_load rises while a window is held
-         and the pointers compare against the next row.
+         gates hides from assertions on the registers              advance_copies_equal state that every copy of   bench run. Each fired in run dense
+         alone. With window_load[POINTER_LOAD] =                   window_load and window_advance equals copy 1    on a copy of the RTL with one gate
+         next_valid, copy_valid[3] keeps its value,                in every cycle.                                 changed (the load of the pointers
+         but target_load rises while a window is held                                                              without its advance term, and the
+         and the pointers compare against the next row.                                                            advance of copy 2 without the
+                                                                                                                   lanes' done flags).
 
    T11   A new comment pointed to a section that does    low       Fixed in the comments and the layout of the     Reading only.
          not exist, and the array's idle assignment                array.
