@@ -252,8 +252,57 @@ pass; the clock report fails on core_clk skew, 59.2 ps at SS (insertion
 366.0 to 425.2 ps) and 43.7 ps at FF, against 30 ps, with axi_clk at 4.3 ps,
 the tree means 2.2 ps apart and the port registers within 14.7 ps.
 
-9 Not done
-==========
+9 Wider repeater rules and a clock what-if
+==========================================
+
+Two ECO rounds on the sixth pass's routed database, each in a folder of its
+own, widened the repeater rule of section 5 towards the detoured nets of
+section 8:
+
+- Loads at least 10 um from their driver (instead of 40 um), and also every
+  load behind a driver whose cell delay is at least 45 ps into at least
+  12 fF (six threads). The round placed 137 repeaters and ended at -49.3 ps
+  (TNS -3.78 ns, hold +5.5 ps, 24,073 um2). Its worst path runs through the
+  window advance's buffer tree, whose buffers place23979 (BUFx6f) and
+  place23978 took 71.6 and 70.0 ps, against 33 and 41 ps on the final
+  database: the rule had put 16 repeaters on the loads of place23979 and 26
+  on those of place23076, counted from the round's wire report. A repeater
+  for each load of a buffer tree's net loads that tree with the repeaters'
+  inputs.
+- Loads at least 10 um from their driver alone (eight threads): 94
+  repeaters. The round was killed for memory during its detailed route,
+  since the two rounds ran side by side at about 24 GB each; it has no
+  figure.
+
+Neither rule is kept; the stage keeps the rule of section 5. A rule for
+single-load nets only was not run.
+
+An STA session on the final database and its extraction then asked what
+the late region of section 7 costs. Its cell delay was set to zero on one
+leaf delay buffer (clock_leaf_delay) ahead of each of the 92 leaves whose
+flops' mean arrival lies above 432 ps (late, at SS with the derates), which
+stands for taking those buffers out:
+
+.. table:: What-if on the final database: one leaf delay buffer fewer on the late leaves
+
+   ==============================  =========  =========  ========  =============
+   Clock                           Setup WNS  Setup TNS  Hold WNS  Flop arrivals
+                                   (ps)       (ns)       (ps)      (ps)
+   ==============================  =========  =========  ========  =============
+   as built                        -45.4      -1.50      +5.5      393.9 to 454.7
+   92 delay buffers at zero        -50.0      -1.24      -0.1      393.9 to 434.4
+   ==============================  =========  =========  ========  =============
+
+The spread falls from 60.9 to 40.5 ps, but the worst slack falls by 4.6 ps
+and hold at FF reaches -0.1 ps, since the late leaves hold both ends of
+failing paths (the flops of clknet_leaf_274 start paths at -29.2 ps and end
+paths at -4.9 ps). A further what-if that slowed the 51 earliest leaves'
+drivers (derate 1.95 late, 1.8 early) raised the earliest arrival to 401.8
+ps but also the latest to 442.2 ps, and took hold to -11.7 ps. No clock
+change was made to the database.
+
+10 Not done
+===========
 
 The second-round and resistance-aware runs were stopped or kept out as
 described; nothing of them is in the final database. The ECO round of

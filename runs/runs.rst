@@ -89,6 +89,8 @@ from a snapshot of the RTL in a build folder of their own.
    second ECO round, sizing only   private   routed       -76.0     +264.6    -14.32     +5.5      0         0      24,054     routed_repair
    ECO with repeaters              b541e34   routed       -45.4     +261.1    -1.50      +5.5      0         0      24,058     routed_repair
    repeaters at 15 ps              private   routed       -72.4     +261.1    -1.59      +5.5      0         0                 routed_repair
+   repeaters 10 um, slow drivers   private   routed       -49.3     +264.6    -3.78      +5.5      0         0      24,073     routed_repair
+   repeaters 10 um                 private   routed                                            stopped   –                 routed_repair
    ==============================  ========  ===========  ========  ========  =========  ========  ========  =====  =========  ====================
 
 2 Clock tree trial

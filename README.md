@@ -237,9 +237,11 @@ and `VIEWS_TOLERANCE_PS` (1) the tolerance of the timing comparison.
 `make test-views` runs `tests/views_bad.sh`. Tool logs go to
 `build/views/logs/`.
 
-The figures below come from `make views` on a copy of the final database
-signed off at commit 43954f1 (third complete pass after the resizer's ECO
-round), which took 8 min 4 s on two threads on a shared machine.
+The figures below come from `make views` on the final database signed off
+at commit b541e34 (sixth pass after the ECO round with repeaters), written
+to a folder of its own (`VIEWS_OUT`) on one thread in 9 min 30 s; every
+check of the views passed. No release is built from it, since that
+database is not signed off.
 
 ### Views
 
@@ -247,12 +249,12 @@ The views are listed in the next table.
 
 | File | Contents | Size |
 |---|---|---|
-| `kmb.gds` | The signed-off GDS with fill, a copy of `6_final.gds` | 166 MB |
+| `kmb.gds` | The signed-off GDS with fill, a copy of `6_final.gds` | 177 MB |
 | `kmb.lef` | Abstract with the outline (283.338 x 142.83 um), the 521 signal pins, VDD and VSS, and obstructions on M1 to M9 | 99 kB |
 | `kmb_func_ss.lib`, `kmb_func_tt.lib`, `kmb_func_ff.lib` | Timing model of the func mode at each corner | 0.43 MB each |
-| `kmb.v` | Netlist for simulation and timing, 113,754 cells, without fill, decap and tap cells | 13.7 MB |
-| `kmb_lvs.v` | Netlist of all 253,286 cells with their VDD and VSS pins, for LVS at the top | 26.5 MB |
-| `kmb_ss.spef`, `kmb_tt.spef`, `kmb_ff.spef` | Parasitics of the sign-off run at each corner | 214 MB each |
+| `kmb.v` | Netlist for simulation and timing, 122,495 cells, without fill, decap and tap cells | 14.7 MB |
+| `kmb_lvs.v` | Netlist of all 265,741 cells with their VDD and VSS pins, for LVS at the top | 28.0 MB |
+| `kmb_ss.spef`, `kmb_tt.spef`, `kmb_ff.spef` | Parasitics of the sign-off run at each corner | 231 MB each |
 | `kmb_func.sdc`, `kmb_shift.sdc`, `kmb_capture.sdc` | Constraints of each mode for the level above | 4 kB each |
 
 The kit has no layout of fakeram_256x64, so the twelve macros appear in the
@@ -283,9 +285,9 @@ Liberty header states and the next table lists (without derates).
 
 | Corner | core_clk | axi_clk |
 |---|---|---|
-| SS | 337.3 ps | 376.8 ps |
-| TT | 260.4 ps | 278.6 ps |
-| FF | 216.3 ps | 220.4 ps |
+| SS | 344.5 ps | 376.9 ps |
+| TT | 265.8 ps | 278.7 ps |
+| FF | 220.7 ps | 220.4 ps |
 
 The sign-off run extracts SS with maximum RC, FF with minimum RC and TT.
 ASAP7 has one RC set, so the three SPEF files hold the same extraction and
@@ -311,7 +313,7 @@ and the bad copies are listed in the next table.
 | `check_inputs.py` | inputs | Every input exists, and `6_final.odb` and `6_final.gds` match the sign-off record | another GDS |
 | `check_pins.py` | LEF, Liberty, both netlists | Pins equal the RTL ports (from Yosys) bit for bit with their directions. In the LEF, the stream pins are south on M5 in the gather unit's order and the rest west on M4, each on a routing track; VDD and VSS are on M9 only; M1 to M9 are obstructed, with no pin under an obstruction and nothing open farther than 1 um from a pin. VDD and VSS are supply pins in the Liberty and ports of `kmb_lvs.v` only | vox_data[5] on M4, LEF open on M8, map_data[7] renamed in the Liberty, scan_en an output in `kmb.v` |
 | `check_netlist.py` | both netlists | `kmb.v` holds every logic cell of the DEF and no fill, decap or tap cell. `kmb_lvs.v` holds every cell of the DEF, each with VDD and VSS on the supply nets | a filler in `kmb.v` |
-| `check_spef.py` | SPEF | Every net of `kmb.v` with two or more pins has a parasitic entry (225 nets with one pin, unread inputs and macro outputs, have none) | first net removed |
+| `check_spef.py` | SPEF | Every net of `kmb.v` with two or more pins has a parasitic entry (234 nets with one pin, unread inputs and macro outputs, have none) | first net removed |
 | `check_gds.py` | GDS | One top cell kmb with the LEF's outline, twelve macro instances, and a label of each LEF pin on one of its shapes | vox_ready label renamed |
 | `check_sdc.tcl` | SDC | Read on `kmb.v` without a warning, clocks on their ports at the mode's periods, test_mode and scan_en held as in the plan, section 7, a budget on every port, and no driver, load, derate or propagation | scan_en left free in func |
 | `check_timing.py` | Liberty | At the same corner and under the same SDC, the worst slack from 12 inputs (setup and hold) and to 12 outputs (late arrival) agrees within 1 ps between the model and the final database with its SPEF | vox_valid setup 40 ps later |
@@ -329,7 +331,9 @@ these checks repeats a check of the sign-off command.
   and 10% on the macro).
 * The clock-to-output tables hold the late arrival only, so the model shows
   more hold slack at the outputs than the block has. On the compared outputs
-  the excess reaches 177.3 ps at SS, 141.6 ps at TT and 122.2 ps at FF. It is
+  the excess reaches 213.1 ps at SS, 139.9 ps at TT and 97.2 ps at FF on the
+  views of b541e34 (177.3, 141.6 and 122.2 ps on those of 43954f1, whose
+  outputs the split below describes). It is
   73 to 177 ps on vox_ready, map_valid, axil_awready, axil_wready and
   axil_bvalid, whose late arrival comes from the reset synchronizer and the
   early one from the handshake register (seen on vox_ready, map_valid and
