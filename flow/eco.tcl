@@ -285,6 +285,43 @@ if {$::env(ECO_CLOCK_BALANCE)} {
 puts "eco clock leaf buffers: $leaf_buffers"
 
 # ----------------------------------------------------------------------------
+# Clock pins: leaf drivers to the middle of their flops
+# ----------------------------------------------------------------------------
+
+# On the seventh pass two gated leaves had their driver 25 to 30 um away from
+# their flops, which got 73 and 104 ps of clock-pin slew at SS (101 ps at
+# TT, against 60 ps). The driver of each leaf over ECO_CLOCK_SLEW_PS moves
+# to the middle of its flops.
+set moved_drivers 0
+if {$::env(ECO_CELL_EDITS) && $::env(ECO_CLOCK_SLEW_PS) > 0} {
+  set slow_leaves {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
+    if {[get_property $pin slew_max] > $::env(ECO_CLOCK_SLEW_PS)} { dict set slow_leaves [get_full_name [$pin net]] 1 }
+  }
+  foreach name [dict keys $slow_leaves] {
+    set net [get_nets $name]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1 || [$driver is_top_level_port]} continue
+    set x 0
+    set y 0
+    set sinks [get_pins -quiet -of_objects $net -filter "direction == input"]
+    foreach pin $sinks {
+      lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] sink_x sink_y
+      incr x $sink_x
+      incr y $sink_y
+    }
+    set inst [sta::sta_to_db_inst [$driver instance]]
+    $inst setLocation [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]
+    $inst setPlacementStatus PLACED
+    lappend new_cells $inst
+    incr moved_drivers
+    puts "  $name: [$inst getName] to the middle of [llength $sinks] flops"
+  }
+}
+puts "eco clock leaf drivers moved: $moved_drivers"
+
+# ----------------------------------------------------------------------------
 # Slew: split the loads of each net over its limit
 # ----------------------------------------------------------------------------
 
@@ -326,6 +363,19 @@ dict for {name net} $slew_nets {
   foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
     lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
     lappend loads [list $pin $x $y]
+  }
+  # A single load behind a long wire gets its buffer halfway along the wire
+  if {[llength $loads] == 1} {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1 || [$driver is_top_level_port]} continue
+    lassign [[sta::sta_to_db_inst [$driver instance]] getLocation] driver_x driver_y
+    lassign [lindex $loads 0] load load_x load_y
+    set buffer [insert_buffer -buffer_cell BUFx4f$flavor -load_pins [list $load] \
+      -location [list [expr {($driver_x + $load_x) / 2.0 / $units}] [expr {($driver_y + $load_y) / 2.0 / $units}]] \
+      -buffer_name eco_slew -net_name eco_slew_net]
+    lappend new_cells [sta::sta_to_db_inst $buffer]
+    incr slew_buffers
+    continue
   }
   if {[llength $loads] < 2} continue
   foreach group [split_by_place $loads $::env(ECO_SLEW_GROUP)] {
