@@ -146,15 +146,14 @@ The window's last column, which every source slot of a lane compares, has a
 copy for each of the nine lanes. Only lane (0, 0) reads the window's last
 index, so that field has a single register.
 
-The window advances when all nine lanes are done, and the advance loads the
-window copies, the pointers' row relation and the next-window stage, which
-took one deep buffer tree on the sixth pass's worst paths. It is formed five times from the lanes' done
-flags, once for each of these groups (each copy, the pointers, the next
-window with the pop of pointer (0, 0)), and each time from a valid flag of
-its own. The five valid flags are copies of the window's valid flag, kept
-apart in synthesis, so that the advance reaches its loads through five short
-buffer trees instead of one deep tree. Assertions check in simulation that
-every copy equals its original.
+The window advances when all nine lanes are done. The advance loads the
+window copies, the pointers' row relation and the next-window stage, and it
+is formed five times from the lanes' done flags, once for each of these
+groups (each copy, the pointers, the next window with the pop of pointer
+(0, 0)). Each time it starts from a separate valid flag, a copy of the
+window's valid flag that synthesis keeps apart, so that the advance reaches
+its loads through five short buffer trees instead of one deep tree.
+Assertions check in simulation that every copy equals its original.
 
 A pointer's read request is formed from its registers only, because the grant
 returns from the bank in the same cycle. One register counts the words that
@@ -699,7 +698,9 @@ placed standard cells. The per-unit table above was not made again for it.
 The RTL of 7c693dc, which removes the constant and repeated registers of
 design review T5, synthesizes to 107,261 cells (21,163 um2), and its sixth
 complete pass holds 122,483 placed standard cells after the ECO round with
-repeaters.
+repeaters. The advance and last-column copies (section 3.3) add 77 flops,
+and that RTL synthesizes to 108,040 cells (21,239 um2). Its seventh complete
+pass holds 120,482 placed standard cells after the ECO round.
 
 MATCH_QUEUE_DEPTH sets the entries of each match queue, from 4 to 16. The
 rule was to take the depth whose placed count comes nearest to the planned

@@ -91,6 +91,13 @@ from a snapshot of the RTL in a build folder of their own.
    repeaters at 15 ps              private   routed       -72.4     +261.1    -1.59      +5.5      0         0                 routed_repair
    repeaters 10 um, slow drivers   private   routed       -49.3     +264.6    -3.78      +5.5      0         0      24,073     routed_repair
    repeaters 10 um                 private   routed                                            stopped   –                 routed_repair
+   seventh pass, placement         6a2ea56   placement    -1.6      +280.4    -0.002     +17.5               –      22,868     seventh_full_pass
+   seventh pass, clock tree        6a2ea56   clock tree   -4.7      +214.3    -0.14      +9.3                –      23,787     seventh_full_pass
+   seventh pass, global route      6a2ea56   global rte   -101.9    +221.4    -34.26     +0.2      0         –      23,886     seventh_full_pass
+   seventh pass, routed            6a2ea56   routed       -117.1    +228.4    -49.44     -4.2      0         0      23,886     seventh_full_pass
+   seventh pass, ECO round         6a2ea56   routed       -34.6     +228.4    -0.73      +4.9      0         0      23,897     seventh_full_pass
+   ECO, repeaters on 3 paths       private   routed                                            stopped   –                 seventh_full_pass
+   seventh pass, ECO with fixes    84d42e7   routed       -26.9     +228.4    -0.48      +0.8      0         0      23,896     seventh_full_pass
    ==============================  ========  ===========  ========  ========  =========  ========  ========  =====  =========  ====================
 
 2 Clock tree trial

@@ -14,8 +14,8 @@ macros: four plane banks and a 256-beat output FIFO.
 
 ![Routed layout of kmb](runs/kmb_routed.png)
 
-The picture shows the final database of the sixth complete pass after the
-ECO round with repeaters in the run table (commit b541e34; `make picture`),
+The picture shows the final database of the seventh complete pass in the
+run table (commit 84d42e7; `make picture`),
 coloured by unit:
 plane banks (dark) in
 the north band, FIFO pairs in the south east with the FIFO logic (green)
@@ -28,21 +28,22 @@ Synthesis flattens the design, so mostly registers keep a unit name. Grey cells 
 The block is **not signed off**. `make signoff` has run to GDS, then
 `signoff run signoff/kmb.toml` with every check in func, shift and capture
 at SS and FF (power and IR at TT), then the project's own scripts. The last
-verdict, on the sixth complete pass's routed database after the ECO round
-with repeaters (flow of commit b541e34, RTL of 7c693dc; run record "Repair
-of the routed sixth pass", section 8), is SIGNOFF OPEN: every check passes
-except core_clk setup (-45.4 ps at SS in func, 178 endpoints, TNS -1.50 ns;
-capture the same on 172) and the clustered and alternating rates, which
-stand in `signoff/pending` with their figures.
+verdict, on the seventh complete pass's final database (RTL of commit
+6a2ea56, flow of 84d42e7; run record "Seventh complete pass", section 8),
+is SIGNOFF OPEN: every check passes except core_clk setup (-26.9 ps at SS
+in func, 65 endpoints, TNS -0.48 ns; capture -23.1 ps on 62) and the
+clustered and alternating rates, which stand in `signoff/pending` with
+their figures.
 Hold passes in every mode and corner, the rtl check pairs every register of
 the RTL with the final netlist, and no pin breaks a slew or clock-pin slew
 limit. Of the project's own scripts only the clock report fails (core_clk
-skew 59.2 ps at SS against 30 ps); scan shift through all eight chains, cell
+skew 78.8 ps at SS against 30 ps); scan shift through all eight chains, cell
 statistics, the floorplan check, the four-state reset simulation and the
 withdrawn-macro check pass. The earlier verdicts (SIGNOFF OPEN at 43954f1 on
 the frozen RTL, SIGNOFF FAIL at 5df88f1 on the fifth pass, SIGNOFF OPEN at
-8db654d with -69.9 ps on the sixth pass after its first ECO round) are kept
-in the run records.
+8db654d and b541e34 with -69.9 and -45.4 ps on the sixth pass, and SIGNOFF
+FAIL on the seventh pass before the ECO fixes of 84d42e7) are kept in the
+run records.
 
 **RTL freeze** is declared at the RTL of commit 265a3e4. With the
 registers mapped before synthesis (third pass), the measured areas are
@@ -118,9 +119,23 @@ halfway along each long wire of the failing paths (29 loads with at least
 20 ps of extracted wire over 40 um). One round took the routed -85.6 ps to
 -45.4 ps (TNS -1.50 ns), against -69.9 ps before. A full repair on the
 global routes, a resistance-aware last global route and second ECO rounds
-made setup worse and are kept off. The remaining misses lie on one loop
+made setup worse and are kept off. The remaining misses lay on one loop
 (window copy, lane column compares, window advance, pointer row relation)
-whose cells are SLVT already; closing it needs the RTL or the floorplan.
+whose cells are SLVT already.
+
+The seventh complete pass (run record "Seventh complete pass") builds the
+RTL of 6a2ea56, which splits that loop's fanout without a change of
+function: the window advance and load are formed once for each of five load
+groups, each from a kept copy of the window's valid flag, and every lane
+has its own copy of the window's last column (plan, section 3.3; design
+review T8 to T11). It placed at -1.6 ps (sixth pass: -15.2 ps), ended the
+tree stage at -4.7 ps (-29.3 ps) and routed at -117.1 ps with TNS -49.4 ns
+(-85.6 ps, -98.1 ns). Its first sign-off after the ECO round (-34.6 ps)
+failed on one slew pin behind a 132 um single-load wire and on the
+clock-pin slew of two gated leaves whose drivers stood 25 to 30 um from
+their flops. The ECO stage now buffers such a wire halfway and moves such a
+leaf's driver to the middle of its flops (84d42e7), and the round gives
+-26.9 ps with TNS -0.48 ns. The worst path now starts at a bank macro.
 
 Each row pointer has a four-word row buffer, not the two words of the
 requirements' description, because with two words a pointer's four-cycle
@@ -133,37 +148,37 @@ measurement, with the run and commit that made it. "Third pass" is the
 third complete pass (placement at fb2295d, clock tree to routing at 32df3c0).
 Its routed database was repaired by the resizer's ECO round and signed off
 at 43954f1 (run record "Placement trials and the ECO round"). Rows that
-name b541e34 come from the sixth complete pass, routed, taken through the
-ECO round with repeaters and run through `make signoff` (run record "Repair
-of the routed sixth pass", sections 5 and 8).
+name 84d42e7 come from the seventh complete pass, routed, taken through the
+ECO round and run through `make signoff` (run record "Seventh complete
+pass", section 8).
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Core clock at SS, placed | 943 ps, WNS no worse than -47 ps at placement | WNS -15.2 ps, TNS -1.19 ns (the closure's own aim of 0 ps is not met) | sixth pass placement, 7c693dc | met |
-| Core clock at SS, routed | WNS 0 in func and capture | -45.4 ps on 178 endpoints in func, TNS -1.50 ns; capture -45.4 ps on 172; shift passes; TT +145.7 ps, FF +232.1 ps | sixth pass, ECO with repeaters, make signoff, b541e34 | open |
-| AXI clock at SS, routed | 1886 ps | WNS +261.1 ps (the ECO round's own timing on its extraction) | sixth pass, ECO with repeaters, b541e34 | met |
-| Hold, routed | 0 at SS and FF, every mode | met in every mode and corner (worst +5.5 ps at FF) | sixth pass, ECO with repeaters, make signoff, b541e34 | met |
+| Core clock at SS, placed | 943 ps, WNS no worse than -47 ps at placement | WNS -1.6 ps on one endpoint (the closure's own aim of 0 ps is not met) | seventh pass placement, 6a2ea56 | met |
+| Core clock at SS, routed | WNS 0 in func and capture | -26.9 ps on 65 endpoints in func, TNS -0.48 ns; capture -23.1 ps on 62; shift passes; TT +150.2 ps, FF +231.3 ps | seventh pass, make signoff, 84d42e7 | open |
+| AXI clock at SS, routed | 1886 ps | WNS +228.4 ps (the ECO round's own timing on its extraction) | seventh pass, ECO round, 84d42e7 | met |
+| Hold, routed | 0 at SS and FF, every mode | met in every mode and corner (worst +0.8 ps at FF) | seventh pass, make signoff, 84d42e7 | met |
 | Workload rate | at least 0.8 voxels per cycle at every seed | 0.8341 at seed 1, minimum 0.8123 (seed 3), mean 0.8323 over seeds 1 to 16 | tests/cycle_account.sh, ab2aea9 | met |
-| Dense band rate (R2) | at least 0.8 | 0.8240 | bench dense, sixth pass, ECO with repeaters, make signoff, b541e34 | met |
-| Alternating 8/64 bins (R9) | at least 0.8 | 0.6848 (bound 0.75) | bench alternating, sixth pass, ECO with repeaters, make signoff, b541e34 | open, characterized |
+| Dense band rate (R2) | at least 0.8 | 0.8240 | bench dense, seventh pass, make signoff, 84d42e7 | met |
+| Alternating 8/64 bins (R9) | at least 0.8 | 0.6848 (bound 0.75) | bench alternating, seventh pass, make signoff, 84d42e7 | open, characterized |
 | Three-bin 8/64/8 tile (S1) | at least 0.8 | 0.5103 (bound 0.56) | tests/cycle_account.sh, ab2aea9 | open, characterized |
-| Clustered entries (R11) | at least 0.8 | 0.6729 | bench clustered, sixth pass, ECO with repeaters, make signoff, b541e34 | open |
+| Clustered entries (R11) | at least 0.8 | 0.6729 | bench clustered, seventh pass, make signoff, 84d42e7 | open |
 | Bank read to comparator array | within 3 cycles of the address | 5 cycles for the output window of pointer (0, 0), 3 for the neighbor pointers | design review T4, ab2aea9 | open |
-| Placed instances | about 114,000 as corrected (plan, section 9.3), at most 131,000 | 122,483 standard cells after the ECO round | sixth pass, ECO with repeaters, make signoff, b541e34 (cell statistics) | met |
-| Macros | twelve fakeram_256x64, no fakeram_256x128 | 12, none in either netlist | sixth pass, ECO with repeaters, make signoff, b541e34 | met |
+| Placed instances | about 114,000 as corrected (plan, section 9.3), at most 131,000 | 120,482 standard cells after the ECO round | seventh pass, make signoff, 84d42e7 (cell statistics) | met |
+| Macros | twelve fakeram_256x64, no fakeram_256x128 | 12, none in either netlist | seventh pass, make signoff, 84d42e7 | met |
 | Starting utilization | 54% | 54.0% | third pass, fb2295d | met |
 | Outline | fixed at RTL freeze: die 283.338 x 142.830 um, long edge south | die 283.338 x 142.830 um | fourth pass floorplan, 1dc8957 | met |
-| SLVT share | at most 25% | 18.3% | sixth pass, ECO with repeaters, make signoff, b541e34 (cell statistics) | met |
+| SLVT share | at most 25% | 17.3% | seventh pass, make signoff, 84d42e7 (cell statistics) | met |
 | Pins | streams south in gather order, the rest west | as specified | third pass, fb2295d | met |
-| Routing | no router marker, signals on M1 to M7 | 0 markers; routing, DRC and LVS checks pass | sixth pass, ECO with repeaters, make signoff, b541e34 | met |
-| Clock skew | 30 ps per clock and between the trees | core 59.2 ps (SS) and 43.7 ps (FF), AXI 4.3 ps, between 2.2 ps; core port registers within 14.7 ps (SS) | sixth pass, ECO with repeaters, make signoff, b541e34 (clock report) | open |
-| Clock-pin slew | at most 60 ps at TT | within 60 ps on every clock pin (clocks check passes) | sixth pass, ECO with repeaters, make signoff, b541e34 | met |
-| Scan | eight chains, every flop but the synchronizers | eight chains of 1,373 to 1,374 flops (10,988), one lockup latch, shift simulation passes | sixth pass, ECO with repeaters, make signoff, b541e34 (scan shift simulation) | met |
-| Slew | Liberty limits | no pin over (electrical check passes) | sixth pass, ECO with repeaters, make signoff, b541e34 | met |
-| Power and static IR drop | IR at most 3% per rail | 89.0 mW; IR drop 1.34% (VDD) and 1.22% (VSS) | sixth pass, ECO with repeaters, make signoff, b541e34 | met |
-| Bench, coverage, mutants | BENCH PASS, 90%, 26/30 and 14/20 | pass: lines 100%, branches 99.8%, mutants 29/30 and 20/20 | sixth pass, ECO with repeaters, make signoff, b541e34 | met |
-| Gate-level bench | BENCH PASS on both netlists | pass (gatesim check) | sixth pass, ECO with repeaters, make signoff, b541e34 | met |
-| Netlist against RTL | rtl check | pass: every register of the RTL paired (design review T5, fixed in 7c693dc); equiv check passes | sixth pass, ECO with repeaters, make signoff, b541e34 | met |
+| Routing | no router marker, signals on M1 to M7 | 0 markers; routing, DRC and LVS checks pass | seventh pass, make signoff, 84d42e7 | met |
+| Clock skew | 30 ps per clock and between the trees | core 78.8 ps (SS) and 62.0 ps (FF), AXI 2.6 ps, between 5.0 ps; core port registers within 18.2 ps (SS) | seventh pass, make signoff, 84d42e7 (clock report) | open |
+| Clock-pin slew | at most 60 ps at TT | within 60 ps on every clock pin (clocks check passes) | seventh pass, make signoff, 84d42e7 | met |
+| Scan | eight chains, every flop but the synchronizers | eight chains of 1,382 to 1,383 flops (11,062), one lockup latch, shift simulation passes | seventh pass, make signoff, 84d42e7 (scan shift simulation) | met |
+| Slew | Liberty limits | no pin over (electrical check passes) | seventh pass, make signoff, 84d42e7 | met |
+| Power and static IR drop | IR at most 3% per rail | 88.8 mW; IR drop 1.41% (VDD) and 1.49% (VSS) | seventh pass, make signoff, 84d42e7 | met |
+| Bench, coverage, mutants | BENCH PASS, 90%, 26/30 and 14/20 | pass: lines 100%, branches 99.8%, mutants 29/30 and 20/20 | seventh pass, make signoff, 84d42e7 | met |
+| Gate-level bench | BENCH PASS on both netlists | pass (gatesim check) | seventh pass, make signoff, 84d42e7 | met |
+| Netlist against RTL | rtl check | pass: every register of the RTL paired (design review T5, fixed in 7c693dc); equiv check passes | seventh pass, make signoff, 84d42e7 | met |
 
 ## Layout of the repository
 
