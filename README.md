@@ -252,11 +252,11 @@ and `VIEWS_TOLERANCE_PS` (1) the tolerance of the timing comparison.
 `make test-views` runs `tests/views_bad.sh`. Tool logs go to
 `build/views/logs/`.
 
-The figures below come from `make views` on the final database signed off
-at commit b541e34 (sixth pass after the ECO round with repeaters), written
-to a folder of its own (`VIEWS_OUT`) on one thread in 9 min 30 s; every
-check of the views passed. No release is built from it, since that
-database is not signed off.
+The figures below come from `make views` on the final database of the
+seventh pass (sign-off run of 84d42e7, SIGNOFF OPEN) on four threads in
+about 10 minutes; every check of the views passed. The same run on the
+sixth pass's database (b541e34) had passed too. No release is built from
+either, since neither database is signed off.
 
 ### Views
 
@@ -264,12 +264,12 @@ The views are listed in the next table.
 
 | File | Contents | Size |
 |---|---|---|
-| `kmb.gds` | The signed-off GDS with fill, a copy of `6_final.gds` | 177 MB |
+| `kmb.gds` | The signed-off GDS with fill, a copy of `6_final.gds` | 179 MB |
 | `kmb.lef` | Abstract with the outline (283.338 x 142.83 um), the 521 signal pins, VDD and VSS, and obstructions on M1 to M9 | 99 kB |
 | `kmb_func_ss.lib`, `kmb_func_tt.lib`, `kmb_func_ff.lib` | Timing model of the func mode at each corner | 0.43 MB each |
-| `kmb.v` | Netlist for simulation and timing, 122,495 cells, without fill, decap and tap cells | 14.7 MB |
-| `kmb_lvs.v` | Netlist of all 265,741 cells with their VDD and VSS pins, for LVS at the top | 28.0 MB |
-| `kmb_ss.spef`, `kmb_tt.spef`, `kmb_ff.spef` | Parasitics of the sign-off run at each corner | 231 MB each |
+| `kmb.v` | Netlist for simulation and timing, 120,494 cells, without fill, decap and tap cells | 14.6 MB |
+| `kmb_lvs.v` | Netlist of all 264,806 cells with their VDD and VSS pins, for LVS at the top | 27.9 MB |
+| `kmb_ss.spef`, `kmb_tt.spef`, `kmb_ff.spef` | Parasitics of the sign-off run at each corner | 235 MB each |
 | `kmb_func.sdc`, `kmb_shift.sdc`, `kmb_capture.sdc` | Constraints of each mode for the level above | 4 kB each |
 
 The kit has no layout of fakeram_256x64, so the twelve macros appear in the
@@ -300,9 +300,9 @@ Liberty header states and the next table lists (without derates).
 
 | Corner | core_clk | axi_clk |
 |---|---|---|
-| SS | 344.5 ps | 376.9 ps |
-| TT | 265.8 ps | 278.7 ps |
-| FF | 220.7 ps | 220.4 ps |
+| SS | 329.1 ps | 349.7 ps |
+| TT | 249.4 ps | 258.6 ps |
+| FF | 204.2 ps | 204.4 ps |
 
 The sign-off run extracts SS with maximum RC, FF with minimum RC and TT.
 ASAP7 has one RC set, so the three SPEF files hold the same extraction and
@@ -328,7 +328,7 @@ and the bad copies are listed in the next table.
 | `check_inputs.py` | inputs | Every input exists, and `6_final.odb` and `6_final.gds` match the sign-off record | another GDS |
 | `check_pins.py` | LEF, Liberty, both netlists | Pins equal the RTL ports (from Yosys) bit for bit with their directions. In the LEF, the stream pins are south on M5 in the gather unit's order and the rest west on M4, each on a routing track; VDD and VSS are on M9 only; M1 to M9 are obstructed, with no pin under an obstruction and nothing open farther than 1 um from a pin. VDD and VSS are supply pins in the Liberty and ports of `kmb_lvs.v` only | vox_data[5] on M4, LEF open on M8, map_data[7] renamed in the Liberty, scan_en an output in `kmb.v` |
 | `check_netlist.py` | both netlists | `kmb.v` holds every logic cell of the DEF and no fill, decap or tap cell. `kmb_lvs.v` holds every cell of the DEF, each with VDD and VSS on the supply nets | a filler in `kmb.v` |
-| `check_spef.py` | SPEF | Every net of `kmb.v` with two or more pins has a parasitic entry (234 nets with one pin, unread inputs and macro outputs, have none) | first net removed |
+| `check_spef.py` | SPEF | Every net of `kmb.v` with two or more pins has a parasitic entry (236 nets with one pin, unread inputs and macro outputs, have none) | first net removed |
 | `check_gds.py` | GDS | One top cell kmb with the LEF's outline, twelve macro instances, and a label of each LEF pin on one of its shapes | vox_ready label renamed |
 | `check_sdc.tcl` | SDC | Read on `kmb.v` without a warning, clocks on their ports at the mode's periods, test_mode and scan_en held as in the plan, section 7, a budget on every port, and no driver, load, derate or propagation | scan_en left free in func |
 | `check_timing.py` | Liberty | At the same corner and under the same SDC, the worst slack from 12 inputs (setup and hold) and to 12 outputs (late arrival) agrees within 1 ps between the model and the final database with its SPEF | vox_valid setup 40 ps later |
@@ -346,9 +346,9 @@ these checks repeats a check of the sign-off command.
   and 10% on the macro).
 * The clock-to-output tables hold the late arrival only, so the model shows
   more hold slack at the outputs than the block has. On the compared outputs
-  the excess reaches 213.1 ps at SS, 139.9 ps at TT and 97.2 ps at FF on the
-  views of b541e34 (177.3, 141.6 and 122.2 ps on those of 43954f1, whose
-  outputs the split below describes). It is
+  the excess reaches 208.5 ps at SS, 138.9 ps at TT and 98.1 ps at FF on the
+  views of the seventh pass (177.3, 141.6 and 122.2 ps on those of 43954f1,
+  whose outputs the split below describes). It is
   73 to 177 ps on vox_ready, map_valid, axil_awready, axil_wready and
   axil_bvalid, whose late arrival comes from the reset synchronizer and the
   early one from the handshake register (seen on vox_ready, map_valid and
@@ -358,7 +358,7 @@ these checks repeats a check of the sign-off command.
 * rst_n and aresetn are bounded inside the block without clock latency. The
   model's arcs subtract the clock insertion delay, so the reset bound of the
   SDC view applied to the model is optimistic by 321.1 ps on rst_n and
-  371.2 ps on aresetn at SS.
+  371.2 ps on aresetn at SS (views of 43954f1; not measured again).
 * A Liberty model exists for func only, and it carries no power data. Shift
   and capture have their SDC only.
 * The timing check compares the model with the same timer on the same
