@@ -64,6 +64,7 @@
       "+test=errors",
       "+test=alternating",
       "+test=clustered",
+      "+test=envelope",
       "+test=registers"
     ]
   },

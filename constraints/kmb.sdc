@@ -120,6 +120,10 @@ set_input_delay {*}$axi_edge  -min 0              [get_ports aresetn]
 set_max_delay -ignore_clock_latency $reset_bound(core) -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
-# aresetn likewise, with one AXI period in func
+# aresetn likewise, with one AXI period in func, where it reaches the first
+# synchronizer stage and, through one gate each, the axil_bvalid and
+# axil_rvalid pins, which are low while the pin is low (AMBA AXI protocol
+# specification, section A3.1.2). The bound keeps the pin-to-pin path within
+# the period less the pins' output budget.
 set_max_delay -ignore_clock_latency $reset_bound(axi) -from [get_ports aresetn]
 set_false_path -hold -from [get_ports aresetn]

@@ -19,9 +19,10 @@ vox_ready, map_valid, map_data and every AXI4-Lite output are driven from
 registers through at most the reset gating, so the gather unit and the
 interconnect can take them without a register of their own. The block holds
 the first beat of a third tile until the last map beat of the first has been
-transferred, and it stops taking voxels while 260 map beats wait. The gather
-unit must therefore keep taking map beats while it waits for vox_ready. A
-gather unit that holds map_ready low until its voxels are accepted will
+transferred. Once 260 map beats wait, it keeps taking voxels while the plane
+banks have room for them, and it holds the first beat of a third tile. The
+gather unit must therefore keep taking map beats while it waits for vox_ready.
+A gather unit that holds map_ready low until its voxels are accepted will
 deadlock the link pair.
 
 The figures in these notes come from two runs on one database, the final
@@ -177,13 +178,16 @@ next table.
    =======  =====  ================  ========================================================
 
 Edges are counted as rising edges of the pin's own clock. While the pin is
-low, the handshake outputs of the domain (vox_ready and map_valid, or
-axil_awready, axil_wready, axil_bvalid, axil_arready and axil_rvalid) fall
-just after edge 2, counted from the first edge at which the pin is low, and
-the registers take their reset values at edge 3. Transfers at edges 1 and 2
-are real transfers. After rst_n they belong to the abandoned tiles, and after
-aresetn a response taken at those edges is complete. The AXI master is
-normally reset by the same aresetn, and it then ignores them.
+low, vox_ready and map_valid, or axil_awready, axil_wready and axil_arready,
+fall just after edge 2, counted from the first edge at which the pin is low,
+and the registers take their reset values at edge 3. axil_bvalid and
+axil_rvalid are low while aresetn is low, from the pin through one gate each
+(section 5), so no AXI response is offered in reset. Transfers at edges 1 and
+2 are real transfers. After rst_n they belong to the abandoned tiles. After
+aresetn, an address or write data whose valid the master still drives at those
+edges can be accepted, and its response is dropped. AXI masters drive their
+valids low in reset, so a master reset by the same aresetn makes no such
+transfer.
 
 After the pin rises, the domain leaves reset just after edge 2, counted from
 the first edge at which the pin is high. As the RTL is written, axil_arready
@@ -226,8 +230,11 @@ give.
 The inside figures are derived in the plan, section 9.2. The reset pins take
 no clock budget. rst_n is bounded by set_max_delay, without clock latency, to
 943 ps from the pin to the first synchronizer stage in func, and aresetn to
-1,886 ps. In shift and capture both are bounded to the shift period of 10 ns.
-Their hold checks are removed, because no clock of the block launches them.
+1,886 ps. aresetn also reaches the axil_bvalid and axil_rvalid pins through
+one gate each, and in func that path is held within one AXI period less their
+output budget of 900 ps. In shift and capture both reset pins are bounded to
+the shift period of 10 ns. Their hold checks are removed, because no clock of
+the block launches them.
 
 The sign-off run misses two port budgets by a few picoseconds. map_ready
 misses setup by 3.8 ps at SS, into the enable of the TILE_COUNT clock gate.
@@ -245,13 +252,13 @@ The slave has no AxPROT ports, and the interconnect leaves them unconnected.
 
 A write is accepted only with its address and data together. axil_awready and
 axil_wready rise together for one cycle, in the cycle after one in which
-axil_awvalid and axil_wvalid were both high and no write response waited. A
-master that waits for axil_awready before it raises axil_wvalid will never
-complete a write. A compliant master or interconnect does not wait in this
-way, because AXI forbids it. axil_arready is high in every cycle in which no
-read response waits. One write and one read can be outstanding, and a read
-and a write can be accepted in the same cycle. No path runs from an AXI4-Lite
-input pin to an output pin.
+axil_awvalid and axil_wvalid were both high and axil_bvalid was low, not only
+because aresetn was low. A master that waits for axil_awready before it raises
+axil_wvalid will never complete a write. A compliant master or interconnect
+does not wait in this way, because AXI forbids it. axil_arready is high in
+every cycle in which no read response waits. One write and one read can be
+outstanding, and a read and a write can be accepted in the same cycle. No path
+runs from an AXI4-Lite data or handshake input pin to an output pin.
 
 7 Test
 ======
@@ -277,7 +284,9 @@ In shift, aclk is not divided from clk, so the level above must let the
 tester drive both clock pins with one waveform. In test mode the read data of
 every SRAM pair are replaced by the write data held in its input registers,
 so the macro arrays are bypassed and not tested by the scan patterns (the
-plan, section 9.4). The block contains no memory test of its own. With
+plan, section 9.4). No scan flop observes a macro output (0 of 768 observed
+in test mode), so the requirements' target of scan flops on every macro input
+and output is missed. The block contains no memory test of its own. With
 scan_en high every clock gate passes the clock.
 
 7.2 Scan chains
@@ -422,6 +431,8 @@ checks passed, and every miss is listed in the next table with its figure.
    alternating rate         0.634 against 0.8, within a bound of 0.75
    stripes rate             0.485 against 0.8, within a bound of 0.56
    clustered rate           0.653 against 0.8
+   scan macro outputs       0 of 768 macro outputs observed in test mode, against scan flops on
+                            every macro input and output (section 7.1)
    =======================  ========================================================================
 
 The fakeram_256x64 view is typical only (0.7 V, 25 C). Every path through a

@@ -145,11 +145,11 @@ tested in this order, and a record is counted under the first that applies.
    bin overflow     its slot in its bin is 1,024 or more                           BIN_OVERFLOW
    ===============  =============================================================  ==============
 
-A record that is not dropped is a voxel. A bin opens with its first voxel.
-The slot of a record is its index minus the index of the first voxel of the
-current bin. Records dropped for sort order or bin overflow belong to the
-current bin, so they use up slots. The first record of a tile is never
-dropped for sort order.
+A record that is not dropped is a voxel. A bin opens with its first voxel. A
+record of a bin above the current one has slot 0. The slot of a record is its
+index minus the index of the first voxel of the current bin. Records dropped
+for sort order or bin overflow belong to the current bin, so they use up
+slots. The first record of a tile is never dropped for sort order.
 
 4.3 Entries
 -----------
@@ -177,18 +177,20 @@ is answered by exactly one beat with the last flag.
 --------------
 
 A beat is transferred at a rising clk edge at which vox_valid and vox_ready
-are both high. vox_ready does not depend on vox_valid in the same cycle. The
-block takes record i of the beat when vox_keep bit i is set, in order of i.
-The gather unit sends keep values contiguous from bit 0, but the block
-defines any value as just stated. A beat with vox_keep zero carries no record.
-A beat with vox_last set ends the tile after its records, so a single beat
-with vox_keep zero and vox_last set is an empty tile.
+are both high. Until it is taken, a beat may change or be withdrawn. The block
+takes the beat present at the transfer edge. vox_ready does not depend on
+vox_valid in the same cycle. The block takes record i of the beat when
+vox_keep bit i is set, in order of i. The gather unit sends keep values
+contiguous from bit 0, but the block defines any value as just stated. A beat
+with vox_keep zero carries no record. A beat with vox_last set ends the tile
+after its records, so a single beat with vox_keep zero and vox_last set is an
+empty tile.
 
-The block works on at most two tiles at a time. The first record of tile
-n+2 waits at the port, with vox_ready low, until the compactor has finished
-tile n and its banks are released, empty tiles included. At the ports this
-shows only as back-pressure: every tile's map stays complete and separate
-however long map_ready is held low.
+The block works on at most two tiles at a time. The first beat of tile n+2,
+with or without records, waits at the port with vox_ready low until the last
+map beat of tile n has been transferred. Empty tiles count as tiles. At the
+ports this shows only as back-pressure: every tile's map stays complete and
+separate however long map_ready is held low.
 
 5.2 Map link
 ------------
@@ -200,7 +202,7 @@ map_valid is low, map_data is not defined and may hold any value.
 map_valid does not depend on map_ready in the same cycle. The output FIFO
 holds 256 beats beyond its four-beat output stage, so the block keeps
 accepting voxels while the gather unit holds map_ready low, until that much is
-waiting.
+waiting or a third tile arrives (section 5.1).
 
 6 AXI4-Lite registers
 =====================
@@ -212,12 +214,14 @@ Addresses are byte addresses of 32-bit registers. Bits 1:0 of the address
 are ignored. Reads of an address that the map below does not name return
 zero, writes to it are ignored, and every response is OKAY.
 
-Every AXI4-Lite output is driven from a register, so that no path runs from
-an input pin to an output pin. A write is accepted in one cycle, with
-axil_awready and axil_wready high together. They rise for exactly one cycle
-in the cycle after one in which axil_awvalid and axil_wvalid were both high,
-no write response was waiting and the readies were low. axil_bvalid rises in
-the cycle after the write is accepted and stays high until axil_bready.
+Every AXI4-Lite output is driven from a register through at most the reset
+gating, so no AXI4-Lite data or handshake input reaches an output pin. The
+aresetn pin reaches axil_bvalid and axil_rvalid through one gate each
+(section 7). A write is accepted in one cycle, with axil_awready and
+axil_wready high together. They rise for exactly one cycle in the cycle after
+one in which axil_awvalid and axil_wvalid were both high, the readies were low
+and axil_bvalid was low, not only because aresetn was low. axil_bvalid rises
+in the cycle after the write is accepted and stays high until axil_bready.
 axil_arready is high in every cycle in which no read response is waiting,
 whatever axil_arvalid is.
 axil_rvalid rises in the cycle after a read is accepted, with axil_rdata, and
@@ -257,8 +261,8 @@ The STATUS bits are given in the next table. Unlisted bits read zero.
    0      SORT_ERROR      a record was dropped for sort order since the last clear
    1      BIN_OVERFLOW    a record was dropped for bin overflow since the last clear
    2      TILE_OVERFLOW   a record was dropped for tile overflow since the last clear
-   4      BUSY            a tile has been started on the voxel link and its last map beat has not
-                          been transferred
+   4      BUSY            a tile has been started on the voxel link (its first beat transferred,
+                          with or without records) and its last map beat has not been transferred
    8      CORE_RESET      the core clock domain is in reset
    =====  ==============  ========================================================================
 
@@ -266,10 +270,12 @@ The STATUS bits are given in the next table. Unlisted bits read zero.
 --------------------------------------
 
 DROP_COUNT, TILE_COUNT and STATUS live in the core clock domain, so that every
-event is counted once, however close together. A read returns their value at
-the clk edge that coincides with the aclk edge at which the read is accepted.
-DROP_COUNT counts every dropped record, so it can rise by up to four in one
-core cycle.
+event is counted once, however close together. A read returns the value that
+they hold just before the clk edge that coincides with the aclk edge at which
+the read is accepted. DROP_COUNT counts every dropped record, so it can rise
+by up to four in one core cycle. Drops are counted in record order. How long
+after its beat a drop is counted is free, but every drop of a tile is counted
+before the tile's last map beat is transferred.
 
 A CONTROL write with bit 0 set reaches the core as one pulse of one core
 cycle, and acts once. It takes effect within the aclk cycle in which the write
@@ -284,13 +290,19 @@ Each reset pin is sampled by a two-flop synchronizer clocked in its own
 domain, so both assertion and release act on clock edges. Counting the clock
 edges of the domain from the first one at which the pin is low, the domain
 enters reset just after edge 2 and its registers take their reset values at
-edge 3. Its handshake outputs (vox_ready and map_valid, or axil_awready,
-axil_wready, axil_bvalid, axil_arready and axil_rvalid) are low from just
-after edge 2 until the reset ends, so a transfer may still complete at edges
-1 and 2 and none completes from edge 3 on. Likewise the domain leaves reset
-just after the second edge at which the pin is high again. In silicon a
-metastable first stage can add one edge to either count. The pin must stay
-low for at least three edges of its clock.
+edge 3. vox_ready and map_valid, or axil_awready, axil_wready and
+axil_arready, are low from just after edge 2 until the reset ends. A transfer
+whose valid is still high at edge 1 or 2 can therefore complete then, and none
+completes from edge 3 on. Likewise the domain leaves reset just after the
+second edge at which the pin is high again. In silicon a metastable first
+stage can add one edge to either count. The pin must stay low for at least
+three edges of its clock.
+
+axil_bvalid and axil_rvalid are low while the aresetn pin is low, because the
+pin gates each of them directly, and they stay low until the reset ends. No
+response is therefore given while aresetn is low. An AXI master that drives
+its valids low while aresetn is low, as the AXI protocol requires, makes no
+transfer at edges 1 and 2.
 
 .. table:: Effect of each reset alone
 

@@ -109,10 +109,10 @@ writer closes a bin, writing out its partial word, as soon as it sees a later
 key or the end of the tile, even while the new record waits for a free bank.
 Otherwise the output side and the writer can wait on each other.
 
-The writer holds the first record of tile n+2, with vox_ready low, until the
-output of tile n has ended (its last map beat has been transferred) and the
-banks of tile n are released. Empty tiles are counted as tiles. At most two
-tiles are therefore in the block, and the parity bit tells their banks apart.
+The writer holds the first beat of tile n+2, with or without records, and
+keeps vox_ready low until the last map beat of tile n has been transferred.
+Empty tiles are counted as tiles. At most two tiles are therefore in the
+block, and the parity bit tells their banks apart.
 
 3.3 Plane banks and row pointers
 --------------------------------
@@ -391,37 +391,43 @@ The AXI clock is divided by two from the core clock outside the block, and its
 rising edges coincide with every second rising edge of clk at the pins. The
 clocks are timed together without a clock group, and a path between them is
 timed in one core period. The alignment that the level above must deliver is
-given in the integration notes, section 2.
+given in the integration notes, section 3.1.
 
 6.2 Resets
 ----------
 
 Each reset pin is sampled by a two-flop synchronizer of ordinary flops in its
 own domain (u_core_reset on clk, u_axi_reset on aclk), so both assertion and
-release act on clock edges. The synchronizer output drives the synchronous
-resets of the domain's flops and gates its handshake outputs, and these paths
-are timed as ordinary single-cycle paths. Flop resets are synchronous because
-the ASAP7 scan flops have no asynchronous reset. In functional mode the raw
-pin reaches only the first stage of the synchronizer. That path is bounded by
-set_max_delay with its hold check removed, because no clock of the block
-launches the pin. In test mode the synchronizer is bypassed and the pin drives
-the domain's reset directly. The tester changes a reset pin only in shift, at
-least one shift period ahead of a capture pulse, so in shift and capture the
-bound is the shift period of 10 ns.
+release act on clock edges for all of the block's logic. No asynchronous
+assertion may reach running synchronous logic, because part of the logic could
+then take reset at one edge and the rest at the next (design review, S4). The
+synchronizer output drives the synchronous resets of the domain's flops and
+gates its handshake outputs, and these paths are timed as ordinary
+single-cycle paths. Flop resets are synchronous because the ASAP7 scan flops
+have no asynchronous reset.
+
+In functional mode the rst_n pin reaches only the first stage of its
+synchronizer. The aresetn pin reaches the first stage of its synchronizer and,
+through one gate each, axil_bvalid and axil_rvalid, because a slave must drive
+both low while ARESETn is low (AMBA AXI protocol specification, section
+A3.1.2). These two gates drive only the output pins, so the pin reaches no
+other flop. The paths from the reset pins are bounded by set_max_delay with
+their hold checks removed, because no clock of the block launches the pins.
+In test mode the synchronizer is bypassed and the pin drives the domain's
+reset directly. The tester changes a reset pin only in shift, at least one
+shift period ahead of a capture pulse, so in shift and capture the bound is
+the shift period of 10 ns.
 
 vox_ready and map_valid are gated by the core reset, and all AXI4-Lite ready
 and valid outputs by the AXI reset. map_ready is gated by the core reset as
 well, to keep the FIFO from giving up a beat while the core is in reset. No
 port therefore accepts a transfer while the logic behind it is in reset.
 
-With clocked assertion, the handshake outputs of a domain fall just after the
-second edge at which its pin is low, and transfers can still complete at the
-first two edges. The pin must therefore stay low for at least three edges of
-its clock. The edge-by-edge behaviour at the ports is given in the interface
-specification, section 7. An earlier version used synchronizer flops with an
-asynchronous clear, so that the outputs fell with the pin. That assertion
-reached running synchronous logic on untimed paths and could reset part of the
-logic at one edge and the rest at the next (design review, S4).
+vox_ready, map_valid and the AXI4-Lite readies fall with the synchronized
+reset, just after the second edge at which the pin is low, so transfers can
+still complete at the first two edges. The pin must stay low for at least
+three edges of its clock. The edge-by-edge behaviour at the ports is given in
+the interface specification, section 7.
 
 Either reset can be asserted alone. A core reset returns the writer, the bank
 state, the pointers and row buffers, the lanes, the queues, the compactor, the
@@ -612,6 +618,7 @@ at its registers.
    Voxel inputs to the first register, and vox_ready   943 - 360 - 28 ps           555 ps
    Map head registers to the pins, and map_ready       943 - 380 - 28 ps           535 ps
    AXI4-Lite ports to and from registers               1886 - 900 - 55 ps          931 ps
+   aresetn pin to axil_bvalid and axil_rvalid          1886 - 900 ps               986 ps
    Macro input registers to the macro pins             943 - 28 - 55 ps            860 ps
    Macro output to the row buffer or prefetch stage    943 - 28 - 240 ps           675 ps
    Between core_clk and axi_clk, either way            943 ps less the capture     888 ps
@@ -712,8 +719,9 @@ the workload runs at 0.800 (sign-off run at 43954f1).
 9.4 Deviations
 --------------
 
-The block deviates from the requirements' description in the two points
-below. Neither point changes a target.
+The block deviates from the requirements in the two points below. The first
+departs from the requirements' description only. The second misses the scan
+target.
 
 The requirements describe a row buffer of two words per pointer, and the
 block has four words per pointer (section 3.3). With two words, a pointer's
@@ -744,7 +752,10 @@ and all 768 are on the scan chains. Bits 127:119 of u_fifo.high_pair are
 written as zero and never read. The macro inputs are driven by the scan flops
 macro_enable, macro_write, macro_address[7:0] and macro_write_data[127:0] of
 the pair. The path from a macro output through the bypass select and the
-macro arrays themselves are not tested by scan.
+macro arrays themselves are not tested by scan. The requirements' Modes
+target, that macros are bypassed in test with scan flops on every macro input
+and output, is therefore missed, with 0 of 768 macro outputs observed in test
+mode.
 
 Capture mode holds test_mode at 1, so its timing covers the bypass. The paths
 from the write-data registers through the bypass select into the row buffers,
@@ -760,13 +771,14 @@ from a lane's pending count into the entries of a match queue.
 =============
 
 The target is at least 0.8 output voxels per cycle over a tile with rows of 8
-to 64 voxels and up to six entries per voxel. Two bounds apply. The map link
-carries six entries per beat and passes at most 6 / E voxels per cycle of a
-tile with E entries per voxel. At the banks, the three pointers of a group
-each read the source bin in full for each output bin. An output bin therefore
-takes at least three times the word count of the largest of bins b - 1, b and
-b + 1, and a word holds four records. The bounds for the tile shapes that the
-testbench measures are listed in the next table.
+to 64 voxels and up to six entries per voxel. The target holds for every such
+tile. The shapes that miss it are listed below with their figures. Two bounds
+apply. The map link carries six entries per beat and passes at most 6 / E
+voxels per cycle of a tile with E entries per voxel. At the banks, the three
+pointers of a group each read the source bin in full for each output bin. An
+output bin therefore takes at least three times the word count of the largest
+of bins b - 1, b and b + 1, and a word holds four records. The bounds for the
+tile shapes that the testbench measures are listed in the next table.
 
 .. table:: Throughput bounds
 
@@ -810,11 +822,44 @@ three output rows together, which changes the pointer architecture and is not
 built.
 
 In the clustered tile the dense voxels make up 5.9 / 12.9 = 46% of the tile
-for a mean of 5.9 entries per voxel. A pair of bins carries 837 voxels, 384
-of them dense, and 4,936 entries, which keep the link busy for 823 beats. The
-453 sparse voxels sit in rows of their own and give 114 windows without
-entries. Even if these windows never overlap the dense part, at one window
-per cycle the pair takes 937 cycles, 0.89 voxels per cycle.
+for a mean of 5.9 entries per voxel. A pair of bins carries 837 voxels, 384 of
+them dense, and 4,936 entries, which keep the link busy for 823 beats. The 453
+sparse voxels share the band's middle row at columns far from the band and
+give 114 windows without entries. Even if these windows never overlap the
+dense part, at one window per cycle the pair takes 937 cycles, 0.89 voxels per
+cycle.
+
+A rate is the voxels of tiles sent back to back with vox_valid and map_ready
+held high, over the cycles from the edge that takes the first voxel beat to
+the edge that takes the last map beat. Each run builds its tiles as listed in
+the next table. In the table, b is the first bin of a tile and c its first
+column, both drawn at random for each tile, and the stripes tile takes the b
+and c of the alternating tile.
+
+.. table:: Tiles of the rate runs
+
+   ============  ==================  =====  ===================  ================================================
+   Case          Run                 Tiles  Bins                 Rows and columns
+   ============  ==================  =====  ===================  ================================================
+   Workload      workload            6      b to b + 4           rows 0 to 15 of every bin, each of 8 to 64
+                                                                 voxels (count drawn per row) at distinct random
+                                                                 columns from c to c + 134
+   Dense band    dense               2      b and b + 2          five bands of three rows in each bin, at rows
+                                                                 0 to 2, 4 to 6, 8 to 10, 12 to 14 and 16 to 18,
+                                                                 every row of 64 voxels at columns c to c + 63
+   Alternating   alternating         1      b to b + 5           rows 0 to 15 of every bin, of 8 voxels in bins
+                                                                 b, b + 2 and b + 4 and of 64 in bins b + 1,
+                                                                 b + 3 and b + 5, at distinct random columns
+                                                                 from c to c + 134
+   Stripes       alternating,        1      b to b + 5           as alternating, with rows of 64 voxels in bins
+                 RATE stripes                                    b + 1 and b + 4 and of 8 in the other four
+   Clustered     clustered           2      three pairs, b + 3p  in every bin a band of rows 0 to 2, each of 64
+                                            and b + 3p + 1 for   voxels at columns 100 to 163, and sparse voxels
+                                            p = 0 to 2           at every second column of row 1, the band's
+                                                                 middle row, 227 from column 1000 in the lower
+                                                                 bin of a pair and 226 from column 2000 in the
+                                                                 upper one
+   ============  ==================  =====  ===================  ================================================
 
 The rates measured by the testbench runs at a clock period of 0.943 ns, at
 seed 1 and for the workload also over seeds 1 to 16, are listed in the next
@@ -845,14 +890,18 @@ The stripes and the alternating bins stay below their bank bounds of 0.56 and
 0.75, and their lanes wait mostly for source words from the banks.
 
 The clustered tile falls short of its bound for the same reason as the dense
-band, at a larger scale. Each sparse row of 57 words lies below the target
-row of pointer (0, +1) in the next output row of its bin, and of pointer
-(+1, 0) or (-1, 0) in the output row after it in the neighbouring bin. These
-pointers pass the words one per cycle while every other lane waits for the
-window advance, and at depth 8 the nine queues hold at most 12 beats of the
-dense part. The rate stays below the target of 0.8 (design review, R11). A
-remedy would let a pointer start its target row without reading the rows
-below it, which the pointers do not support.
+band, at a larger scale. In each bin the sparse voxels fill 57 words of row 1
+after the band's 16, so they lie below row 2. At the start of output row 1,
+pointer (0, +1) passes them on its way to row 2, and so does pointer (+1, +1)
+or (-1, +1) of the neighbouring bin. Pointer (+1, 0) of the lower bin passes
+the upper bin's words at the start of output row 2. Pointer (-1, 0) of the
+upper bin passes the lower bin's words within its target row at its first
+sparse window, because their columns all lie below that window. These pointers
+pass the words one per cycle while every other lane waits for the window
+advance, and at depth 8 the nine queues hold at most 12 beats of the dense
+part. The rate stays below the target of 0.8 (design review, R11). A remedy
+would let a pointer reach its target row, or a column within it, without
+reading the words before it, which the pointers do not support.
 
 11 Targets held by the project's scripts
 ========================================
@@ -870,7 +919,9 @@ own scripts, as listed in the next table.
    Starting utilization    at most 58%
    SLVT share              at most 25% of the cells
    Scan                    eight chains, every flop but the synchronizers' on a chain, a
-                           shift simulation through each chain
+                           shift simulation through each chain, and scan flops on every
+                           macro input and output, missed with 0 of 768 macro outputs
+                           observed in test mode (section 9.4)
    Reset                   no control output unknown after reset in a four-state
                            simulation
    Pins and layers         stream pins south in the gather unit's order, all others west,

@@ -328,6 +328,7 @@ module kmb #(
 
   kmb_control_registers u_control (
     .aclk         (aclk),
+    .aresetn      (aresetn),
     .areset_n     (axi_reset_n),
     .clk          (clk),
     .reset_n      (core_reset_n),

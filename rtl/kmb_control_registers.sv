@@ -4,6 +4,7 @@
 
 module kmb_control_registers (
   input  logic        aclk,
+  input  logic        aresetn,
   input  logic        areset_n,
   input  logic        clk,
   input  logic        reset_n,
@@ -61,13 +62,18 @@ module kmb_control_registers (
   assign read_accept  = areset_n && axil_arvalid && !read_response;
 
   // The write readies come from a flop one cycle after both valids, so no
-  // path runs from an input pin to an output pin within the 1886 ps budget.
+  // path runs from an AXI4-Lite input pin to an output pin within the 1886 ps
+  // budget. A ready is low while the logic behind it is in reset. The two
+  // response valids are also low while the aresetn pin is low, from the pin
+  // itself, since the synchronized reset falls only at the second aclk edge
+  // (AMBA AXI protocol specification, section A3.1.2). The pin reaches only
+  // these two output gates, and no register.
   assign axil_awready = areset_n && write_ready;
   assign axil_wready  = areset_n && write_ready;
-  assign axil_bvalid  = areset_n && write_response;
+  assign axil_bvalid  = aresetn && areset_n && write_response;
   assign axil_bresp   = 2'b00;
   assign axil_arready = areset_n && !read_response;
-  assign axil_rvalid  = areset_n && read_response;
+  assign axil_rvalid  = aresetn && areset_n && read_response;
   assign axil_rresp   = 2'b00;
 
   always_ff @(posedge aclk) begin

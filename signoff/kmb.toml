@@ -50,7 +50,7 @@ reason = "AXI reset pin, asynchronous at the pin, sampled by the two-flop synchr
 scheme = "other"
 from   = ["rst_n", "aresetn"]
 modes  = ["shift", "capture"]
-reason = "test_mode bypasses both synchronizers, and the tester changes a reset pin only with the clocks stopped"
+reason = "test_mode bypasses both synchronizers, and the tester changes a reset pin only in shift, with both clocks running at 10 ns. This is safe because with scan_en high every flop takes its scan input and every clock gate is open, and the pin settles at least one shift period before the next capture pulse, which the 10 ns bound of shift and capture covers"
 
 # ------------------------------------------------------------------------------
 # Scan, added in the layout
@@ -129,4 +129,35 @@ min    = 0.8
 
 [[goal]]
 figure = "bench_clustered_voxels_per_cycle"
+min    = 0.8
+
+# Tiles at the edges of the envelope of the requirements: thin bins, dense
+# bands in neighbouring bins and clustered pairs (bench envelope)
+
+[[goal]]
+figure = "bench_thin_one_row_voxels_per_cycle"
+min    = 0.8
+
+[[goal]]
+figure = "bench_thin_two_rows_voxels_per_cycle"
+min    = 0.8
+
+[[goal]]
+figure = "bench_thin_spread_voxels_per_cycle"
+min    = 0.8
+
+[[goal]]
+figure = "bench_bands_voxels_per_cycle"
+min    = 0.8
+
+[[goal]]
+figure = "bench_interleaved_voxels_per_cycle"
+min    = 0.8
+
+[[goal]]
+figure = "bench_bands_apart_voxels_per_cycle"
+min    = 0.8
+
+[[goal]]
+figure = "bench_clustered_pairs_voxels_per_cycle"
 min    = 0.8

@@ -644,12 +644,17 @@ module kmb_tb;
   localparam int FIELDS_ZERO    = 1;
   localparam int FIELDS_MODEL   = 2;
 
+  // axil_bvalid and axil_rvalid in axi_outputs()
+  localparam logic [40:0] RESPONSE_VALIDS = 41'h10_0000_0001;
+
   function automatic logic [40:0] axi_outputs();
     return {axil_awready, axil_wready, axil_bresp, axil_bvalid, axil_arready,
             axil_rdata, axil_rresp, axil_rvalid};
   endfunction
 
-  // every AXI output comes from a register, so it holds from one aclk edge to the next
+  // Every AXI output comes from a register, so it holds from one aclk edge to
+  // the next. axil_bvalid and axil_rvalid are also gated by the aresetn pin
+  // and may fall between edges.
   initial begin
     wait (clocks_on);
     forever begin
@@ -735,7 +740,8 @@ module kmb_tb;
   endfunction
 
   function automatic void axi_sample();
-    bit aw_fire, w_fire, ar_fire, b_fire, r_fire, write_expected;
+    bit          aw_fire, w_fire, ar_fire, b_fire, r_fire, write_expected, b_waiting;
+    logic [40:0] held_bits;
 
     if (!aresetn) begin
       axi_low_run++;
@@ -759,7 +765,8 @@ module kmb_tb;
       fail("AXI handshake output unknown");
     if (axil_bresp !== 2'b00 || axil_rresp !== 2'b00)
       fail($sformatf("bresp=%b rresp=%b, not OKAY", axil_bresp, axil_rresp));
-    if (axi_out_held_valid && axi_outputs() !== axi_out_held)
+    held_bits = aresetn ? '1 : ~RESPONSE_VALIDS;
+    if (axi_out_held_valid && (axi_outputs() & held_bits) !== (axi_out_held & held_bits))
       fail($sformatf("AXI outputs changed within an aclk cycle: %h to %h", axi_out_held, axi_outputs()));
     if (axil_awready !== axil_wready)
       fail($sformatf("awready=%b and wready=%b differ", axil_awready, axil_wready));
@@ -770,7 +777,8 @@ module kmb_tb;
       fail($sformatf("write acceptance: awready=%b wready=%b, expected %b (previous cycle %s)",
                      axil_awready, axil_wready, write_expected,
                      write_could_start ? "could start a write" : "could not start a write"));
-    write_could_start = axil_awvalid && axil_wvalid && !axil_bvalid && !axil_awready && !axil_wready;
+    b_waiting         = axil_bvalid || (!aresetn && b_outstanding);
+    write_could_start = axil_awvalid && axil_wvalid && !b_waiting && !axil_awready && !axil_wready;
     axi_was_forced    = axi_forced_low;
 
     if (axi_forced_low) begin
@@ -780,6 +788,11 @@ module kmb_tb;
       return;
     end
 
+    // response valids low with the pin, before the domain enters reset
+    if (!aresetn && (axil_bvalid || axil_rvalid))
+      fail($sformatf("bvalid=%b rvalid=%b with aresetn low (low edge %0d)",
+                     axil_bvalid, axil_rvalid, axi_low_run));
+
     aw_fire = axil_awvalid && axil_awready;
     w_fire  = axil_wvalid && axil_wready;
     ar_fire = axil_arvalid && axil_arready;
@@ -788,12 +801,12 @@ module kmb_tb;
 
     // channel rules
     if (aw_fire != w_fire) fail("write address and data accepted separately");
-    if (axil_arready != !axil_rvalid)
+    if (axil_arready != !(axil_rvalid || (!aresetn && r_outstanding)))
       fail($sformatf("arready=%b with rvalid=%b", axil_arready, axil_rvalid));
     if (axil_bvalid && !b_outstanding) fail("bvalid without an accepted write");
     if (axil_rvalid && !r_outstanding) fail("rvalid without an accepted read");
-    if (b_outstanding && !axil_bvalid) fail("bvalid low in the cycle after the write or before bready");
-    if (r_outstanding && !axil_rvalid) fail("rvalid low in the cycle after the read or before rready");
+    if (aresetn && b_outstanding && !axil_bvalid) fail("bvalid low in the cycle after the write or before bready");
+    if (aresetn && r_outstanding && !axil_rvalid) fail("rvalid low in the cycle after the read or before rready");
     if (axil_rvalid && $isunknown(axil_rdata)) fail("rdata unknown while rvalid is high");
     if (r_waiting && axil_rdata !== r_wait_data) fail("rdata changed while rvalid waited");
 
@@ -2035,9 +2048,94 @@ module kmb_tb;
     end
   endtask
 
+  // A write and a read response wait behind low readies while aresetn falls
+  // offset_ps after an aclk rise. Both valids must be low from the first aclk
+  // edge that samples the pin low until it rises. The pin stays low for eight
+  // clk cycles and rises at the next clk falling edge, where the AXI monitor
+  // takes its value for the coming aclk edge.
+  task automatic reset_under_responses(int offset_ps);
+    int          writes, reads;
+    logic [31:0] value;
+    int          period_ps, hold_ps;
+    realtime     fall_time, first_edge, low_since;
+
+    // write and read accepted, responses held
+    b_mode = READY_LOW;
+    r_mode = READY_LOW;
+    value  = rnd() | 32'h1;
+    axi_drive_point();
+    axil_awaddr  = ADDR_SCRATCH;
+    axil_wdata   = value;
+    axil_wstrb   = 4'hF;
+    axil_awvalid = 1'b1;
+    axil_wvalid  = 1'b1;
+    writes = w_accept_count;
+    while (w_accept_count == writes) begin
+      axi_sample_point();
+      axi_drive_point();
+    end
+    axil_awvalid = 1'b0;
+    axil_wvalid  = 1'b0;
+    axil_araddr  = ADDR_ID;
+    axil_arvalid = 1'b1;
+    reads = r_accept_count;
+    while (r_accept_count == reads) begin
+      axi_sample_point();
+      axi_drive_point();
+    end
+    axil_arvalid = 1'b0;
+    repeat (2) axi_drive_point();
+    if (axil_bvalid !== 1'b1 || axil_rvalid !== 1'b1)
+      fail($sformatf("bvalid=%b rvalid=%b before the AXI reset, both responses should wait",
+                     axil_bvalid, axil_rvalid));
+
+    // pin low between two aclk edges
+    @(posedge aclk);
+    #(offset_ps * 1ps);
+    aresetn   = 1'b0;
+    fall_time = $realtime;
+    low_since = -1.0;
+    period_ps = high_ps + low_ps;
+    hold_ps   = 8 * period_ps + (high_ps - offset_ps % period_ps + period_ps) % period_ps;
+    fork
+      begin
+        #(hold_ps * 1ps);
+        aresetn = 1'b1;
+      end
+      begin
+        @(posedge aclk);
+        first_edge = $realtime;
+      end
+      while (!aresetn) begin
+        if (axil_bvalid === 1'b0 && axil_rvalid === 1'b0) begin
+          if (low_since < 0) low_since = $realtime;
+        end else begin
+          low_since = -1.0;
+        end
+        @(aresetn or axil_bvalid or axil_rvalid);
+      end
+    join
+    if (low_since < 0)
+      fail($sformatf("aresetn low %0d ps after an aclk rise: a response valid high until the pin rose",
+                     offset_ps));
+    else if (low_since > first_edge)
+      fail($sformatf("aresetn low %0d ps after an aclk rise: response valids low %0d ps after edge 1",
+                     offset_ps, $rtoi((low_since - first_edge) / 1ps)));
+    else
+      note($sformatf("aresetn low %0d ps after an aclk rise for %0d ps: response valids low %0d ps after the fall",
+                     offset_ps, hold_ps, $rtoi((low_since - fall_time) / 1ps)));
+
+    // both responses dropped, SCRATCH cleared
+    b_mode = READY_HIGH;
+    r_mode = READY_HIGH;
+    repeat (4) axi_drive_point();
+    expect_read(ADDR_SCRATCH, 32'h0, "SCRATCH after an AXI reset with responses waiting");
+  endtask
+
   task automatic run_resets();
     logic [31:0] records[$];
-    int waited, accept_edge, release_edge, accepted, reads, writes;
+    int waited, accept_edge, release_edge, accepted, reads, writes, period_ps;
+    int fall_points[5];
 
     // Core reset with voxel and map transfers in flight. Every count and
     // sticky bit is set when it comes, and the registers are polled throughout.
@@ -2269,6 +2367,11 @@ module kmb_tb;
     wait_quiet();
     poll_stop();
     check_counters("after the shortest AXI reset");
+
+    // responses waiting as aresetn falls, at points in both halves of the aclk cycle
+    period_ps   = high_ps + low_ps;
+    fall_points = '{step_ps, high_ps, period_ps + step_ps, period_ps + high_ps, 2 * period_ps - step_ps};
+    foreach (fall_points[i]) reset_under_responses(fall_points[i]);
   endtask
 
   // ----------------------------------------------------------------------------
@@ -2514,6 +2617,68 @@ module kmb_tb;
     report_density();
     $display("FIGURE clustered_voxels_per_cycle %0.4f", measured_rate());
     account_close("clustered");
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // envelope: thin bins, bands in neighbor bins and clustered pairs
+  // ----------------------------------------------------------------------------
+  // three rows of 64 aligned voxels
+  function automatic void band(ref logic [31:0] records[$], input int bin, int first_row, int first_col);
+    for (int r = 0; r < 3; r++) add_run(records, bin, first_row + r, first_col, 64);
+  endfunction
+
+  function automatic void envelope_tile(ref logic [31:0] records[$], input int shape);
+    records.delete();
+    case (shape)
+      // one row of 8 to 64 voxels per bin
+      0: for (int b = 0; b < 64; b++) add_row(records, b, 10, rnd_range(8, 64), 0, 150);
+
+      // two such rows per bin
+      1: for (int b = 0; b < 32; b++)
+           for (int r = 10; r < 12; r++) add_row(records, b, r, rnd_range(8, 64), 0, 150);
+
+      // eight voxels per bin, one in each 20-column stretch
+      2: for (int b = 0; b < 64; b++)
+           for (int stretch = 0; stretch < 8; stretch++) add_row(records, b, 10, 1, 20 * stretch, 20);
+
+      // one band per bin, rows apart between neighbor bins, then in every other bin
+      3, 5: for (int b = 0; b < 16; b++) band(records, shape == 3 ? b : 2 * b, b % 2 == 0 ? 10 : 50, 1000);
+
+      // five bands per bin, interleaved between bins 0 and 1
+      4: for (int b = 0; b < 2; b++)
+           for (int k = 0; k < 5; k++) band(records, b, 8 * k + 4 * b, 1000);
+
+      // Six pairs of bins with a band and a sparse row each. Odd pairs sit
+      // 16 rows higher, so that no voxel has a neighbor in another pair.
+      default: for (int pair = 0; pair < 6; pair++) begin
+        int lift = 16 * (pair % 2);
+        add_run(records, 2 * pair, lift, 0, 226, 2);
+        band(records, 2 * pair, lift + 4, 0);
+        add_run(records, 2 * pair + 1, lift + 2, 0, 227, 2);
+        band(records, 2 * pair + 1, lift + 4, 0);
+      end
+    endcase
+  endfunction
+
+  // Two tiles of each shape back to back. The rates are printed and left to
+  // the sign-off goals, so a low rate does not fail the run.
+  task automatic run_envelope();
+    string       names[7] = '{"thin_one_row", "thin_two_rows", "thin_spread", "bands",
+                              "interleaved", "bands_apart", "clustered_pairs"};
+    logic [31:0] records[$];
+    map_mode = READY_HIGH;
+    vox_prob = 100;
+    foreach (names[shape]) begin
+      measure_start();
+      for (int t = 0; t < 2; t++) begin
+        envelope_tile(records, shape);
+        queue_tile(records);
+      end
+      wait_quiet();
+      report_density();
+      $display("FIGURE %s_voxels_per_cycle %0.4f", names[shape], measured_rate());
+      account_close(names[shape]);
+    end
   endtask
 
   // ----------------------------------------------------------------------------
@@ -2867,6 +3032,7 @@ module kmb_tb;
       "errors":      run_errors();
       "alternating": run_alternating();
       "clustered":   run_clustered();
+      "envelope":    run_envelope();
       "registers":   run_registers();
       default: begin
         fail($sformatf("unknown run '%s'", test_name));

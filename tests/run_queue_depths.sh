@@ -32,7 +32,7 @@ for depth in 4 16; do
     continue
   fi
 
-  for run in bursts workload; do
+  for run in bursts workload resets envelope; do
     log=$obj/$run.log
     "$obj/Vkmb_tb" +test=$run +period_ns=$period_ns +seed=1 > "$log" 2>&1
     code=$?

@@ -39,11 +39,12 @@ the RTL with the final netlist, and no pin breaks a slew or clock-pin slew
 limit. Of the project's own scripts only the clock report fails (core_clk
 skew 78.8 ps at SS against 30 ps); scan shift through all eight chains, cell
 statistics, the floorplan check, the four-state reset simulation and the
-withdrawn-macro check pass. The earlier verdicts (SIGNOFF OPEN at 43954f1 on
-the frozen RTL, SIGNOFF FAIL at 5df88f1 on the fifth pass, SIGNOFF OPEN at
-8db654d and b541e34 with -69.9 and -45.4 ps on the sixth pass, and SIGNOFF
-FAIL on the seventh pass before the ECO fixes of 84d42e7) are kept in the
-run records.
+withdrawn-macro check pass. The scan target is missed, because no scan flop
+observes a macro output (0 of 768 macro outputs observed in test mode). The
+earlier verdicts (SIGNOFF OPEN at 43954f1 on the frozen RTL, SIGNOFF FAIL at
+5df88f1 on the fifth pass, SIGNOFF OPEN at 8db654d and b541e34 with -69.9
+and -45.4 ps on the sixth pass, and SIGNOFF FAIL on the seventh pass before
+the ECO fixes of 84d42e7) are kept in the run records.
 
 **RTL freeze** is declared at the RTL of commit 265a3e4. With the
 registers mapped before synthesis (third pass), the measured areas are
@@ -159,10 +160,13 @@ pass", section 8).
 | AXI clock at SS, routed | 1886 ps | WNS +228.4 ps (the ECO round's own timing on its extraction) | seventh pass, ECO round, 84d42e7 | met |
 | Hold, routed | 0 at SS and FF, every mode | met in every mode and corner (worst +0.8 ps at FF) | seventh pass, make signoff, 84d42e7 | met |
 | Workload rate | at least 0.8 voxels per cycle at every seed | 0.8341 at seed 1, minimum 0.8123 (seed 3), mean 0.8323 over seeds 1 to 16 | tests/cycle_account.sh, ab2aea9 | met |
-| Dense band rate (R2) | at least 0.8 | 0.8240 | bench dense, seventh pass, make signoff, 84d42e7 | met |
+| Dense band rate (R2) | at least 0.8 | 0.8240 on the bench's dense tile (bands in every other bin); bands in neighbouring bins are listed below | bench dense, seventh pass, make signoff, 84d42e7 | met on this tile |
 | Alternating 8/64 bins (R9) | at least 0.8 | 0.6848 (bound 0.75) | bench alternating, seventh pass, make signoff, 84d42e7 | open, characterized |
 | Three-bin 8/64/8 tile (S1) | at least 0.8 | 0.5103 (bound 0.56) | tests/cycle_account.sh, ab2aea9 | open, characterized |
 | Clustered entries (R11) | at least 0.8 | 0.6729 | bench clustered, seventh pass, make signoff, 84d42e7 | open |
+| Thin bins | at least 0.8 | 0.7107 (64 bins of one row of 8 to 64 voxels), 0.7920 (32 bins of two rows), 0.5541 (64 bins of 8 voxels 20 columns apart) | bench envelope, `signoff run --only bench` on the RTL of this revision | open |
+| Dense bands in neighbouring bins | at least 0.8 | 0.6747 (16 bins of one 3 x 64 band, rows apart), 0.5624 (two bins of five interleaved bands); 0.8460 with every other bin empty | bench envelope, `signoff run --only bench` on the RTL of this revision | open |
+| Clustered pairs as the plan describes them | at least 0.8 | 0.5130 (six pairs, sparse voxels in rows of their own) | bench envelope, `signoff run --only bench` on the RTL of this revision | open |
 | Bank read to comparator array | within 3 cycles of the address | 5 cycles for the output window of pointer (0, 0), 3 for the neighbor pointers | design review T4, ab2aea9 | open |
 | Placed instances | about 114,000 as corrected (plan, section 9.3), at most 131,000 | 120,482 standard cells after the ECO round | seventh pass, make signoff, 84d42e7 (cell statistics) | met |
 | Macros | twelve fakeram_256x64, no fakeram_256x128 | 12, none in either netlist | seventh pass, make signoff, 84d42e7 | met |
@@ -173,7 +177,7 @@ pass", section 8).
 | Routing | no router marker, signals on M1 to M7 | 0 markers; routing, DRC and LVS checks pass | seventh pass, make signoff, 84d42e7 | met |
 | Clock skew | 30 ps per clock and between the trees | core 78.8 ps (SS) and 62.0 ps (FF), AXI 2.6 ps, between 5.0 ps; core port registers within 18.2 ps (SS) | seventh pass, make signoff, 84d42e7 (clock report) | open |
 | Clock-pin slew | at most 60 ps at TT | within 60 ps on every clock pin (clocks check passes) | seventh pass, make signoff, 84d42e7 | met |
-| Scan | eight chains, every flop but the synchronizers | eight chains of 1,382 to 1,383 flops (11,062), one lockup latch, shift simulation passes | seventh pass, make signoff, 84d42e7 (scan shift simulation) | met |
+| Scan | Macros are bypassed in test, with scan flops on every macro input and output. Eight chains, every flop but the synchronizers | 0 of 768 macro outputs observed in test mode (plan, section 9.4); eight chains of 1,382 to 1,383 flops (11,062), one lockup latch, shift simulation passes | seventh pass, make signoff, 84d42e7 (scan shift simulation) | missed |
 | Slew | Liberty limits | no pin over (electrical check passes) | seventh pass, make signoff, 84d42e7 | met |
 | Power and static IR drop | IR at most 3% per rail | 88.8 mW; IR drop 1.41% (VDD) and 1.49% (VSS) | seventh pass, make signoff, 84d42e7 | met |
 | Bench, coverage, mutants | BENCH PASS, 90%, 26/30 and 14/20 | pass: lines 100%, branches 99.8%, mutants 29/30 and 20/20 | seventh pass, make signoff, 84d42e7 | met |
