@@ -39,7 +39,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 OPENROAD = FLOW_DIR=$(FLOW_DIR) ORFS_VARS=$(ORFS_VARS) \
 	openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
-.PHONY: ci signoff platform synth scan floorplan place ci-flow check-floorplan cell-stats mode-slack picture \
+.PHONY: ci signoff crossing-timing platform synth scan floorplan place ci-flow check-floorplan cell-stats mode-slack picture \
 	check-withdrawn test-withdrawn test-check-floorplan test-flow-checks test-cell-stats clean
 
 # ----------------------------------------------------------------------------
@@ -190,6 +190,16 @@ signoff: gds
 	scripts/check_no_withdrawn.sh $(FLOW_DIR)/1_synth.v $(FLOW_DIR)/6_final.v || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: a check failed, see above"; fi; \
 	exit $$status
+
+# Worst paths between the two clocks on the final database, one corner a
+# session, with the sign-off run's extractions (integration notes, section 3.1)
+crossing-timing:
+	status=0; for corner in SS FF; do \
+	  CROSSING_DB=$(FINAL_ODB) CROSSING_SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef CROSSING_CORNER=$$corner \
+	  CROSSING_PLATFORM=$(PLATFORM_DIR) openroad -no_init -no_splash -exit scripts/crossing_timing.tcl \
+	    > $(FLOW_DIR)/logs/crossing_$$corner.log 2>&1 || status=1; \
+	  grep '^crossing' $(FLOW_DIR)/logs/crossing_$$corner.log || status=1; \
+	done; exit $$status
 
 # ----------------------------------------------------------------------------
 # Layout picture for runs/

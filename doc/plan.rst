@@ -706,8 +706,10 @@ The RTL of 7c693dc, which removes the constant and repeated registers of
 design review T5, synthesizes to 107,261 cells (21,163 um2), and its sixth
 complete pass holds 122,483 placed standard cells after the ECO round with
 repeaters. The advance and last-column copies (section 3.3) add 77 flops,
-and that RTL synthesizes to 108,040 cells (21,239 um2). Its seventh complete
-pass holds 120,482 placed standard cells after the ECO round.
+and that RTL synthesizes to 108,040 cells (21,239 um2). The RTL of 380838d,
+with the two reset gates of the AXI response valids, synthesizes to 108,393
+cells (21,303 um2), and its eighth complete pass holds 121,646 placed
+standard cells after the ECO round.
 
 MATCH_QUEUE_DEPTH sets the entries of each match queue, from 4 to 16. The
 rule was to take the depth whose placed count comes nearest to the planned

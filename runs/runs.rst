@@ -98,6 +98,11 @@ from a snapshot of the RTL in a build folder of their own.
    seventh pass, ECO round         6a2ea56   routed       -34.6     +228.4    -0.73      +4.9      0         0      23,897     seventh_full_pass
    ECO, repeaters on 3 paths       private   routed                                            stopped   –                 seventh_full_pass
    seventh pass, ECO with fixes    84d42e7   routed       -26.9     +228.4    -0.48      +0.8      0         0      23,896     seventh_full_pass
+   eighth pass, placement          380838d   placement    +3.5      +215.3    0          +16.6               –      22,882     eighth_full_pass
+   eighth pass, clock tree         380838d   clock tree   -1.0      +187.8    -0.008     +8.8                –      23,910     eighth_full_pass
+   eighth pass, global route       380838d   global rte   -68.8     +212.8    -26.42     +4.1      0         –      24,021     eighth_full_pass
+   eighth pass, routed             380838d   routed       -109.9    +238.7    -33.19     -4.6      0         0      24,021     eighth_full_pass
+   eighth pass, ECO round          380838d   routed       -47.7     +238.7    -0.39      +1.5      0         0      24,027     eighth_full_pass
    ==============================  ========  ===========  ========  ========  =========  ========  ========  =====  =========  ====================
 
 2 Clock tree trial

@@ -46,7 +46,7 @@ foreach {launch capture} {core_clk axi_clk axi_clk core_clk} {
             continue
         }
         set path [lindex $paths 0]
-        set start [get_full_name [[$path start_path] pin]]
+        set start [get_full_name [[[$path path] start_path] pin]]
         set end [get_full_name [$path pin]]
         puts [format "crossing: %s to %s %s %s %.1f ps from %s to %s" $launch $capture $corner $check \
                 [sta::time_sta_ui [$path slack]] $start $end]

@@ -14,8 +14,8 @@ macros: four plane banks and a 256-beat output FIFO.
 
 ![Routed layout of kmb](runs/kmb_routed.png)
 
-The picture shows the final database of the seventh complete pass in the
-run table (commit 84d42e7; `make picture`),
+The picture shows the final database of the eighth complete pass in the
+run table (RTL of 380838d, flow of 84d42e7; `make picture`),
 coloured by unit:
 plane banks (dark) in
 the north band, FIFO pairs in the south east with the FIFO logic (green)
@@ -28,23 +28,26 @@ Synthesis flattens the design, so mostly registers keep a unit name. Grey cells 
 The block is **not signed off**. `make signoff` has run to GDS, then
 `signoff run signoff/kmb.toml` with every check in func, shift and capture
 at SS and FF (power and IR at TT), then the project's own scripts. The last
-verdict, on the seventh complete pass's final database (RTL of commit
-6a2ea56, flow of 84d42e7; run record "Seventh complete pass", section 8),
-is SIGNOFF OPEN: every check passes except core_clk setup (-26.9 ps at SS
-in func, 65 endpoints, TNS -0.48 ns; capture -23.1 ps on 62) and the
-clustered and alternating rates, which stand in `signoff/pending` with
+verdict, on the eighth complete pass's final database (RTL of commit
+380838d, flow of 84d42e7; run record "Eighth complete pass", section 5),
+is SIGNOFF OPEN: every check passes except core_clk setup (-47.7 ps at SS
+in func, 44 endpoints, TNS -0.39 ns; capture -47.7 ps on 40) and the rates
+of the clustered and alternating tiles and of six tile shapes at the edges
+of the required envelope (thin bins, dense bands in neighbouring bins and
+clustered pairs, 0.513 to 0.792), which stand in `signoff/pending` with
 their figures.
 Hold passes in every mode and corner, the rtl check pairs every register of
 the RTL with the final netlist, and no pin breaks a slew or clock-pin slew
 limit. Of the project's own scripts only the clock report fails (core_clk
-skew 78.8 ps at SS against 30 ps); scan shift through all eight chains, cell
+skew 67.4 ps at SS against 30 ps); scan shift through all eight chains, cell
 statistics, the floorplan check, the four-state reset simulation and the
 withdrawn-macro check pass. The scan target is missed, because no scan flop
 observes a macro output (0 of 768 macro outputs observed in test mode). The
 earlier verdicts (SIGNOFF OPEN at 43954f1 on the frozen RTL, SIGNOFF FAIL at
 5df88f1 on the fifth pass, SIGNOFF OPEN at 8db654d and b541e34 with -69.9
-and -45.4 ps on the sixth pass, and SIGNOFF FAIL on the seventh pass before
-the ECO fixes of 84d42e7) are kept in the run records.
+and -45.4 ps on the sixth pass, SIGNOFF FAIL on the seventh pass before
+the ECO fixes of 84d42e7, and SIGNOFF OPEN at 84d42e7 with -26.9 ps on the
+seventh pass) are kept in the run records.
 
 **RTL freeze** is declared at the RTL of commit 265a3e4. With the
 registers mapped before synthesis (third pass), the measured areas are
@@ -138,6 +141,16 @@ their flops. The ECO stage now buffers such a wire halfway and moves such a
 leaf's driver to the middle of its flops (84d42e7), and the round gives
 -26.9 ps with TNS -0.48 ns. The worst path now starts at a bank macro.
 
+The eighth complete pass (run record "Eighth complete pass") builds the RTL
+of 380838d, in which axil_bvalid and axil_rvalid are also gated by the
+aresetn pin, so that both are low while the pin is low (AMBA AXI protocol
+specification, section A3.1.2), with the flow of 84d42e7 from an empty
+build folder. It placed at +3.5 ps, ended the tree stage at -1.0 ps and
+routed at -109.9 ps with TNS -33.2 ns. The ECO round gave -47.7 ps with TNS
+-0.39 ns: its worst path loses 55 ps to a late launch leaf and 85 ps in a
+weak gate that drives a long single-load wire, which the ECO stage's
+repeater rule does not see.
+
 Each row pointer has a four-word row buffer, not the two words of the
 requirements' description, because with two words a pointer's four-cycle
 loop from a read to the release of its word delivers at most half a word per
@@ -149,40 +162,40 @@ measurement, with the run and commit that made it. "Third pass" is the
 third complete pass (placement at fb2295d, clock tree to routing at 32df3c0).
 Its routed database was repaired by the resizer's ECO round and signed off
 at 43954f1 (run record "Placement trials and the ECO round"). Rows that
-name 84d42e7 come from the seventh complete pass, routed, taken through the
-ECO round and run through `make signoff` (run record "Seventh complete
-pass", section 8).
+name the eighth pass come from its final database, routed, taken through
+the ECO round and run through `make signoff` (RTL of 380838d, flow of
+84d42e7; run record "Eighth complete pass", section 5).
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Core clock at SS, placed | 943 ps, WNS no worse than -47 ps at placement | WNS -1.6 ps on one endpoint (the closure's own aim of 0 ps is not met) | seventh pass placement, 6a2ea56 | met |
-| Core clock at SS, routed | WNS 0 in func and capture | -26.9 ps on 65 endpoints in func, TNS -0.48 ns; capture -23.1 ps on 62; shift passes; TT +150.2 ps, FF +231.3 ps | seventh pass, make signoff, 84d42e7 | open |
-| AXI clock at SS, routed | 1886 ps | WNS +228.4 ps (the ECO round's own timing on its extraction) | seventh pass, ECO round, 84d42e7 | met |
-| Hold, routed | 0 at SS and FF, every mode | met in every mode and corner (worst +0.8 ps at FF) | seventh pass, make signoff, 84d42e7 | met |
+| Core clock at SS, placed | 943 ps, WNS no worse than -47 ps at placement | WNS +3.5 ps | eighth pass placement, 380838d | met |
+| Core clock at SS, routed | WNS 0 in func and capture | -47.7 ps on 44 endpoints in func, TNS -0.39 ns; capture -47.7 ps on 40; shift passes; TT +136.7 ps, FF +228.1 ps | eighth pass, make signoff | open |
+| AXI clock at SS, routed | 1886 ps | WNS +238.7 ps (the ECO round's own timing on its extraction) | eighth pass, ECO round | met |
+| Hold, routed | 0 at SS and FF, every mode | met in every mode and corner (worst +1.5 ps at FF) | eighth pass, make signoff | met |
 | Workload rate | at least 0.8 voxels per cycle at every seed | 0.8341 at seed 1, minimum 0.8123 (seed 3), mean 0.8323 over seeds 1 to 16 | tests/cycle_account.sh, ab2aea9 | met |
-| Dense band rate (R2) | at least 0.8 | 0.8240 on the bench's dense tile (bands in every other bin); bands in neighbouring bins are listed below | bench dense, seventh pass, make signoff, 84d42e7 | met on this tile |
-| Alternating 8/64 bins (R9) | at least 0.8 | 0.6848 (bound 0.75) | bench alternating, seventh pass, make signoff, 84d42e7 | open, characterized |
+| Dense band rate (R2) | at least 0.8 | 0.8240 on the bench's dense tile (bands in every other bin); bands in neighbouring bins are listed below | bench dense, eighth pass, make signoff | met on this tile |
+| Alternating 8/64 bins (R9) | at least 0.8 | 0.6848 (bound 0.75) | bench alternating, eighth pass, make signoff | open, characterized |
 | Three-bin 8/64/8 tile (S1) | at least 0.8 | 0.5103 (bound 0.56) | tests/cycle_account.sh, ab2aea9 | open, characterized |
-| Clustered entries (R11) | at least 0.8 | 0.6729 | bench clustered, seventh pass, make signoff, 84d42e7 | open |
-| Thin bins | at least 0.8 | 0.7107 (64 bins of one row of 8 to 64 voxels), 0.7920 (32 bins of two rows), 0.5541 (64 bins of 8 voxels 20 columns apart) | bench envelope, `signoff run --only bench` on the RTL of this revision | open |
-| Dense bands in neighbouring bins | at least 0.8 | 0.6747 (16 bins of one 3 x 64 band, rows apart), 0.5624 (two bins of five interleaved bands); 0.8460 with every other bin empty | bench envelope, `signoff run --only bench` on the RTL of this revision | open |
-| Clustered pairs as the plan describes them | at least 0.8 | 0.5130 (six pairs, sparse voxels in rows of their own) | bench envelope, `signoff run --only bench` on the RTL of this revision | open |
+| Clustered entries (R11) | at least 0.8 | 0.6729 (sparse voxels on the band's middle row, far from the band) | bench clustered, eighth pass, make signoff | open |
+| Thin bins | at least 0.8 | 0.7107 (64 bins of one row of 8 to 64 voxels), 0.7920 (32 bins of two rows), 0.5541 (64 bins of 8 voxels 20 columns apart) | bench envelope, eighth pass, make signoff | open |
+| Dense bands in neighbouring bins | at least 0.8 | 0.6747 (16 bins of one 3 x 64 band, rows apart), 0.5624 (two bins of five interleaved bands); 0.8460 with every other bin empty | bench envelope, eighth pass, make signoff | open |
+| Clustered pairs as the plan describes them | at least 0.8 | 0.5130 (six pairs, sparse voxels in rows of their own) | bench envelope, eighth pass, make signoff | open |
 | Bank read to comparator array | within 3 cycles of the address | 5 cycles for the output window of pointer (0, 0), 3 for the neighbor pointers | design review T4, ab2aea9 | open |
-| Placed instances | about 114,000 as corrected (plan, section 9.3), at most 131,000 | 120,482 standard cells after the ECO round | seventh pass, make signoff, 84d42e7 (cell statistics) | met |
-| Macros | twelve fakeram_256x64, no fakeram_256x128 | 12, none in either netlist | seventh pass, make signoff, 84d42e7 | met |
+| Placed instances | about 114,000 as corrected (plan, section 9.3), at most 131,000 | 121,646 standard cells after the ECO round | eighth pass, make signoff (cell statistics) | met |
+| Macros | twelve fakeram_256x64, no fakeram_256x128 | 12, none in either netlist | eighth pass, make signoff | met |
 | Starting utilization | 54% | 54.0% | third pass, fb2295d | met |
 | Outline | fixed at RTL freeze: die 283.338 x 142.830 um, long edge south | die 283.338 x 142.830 um | fourth pass floorplan, 1dc8957 | met |
-| SLVT share | at most 25% | 17.3% | seventh pass, make signoff, 84d42e7 (cell statistics) | met |
+| SLVT share | at most 25% | 16.9% | eighth pass, make signoff (cell statistics) | met |
 | Pins | streams south in gather order, the rest west | as specified | third pass, fb2295d | met |
-| Routing | no router marker, signals on M1 to M7 | 0 markers; routing, DRC and LVS checks pass | seventh pass, make signoff, 84d42e7 | met |
-| Clock skew | 30 ps per clock and between the trees | core 78.8 ps (SS) and 62.0 ps (FF), AXI 2.6 ps, between 5.0 ps; core port registers within 18.2 ps (SS) | seventh pass, make signoff, 84d42e7 (clock report) | open |
-| Clock-pin slew | at most 60 ps at TT | within 60 ps on every clock pin (clocks check passes) | seventh pass, make signoff, 84d42e7 | met |
-| Scan | Macros are bypassed in test, with scan flops on every macro input and output. Eight chains, every flop but the synchronizers | 0 of 768 macro outputs observed in test mode (plan, section 9.4); eight chains of 1,382 to 1,383 flops (11,062), one lockup latch, shift simulation passes | seventh pass, make signoff, 84d42e7 (scan shift simulation) | missed |
-| Slew | Liberty limits | no pin over (electrical check passes) | seventh pass, make signoff, 84d42e7 | met |
-| Power and static IR drop | IR at most 3% per rail | 88.8 mW; IR drop 1.41% (VDD) and 1.49% (VSS) | seventh pass, make signoff, 84d42e7 | met |
-| Bench, coverage, mutants | BENCH PASS, 90%, 26/30 and 14/20 | pass: lines 100%, branches 99.8%, mutants 29/30 and 20/20 | seventh pass, make signoff, 84d42e7 | met |
-| Gate-level bench | BENCH PASS on both netlists | pass (gatesim check) | seventh pass, make signoff, 84d42e7 | met |
-| Netlist against RTL | rtl check | pass: every register of the RTL paired (design review T5, fixed in 7c693dc); equiv check passes | seventh pass, make signoff, 84d42e7 | met |
+| Routing | no router marker, signals on M1 to M7 | 0 markers; routing, DRC and LVS checks pass | eighth pass, make signoff | met |
+| Clock skew | 30 ps per clock and between the trees | core 67.4 ps (SS) and 46.5 ps (FF), AXI 2.2 ps, between 16.4 ps; core port registers within 19.4 ps (SS) | eighth pass, make signoff (clock report) | open |
+| Clock-pin slew | at most 60 ps at TT | within 60 ps on every clock pin (clocks check passes) | eighth pass, make signoff | met |
+| Scan | Macros are bypassed in test, with scan flops on every macro input and output. Eight chains, every flop but the synchronizers | 0 of 768 macro outputs observed in test mode (plan, section 9.4); eight chains of 1,382 to 1,383 flops (11,062), one lockup latch, shift simulation passes | eighth pass, make signoff (scan shift simulation) | missed |
+| Slew | Liberty limits | no pin over (electrical check passes) | eighth pass, make signoff | met |
+| Power and static IR drop | IR at most 3% per rail | 90.1 mW; IR drop 1.42% (VDD) and 1.28% (VSS) | eighth pass, make signoff | met |
+| Bench, coverage, mutants | BENCH PASS, 90%, 26/30 and 14/20 | pass: lines 100%, branches 99.8%, mutants 29/30 and 20/20 | eighth pass, make signoff | met |
+| Gate-level bench | BENCH PASS on both netlists | pass (gatesim check) | eighth pass, make signoff | met |
+| Netlist against RTL | rtl check | pass: every register of the RTL paired (design review T5, fixed in 7c693dc); equiv check passes | eighth pass, make signoff | met |
 
 ## Layout of the repository
 
@@ -221,11 +234,14 @@ matches nothing, an illegal macro or an unconnected supply), `signoff run
 --early` on the placed database, and the floorplan, flow and cell-statistics
 checks with their failing cases. Other targets: `make synth`, `make place`,
 `make picture`, the backend stages `stitch`, `cts`, `route`, `final`, `gds`
-and `eco`, the own checks `scan-sim` and `clock-report`, and `make signoff`,
+and `eco`, the own checks `scan-sim` and `clock-report`, `crossing-timing` (the worst
+paths between the two clocks on the final database, for the integration
+notes), and `make signoff`,
 which builds to GDS, runs `signoff run signoff/kmb.toml` with every check,
 then the scan shift simulation, clock report, cell statistics, floorplan
 check, four-state reset simulation and withdrawn-macro check. From
-synthesis to its end the sixth pass took about four hours on eight threads.
+synthesis to its end the eighth pass took about three hours and a half on
+eight threads.
 It runs outside CI, and writes the sign-off
 figures to `runs/signoff.csv` (`signoff run --record`). Routing layers, DRC
 and LVS are judged by the signoff command, so the project has no script of
@@ -257,10 +273,9 @@ and `VIEWS_TOLERANCE_PS` (1) the tolerance of the timing comparison.
 `build/views/logs/`.
 
 The figures below come from `make views` on the final database of the
-seventh pass (sign-off run of 84d42e7, SIGNOFF OPEN) on four threads in
-about 10 minutes; every check of the views passed. The same run on the
-sixth pass's database (b541e34) had passed too. No release is built from
-either, since neither database is signed off.
+eighth pass (RTL of 380838d, flow of 84d42e7, SIGNOFF OPEN) on two threads
+in about 10 minutes; every check of the views passed. No release is built
+from it, since the database is not signed off.
 
 ### Views
 
@@ -268,12 +283,12 @@ The views are listed in the next table.
 
 | File | Contents | Size |
 |---|---|---|
-| `kmb.gds` | The signed-off GDS with fill, a copy of `6_final.gds` | 179 MB |
+| `kmb.gds` | The final GDS with fill, a copy of `6_final.gds` | 180 MB |
 | `kmb.lef` | Abstract with the outline (283.338 x 142.83 um), the 521 signal pins, VDD and VSS, and obstructions on M1 to M9 | 99 kB |
 | `kmb_func_ss.lib`, `kmb_func_tt.lib`, `kmb_func_ff.lib` | Timing model of the func mode at each corner | 0.43 MB each |
-| `kmb.v` | Netlist for simulation and timing, 120,494 cells, without fill, decap and tap cells | 14.6 MB |
-| `kmb_lvs.v` | Netlist of all 264,806 cells with their VDD and VSS pins, for LVS at the top | 27.9 MB |
-| `kmb_ss.spef`, `kmb_tt.spef`, `kmb_ff.spef` | Parasitics of the sign-off run at each corner | 235 MB each |
+| `kmb.v` | Netlist for simulation and timing, 121,658 cells, without fill, decap and tap cells | 14.7 MB |
+| `kmb_lvs.v` | Netlist of all 265,128 cells with their VDD and VSS pins, for LVS at the top | 28.0 MB |
+| `kmb_ss.spef`, `kmb_tt.spef`, `kmb_ff.spef` | Parasitics of the sign-off run at each corner | 236 MB each |
 | `kmb_func.sdc`, `kmb_shift.sdc`, `kmb_capture.sdc` | Constraints of each mode for the level above | 4 kB each |
 
 The kit has no layout of fakeram_256x64, so the twelve macros appear in the
@@ -304,9 +319,9 @@ Liberty header states and the next table lists (without derates).
 
 | Corner | core_clk | axi_clk |
 |---|---|---|
-| SS | 329.1 ps | 349.7 ps |
-| TT | 249.4 ps | 258.6 ps |
-| FF | 204.2 ps | 204.4 ps |
+| SS | 340.4 ps | 374.0 ps |
+| TT | 258.1 ps | 276.5 ps |
+| FF | 211.3 ps | 218.6 ps |
 
 The sign-off run extracts SS with maximum RC, FF with minimum RC and TT.
 ASAP7 has one RC set, so the three SPEF files hold the same extraction and
@@ -332,7 +347,7 @@ and the bad copies are listed in the next table.
 | `check_inputs.py` | inputs | Every input exists, and `6_final.odb` and `6_final.gds` match the sign-off record | another GDS |
 | `check_pins.py` | LEF, Liberty, both netlists | Pins equal the RTL ports (from Yosys) bit for bit with their directions. In the LEF, the stream pins are south on M5 in the gather unit's order and the rest west on M4, each on a routing track; VDD and VSS are on M9 only; M1 to M9 are obstructed, with no pin under an obstruction and nothing open farther than 1 um from a pin. VDD and VSS are supply pins in the Liberty and ports of `kmb_lvs.v` only | vox_data[5] on M4, LEF open on M8, map_data[7] renamed in the Liberty, scan_en an output in `kmb.v` |
 | `check_netlist.py` | both netlists | `kmb.v` holds every logic cell of the DEF and no fill, decap or tap cell. `kmb_lvs.v` holds every cell of the DEF, each with VDD and VSS on the supply nets | a filler in `kmb.v` |
-| `check_spef.py` | SPEF | Every net of `kmb.v` with two or more pins has a parasitic entry (236 nets with one pin, unread inputs and macro outputs, have none) | first net removed |
+| `check_spef.py` | SPEF | Every net of `kmb.v` with two or more pins has a parasitic entry (316 nets with one pin, unread inputs and macro outputs, have none) | first net removed |
 | `check_gds.py` | GDS | One top cell kmb with the LEF's outline, twelve macro instances, and a label of each LEF pin on one of its shapes | vox_ready label renamed |
 | `check_sdc.tcl` | SDC | Read on `kmb.v` without a warning, clocks on their ports at the mode's periods, test_mode and scan_en held as in the plan, section 7, a budget on every port, and no driver, load, derate or propagation | scan_en left free in func |
 | `check_timing.py` | Liberty | At the same corner and under the same SDC, the worst slack from 12 inputs (setup and hold) and to 12 outputs (late arrival) agrees within 1 ps between the model and the final database with its SPEF | vox_valid setup 40 ps later |
@@ -350,15 +365,11 @@ these checks repeats a check of the sign-off command.
   and 10% on the macro).
 * The clock-to-output tables hold the late arrival only, so the model shows
   more hold slack at the outputs than the block has. On the compared outputs
-  the excess reaches 208.5 ps at SS, 138.9 ps at TT and 98.1 ps at FF on the
-  views of the seventh pass (177.3, 141.6 and 122.2 ps on those of 43954f1,
-  whose outputs the split below describes). It is
-  73 to 177 ps on vox_ready, map_valid, axil_awready, axil_wready and
-  axil_bvalid, whose late arrival comes from the reset synchronizer and the
-  early one from the handshake register (seen on vox_ready, map_valid and
-  axil_bvalid), 12 to 43 ps on axil_arready and axil_rvalid, and 7 to 24 ps
-  on the data outputs. Hold at the outputs must be checked on the netlist
-  and SPEF views.
+  the excess reaches 168.0 ps at SS, 118.9 ps at TT and 90.6 ps at FF on the
+  views of the eighth pass. It is 49 to 168 ps on vox_ready, map_valid,
+  axil_awready, axil_wready and axil_arready, 21 to 88 ps on axil_bvalid and
+  axil_rvalid, and 7 to 24 ps on the data and scan outputs. Hold at the
+  outputs must be checked on the netlist and SPEF views.
 * rst_n and aresetn are bounded inside the block without clock latency. The
   model's arcs subtract the clock insertion delay, so the reset bound of the
   SDC view applied to the model is optimistic by 321.1 ps on rst_n and
