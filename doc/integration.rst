@@ -26,12 +26,14 @@ A gather unit that holds map_ready low until its voxels are accepted will
 deadlock the link pair.
 
 The figures in these notes come from two runs on one database, the final
-database of the third complete pass after the resizer's ECO round (run record
-"Placement trials and the ECO round"). The sign-off run is ``make signoff`` at
-commit 43954f1, with the sign-off command, the clock report, the scan shift
-simulation and the cell statistics. The crossing timing run is a static timing
-run of the same database with the sign-off run's extractions, in func at SS
-and FF, which reports the worst paths between the two clocks. Figures that
+database of the eighth complete pass, built from synthesis. The sign-off run
+is ``make signoff`` on the eighth complete pass's final database (RTL of
+380838d, flow of 84d42e7), run record "Eighth complete pass", with the
+sign-off command, the scan shift simulation, the clock report and the cell
+statistics. The crossing timing run is ``make crossing-timing``, a static
+timing run of the same database with the sign-off run's extractions, in func
+at SS and FF with one corner per session, which reports the worst paths
+between the two clocks. A figure from any other source names it. Figures that
 rest on the typical-only fakeram_256x64 view are marked as estimates.
 
 2 Pins
@@ -106,7 +108,7 @@ offset, declare no clock group and time every path between the clocks in one
 core period.
 
 The level above must hold each rising edge of aclk at the pins no more than
-15 ps ahead of and no more than 27 ps behind the coincident rising edge of
+27.3 ps ahead of and no more than 8.8 ps behind the coincident rising edge of
 clk. The limits are the smallest hold slacks between the two clocks in the
 crossing timing run, both at FF, as the next table shows. An offset beyond
 them breaks hold inside the block, where the block's own timing cannot see
@@ -117,10 +119,10 @@ it.
    ===================  ======  ========  ========  =================================================
    Path                 Corner  Setup     Hold      Worst hold path
    ===================  ======  ========  ========  =================================================
-   core_clk to axi_clk  SS      223.4 ps  40.8 ps   u_control.sticky[2] to u_control.axil_rdata[2]
-   core_clk to axi_clk  FF      294.3 ps  27.5 ps   u_control.sticky[1] to u_control.axil_rdata[1]
-   axi_clk to core_clk  SS      377.4 ps  75.2 ps   u_control.clear_request to clear_request_delayed
-   axi_clk to core_clk  FF      551.6 ps  15.1 ps   u_control.clear_request to clear_request_delayed
+   core_clk to axi_clk  SS      238.7 ps  27.7 ps   u_control.sticky[2] to u_control.axil_rdata[2]
+   core_clk to axi_clk  FF      315.1 ps  8.8 ps    u_control.sticky[2] to u_control.axil_rdata[2]
+   axi_clk to core_clk  SS      421.1 ps  83.4 ps   u_control.clear_request to clear_request_delayed
+   axi_clk to core_clk  FF      532.0 ps  27.3 ps   u_control.clear_request to clear_request_delayed
    ===================  ======  ========  ========  =================================================
 
 An aclk edge that arrives late takes its offset from the hold slack from
@@ -133,7 +135,7 @@ and the SDC's hold uncertainty of 8 ps.
 
 Each clock drives its own tree from its pin on the west edge. The insertion
 delays of the sign-off run's clock report are listed in the next table. The
-mean arrival at TT is 283.3 ps on core_clk and 288.3 ps on axi_clk (sign-off
+mean arrival at TT is 277.8 ps on core_clk and 286.2 ps on axi_clk (sign-off
 run).
 
 .. table:: Clock insertion delay (sign-off run, clock report)
@@ -141,16 +143,16 @@ run).
    ========  ======  ======  ========  =========  ========  =========
    Clock     Corner  Sinks   Min (ps)  Mean (ps)  Max (ps)  Skew (ps)
    ========  ======  ======  ========  =========  ========  =========
-   core_clk  SS      11,211  357.9     376.7      420.1     62.2
-   core_clk  FF      11,211  217.0     231.5      264.8     47.7
-   axi_clk   SS      70      389.8     391.0      392.2     2.5
-   axi_clk   FF      70      225.8     227.1      228.3     2.5
+   core_clk  SS      10,996  343.1     372.0      410.5     67.4
+   core_clk  FF      10,996  204.3     224.8      250.8     46.5
+   axi_clk   SS      70      387.1     388.3      389.3     2.2
+   axi_clk   FF      70      224.2     225.4      226.3     2.0
    ========  ======  ======  ========  =========  ========  =========
 
-The twelve SRAM clock pins lie between 1.7 ps before and 12.7 ps after the
-mean of core_clk at SS. The 503 port registers on core_clk lie within 15.2 ps
-of its mean, and the 70 registers on axi_clk within 1.4 ps. The core_clk skew
-misses its target of 30 ps (section 10).
+The twelve SRAM clock pins lie between 7.9 ps before and 26.5 ps after the
+mean of core_clk at SS. At SS the 503 port registers on core_clk lie within
+19.4 ps of its mean, and the 70 registers on axi_clk within 1.2 ps. The
+core_clk skew misses its target of 30 ps (section 10).
 
 Both clocks must run while a reset is asserted, because the resets are sampled
 by the clocks.
@@ -236,12 +238,10 @@ output budget of 900 ps. In shift and capture both reset pins are bounded to
 the shift period of 10 ns. Their hold checks are removed, because no clock of
 the block launches them.
 
-The sign-off run misses two port budgets by a few picoseconds. map_ready
-misses setup by 3.8 ps at SS, into the enable of the TILE_COUNT clock gate.
-vox_data misses hold by up to 3.5 ps at FF on seven inputs (vox_data[21], [24]
-to [26], [34], [37] and [55]) into the writer's fifo_key registers. Until the
-block closes them, the gather unit must deliver vox_data at least 3.5 ps after
-its clock edge at FF, and map_ready 3.8 ps inside its budget at SS.
+The sign-off run meets every port budget in every mode and corner. The
+smallest margins are 10.2 ps of setup on map_ready at SS, into the enable of
+a prefetch clock gate of the output FIFO, and 4.0 ps of hold on scan_in[4] at
+FF. On the voxel link the least hold margin is 12.9 ps, on vox_data[42] at FF.
 
 6 AXI4-Lite
 ===========
@@ -303,25 +303,25 @@ delivers the inverse of the bit that was shifted in.
    =====  ======  ==========================================  ========
    Chain  Flops   Clocks, from scan_in to scan_out            scan_out
    =====  ======  ==========================================  ========
-   0      1,409   core_clk                                    inverted
-   1      1,409   core_clk                                    inverted
-   2      1,409   core_clk                                    inverted
-   3      1,410   core_clk                                    true
-   4      1,410   core_clk                                    true
-   5      1,410   core_clk                                    true
-   6      1,410   1,342 flops on core_clk, lockup latch       true
+   0      1,382   core_clk                                    true
+   1      1,383   core_clk                                    inverted
+   2      1,382   core_clk                                    true
+   3      1,383   core_clk                                    inverted
+   4      1,383   core_clk                                    inverted
+   5      1,383   core_clk                                    inverted
+   6      1,383   1,315 flops on core_clk, lockup latch       inverted
                   scan_lockup_6_0, 68 flops on axi_clk
-   7      1,410   core_clk                                    true
+   7      1,383   core_clk                                    inverted
    =====  ======  ==========================================  ========
 
-The 11,277 scan flops are stitched in the layout by the order of placement,
+The 11,062 scan flops are stitched in the layout by the order of placement,
 so the order changes with every layout. The stitching stage writes the order
 of each chain, from scan_in to scan_out, as scan_chains.txt beside the final
 database, and pattern generation must read it with the final netlist. The
 lockup latch is clocked by core_clk and is transparent while clk is low, so
 the bit that crosses to the AXI tree is held for half a shift period. The
 shift simulation of the sign-off run passed through all eight chains at
-10 ns.
+10 ns, with 11,154 scan_out samples checked and no mismatch.
 
 7.3 Protocol
 ------------
@@ -329,7 +329,7 @@ shift simulation of the sign-off run passed through all eight chains at
 A test runs as follows:
 
 * set test_mode to 1 and scan_en to 1, with both clocks at the shift period;
-* shift for at least 1,410 cycles;
+* shift for at least 1,383 cycles;
 * set scan_en to 0, give the capture pulses at the functional periods, and set
   scan_en to 1 again before the next shift;
 * change rst_n or aresetn only while scan_en is high, at least one shift
@@ -337,7 +337,7 @@ A test runs as follows:
 
 The scan ports are timed with 3.0 ns outside the block in shift, and with
 300 ps in func and capture. Capture at the functional periods misses setup by
-44.1 ps at SS in the sign-off run (section 10), so at-speed capture at SS is
+47.7 ps at SS in the sign-off run (section 10), so at-speed capture at SS is
 not yet covered.
 
 8 Power
@@ -347,8 +347,8 @@ The supply pins are the block's M9 straps, 13 for VDD and 13 for VSS. Each
 strap is 1.6 um wide and runs north to south from y = 1.071 um to
 y = 141.759 um. The VSS straps are centred at x = 3.08 um + k x 21.6 um and
 the VDD straps at x = 6.28 um + k x 21.6 um, for k = 0 to 12. The level above
-connects its grid to these straps. The block's grid is listed in the next
-table, as set in the flow settings and floorplan stage of commit 43954f1.
+connects its grid to these straps. The block's grid, as read from the final
+database, is listed in the next table.
 
 .. table:: Power grid
 
@@ -364,73 +364,105 @@ table, as set in the flow settings and floorplan stage of commit 43954f1.
    M9      mesh and supply pins          1.6         21.6
    ======  ============================  ==========  ==========
 
-The sign-off run measured 88.0 mW on the workload test in func at TT (0.7 V),
-of which 53.8 mW are in the twelve macros and 11.2 mW in the clock network.
-Its static IR drop, with the straps held at the supply, is 9.86 mV (1.41%) on
-VDD and 9.60 mV (1.37%) on VSS, both worst in the south east of the core near
-x = 272 um, y = 121 um. Both figures are estimates, because the macro power
+The sign-off run measured 90.1 mW on the workload test in func at TT (0.7 V),
+of which 53.8 mW are in the twelve macros and 12.7 mW in the clock network.
+Its static IR drop, with the straps held at the supply, is 9.96 mV (1.42%) on
+VDD and 8.98 mV (1.28%) on VSS, both worst in the east of the core near
+x = 273 um, y = 106 um. Both figures are estimates, because the macro power
 rests on the typical-only macro view and on the 1.5 mW that sign-off assumes
 for each active macro.
 
 The static drop limit is 3% per rail, counted from the supply to any cell,
 and the drop of the level above down to the straps adds to the block's own.
-The level above may therefore use 1.59% on VDD and 1.63% on VSS, 11.1 mV and
-11.4 mV at 0.7 V (estimates, sign-off run).
+The level above may therefore use what 3% leaves after the block's own drop,
+1.58% on VDD and 1.72% on VSS, or 11.0 mV and 12.0 mV at 0.7 V (estimates,
+sign-off run).
 
 9 Throughput
 ============
 
-The rates measured by the sign-off run's bench are listed in the next table
-with the bound that the plan, section 10, derives for each tile shape. The
-target is at least 0.8 output voxels per core cycle.
+The rates measured by the sign-off run's bench at seed 1, with
+MATCH_QUEUE_DEPTH 8, are listed in the next table with the bound that the
+plan, section 10, derives for each tile shape. The target is at least 0.8
+output voxels per core cycle.
 
-.. table:: Throughput (sign-off run, bench at seed 1)
+.. table:: Throughput (sign-off run, bench at seed 1, depth 8)
 
-   ============  ====================================  ========================  ========  ==============
-   Case          Tile                                  Bound (voxels per cycle)  Measured  State
-   ============  ====================================  ========================  ========  ==============
-   Workload      rows of 8 to 64 voxels, about six     1.0 at the map link       0.800     met, no margin
-                 entries per voxel
-   Dense band    three rows of 64 aligned voxels in    1.33 at the banks,        0.571     open
-                 one bin                               1.0 at the link
-   Alternating   bins of 16 rows of 8 and 16 rows of   0.75 at the banks         0.634     characterized
-                 64 voxels
-   Stripes       three-bin groups with rows of 8, 64   0.56 at the banks         0.485     open
-                 and 8 voxels
-   Clustered     46% of the voxels with about 12.9     0.66 with the sparse      0.653     open
-                 entries, the rest with none           part at 1.0
-   ============  ====================================  ========================  ========  ==============
+   ===============  ========================================  ========================  ========  =============
+   Case             Tile                                      Bound (voxels per cycle)  Measured  State
+   ===============  ========================================  ========================  ========  =============
+   Workload         rows of 8 to 64 voxels, about six         1.0 at the map link       0.834     met
+                    entries per voxel
+   Dense band       bands of three rows of 64 aligned         1.33 at the banks,        0.824     met
+                    voxels, in every other bin                1.0 at the link
+   Alternating      bins of 16 rows of 8 and 16 rows of 64    0.75 at the banks         0.685     characterized
+                    voxels
+   Stripes          three-bin groups with rows of 8, 64 and   0.56 at the banks         0.510     open
+                    8 voxels
+   Clustered        46% of the voxels with about 12.9         0.89 with one sparse      0.673     open
+                    entries, the rest with none               window per cycle
+   Thin, one row    64 bins of one row of 8 to 64 voxels      none derived              0.711     open
+   Thin, two rows   32 bins of two such rows                  none derived              0.792     open
+   Thin, spread     64 bins of one row of 8 voxels, 20        none derived              0.554     open
+                    columns apart
+   Bands            16 neighbouring bins with one band of     none derived              0.675     open
+                    three rows of 64 voxels each, the rows
+                    of even and odd bins apart
+   Interleaved      two neighbouring bins with five bands     none derived              0.562     open
+                    each, those of one bin between those of
+                    the other
+   Bands apart      one band in each of 16 bins, with every   none derived              0.846     met
+                    other bin empty
+   Clustered pairs  six pairs of neighbouring bins, each      none derived              0.513     open
+                    bin with one band and 226 or 227 sparse
+                    voxels in a row of their own
+   ===============  ========================================  ========================  ========  =============
 
-The workload rate ranges from 0.778 to 0.815 over seeds 1 to 16 (bench
-workload at fdff04e), so it falls below 0.8 at some seeds. A tile that stays
-within the workload's shape can therefore run slightly below the target, and
-tiles with long rows in neighbouring bins run well below it.
+The stripes figure is not from the sign-off run, whose bench does not build
+that tile. It comes from tests/cycle_account.sh on the RTL of ab2aea9. The
+plan derives no bound for the last seven shapes, which lie at the edges of
+the envelope.
+
+Over seeds 1 to 16 the workload runs at 0.812 at the lowest (seed 3) and at
+0.832 on average, so it meets the target at every seed. These two figures
+also come from tests/cycle_account.sh on the RTL of ab2aea9, not from the
+sign-off run. Bins of one or two rows, bands in neighbouring bins and
+clustered pairs run below the target, while the same bands with every other
+bin empty meet it.
 
 10 Known limits and pending items
 =================================
 
-The block is not signed off. The sign-off run gave SIGNOFF OPEN with 25
-checks passed, and every miss is listed in the next table with its figure.
+The block is not signed off. The sign-off run gave SIGNOFF OPEN with 26
+checks passed and two open (slack and goals), and of the project's own checks
+that follow it only the clock report failed. Every miss is listed in the next
+table with its figure.
 
-.. table:: Open items (sign-off run)
+.. table:: Open items (sign-off run unless stated)
 
    =======================  ========================================================================
    Item                     Figure and cause
    =======================  ========================================================================
-   core_clk setup           -59.8 ps at SS in func on 784 endpoints (TNS -12.1 ns), -44.1 ps in
-                            capture. The worst path runs from a bank macro's read data into a
-                            pointer's head_above register (estimate, macro view).
-   hold                     -3.5 ps at FF on seven vox_data inputs into the writer (section 5)
-   slew                     93 pins over 320 ps at FF and 15 at TT (worst 352.7 ps) on three
-                            high-fanout nets of the placement repair
-   placed timing            -49.6 ps at placement against -47 ps
-   core_clk skew            62.2 ps at SS and 47.7 ps at FF against 30 ps
-   placed size              113,742 placed standard cells against the requirements' 50,000 (the
-                            plan, section 9.3, gives the corrected figure)
-   dense band rate          0.571 against 0.8
-   alternating rate         0.634 against 0.8, within a bound of 0.75
-   stripes rate             0.485 against 0.8, within a bound of 0.56
-   clustered rate           0.653 against 0.8
+   core_clk setup           -47.7 ps at SS in func on 44 of 23,097 endpoints (TNS -0.39 ns), and
+                            -47.7 ps in capture on 40 endpoints (TNS -0.31 ns). The worst path
+                            runs from u_queue_1.room[4] through the lane step into head_equal[1]
+                            of pointer (+1, 0) and touches no macro. It loses 55 ps to a late
+                            launch leaf and 84.6 ps in an AOI211x1 that drives a single load
+                            over 12.9 fF of wire. Six of the func endpoints are reached from a
+                            bank macro's read data, and their slack is an estimate.
+   core_clk skew            67.4 ps at SS and 46.5 ps at FF against 30 ps (clock report)
+   placed size              121,646 placed standard cells against the requirements' 50,000 (the
+                            plan, section 9.3, corrects the figure to about 114,000, and the
+                            cell statistics pass under its ceiling of 131,000)
+   bank read latency        the output window of pointer (0, 0) reaches the lanes 5 cycles after
+                            its read address, against 3 (design review, row T4)
+   alternating rate         0.685 against 0.8, within a bound of 0.75
+   stripes rate             0.510 against 0.8, within a bound of 0.56 (tests/cycle_account.sh
+                            on the RTL of ab2aea9)
+   clustered rate           0.673 against 0.8, within a bound of 0.89
+   thin bins rate           0.711, 0.792 and 0.554 against 0.8 (section 9)
+   neighbouring bands rate  0.675 and 0.562 against 0.8 (section 9)
+   clustered pairs rate     0.513 against 0.8 (section 9)
    scan macro outputs       0 of 768 macro outputs observed in test mode, against scan flops on
                             every macro input and output (section 7.1)
    =======================  ========================================================================
@@ -445,32 +477,42 @@ memory's own layout at the top. The macro arrays are not tested by scan.
 =================
 
 ``make views`` builds the views from the final database and the sign-off
-run's extractions into build/views/, after ``make signoff``. The views are
-listed in the next table. No view has been built for these notes.
+run's extractions into build/views/, after ``make signoff``. It has built
+them from the database of these notes, and every check of the views passed.
+The views are listed in the next table.
 
 .. table:: Hand-off views
 
-   =====================  ===========================================================================
-   File                   Contents
-   =====================  ===========================================================================
-   kmb.gds                Routed layout as signed off. The twelve fakeram_256x64 have only their
-                          abstract, so they appear as empty cells of that name.
-   kmb.lef                Abstract with the outline, the signal pins on their edges and layers, VDD
-                          and VSS on the M9 straps, and routing obstructions.
-   kmb_func_ss.lib,       Timing models of func at each corner, with arcs from the clock pins that
-   kmb_func_tt.lib,       include the insertion delay. Macro paths rest on the typical-only macro
-   kmb_func_ff.lib        view with a 10% derate and are estimates.
-   kmb.v                  Netlist for simulation and timing, with the scan chains, ASAP7 cells and
-                          twelve fakeram_256x64, without fill, taps and decaps.
-   kmb_lvs.v              Netlist with every cell and the power pins, for LVS at the top.
-   kmb_ss.spef,           Parasitics of the routed block at each extraction corner of sign-off.
-   kmb_tt.spef,
-   kmb_ff.spef
-   kmb_func.sdc,          Constraints of each mode for the top: the clocks on the block's pins with
-   kmb_shift.sdc,         aclk related to clk, the port budgets as input and output delays with
-   kmb_capture.sdc        their reference, and the mode's case analysis, without driving cells and
-                          loads.
-   =====================  ===========================================================================
+   =====================  ====================================================================  ==========
+   File                   Contents                                                              Size
+   =====================  ====================================================================  ==========
+   kmb.gds                Routed layout of the final database, with fill. The twelve            180 MB
+                          fakeram_256x64 have only their abstract, so they appear as empty
+                          cells of that name.
+   kmb.lef                Abstract with the outline (283.338 x 142.830 um), the 521 signal      99 kB
+                          pins on their edges and layers, VDD and VSS on the 26 M9 straps, and
+                          obstructions on M1 to M9.
+   kmb_func_ss.lib,       Timing models of func at each corner, with arcs from the clock pins   435 kB
+   kmb_func_tt.lib,       that include the insertion delay. Macro paths rest on the             each
+   kmb_func_ff.lib        typical-only macro view with a 10% derate and are estimates.
+   kmb.v                  Netlist for simulation and timing, with the scan chains, 121,658      14.7 MB
+                          cells (ASAP7 cells and twelve fakeram_256x64), without fill, taps
+                          and decaps.
+   kmb_lvs.v              Netlist of all 265,128 cells with their power pins, for LVS at the    28.0 MB
+                          top.
+   kmb_ss.spef,           Parasitics of the routed block at each extraction corner of           236 MB
+   kmb_tt.spef,           sign-off. ASAP7 has one set of RC rules, so the three files hold the  each
+   kmb_ff.spef            same extraction.
+   kmb_func.sdc,          Constraints of each mode for the top: the clocks on the block's pins  4 kB each
+   kmb_shift.sdc,         with aclk related to clk, the port budgets as input and output
+   kmb_capture.sdc        delays with their reference, and the mode's case analysis, without
+                          driving cells and loads.
+   =====================  ====================================================================  ==========
+
+The Liberty models agree with the final database on all 36 judged slacks at
+each corner. Their clock-to-output tables hold the late arrival only, so on
+output hold they are up to 168.0 ps optimistic at SS, and hold at the
+outputs must be checked on the netlist and the parasitics.
 
 Each view is rebuilt by ``make views`` from a clean checkout once ``make
 signoff`` has built the final database. The scan chain order (section 7.2) is

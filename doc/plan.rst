@@ -861,6 +861,24 @@ and c of the alternating tile.
                                                                  middle row, 227 from column 1000 in the lower
                                                                  bin of a pair and 226 from column 2000 in the
                                                                  upper one
+   Thin bins     envelope,           2      0 to 63              row 10 of every bin, of 8 to 64 voxels (count
+                 thin_one_row                                    drawn per bin) at random columns from 0 to 149
+   Thin bins     envelope,           2      0 to 31              rows 10 and 11 of every bin, drawn as above
+                 thin_two_rows
+   Thin bins     envelope,           2      0 to 63              row 10 of every bin, one voxel at a random
+                 thin_spread                                     column in each stretch of 20 from 0 to 159
+   Bands         envelope, bands     2      0 to 15              one band of three rows of 64 voxels at
+                                                                 columns 1000 to 1063 per bin, at rows 10 to
+                                                                 12 in even bins and 50 to 52 in odd ones
+   Bands         envelope,           2      0 and 1              five such bands per bin, at rows 0, 8, 16, 24
+                 interleaved                                     and 32 in bin 0 and 4, 12, 20, 28 and 36 in
+                                                                 bin 1 (first rows)
+   Bands         envelope,           2      0, 2, ... 30         the bands of the bands run in every other bin
+                 bands_apart
+   Clustered     envelope,           2      six pairs 2p and     a band of rows 4 to 6 at columns 0 to 63 in
+   pairs         clustered_pairs            2p + 1               every bin, sparse voxels at every second column
+                                                                 of row 0 (226) in bin 2p and of row 2 (227) in
+                                                                 bin 2p + 1, 16 rows higher in odd pairs
    ============  ==================  =====  ===================  ================================================
 
 The rates measured by the testbench runs at a clock period of 0.943 ns, at
@@ -879,6 +897,14 @@ table for two settings of MATCH_QUEUE_DEPTH.
    Alternating   alternating                         0.685               0.691
    Stripes       alternating, RATE stripes           0.510               0.514
    Clustered     clustered                           0.673               0.697
+   Thin bins     envelope, thin_one_row              0.711               0.722
+   Thin bins     envelope, thin_two_rows             0.792               0.830
+   Thin bins     envelope, thin_spread               0.554               0.554
+   Bands         envelope, bands                     0.675               0.702
+   Bands         envelope, interleaved               0.562               0.578
+   Bands         envelope, bands_apart               0.846               0.891
+   Clustered     envelope, clustered_pairs           0.513               0.519
+   pairs
    ============  ==================================  ==================  ==================
 
 The workload and the dense band are held below the link bound by the window
@@ -890,6 +916,18 @@ their group, while the queues drain.
 
 The stripes and the alternating bins stay below their bank bounds of 0.56 and
 0.75, and their lanes wait mostly for source words from the banks.
+
+Thin bins miss the target because output bins are taken one after another.
+A bin ends only when pointer (0, 0) has ended and both window stages are
+empty, the next bin is then found and started once all nine pointers are
+idle, and every pointer reads its bank again from word 0, so the first
+window of each bin waits for the bank loop. A bin of one row of 8 voxels
+spends 12 to 14 cycles in the run and about 2 more between bins, for two
+windows. The workload's 16 rows per bin hide this cost. Bands in
+neighbouring bins miss it because each pointer walks its bank from word 0
+for every output bin and passes the rows below its target row one word per
+cycle through the port of its group, while the window advance waits for
+all nine lanes. The clustered pairs pass their sparse rows in the same way.
 
 The clustered tile falls short of its bound for the same reason as the dense
 band, at a larger scale. In each bin the sparse voxels fill 57 words of row 1

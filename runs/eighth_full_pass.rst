@@ -98,8 +98,8 @@ passed; open are slack and goals, both listed in ``signoff/pending``::
 The goals that miss are the alternating (0.6848) and clustered (0.6729)
 tiles, as before, and six of the seven shapes of the bench's new envelope
 run: thin bins at 0.7107, 0.7920 and 0.5541, dense bands in neighbouring
-bins at 0.6747 and 0.5624, and the clustered pairs as the plan describes
-them at 0.5130. The same bands with every other bin empty run at 0.8460.
+bins at 0.6747 and 0.5624, and clustered pairs whose sparse voxels lie in
+rows of their own at 0.5130. The same bands with every other bin empty run at 0.8460.
 The bench's other rates are those of the seventh pass.
 
 .. table:: Sign-off figures of the seventh and eighth passes

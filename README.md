@@ -179,7 +179,7 @@ the ECO round and run through `make signoff` (RTL of 380838d, flow of
 | Clustered entries (R11) | at least 0.8 | 0.6729 (sparse voxels on the band's middle row, far from the band) | bench clustered, eighth pass, make signoff | open |
 | Thin bins | at least 0.8 | 0.7107 (64 bins of one row of 8 to 64 voxels), 0.7920 (32 bins of two rows), 0.5541 (64 bins of 8 voxels 20 columns apart) | bench envelope, eighth pass, make signoff | open |
 | Dense bands in neighbouring bins | at least 0.8 | 0.6747 (16 bins of one 3 x 64 band, rows apart), 0.5624 (two bins of five interleaved bands); 0.8460 with every other bin empty | bench envelope, eighth pass, make signoff | open |
-| Clustered pairs as the plan describes them | at least 0.8 | 0.5130 (six pairs, sparse voxels in rows of their own) | bench envelope, eighth pass, make signoff | open |
+| Clustered pairs (plan, section 10) | at least 0.8 | 0.5130 (six pairs of bins, a band and a sparse row of its own in each bin) | bench envelope, eighth pass, make signoff | open |
 | Bank read to comparator array | within 3 cycles of the address | 5 cycles for the output window of pointer (0, 0), 3 for the neighbor pointers | design review T4, ab2aea9 | open |
 | Placed instances | about 114,000 as corrected (plan, section 9.3), at most 131,000 | 121,646 standard cells after the ECO round | eighth pass, make signoff (cell statistics) | met |
 | Macros | twelve fakeram_256x64, no fakeram_256x128 | 12, none in either netlist | eighth pass, make signoff | met |
