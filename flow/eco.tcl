@@ -463,6 +463,57 @@ if {$::env(ECO_CELL_EDITS) && $::env(ECO_REPEATER_PS) > 0} {
 puts "eco repeaters: $repeaters"
 
 # ----------------------------------------------------------------------------
+# Setup: buffers behind weak drivers of long single-load wires
+# ----------------------------------------------------------------------------
+
+# On the eighth pass the worst path ended in an AOI211x1 whose one load lay
+# behind 12.9 fF of wire: 84.6 ps with a 202 ps edge, while the wire delay
+# at the load, which the repeater rule reads, stayed small. A gate on a
+# failing path that drives one load over at least ECO_DRIVER_FF, and takes
+# at least ECO_DRIVER_PS, gets a strong buffer beside it that drives the
+# wire. 0 fF leaves the rule off.
+set driver_buffers 0
+if {$::env(ECO_CELL_EDITS) && $::env(ECO_DRIVER_FF) > 0} {
+  set driver_cell ""
+  foreach tag {SL L R} {
+    if {$tag in $flavors} {
+      set driver_cell BUFx6f_ASAP7_75t_$tag
+      break
+    }
+  }
+  set report [file join $reports_dir ${eco_name}_drivers.rpt]
+  report_checks -path_delay max -group_path_count $::env(ECO_REPEATER_ENDPOINTS) -endpoint_path_count 1 \
+    -slack_max 0 -format full -fields {cap slew fanout} -digits 1 > $report
+  set file [open $report]
+  set weak {}
+  foreach line [split [read $file] "\n"] {
+    if {![regexp {^\s+(\d+)\s+([0-9.]+)\s+[0-9.]+\s+([-0-9.]+)\s+[-0-9.]+\s+[v^]\s+(\S+)/(\w+)\s+\((\S+)\)$} \
+            $line -> fanout cap delay inst pin master]} continue
+    if {$fanout != 1 || $cap < $::env(ECO_DRIVER_FF) || $delay < $::env(ECO_DRIVER_PS)} continue
+    if {[string match BUF* $master] || [dict exists $weak $inst/$pin]} continue
+    dict set weak $inst/$pin [list $cap $delay $master]
+  }
+  close $file
+  dict for {name entry} $weak {
+    lassign $entry cap delay master
+    set sta_pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {$sta_pin eq "" || [get_property $sta_pin direction] ne "output"} continue
+    set loads [get_pins -quiet -of_objects [get_nets -of_objects $sta_pin] -filter "direction == input"]
+    if {[llength $loads] != 1 || [get_property [lindex $loads 0] is_clock]} continue
+    set driver_inst [sta::sta_to_db_inst [$sta_pin instance]]
+    if {$driver_inst eq "NULL"} continue
+    set box [[$driver_inst findITerm [get_property $sta_pin lib_pin_name]] getBBox]
+    set buffer [insert_buffer -buffer_cell $driver_cell -load_pins $loads \
+      -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]] \
+      -buffer_name eco_driver -net_name eco_driver_net]
+    lappend new_cells [sta::sta_to_db_inst $buffer]
+    incr driver_buffers
+    puts [format "  %s (%s): %.1f fF, %.1f ps" $name $master $cap $delay]
+  }
+}
+puts "eco driver buffers: $driver_buffers"
+
+# ----------------------------------------------------------------------------
 # Setup: larger drive where the flavor is spent
 # ----------------------------------------------------------------------------
 

@@ -135,10 +135,30 @@ same database with the sign-off extractions: hold from core_clk to axi_clk
 is 8.8 ps at FF (27.5 ps on the third pass's database), which now bounds a
 late aclk edge (integration notes, section 3.1).
 
-6 Not done
+6 ECO trial with buffers behind weak drivers
+===========================================
+
+The ECO stage now has a rule, off by default (ECO_DRIVER_FF = 0), that puts
+a BUFx6f beside a gate on a failing path that drives one load over at least
+ECO_DRIVER_FF of wire and takes at least ECO_DRIVER_PS. A trial of the
+stage on the same routed database, with 8 fF and 40 ps, in a folder of its
+own, buffered three drivers::
+
+      _139776_/Y (AOI211x1_ASAP7_75t_SL): 12.9 fF, 85.0 ps
+      _199610_/Y (AO221x2_ASAP7_75t_SL): 9.0 fF, 50.8 ps
+      _164584_/Y (XNOR2x2_ASAP7_75t_SL): 11.5 fF, 52.5 ps
+    eco_after core_clk  setup wns    -35.1 tns     -438.0  hold wns      1.5 tns        0.0
+
+Setup improved from -47.7 to -35.1 ps, while TNS grew from -0.39 to
+-0.44 ns. The worst path of the trial ends at the same head_equal[1]
+register and now starts at a window last-column register. The trial's
+database was not signed off and is not the final database, because its
+sign-off and the documents that follow it would not have ended within the
+time left to this pass.
+
+7 Not done
 ==========
 
-No second ECO round was run. A rule for weak drivers of long single-load
-nets on the failing paths, and the late launch leaves of the worst paths,
-are the next steps. The run from synthesis to the ECO round took about two
-hours and a half on eight threads.
+Neither the trial's database nor the late launch leaves of the worst paths
+went through sign-off. The run from synthesis to the ECO round took about
+two hours and a half on eight threads.

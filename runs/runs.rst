@@ -103,6 +103,7 @@ from a snapshot of the RTL in a build folder of their own.
    eighth pass, global route       380838d   global rte   -68.8     +212.8    -26.42     +4.1      0         –      24,021     eighth_full_pass
    eighth pass, routed             380838d   routed       -109.9    +238.7    -33.19     -4.6      0         0      24,021     eighth_full_pass
    eighth pass, ECO round          380838d   routed       -47.7     +238.7    -0.39      +1.5      0         0      24,027     eighth_full_pass
+   ECO trial, weak drivers         private   routed       -35.1     +238.6    -0.44      +1.5      0         0      –          eighth_full_pass
    ==============================  ========  ===========  ========  ========  =========  ========  ========  =====  =========  ====================
 
 2 Clock tree trial

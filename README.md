@@ -149,7 +149,9 @@ build folder. It placed at +3.5 ps, ended the tree stage at -1.0 ps and
 routed at -109.9 ps with TNS -33.2 ns. The ECO round gave -47.7 ps with TNS
 -0.39 ns: its worst path loses 55 ps to a late launch leaf and 85 ps in a
 weak gate that drives a long single-load wire, which the ECO stage's
-repeater rule does not see.
+repeater rule does not see. A new rule of the stage puts a buffer beside
+such a gate; it is off by default (ECO_DRIVER_FF), and a trial of the round
+with it gave -35.1 ps with TNS -0.44 ns, without a sign-off run.
 
 Each row pointer has a four-word row buffer, not the two words of the
 requirements' description, because with two words a pointer's four-cycle
