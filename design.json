@@ -7,6 +7,7 @@
     "rtl/kmb_input_writer.sv",
     "rtl/kmb_plane_bank.sv",
     "rtl/kmb_row_compare.sv",
+    "rtl/kmb_row_index.sv",
     "rtl/kmb_row_pointer.sv",
     "rtl/kmb_row_pointers.sv",
     "rtl/kmb_comparator_lane.sv",

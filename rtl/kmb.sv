@@ -184,6 +184,8 @@ module kmb #(
     .bank_count         (bank_count),
     .write_valid        (write_valid),
     .write_bank         (write_bank),
+    .write_address      (write_address),
+    .write_data         (write_data),
     .bank_base          (bank_base),
     .bank_release       (bank_release),
     .writer_tile_closed (writer_tile_closed),

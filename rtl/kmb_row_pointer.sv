@@ -3,17 +3,26 @@
 // ----------------------------------------------------------------------------
 
 module kmb_row_pointer #(
-  parameter int DEPTH    = 4,
-  parameter bit CLASSIFY = 1
+  parameter int DEPTH      = 4,
+  parameter bit CLASSIFY   = 1,
+  parameter int ROW_OFFSET = 0
 ) (
   input  logic         clk,
   input  logic         reset_n,
+  // Move to the next output bin: the new sequence number, base index and
+  // limit row take effect, and the buffered words stay
   input  logic         start,
-  input  logic         present,
+  input  logic         flush,
+  input  logic [1:0]   start_sequence,
   input  logic [15:0]  start_base,
+  input  logic [7:0]   start_limit,
+  input  logic         present,
   input  logic         hold,
+  input  logic [3:0]   live_sequence,
   input  logic [8:0]   bank_count_next,
   input  logic         bank_closed,
+  input  logic         jump_valid,
+  input  logic [8:0]   jump_word,
   output logic         read_request,
   output logic [7:0]   read_address,
   input  logic         read_grant,
@@ -24,23 +33,38 @@ module kmb_row_pointer #(
   input  logic [6:0]   target_row,
   input  logic [6:0]   target_row_next,
   input  logic         target_load,
+  input  logic [1:0]   window_sequence,
+  input  logic [1:0]   window_sequence_next,
+  input  logic         window_same,
+  input  logic         window_ahead,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic         head_valid,
+  output logic         head_present,
+  output logic [1:0]   head_sequence,
   output logic [127:0] head_data,
   output logic [15:0]  head_index,
   output logic         ended,
-  output logic         absent,
+  output logic         done,
   output logic         idle,
   input  logic         pop
 );
 
   logic [8:0]                    address;
+  logic [1:0]                    sequence_number;
+  logic [15:0]                   base;
+  logic [7:0]                    limit;
+  logic                          limit_reached;
   logic [2:0]                    in_flight;
   logic [2:0]                    reserved;
   logic                          words_left;
   logic [DEPTH-1:0]              entry_valid;
+  logic [DEPTH-1:0][1:0]         entry_sequence;
+  logic [DEPTH-1:0][15:0]        entry_index;
   logic [DEPTH-1:0][3:0][19:0]   entry_record;
   logic [3:0][19:0]              read_record;
+  logic                          shown;
+  logic                          stale;
+  logic                          buffer_pop;
 
   // Only the valid flag, row and column of a record are kept. Bit 19 of a
   // head slot flags a record in the target row, and bit 20 of the word a
@@ -63,20 +87,46 @@ module kmb_row_pointer #(
     head_data[20] = head_above;
   end
 
-  assign head_valid   = entry_valid[0];
-  assign read_request = present && !hold && (reserved < 3'(DEPTH)) && words_left;
-  assign read_address = address[7:0];
-  assign ended        = present && bank_closed && !words_left && (in_flight == 3'd0) && !head_valid;
-  assign absent       = !present;
-  assign idle         = (in_flight == 3'd0);
+  // The lanes see the head only while it belongs to the window's output
+  // bin. A word of an output bin that has completed is stale and leaves the
+  // buffer, one per cycle.
+  assign head_present  = entry_valid[0];
+  assign head_sequence = entry_sequence[0];
+  assign head_index    = entry_index[0];
+  assign head_valid    = shown;
+  assign stale         = entry_valid[0] && !live_sequence[entry_sequence[0]];
+  assign buffer_pop    = pop || stale;
+  assign read_request  = present && !hold && (reserved < 3'(DEPTH)) && words_left && !limit_reached;
+  assign read_address  = address[7:0];
+  assign idle          = (in_flight == 3'd0);
+  // No word of this output bin is left to read
+  assign done          = !present || limit_reached || (bank_closed && !words_left);
+  // No word of the window's output bin will reach the head
+  assign ended         = !shown && (window_ahead || (window_same && present && bank_closed && !words_left &&
+                                                     (in_flight == 3'd0) && !entry_valid[0]));
 
   // ---------------------------------------------------------------------------
   // Read issue
   // ---------------------------------------------------------------------------
 
-  logic granted;
+  logic       granted;
+  logic [8:0] address_next;
+  logic [8:0] address_stay;
+  logic [8:0] address_step;
+  logic       jump_over;
+  logic       jump_over_next;
 
   assign granted = read_request && read_grant;
+
+  // A jump moves the next read to the first word of the target row, when
+  // that word lies ahead. Both outcomes of the grant are compared ahead of
+  // it.
+  assign jump_over      = jump_valid && jump_word > address;
+  assign jump_over_next = jump_valid && jump_word > address + 9'd1;
+
+  assign address_stay = jump_over ? jump_word : address;
+  assign address_step = jump_over_next ? jump_word : address + 9'd1;
+  assign address_next = granted ? address_step : address_stay;
 
   // The request is formed from registers only, because its grant returns
   // from the bank in the same cycle. Words buffered or in flight are counted
@@ -84,33 +134,43 @@ module kmb_row_pointer #(
   // bank's next word count.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      address    <= '0;
-      in_flight  <= '0;
-      reserved   <= '0;
-      words_left <= 1'b0;
+      address         <= '0;
+      in_flight       <= '0;
+      reserved        <= '0;
+      words_left      <= 1'b0;
+      sequence_number <= '0;
+      limit_reached   <= 1'b0;
     end else begin
       in_flight <= in_flight + 3'(granted) - 3'(read_valid);
       if (start) begin
-        address    <= '0;
-        reserved   <= '0;
-        words_left <= bank_count_next != 9'd0;
+        address         <= '0;
+        reserved        <= flush ? 3'd0 : reserved + 3'(granted) - 3'(buffer_pop);
+        words_left      <= bank_count_next != 9'd0;
+        sequence_number <= start_sequence;
+        limit_reached   <= 1'b0;
       end else begin
-        reserved   <= reserved + 3'(granted) - 3'(pop);
-        words_left <= granted ? (address + 9'd1 < bank_count_next) : (address < bank_count_next);
-        if (granted) begin
-          address <= address + 9'd1;
-        end
+        reserved      <= reserved + 3'(granted) - 3'(buffer_pop);
+        words_left    <= granted ? (address_step < bank_count_next) : (address_stay < bank_count_next);
+        address       <= address_next;
+        limit_reached <= limit_reached || (read_valid && beyond_limit(read_record, limit));
       end
     end
   end
 
-  // Words leave in order, four records apart
   always_ff @(posedge clk) begin
     if (start) begin
-      head_index <= start_base;
-    end else if (pop) begin
-      head_index <= head_index + 16'd4;
+      base  <= start_base;
+      limit <= start_limit;
     end
+  end
+
+  // A read returns two cycles after its grant, so the index of the word
+  // follows the grant through two registers
+  logic [1:0][15:0] flight_index;
+
+  always_ff @(posedge clk) begin
+    flight_index[0] <= base + {5'd0, address[7:0], 2'b00};
+    flight_index[1] <= flight_index[0];
   end
 
   // ---------------------------------------------------------------------------
@@ -124,16 +184,53 @@ module kmb_row_pointer #(
 
   always_comb begin
     for (int entry = 0; entry < DEPTH; entry++) begin
-      shifted_valid[entry] = pop ? ((entry + 1 < DEPTH) ? entry_valid[(entry + 1) % DEPTH] : 1'b0) : entry_valid[entry];
+      shifted_valid[entry] = buffer_pop ? ((entry + 1 < DEPTH) ? entry_valid[(entry + 1) % DEPTH] : 1'b0) : entry_valid[entry];
       land[entry]          = read_valid && !shifted_valid[entry] && (entry == 0 || shifted_valid[(entry + DEPTH - 1) % DEPTH]);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!reset_n || start) begin
+    if (!reset_n || (start && flush)) begin
       entry_valid <= '0;
     end else begin
       entry_valid <= shifted_valid | land;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      if (land[entry]) begin
+        entry_sequence[entry] <= sequence_number;
+        entry_index[entry]    <= flight_index[1];
+      end else if (buffer_pop && entry + 1 < DEPTH) begin
+        entry_sequence[entry] <= entry_sequence[(entry + 1) % DEPTH];
+        entry_index[entry]    <= entry_index[(entry + 1) % DEPTH];
+      end
+    end
+  end
+
+  // The head is shown to the lanes when it belongs to the window's output
+  // bin. The flag is registered with the sequence number of the next head
+  // and of the next window, and the pop and the window load select last.
+  logic [1:0] sequence_stay;
+  logic [1:0] sequence_pop;
+  logic       valid_stay;
+  logic       valid_pop;
+
+  always_comb begin
+    valid_stay    = entry_valid[0] || read_valid;
+    sequence_stay = entry_valid[0] ? entry_sequence[0] : sequence_number;
+    valid_pop     = (DEPTH > 1 && entry_valid[1 % DEPTH]) || read_valid;
+    sequence_pop  = (DEPTH > 1 && entry_valid[1 % DEPTH]) ? entry_sequence[1 % DEPTH] : sequence_number;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n || (start && flush)) begin
+      shown <= 1'b0;
+    end else if (buffer_pop) begin
+      shown <= valid_pop && sequence_pop == (target_load ? window_sequence_next : window_sequence);
+    end else begin
+      shown <= valid_stay && sequence_stay == (target_load ? window_sequence_next : window_sequence);
     end
   end
 
@@ -143,7 +240,7 @@ module kmb_row_pointer #(
         for (int entry = 0; entry < DEPTH; entry++) begin
           if (land[entry]) begin
             entry_record[entry] <= read_record;
-          end else if (pop && entry + 1 < DEPTH) begin
+          end else if (buffer_pop && entry + 1 < DEPTH) begin
             entry_record[entry] <= entry_record[(entry + 1) % DEPTH];
           end
         end
@@ -170,7 +267,7 @@ module kmb_row_pointer #(
       end
 
       always_ff @(posedge clk) begin
-        entry_record <= pop ? record_pop : record_stay;
+        entry_record <= buffer_pop ? record_pop : record_stay;
       end
     end
   endgenerate
@@ -230,9 +327,9 @@ module kmb_row_pointer #(
         second_relation[0] = relate_stored(entry_record[1], target_row);
         second_relation[1] = relate_stored(entry_record[1], target_row_next);
         for (int window = 0; window < 2; window++) begin
-          stored_relation[window] = pop ? second_relation[window] : first_relation[window];
+          stored_relation[window] = buffer_pop ? second_relation[window] : first_relation[window];
         end
-        read_used    = pop ? !entry_valid[1] : !entry_valid[0];
+        read_used    = buffer_pop ? !entry_valid[1] : !entry_valid[0];
         read_pick[0] = read_used && !target_load;
         read_pick[1] = read_used && target_load;
         stored_pick  = read_used ? 5'd0 : stored_relation[target_load];
@@ -261,6 +358,21 @@ module kmb_row_pointer #(
       end
     end
     result[4] = (|{records[79], records[59], records[39], records[19]}) && last_row > row;
+    return result;
+  endfunction
+
+  // A pointer needs no word whose kept records lie beyond the output bin's
+  // last row plus its row offset. The limit is that row plus one, and the
+  // compare adds one minus the offset to the record's row, so that both
+  // sides stay positive.
+  function automatic logic beyond_limit(input logic [3:0][19:0] records, input logic [7:0] last_row);
+    logic result;
+    result = 1'b0;
+    for (int slot = 0; slot < 4; slot++) begin
+      if (records[slot][19] && {1'b0, records[slot][18:12]} + 8'(1 - ROW_OFFSET) > last_row) begin
+        result = 1'b1;
+      end
+    end
     return result;
   endfunction
 

@@ -12,6 +12,8 @@ module kmb_row_pointers (
   input  logic [3:0][8:0]         bank_count,
   input  logic                    write_valid,
   input  logic [1:0]              write_bank,
+  input  logic [7:0]              write_address,
+  input  logic [127:0]            write_data,
   input  logic [3:0][15:0]        bank_base,
   output logic [3:0]              bank_release,
   input  logic                    writer_tile_closed,
@@ -44,13 +46,13 @@ module kmb_row_pointers (
   input  logic                    tile_end_done
 );
 
-  localparam logic [2:0] FIND   = 3'd0;
-  localparam logic [2:0] START  = 3'd1;
-  localparam logic [2:0] RUN    = 3'd2;
-  localparam logic [2:0] FINISH = 3'd3;
-  localparam logic [2:0] WAIT   = 3'd4;
+  localparam logic [1:0] FIND   = 2'd0;
+  localparam logic [1:0] START  = 2'd1;
+  localparam logic [1:0] FINISH = 2'd2;
+  localparam logic [1:0] WAIT   = 2'd3;
 
-  localparam int CENTER = 4;
+  localparam int CENTER       = 4;
+  localparam int CENTER_GROUP = 1;
   // Window load groups beside the three copies: the pointers' row relation,
   // and the next-window stage with the center pointer's pop
   localparam int POINTER_LOAD = 3;
@@ -59,30 +61,63 @@ module kmb_row_pointers (
   // four-cycle loop from a read to the release of its word.
   localparam int BUFFER_DEPTH = 4;
 
-  logic [2:0]      state;
+  // Output bins are numbered modulo four in the order in which they start.
+  // At most two are open at a time: the oldest, whose windows the lanes
+  // work on, and the newest, which the pointer groups move to one by one
+  // once they have read what they need of the oldest.
+  logic [1:0]      state;
   logic            parity;
   logic [7:0]      bin;
   logic            bin_valid;
   logic [1:0]      closed_tiles;
+  logic [1:0]      newest;
+  logic [1:0]      open_bins;
+  logic [1:0]      oldest;
+  logic [1:0][7:0] sequence_bin;
+  logic [3:0]      live_sequence;
+  logic [2:0]      slot_present;
+  logic [2:0][1:0] slot_bank;
+  logic [7:0]      slot_limit;
+
+  logic [2:0][1:0] group_sequence;
   logic [2:0]      group_present;
+  logic [2:0]      group_present_before;
   logic [2:0][1:0] group_bank;
   logic [2:0][1:0] data_bank;
+  logic [2:0]      group_same;
+  logic [2:0]      group_ahead;
+  logic [2:0]      group_absent;
+  logic [2:0]      group_switch;
+  logic [2:0]      group_retired;
 
-  logic [8:0]      pointer_ended;
+  logic [8:0]      pointer_done;
   logic [8:0]      pointer_idle;
+  logic [8:0]      pointer_head_present;
+  logic [8:0][1:0] pointer_head_sequence;
   logic            all_idle;
   logic            center_pop;
 
   logic [4:0]           window_load;
   logic [4:0]           copy_valid;
   logic [6:0]           next_row;
+  logic [1:0]           next_sequence;
   logic [2:0][6:0]      copy_row;
+  logic [2:0][1:0]      copy_sequence;
   logic [2:0]           copy_row_below;
   logic [2:0]           copy_row_above;
   logic [2:0][6:0]      next_target;
   logic [2:0][2:0][6:0] copy_target;
+  logic                 next_valid;
 
   assign all_idle = &pointer_idle;
+  assign oldest   = newest - open_bins + 2'd1;
+
+  always_comb begin
+    for (int number = 0; number < 4; number++) begin
+      live_sequence[number] = (open_bins != 2'd0 && 2'(number) == oldest) ||
+                              (open_bins == 2'd2 && 2'(number) == newest);
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Next output bin
@@ -118,6 +153,7 @@ module kmb_row_pointers (
   logic [2:0][1:0] start_bank;
   logic            plus_known;
   logic            start_now;
+  logic            groups_caught_up;
 
   always_comb begin
     start_found = '0;
@@ -143,69 +179,202 @@ module kmb_row_pointers (
   // Bin b+1 is absent once the writer has passed it or closed the tile
   assign plus_known = start_found[2] || bin == 8'd255 || closed_tiles != 2'd0 ||
                       (frontier_valid && 9'(frontier_bin) > 9'(bin) + 9'd1);
-  assign start_now  = (state == START) && plus_known && all_idle;
+  assign start_now  = (state == START) && plus_known;
+
+  // A bin is found only while fewer than two are open and every group has
+  // moved to the newest, which keeps each group's next bin in one slot
+  always_comb begin
+    groups_caught_up = 1'b1;
+    for (int block = 0; block < 3; block++) begin
+      if (group_sequence[block] != newest) begin
+        groups_caught_up = 1'b0;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Completion of the oldest output bin
+  // ---------------------------------------------------------------------------
+
+  // The oldest bin completes when pointer (0, 0) has read all of it and
+  // none of its words or windows is left in the buffer, the next-window
+  // stage or the copies.
+  logic center_read;
+  logic retire;
+
+  assign center_read = (open_bins == 2'd2 && group_sequence[CENTER_GROUP] == newest) ||
+                       (group_sequence[CENTER_GROUP] == oldest && pointer_done[CENTER] && pointer_idle[CENTER]);
+  assign retire      = open_bins != 2'd0 && center_read &&
+                       !(pointer_head_present[CENTER] && pointer_head_sequence[CENTER] == oldest) &&
+                       !(next_valid && next_sequence == oldest) &&
+                       !(copy_valid[CENTER_GROUP] && copy_sequence[CENTER_GROUP] == oldest);
 
   // ---------------------------------------------------------------------------
   // Sequencer
   // ---------------------------------------------------------------------------
 
-  logic bin_end;
   logic tile_done;
 
   assign tile_done = (state == WAIT) && tile_end_done;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      state         <= FIND;
-      parity        <= 1'b0;
-      bin           <= '0;
-      bin_valid     <= 1'b0;
-      closed_tiles  <= '0;
-      group_present <= '0;
-      tile_end      <= 1'b0;
+      state        <= FIND;
+      parity       <= 1'b0;
+      bin          <= '0;
+      bin_valid    <= 1'b0;
+      closed_tiles <= '0;
+      newest       <= 2'd3;
+      open_bins    <= '0;
+      tile_end     <= 1'b0;
     end else begin
       closed_tiles <= closed_tiles + 2'(writer_tile_closed) - 2'(tile_done);
+      open_bins    <= open_bins + 2'(start_now) - 2'(retire);
       tile_end     <= 1'b0;
+      if (start_now) begin
+        newest <= newest + 2'd1;
+      end
       case (state)
         FIND: begin
-          if (all_idle) begin
+          if (open_bins != 2'd2 && groups_caught_up) begin
             if (next_found) begin
               if (bank_closed[next_bank]) begin
                 bin       <= bank_tag[next_bank];
                 bin_valid <= 1'b1;
                 state     <= START;
               end
-            end else if (closed_tiles != 2'd0) begin
+            end else if (closed_tiles != 2'd0 && open_bins == 2'd0) begin
               state <= FINISH;
             end
           end
         end
         START: begin
           if (start_now) begin
-            group_present <= start_found;
-            state         <= RUN;
-          end
-        end
-        RUN: begin
-          if (bin_end) begin
             state <= FIND;
           end
         end
         FINISH: begin
-          if (array_idle && all_idle) begin
+          if (array_idle && all_idle && !next_valid) begin
             tile_end <= 1'b1;
             state    <= WAIT;
           end
         end
         default: begin
           if (tile_end_done) begin
-            parity        <= !parity;
-            bin_valid     <= 1'b0;
-            group_present <= '0;
-            state         <= FIND;
+            parity    <= !parity;
+            bin_valid <= 1'b0;
+            state     <= FIND;
           end
         end
       endcase
+    end
+  end
+
+  // The newest bin's source banks, presence and last row, which each group
+  // takes when it moves to it
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      slot_present <= '0;
+    end else if (start_now) begin
+      slot_present <= start_found;
+    end
+    if (start_now) begin
+      slot_bank                    <= start_bank;
+      slot_limit                      <= bank_rows[start_bank[1]] ? {1'b0, bank_last_row[start_bank[1]]} + 8'd1 : 8'd0;
+      sequence_bin[1'(newest + 2'd1)] <= bin;
+    end
+  end
+
+  // A bank is released once the oldest open output bin has passed its tag
+  // plus one, and every bank of the tile when its last output bin is done.
+  logic [7:0] release_bin;
+
+  assign release_bin = (open_bins != 2'd0) ? sequence_bin[1'(oldest)] : bin;
+
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      bank_release[bank] = bank_allocated[bank] && (bank_parity[bank] == parity) &&
+                           ((bin_valid && 9'(bank_tag[bank]) + 9'd1 < 9'(release_bin)) || state == FINISH || state == WAIT);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Pointer groups
+  // ---------------------------------------------------------------------------
+
+  // A group moves to the newest bin when its pointers have nothing in
+  // flight, and either they have read all that the oldest bin needs of them
+  // or the group's bin has completed. It waits while a group still on its
+  // bin reads the bank that it moves to. A group whose bin has completed
+  // drops its buffered words, which are all stale, and issues no read.
+  logic [2:0] group_done;
+  logic [2:0] group_idle;
+  logic [2:0] bank_busy;
+
+  always_comb begin
+    for (int block = 0; block < 3; block++) begin
+      group_done[block]    = &pointer_done[3*block +: 3];
+      group_idle[block]    = &pointer_idle[3*block +: 3];
+      group_retired[block] = !live_sequence[group_sequence[block]];
+      bank_busy[block]     = 1'b0;
+      for (int other = 0; other < 3; other++) begin
+        if (other != block && slot_present[block] && group_present[other] &&
+            group_sequence[other] == group_sequence[block] && group_bank[other] == slot_bank[block]) begin
+          bank_busy[block] = 1'b1;
+        end
+      end
+      group_switch[block] = group_sequence[block] != newest && group_idle[block] && !bank_busy[block] &&
+                            (group_retired[block] || group_done[block]);
+    end
+  end
+
+  // Each group's relation to the window's bin is registered for the lanes:
+  // on the same bin, one bin ahead, and absent from the window's bin
+  logic [2:0][1:0] sequence_next;
+  logic [2:0]      present_next;
+  logic [2:0]      present_before_next;
+  logic [2:0]      same_stay;
+  logic [2:0]      same_load;
+  logic [2:0]      ahead_stay;
+  logic [2:0]      ahead_load;
+  logic [2:0]      same_next;
+  logic [2:0]      ahead_next;
+
+  always_comb begin
+    for (int block = 0; block < 3; block++) begin
+      sequence_next[block]       = group_switch[block] ? newest : group_sequence[block];
+      // A group whose bin has completed and that has nothing in flight
+      // leaves its bank
+      present_next[block]        = group_switch[block] ? slot_present[block] :
+                                   (group_retired[block] && group_idle[block]) ? 1'b0 : group_present[block];
+      present_before_next[block] = group_switch[block] ? group_present[block] : group_present_before[block];
+      same_stay[block]           = sequence_next[block] == copy_sequence[CENTER_GROUP];
+      same_load[block]           = sequence_next[block] == next_sequence;
+      ahead_stay[block]          = sequence_next[block] == copy_sequence[CENTER_GROUP] + 2'd1;
+      ahead_load[block]          = sequence_next[block] == next_sequence + 2'd1;
+      same_next[block]           = window_load[POINTER_LOAD] ? same_load[block] : same_stay[block];
+      ahead_next[block]          = window_load[POINTER_LOAD] ? ahead_load[block] : ahead_stay[block];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      group_sequence       <= {3{2'd3}};
+      group_present        <= '0;
+      group_present_before <= '0;
+      group_same           <= '0;
+      group_ahead          <= '0;
+      group_absent         <= '0;
+    end else begin
+      group_sequence       <= sequence_next;
+      group_present        <= present_next;
+      group_present_before <= present_before_next;
+      group_same           <= same_next;
+      group_ahead          <= ahead_next;
+      for (int block = 0; block < 3; block++) begin
+        group_absent[block] <= same_next[block] ? !present_next[block] :
+                               ahead_next[block] ? !present_before_next[block] : 1'b0;
+      end
     end
   end
 
@@ -217,18 +386,68 @@ module kmb_row_pointers (
     if (!reset_n) begin
       group_bank <= '0;
       data_bank  <= '0;
-    end else if (start_now) begin
-      group_bank <= start_bank;
-      data_bank  <= start_bank;
+    end else begin
+      for (int block = 0; block < 3; block++) begin
+        if (group_switch[block]) begin
+          group_bank[block] <= slot_bank[block];
+          data_bank[block]  <= slot_bank[block];
+        end
+      end
     end
   end
 
-  // A bank is released once the output bin has passed its tag plus one, and
-  // every bank of the tile when its last output bin is done.
-  always_comb begin
-    for (int bank = 0; bank < 4; bank++) begin
-      bank_release[bank] = bank_allocated[bank] && (bank_parity[bank] == parity) &&
-                           ((bin_valid && 9'(bank_tag[bank]) + 9'd1 < 9'(bin)) || state == FINISH || state == WAIT);
+  // ---------------------------------------------------------------------------
+  // Row index
+  // ---------------------------------------------------------------------------
+
+  // The index is read for the rows of the window in the copies. Each
+  // pointer takes the first word of its target row a cycle later, while its
+  // group is still on the window's bin.
+  logic [6:0]            lookup_row;
+  logic [3:0][2:0]       lookup_valid;
+  logic [3:0][2:0][8:0]  lookup_word;
+  logic [3:0]            bank_rows;
+  logic [3:0][6:0]       bank_last_row;
+  logic [2:0][2:0]       jump_valid;
+  logic [2:0][2:0][8:0]  jump_word;
+
+  kmb_row_index u_index (
+    .clk            (clk),
+    .reset_n        (reset_n),
+    .bank_allocated (bank_allocated),
+    .write_valid    (write_valid),
+    .write_bank     (write_bank),
+    .write_address  (write_address),
+    .write_data     (write_data),
+    .bank_count     (bank_count),
+    .lookup_row     (lookup_row),
+    .lookup_valid   (lookup_valid),
+    .lookup_word    (lookup_word),
+    .bank_rows      (bank_rows),
+    .bank_last_row  (bank_last_row)
+  );
+
+  always_ff @(posedge clk) begin
+    if (window_load[POINTER_LOAD]) begin
+      lookup_row <= next_row;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      jump_valid <= '0;
+    end else begin
+      for (int block = 0; block < 3; block++) begin
+        for (int row = 0; row < 3; row++) begin
+          jump_valid[block][row] <= lookup_valid[group_bank[block]][row] && group_present[block] &&
+                                    group_same[block] && !group_switch[block] && (3 * block + row != CENTER);
+        end
+      end
+    end
+    for (int block = 0; block < 3; block++) begin
+      for (int row = 0; row < 3; row++) begin
+        jump_word[block][row] <= lookup_word[group_bank[block]][row];
+      end
     end
   end
 
@@ -245,7 +464,9 @@ module kmb_row_pointers (
     for (int bank = 0; bank < 4; bank++) begin
       count_next[bank] = bank_count[bank] + 9'(write_valid && write_bank == 2'(bank));
     end
-    bank_next = start_now ? start_bank : group_bank;
+    for (int block = 0; block < 3; block++) begin
+      bank_next[block] = group_switch[block] ? slot_bank[block] : group_bank[block];
+    end
   end
 
   logic [8:0]             pointer_request;
@@ -255,6 +476,7 @@ module kmb_row_pointers (
   logic [2:0][127:0]      group_read_data;
   logic [2:0][2:0]        group_grant;
   logic [8:0]             pointer_pop;
+  logic [8:0]             pointer_ended;
 
   always_comb begin
     for (int block = 0; block < 3; block++) begin
@@ -273,33 +495,48 @@ module kmb_row_pointers (
                                           read_pointer[group_bank[block]] == 2'(row);
 
         kmb_row_pointer #(
-          .DEPTH    (BUFFER_DEPTH),
-          .CLASSIFY (LANE != CENTER)
+          .DEPTH      (BUFFER_DEPTH),
+          .CLASSIFY   (LANE != CENTER),
+          .ROW_OFFSET (row - 1)
         ) u_pointer (
-          .clk             (clk),
-          .reset_n         (reset_n),
-          .start           (start_now),
-          .present         (group_present[block]),
-          .start_base      (bank_base[start_bank[block]]),
-          .hold            (state != RUN),
-          .bank_count_next (count_next[bank_next[block]]),
-          .bank_closed     (bank_closed[group_bank[block]]),
-          .read_request    (pointer_request[LANE]),
-          .read_address    (pointer_address[LANE]),
-          .read_grant      (pointer_grant[LANE]),
-          .read_valid      (pointer_read_valid[LANE]),
-          .read_data       (group_read_data[block]),
-          .target_row      (copy_target[block][row]),
-          .target_row_next (next_target[row]),
-          .target_load     (window_load[POINTER_LOAD]),
-          .head_valid      (source_valid[LANE]),
-          .head_data       (source_data[LANE]),
-          .head_index      (source_index[LANE]),
-          .ended           (pointer_ended[LANE]),
-          .absent          (source_absent[LANE]),
-          .idle            (pointer_idle[LANE]),
-          .pop             (pointer_pop[LANE])
+          .clk                  (clk),
+          .reset_n              (reset_n),
+          .start                (group_switch[block]),
+          .flush                (group_retired[block]),
+          .start_sequence       (newest),
+          .start_base           (bank_base[slot_bank[block]]),
+          .start_limit          (slot_limit),
+          .present              (group_present[block]),
+          .hold                 (group_retired[block]),
+          .live_sequence        (live_sequence),
+          .bank_count_next      (count_next[bank_next[block]]),
+          .bank_closed          (bank_closed[group_bank[block]]),
+          .jump_valid           (jump_valid[block][row]),
+          .jump_word            (jump_word[block][row]),
+          .read_request         (pointer_request[LANE]),
+          .read_address         (pointer_address[LANE]),
+          .read_grant           (pointer_grant[LANE]),
+          .read_valid           (pointer_read_valid[LANE]),
+          .read_data            (group_read_data[block]),
+          .target_row           (copy_target[block][row]),
+          .target_row_next      (next_target[row]),
+          .target_load          (window_load[POINTER_LOAD]),
+          .window_sequence      (copy_sequence[block]),
+          .window_sequence_next (next_sequence),
+          .window_same          (group_same[block]),
+          .window_ahead         (group_ahead[block]),
+          .head_valid           (source_valid[LANE]),
+          .head_present         (pointer_head_present[LANE]),
+          .head_sequence        (pointer_head_sequence[LANE]),
+          .head_data            (source_data[LANE]),
+          .head_index           (source_index[LANE]),
+          .ended                (pointer_ended[LANE]),
+          .done                 (pointer_done[LANE]),
+          .idle                 (pointer_idle[LANE]),
+          .pop                  (pointer_pop[LANE])
         );
+
+        assign source_absent[LANE] = group_absent[block];
       end
     end
   endgenerate
@@ -311,7 +548,7 @@ module kmb_row_pointers (
     pointer_pop[CENTER] = center_pop;
   end
 
-  // Each bank serves the pointer group that reads it in this output bin
+  // Each bank serves the pointer group that reads it
   generate
     for (genvar bank = 0; bank < 4; bank++) begin : g_bank
       always_comb begin
@@ -355,7 +592,7 @@ module kmb_row_pointers (
 
   assign head_data  = source_data[CENTER];
   assign head_index = source_index[CENTER];
-  assign head_valid = source_valid[CENTER];
+  assign head_valid = pointer_head_present[CENTER];
 
   always_comb begin
     for (int slot = 0; slot < 4; slot++) begin
@@ -386,8 +623,9 @@ module kmb_row_pointers (
     end
   end
 
-  // Next window, one stage ahead of the three window copies
-  logic                next_valid;
+  // Next window, one stage ahead of the three window copies. Windows of
+  // consecutive output bins follow each other without a gap, each tagged
+  // with its bin's number.
   logic                next_first;
   logic [3:0]          next_slot_valid;
   logic [3:0][11:0]    next_column;
@@ -404,23 +642,19 @@ module kmb_row_pointers (
   end
 
   assign next_free       = !next_valid || window_load[NEXT_LOAD];
-  assign generate_window = (state == RUN) && head_valid && (|live) && next_free;
-  assign center_pop      = (state == RUN) && head_valid && (!(|live) || (generate_window && !(|rest)));
-  // The bin end reads the center copy's valid flag, which equals the others
-  assign bin_end         = pointer_ended[CENTER] && !next_valid && !window_valid[1];
+  assign generate_window = head_valid && (|live) && next_free;
+  assign center_pop      = head_valid && (!(|live) || (generate_window && !(|rest)));
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      next_valid <= 1'b0;
-      cursor     <= '0;
-      row_known  <= 1'b0;
-    end else if (start_now) begin
-      next_valid <= 1'b0;
-      cursor     <= '0;
-      row_known  <= 1'b0;
+      next_valid    <= 1'b0;
+      next_sequence <= '0;
+      cursor        <= '0;
+      row_known     <= 1'b0;
     end else begin
       if (generate_window) begin
-        next_valid <= 1'b1;
+        next_valid    <= 1'b1;
+        next_sequence <= pointer_head_sequence[CENTER];
         row_known  <= 1'b1;
         cursor     <= (|rest) ? rest_first : 2'd0;
       end else if (window_load[NEXT_LOAD]) begin
@@ -435,7 +669,7 @@ module kmb_row_pointers (
   always_ff @(posedge clk) begin
     if (generate_window) begin
       next_row            <= first_row;
-      next_first          <= !row_known || first_row != next_row;
+      next_first          <= !row_known || first_row != next_row || pointer_head_sequence[CENTER] != next_sequence;
       next_slot_valid     <= group;
       for (int slot = 0; slot < 4; slot++) begin
         next_column[slot] <= head_data[32*slot +: 12];
@@ -462,9 +696,13 @@ module kmb_row_pointers (
     (* keep *)
     always_ff @(posedge clk) begin
       if (!reset_n) begin
-        copy_valid[block] <= 1'b0;
+        copy_valid[block]    <= 1'b0;
+        copy_sequence[block] <= '0;
       end else begin
         copy_valid[block] <= window_load[block] || (copy_valid[block] && !window_advance[block]);
+        if (window_load[block]) begin
+          copy_sequence[block] <= next_sequence;
+        end
       end
       if (window_load[block]) begin
         copy_first[block]       <= next_first;

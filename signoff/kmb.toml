@@ -132,7 +132,7 @@ figure = "bench_clustered_voxels_per_cycle"
 min    = 0.8
 
 # Tiles at the edges of the envelope of the requirements: thin bins, dense
-# bands in neighbouring bins and clustered pairs (bench envelope)
+# bands in neighbouring bins, clustered pairs and tall bins (bench envelope)
 
 [[goal]]
 figure = "bench_thin_one_row_voxels_per_cycle"
@@ -160,4 +160,8 @@ min    = 0.8
 
 [[goal]]
 figure = "bench_clustered_pairs_voxels_per_cycle"
+min    = 0.8
+
+[[goal]]
+figure = "bench_tall_bins_voxels_per_cycle"
 min    = 0.8

@@ -1252,6 +1252,21 @@ module kmb_tb;
     return real'(voxels_done) / real'(last_map_edge - first_vox_edge + 1);
   endfunction
 
+  // Rate floors at the default MATCH_QUEUE_DEPTH: the target of the
+  // requirements for the shapes that meet it, and for the others the
+  // figures that the specification states as their floors (plan, section
+  // 10). Runs at other depths pass +no_rate_floors.
+  bit no_rate_floors;
+
+  function automatic void check_rate(string name, real floor);
+    real rate = measured_rate();
+    if (no_rate_floors) return;
+    // compared at the four decimals to which the figures are stated
+    if ($rtoi(rate * 10000.0 + 0.5) < $rtoi(floor * 10000.0 + 0.5))
+      fail($sformatf("%s: %0.4f voxels per cycle, below its floor of %0.4f", name, rate, floor));
+    else note($sformatf("%s: %0.4f voxels per cycle, floor %0.4f", name, rate, floor));
+  endfunction
+
   function automatic void report_density();
     if (voxels_done != 0)
       note($sformatf("%0d voxels, %0d entries, %0.3f entries per voxel, %0d cycles",
@@ -1626,6 +1641,7 @@ module kmb_tb;
     wait_quiet();
     report_density();
     $display("FIGURE output_voxels_per_cycle %0.4f", measured_rate());
+    check_rate("workload", 0.8);
     account_close("workload");
   endtask
 
@@ -1666,6 +1682,7 @@ module kmb_tb;
     wait_quiet();
     report_density();
     $display("FIGURE dense_voxels_per_cycle %0.4f", measured_rate());
+    check_rate("dense", 0.824);
     account_close("dense");
   endtask
 
@@ -2579,6 +2596,7 @@ module kmb_tb;
     wait_quiet();
     report_density();
     $display("FIGURE alternating_voxels_per_cycle %0.4f", measured_rate());
+    check_rate("alternating", 0.6848);
     account_close("alternating");
 
     measure_start();
@@ -2590,6 +2608,7 @@ module kmb_tb;
     wait_quiet();
     report_density();
     $display("RATE stripes %0.4f", measured_rate());
+    check_rate("stripes", 0.5103);
     account_close("stripes");
   endtask
 
@@ -2616,6 +2635,7 @@ module kmb_tb;
     wait_quiet();
     report_density();
     $display("FIGURE clustered_voxels_per_cycle %0.4f", measured_rate());
+    check_rate("clustered", 0.6729);
     account_close("clustered");
   endtask
 
@@ -2650,21 +2670,26 @@ module kmb_tb;
 
       // Six pairs of bins with a band and a sparse row each. Odd pairs sit
       // 16 rows higher, so that no voxel has a neighbor in another pair.
-      default: for (int pair = 0; pair < 6; pair++) begin
+      6: for (int pair = 0; pair < 6; pair++) begin
         int lift = 16 * (pair % 2);
         add_run(records, 2 * pair, lift, 0, 226, 2);
         band(records, 2 * pair, lift + 4, 0);
         add_run(records, 2 * pair + 1, lift + 2, 0, 227, 2);
         band(records, 2 * pair + 1, lift + 4, 0);
       end
+
+      // Tall bins: 64 rows of 8 voxels each, so that more rows start than
+      // the row index lists, in every other row in odd bins
+      default: for (int b = 0; b < 6; b++)
+        for (int r = b % 2; r < 64 * (1 + b % 2); r += 1 + b % 2) add_row(records, b, r, 8, 0, 150);
     endcase
   endfunction
 
-  // Two tiles of each shape back to back. The rates are printed and left to
-  // the sign-off goals, so a low rate does not fail the run.
+  // Two tiles of each shape back to back. Each rate is printed for its
+  // sign-off goal and checked against the target of 0.8.
   task automatic run_envelope();
-    string       names[7] = '{"thin_one_row", "thin_two_rows", "thin_spread", "bands",
-                              "interleaved", "bands_apart", "clustered_pairs"};
+    string       names[8] = '{"thin_one_row", "thin_two_rows", "thin_spread", "bands",
+                              "interleaved", "bands_apart", "clustered_pairs", "tall_bins"};
     logic [31:0] records[$];
     map_mode = READY_HIGH;
     vox_prob = 100;
@@ -2677,6 +2702,7 @@ module kmb_tb;
       wait_quiet();
       report_density();
       $display("FIGURE %s_voxels_per_cycle %0.4f", names[shape], measured_rate());
+      check_rate(names[shape], 0.8);
       account_close(names[shape]);
     end
   endtask
@@ -2987,6 +3013,7 @@ module kmb_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     verbose = $test$plusargs("verbose");
+    no_rate_floors = $test$plusargs("no_rate_floors");
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.0;
     if (period_ns < 0.1 || period_ns > 100.0) begin
       fail("+period_ns=<clk period in ns> missing or out of range");
