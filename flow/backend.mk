@@ -81,7 +81,7 @@ ECO_REPEATER_UM        ?= 40
 ECO_REPEATER_ENDPOINTS ?= 1000
 # A buffer beside a gate that drives one load over ECO_DRIVER_FF of wire and
 # takes ECO_DRIVER_PS, on the same paths; 0 fF leaves the rule off
-ECO_DRIVER_FF          ?= 0
+ECO_DRIVER_FF          ?= 8
 ECO_DRIVER_PS          ?= 40
 # The resizer's own setup repair on the routed timing: -69.1 ps to -17.9 ps
 # by the round's own timing on the third pass's database (138 cells upsized,
