@@ -20,6 +20,7 @@ module kmb_row_pointer #(
   input  logic         hold,
   input  logic [3:0]   live_sequence,
   input  logic [8:0]   bank_count_next,
+  input  logic         start_words,
   input  logic         bank_closed,
   input  logic         jump_valid,
   input  logic [8:0]   jump_word,
@@ -145,14 +146,14 @@ module kmb_row_pointer #(
       if (start) begin
         address         <= '0;
         reserved        <= flush ? 3'd0 : reserved + 3'(granted) - 3'(buffer_pop);
-        words_left      <= bank_count_next != 9'd0;
+        words_left      <= start_words;
         sequence_number <= start_sequence;
         limit_reached   <= 1'b0;
       end else begin
         reserved      <= reserved + 3'(granted) - 3'(buffer_pop);
         words_left    <= granted ? (address_step < bank_count_next) : (address_stay < bank_count_next);
         address       <= address_next;
-        limit_reached <= limit_reached || (read_valid && beyond_limit(read_record, limit));
+        limit_reached <= limit_reached || (landed_valid && beyond_limit(landed_record, limit));
       end
     end
   end
@@ -161,6 +162,23 @@ module kmb_row_pointer #(
     if (start) begin
       base  <= start_base;
       limit <= start_limit;
+    end
+  end
+
+  // The limit is compared with a word a cycle after it lands, since the
+  // word arrives late from the macro. A switch waits for nothing in flight,
+  // so the word compared always belongs to the current output bin.
+  logic             landed_valid;
+  logic [3:0][19:0] landed_record;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      landed_valid <= 1'b0;
+    end else begin
+      landed_valid <= read_valid;
+    end
+    if (read_valid) begin
+      landed_record <= read_record;
     end
   end
 

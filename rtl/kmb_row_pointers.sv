@@ -400,12 +400,16 @@ module kmb_row_pointers (
   // Row index
   // ---------------------------------------------------------------------------
 
-  // The index is read for the rows of the window in the copies. Each
-  // pointer takes the first word of its target row a cycle later, while its
-  // group is still on the window's bin.
+  // The index is read for the rows of the window in the copies, and its
+  // result is registered with the window's bin number. A cycle later each
+  // pointer of a group on that bin takes the first word of its target row.
   logic [6:0]            lookup_row;
+  logic [1:0]            lookup_sequence;
   logic [3:0][2:0]       lookup_valid;
   logic [3:0][2:0][8:0]  lookup_word;
+  logic [3:0][2:0]       found_valid;
+  logic [3:0][2:0][8:0]  found_word;
+  logic [1:0]            found_sequence;
   logic [3:0]            bank_rows;
   logic [3:0][6:0]       bank_last_row;
   logic [2:0][2:0]       jump_valid;
@@ -429,8 +433,19 @@ module kmb_row_pointers (
 
   always_ff @(posedge clk) begin
     if (window_load[POINTER_LOAD]) begin
-      lookup_row <= next_row;
+      lookup_row      <= next_row;
+      lookup_sequence <= next_sequence;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      found_valid <= '0;
+    end else begin
+      found_valid <= lookup_valid;
+    end
+    found_word     <= lookup_word;
+    found_sequence <= lookup_sequence;
   end
 
   always_ff @(posedge clk) begin
@@ -439,14 +454,15 @@ module kmb_row_pointers (
     end else begin
       for (int block = 0; block < 3; block++) begin
         for (int row = 0; row < 3; row++) begin
-          jump_valid[block][row] <= lookup_valid[group_bank[block]][row] && group_present[block] &&
-                                    group_same[block] && !group_switch[block] && (3 * block + row != CENTER);
+          jump_valid[block][row] <= found_valid[group_bank[block]][row] && group_present[block] &&
+                                    group_sequence[block] == found_sequence && !group_switch[block] &&
+                                    (3 * block + row != CENTER);
         end
       end
     end
     for (int block = 0; block < 3; block++) begin
       for (int row = 0; row < 3; row++) begin
-        jump_word[block][row] <= lookup_word[group_bank[block]][row];
+        jump_word[block][row] <= found_word[group_bank[block]][row];
       end
     end
   end
@@ -455,17 +471,17 @@ module kmb_row_pointers (
   // Row pointers
   // ---------------------------------------------------------------------------
 
-  // Word count of each bank after this cycle's write, and the bank of each
-  // group in the next cycle
+  // Word count of each bank after this cycle's write, for the bank of each
+  // group and for the bank that it moves to. The move selects last.
   logic [3:0][8:0]        count_next;
-  logic [2:0][1:0]        bank_next;
+  logic [2:0]             slot_words;
 
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
       count_next[bank] = bank_count[bank] + 9'(write_valid && write_bank == 2'(bank));
     end
     for (int block = 0; block < 3; block++) begin
-      bank_next[block] = group_switch[block] ? slot_bank[block] : group_bank[block];
+      slot_words[block] = count_next[slot_bank[block]] != 9'd0;
     end
   end
 
@@ -509,7 +525,8 @@ module kmb_row_pointers (
           .present              (group_present[block]),
           .hold                 (group_retired[block]),
           .live_sequence        (live_sequence),
-          .bank_count_next      (count_next[bank_next[block]]),
+          .bank_count_next      (count_next[group_bank[block]]),
+          .start_words          (slot_words[block]),
           .bank_closed          (bank_closed[group_bank[block]]),
           .jump_valid           (jump_valid[block][row]),
           .jump_word            (jump_word[block][row]),
