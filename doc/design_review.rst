@@ -19,7 +19,10 @@ before the revision was built to a routed database. Rows T8 to T11 come from
 the review of the window advance and last-column copies (plan, section 3.3),
 a timing change without a change of function, which was read, simulated on
 eight bench runs beside the unchanged RTL with identical output, and whose
-assertions were each seen to fail on a broken copy. Each
+assertions were each seen to fail on a broken copy. Rows U1 to U4 come from
+tile shapes inside the envelope of the requirements that the bench measured
+below the target, and from the revision of the row pointers that mends them
+(plan, section 3.3). Each
 finding is listed in the table below with its severity, its fix or the reason
 for none, and the test or run that covers it. The run records list each
 covering test with its result.
@@ -98,11 +101,14 @@ covering test with its result.
                                                                    and the SDC bounds them with set_max_delay.
 
    R11   About half the voxels carry 12.9 entries and    medium    The plan derives the bound. Windows whose       Bench run clustered (rate
-         the rest none (mean 5.9). The dense part                  lanes have no source row advance as fast as     printed).
-         saturates the map link for about 822 beats, so            pointer (0, 0) delivers output words, and
-         the rest must pass at about 2 voxels per                  MATCH_QUEUE_DEPTH is chosen with this case in
-         cycle, or the rate falls to about 0.66.                   view. A shortfall is a characterized limit
-                                                                   with its cause.
+         the rest none (mean 5.9). The dense part                  lanes have no source row advance as fast as     checked against its floor of
+         saturates the map link for about 822 beats, so            pointer (0, 0) delivers output words, the       0.6729), envelope
+         the rest must pass at about 2 voxels per                  row index passes rows below a target (U2),      (clustered_pairs, checked at 0.8).
+         cycle, or the rate falls to about 0.66.                   and MATCH_QUEUE_DEPTH is chosen with this
+                                                                   case in view. The tile still misses: a
+                                                                   pointer passes the sparse words of its target
+                                                                   row at columns below the window one per
+                                                                   cycle (plan, section 10).
 
    S1    Repeated groups of three bins of 16 rows, with  high      None built. Letting the three pointers of a     Bench run alternating (RATE
          rows of 8, 64 and 8 voxels. Every output bin              bin share one read of each source row, matched  stripes).
@@ -204,10 +210,10 @@ covering test with its result.
          generic Yosys run merges all 72 added flops               since each feeds back its own output.
          back (3,334 enable flops against 3,406).
 
-   T9    bin_end reads window_valid[1], the center       low       None in function. A comment at bin_end states   valid_copies_equal, and the bench
-         copy's flag, the one reader of the old flag               that it reads the center copy's flag, which     runs of the review with identical
-         that was given no load group. The values are              equals the others.                              cycle counts.
-         equal in every cycle.
+   T9    The end of an output bin reads the center       low       None in function. The completion of the         valid_copies_equal, and the bench
+         copy's valid flag, the one reader of the old              oldest output bin reads copy_valid of the       runs of the review with identical
+         flag that was given no load group. The values             center copy, which equals the others.           cycle counts.
+         are equal in every cycle.
 
    T10   A slip in one of the five load or advance       low       Fixed. Assertions load_copies_equal and         The two assertions, run in every
          gates hides from assertions on the registers              advance_copies_equal state that every copy of   bench run. Each fired in run dense
@@ -220,5 +226,35 @@ covering test with its result.
    T11   A new comment pointed to a section that does    low       Fixed in the comments and the layout of the     Reading only.
          not exist, and the array's idle assignment                array.
          kept the padding of the removed line.
+
+   U1    64 bins of one row of 8 voxels each. An output  high      Output bins overlap in the pointers: at most    Bench run envelope (thin_one_row,
+         bin ends only when its last window has left               two are open, and each pointer group moves to   thin_two_rows and thin_spread,
+         the lanes, the next is then found and started,            the newest bin once it has read what the        each checked at 0.8; all three
+         and every pointer reads its bank from word 0,             oldest needs of it. Words and windows carry     fail on the RTL of 6a2ea56).
+         so each bin of two windows takes about 16                 their bin's number (plan, section 3.3).
+         cycles and the tile runs at 0.55.
+
+   U2    16 neighbouring bins with one band of three     high      A row index per bank, built from the bank       Bench run envelope (bands,
+         rows of 64 voxels each, the bands of even and             write port, gives the first word of a row,      interleaved, clustered_pairs,
+         odd bins at rows 10 and 50. Each pointer                  and a pointer moves its next read there when    each checked at 0.8; all three
+         walks its bank from word 0 and passes the                 the word lies ahead (plan, section 3.3).        fail on the RTL of 6a2ea56).
+         rows below its target one word per cycle
+         through the port of its group, while the
+         window advance waits: 0.67. Clustered pairs
+         with sparse rows of their own: 0.51.
+
+   U3    A pointer group may move to the next bin only   high      A pointer stops reading after a word whose      Bench runs tiles, workload and
+         once it has read all of the oldest bin that               kept records lie beyond the output bin's last   envelope (entries and indices of
+         its windows need. A pointer that stops at a               row plus its row offset. A group whose bin has  every tile checked). Assertions
+         higher row never ends, and a moved group's                completed drops its buffered words when it      of the window copies.
+         buffered words of a completed bin would stand             moves, and words of a completed bin that a
+         ahead of the new bin's words.                             pointer holds ahead of the new bin's words
+                                                                   leave at one per cycle.
+
+   U4    A full index of 128 rows per bank took 4,096    medium    Each bank lists the first 16 words that add     Bench run envelope (tall_bins,
+         flops, and synthesis rose from 108,393 to                 rows, with their last row. Past the last        checked at 0.8), which starts
+         139,342 cells, which the locked outline could             entry of a full list a pointer reads from that  more rows per bin than the list
+         not take within the flow's starting                       entry's word on.                                holds.
+         utilization limit.
 
    ====  ==============================================  ========  ==============================================  ==================================

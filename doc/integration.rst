@@ -391,44 +391,44 @@ output voxels per core cycle.
    ===============  ========================================  ========================  ========  =============
    Case             Tile                                      Bound (voxels per cycle)  Measured  State
    ===============  ========================================  ========================  ========  =============
-   Workload         rows of 8 to 64 voxels, about six         1.0 at the map link       0.834     met
+   Workload         rows of 8 to 64 voxels, about six         1.0 at the map link       0.850     met
                     entries per voxel
-   Dense band       bands of three rows of 64 aligned         1.33 at the banks,        0.824     met
+   Dense band       bands of three rows of 64 aligned         1.33 at the banks,        0.907     met
                     voxels, in every other bin                1.0 at the link
-   Alternating      bins of 16 rows of 8 and 16 rows of 64    0.75 at the banks         0.685     characterized
+   Alternating      bins of 16 rows of 8 and 16 rows of 64    0.75 at the banks         0.708     characterized
                     voxels
-   Stripes          three-bin groups with rows of 8, 64 and   0.56 at the banks         0.510     open
+   Stripes          three-bin groups with rows of 8, 64 and   0.56 at the banks         0.527     open
                     8 voxels
-   Clustered        46% of the voxels with about 12.9         0.89 with one sparse      0.673     open
+   Clustered        46% of the voxels with about 12.9         0.89 with one sparse      0.787     open
                     entries, the rest with none               window per cycle
-   Thin, one row    64 bins of one row of 8 to 64 voxels      none derived              0.711     open
-   Thin, two rows   32 bins of two such rows                  none derived              0.792     open
-   Thin, spread     64 bins of one row of 8 voxels, 20        none derived              0.554     open
+   Thin, one row    64 bins of one row of 8 to 64 voxels      none derived              1.172     met
+   Thin, two rows   32 bins of two such rows                  none derived              0.950     met
+   Thin, spread     64 bins of one row of 8 voxels, 20        none derived              0.841     met
                     columns apart
-   Bands            16 neighbouring bins with one band of     none derived              0.675     open
+   Bands            16 neighbouring bins with one band of     none derived              0.939     met
                     three rows of 64 voxels each, the rows
                     of even and odd bins apart
-   Interleaved      two neighbouring bins with five bands     none derived              0.562     open
+   Interleaved      two neighbouring bins with five bands     none derived              0.859     met
                     each, those of one bin between those of
                     the other
-   Bands apart      one band in each of 16 bins, with every   none derived              0.846     met
+   Bands apart      one band in each of 16 bins, with every   none derived              0.943     met
                     other bin empty
-   Clustered pairs  six pairs of neighbouring bins, each      none derived              0.513     open
+   Clustered pairs  six pairs of neighbouring bins, each      none derived              0.844     met
                     bin with one band and 226 or 227 sparse
                     voxels in a row of their own
+   Tall bins        six bins of 64 rows of 8 voxels, every    none derived              1.020     met
+                    other row in odd bins
    ===============  ========================================  ========================  ========  =============
 
-The stripes figure is not from the sign-off run, whose bench does not build
-that tile. It comes from tests/cycle_account.sh on the RTL of ab2aea9. The
-plan derives no bound for the last seven shapes, which lie at the edges of
-the envelope.
+The stripes figure is printed by the sign-off run's bench but is not one of
+its goals. The plan derives no bound for the last eight shapes, which lie at
+the edges of the envelope.
 
-Over seeds 1 to 16 the workload runs at 0.812 at the lowest (seed 3) and at
-0.832 on average, so it meets the target at every seed. These two figures
-also come from tests/cycle_account.sh on the RTL of ab2aea9, not from the
-sign-off run. Bins of one or two rows, bands in neighbouring bins and
-clustered pairs run below the target, while the same bands with every other
-bin empty meet it.
+Over seeds 1 to 16 the workload runs at 0.827 at the lowest (seed 3) and at
+0.849 on average, so it meets the target at every seed. These two figures
+come from tests/cycle_account.sh, not from the sign-off run. The clustered
+tile misses the target because one pointer passes the sparse words of its
+target row at columns below the window one per cycle (plan, section 10).
 
 10 Known limits and pending items
 =================================
@@ -456,13 +456,9 @@ table with its figure.
                             cell statistics pass under its ceiling of 131,000)
    bank read latency        the output window of pointer (0, 0) reaches the lanes 5 cycles after
                             its read address, against 3 (design review, row T4)
-   alternating rate         0.685 against 0.8, within a bound of 0.75
-   stripes rate             0.510 against 0.8, within a bound of 0.56 (tests/cycle_account.sh
-                            on the RTL of ab2aea9)
-   clustered rate           0.673 against 0.8, within a bound of 0.89
-   thin bins rate           0.711, 0.792 and 0.554 against 0.8 (section 9)
-   neighbouring bands rate  0.675 and 0.562 against 0.8 (section 9)
-   clustered pairs rate     0.513 against 0.8 (section 9)
+   alternating rate         0.708 against 0.8, within a bound of 0.75
+   stripes rate             0.527 against 0.8, within a bound of 0.56
+   clustered rate           0.787 against 0.8, within a bound of 0.89 (section 9)
    scan macro outputs       0 of 768 macro outputs observed in test mode, against scan flops on
                             every macro input and output (section 7.1)
    =======================  ========================================================================
