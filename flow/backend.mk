@@ -50,8 +50,10 @@ GRT_SETUP_MARGIN        ?= 0
 # (flow/route.tcl): off, since it cost 89 ps of setup on the sixth pass
 GRT_RESISTANCE_AWARE    ?= 0
 
-# Routing
-ROUTE_LAYER_ADJUSTMENT       ?= 0.25
+# Routing. At 0.25 the first global route of the ninth pass (61.1% starting
+# utilization) was still in its 40th extra iteration against overflow after
+# 35 minutes; at 0.15 it converged in 7 with 32.7% of the tracks used.
+ROUTE_LAYER_ADJUSTMENT       ?= 0.15
 DETAILED_ROUTE_END_ITERATION ?= 64
 
 # ECO round

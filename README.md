@@ -174,14 +174,15 @@ the ECO round and run through `make signoff` (RTL of 380838d, flow of
 | Core clock at SS, routed | WNS 0 in func and capture | -47.7 ps on 44 endpoints in func, TNS -0.39 ns; capture -47.7 ps on 40; shift passes; TT +136.7 ps, FF +228.1 ps | eighth pass, make signoff | open |
 | AXI clock at SS, routed | 1886 ps | WNS +238.7 ps (the ECO round's own timing on its extraction) | eighth pass, ECO round | met |
 | Hold, routed | 0 at SS and FF, every mode | met in every mode and corner (worst +1.5 ps at FF) | eighth pass, make signoff | met |
-| Workload rate | at least 0.8 voxels per cycle at every seed | 0.8341 at seed 1, minimum 0.8123 (seed 3), mean 0.8323 over seeds 1 to 16 | tests/cycle_account.sh, ab2aea9 | met |
-| Dense band rate (R2) | at least 0.8 | 0.8240 on the bench's dense tile (bands in every other bin); bands in neighbouring bins are listed below | bench dense, eighth pass, make signoff | met on this tile |
-| Alternating 8/64 bins (R9) | at least 0.8 | 0.6848 (bound 0.75) | bench alternating, eighth pass, make signoff | open, characterized |
-| Three-bin 8/64/8 tile (S1) | at least 0.8 | 0.5103 (bound 0.56) | tests/cycle_account.sh, ab2aea9 | open, characterized |
-| Clustered entries (R11) | at least 0.8 | 0.6729 (sparse voxels on the band's middle row, far from the band) | bench clustered, eighth pass, make signoff | open |
-| Thin bins | at least 0.8 | 0.7107 (64 bins of one row of 8 to 64 voxels), 0.7920 (32 bins of two rows), 0.5541 (64 bins of 8 voxels 20 columns apart) | bench envelope, eighth pass, make signoff | open |
-| Dense bands in neighbouring bins | at least 0.8 | 0.6747 (16 bins of one 3 x 64 band, rows apart), 0.5624 (two bins of five interleaved bands); 0.8460 with every other bin empty | bench envelope, eighth pass, make signoff | open |
-| Clustered pairs (plan, section 10) | at least 0.8 | 0.5130 (six pairs of bins, a band and a sparse row of its own in each bin) | bench envelope, eighth pass, make signoff | open |
+| Workload rate | at least 0.8 voxels per cycle at every seed | 0.8500 at seed 1, minimum 0.8272 (seed 3), mean 0.8490 over seeds 1 to 16 | tests/cycle_account.sh, 0e8640b | met |
+| Dense band rate (R2) | at least 0.8 | 0.9065 on the bench's dense tile (bands in every other bin); bands in neighbouring bins 0.9387 and 0.8587 (below) | bench dense, ninth pass, make signoff | met |
+| Alternating 8/64 bins (R9) | at least 0.8 | 0.7075 (bound 0.75) | bench alternating, ninth pass, make signoff | open, characterized |
+| Three-bin 8/64/8 tile (S1) | at least 0.8 | 0.5267 (bound 0.56) | bench alternating (RATE stripes), ninth pass, make signoff | open, characterized |
+| Clustered entries (R11) | at least 0.8 | 0.7868 (sparse voxels on the band's middle row, far from the band; a column walk of one pointer, plan section 10) | bench clustered, ninth pass, make signoff | open |
+| Thin bins | at least 0.8 | 1.1723 (64 bins of one row of 8 to 64 voxels), 0.9497 (32 bins of two rows), 0.8414 (64 bins of 8 voxels 20 columns apart) | bench envelope, ninth pass, make signoff | met |
+| Dense bands in neighbouring bins | at least 0.8 | 0.9387 (16 bins of one 3 x 64 band, rows apart), 0.8587 (two bins of five interleaved bands); 0.9433 with every other bin empty | bench envelope, ninth pass, make signoff | met |
+| Clustered pairs (plan, section 10) | at least 0.8 | 0.8438 (six pairs of bins, a band and a sparse row of its own in each bin) | bench envelope, ninth pass, make signoff | met |
+| Tall bins | at least 0.8 | 1.0196 (six bins of 64 rows, more rows than the row index lists) | bench envelope, ninth pass, make signoff | met |
 | Bank read to comparator array | within 3 cycles of the address | 5 cycles for the output window of pointer (0, 0), 3 for the neighbor pointers | design review T4, ab2aea9 | open |
 | Placed instances | about 114,000 as corrected (plan, section 9.3), at most 131,000 | 121,646 standard cells after the ECO round | eighth pass, make signoff (cell statistics) | met |
 | Macros | twelve fakeram_256x64, no fakeram_256x128 | 12, none in either netlist | eighth pass, make signoff | met |
