@@ -110,7 +110,12 @@ ECO_REPAIR_BUFFERING ?= 0
 # only a pin that the router still names without access (DRT-1231). The
 # round stops after the last run.
 ECO_ROUTE_ATTEMPTS  ?= 2
-ECO_CELL_EDITS      ?= 1
+# Cell edits are off: on the ninth pass the round's edits (185 repeaters, 39
+# driver buffers, 412 resized cells) took 2,264 nets into the incremental
+# reroute of a congested layout, whose detours (up to 64 fF on one net) read
+# -641.9 ps against -152.0 ps before the round. Without them the round makes
+# only threshold-flavor swaps, which need no new wire.
+ECO_CELL_EDITS      ?= 0
 # Leaf delay buffers after routing moved about 1,250 cells on the second
 # pass's database, and the reroute then stopped on pins without access
 # (DRT-1231): off by default

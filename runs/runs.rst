@@ -104,6 +104,15 @@ from a snapshot of the RTL in a build folder of their own.
    eighth pass, routed             380838d   routed       -109.9    +238.7    -33.19     -4.6      0         0      24,021     eighth_full_pass
    eighth pass, ECO round          380838d   routed       -47.7     +238.7    -0.39      +1.5      0         0      24,027     eighth_full_pass
    ECO trial, weak drivers         private   routed       -35.1     +238.6    -0.44      +1.5      0         0      –          eighth_full_pass
+   ninth, index list placed        f44e324   placement    -46.0     +419.5    -32.38     +24.9               –                 ninth_full_pass
+   ninth pass, placement           0e8640b   placement    -3.8      +390.8    -0.037     +25.0               –      25,255     ninth_full_pass
+   ninth, density 0.68             private   placement    -7.0      +312.7    -0.025     +25.1               –                 ninth_full_pass
+   ninth pass, clock tree          0e8640b   clock tree   -26.6     +274.7    -15.99     +8.6                –      26,297     ninth_full_pass
+   ninth, global route at 0.25     0e8640b   global rte                                                      –                 ninth_full_pass
+   ninth pass, global route        0e8640b   global rte   -124.3    +285.4    -219.65    +0.7      0         –      26,407     ninth_full_pass
+   ninth pass, routed              0e8640b   routed       -152.0    +288.4    -282.79    +3.3      0         0      26,407     ninth_full_pass
+   ninth, ECO with cell edits      0e8640b   routed       -641.9    +288.1    -801.67    -1.0      0         0                 ninth_full_pass
+   ninth pass, ECO swaps only      0e8640b   routed       -127.9    +288.4    -36.82     +3.3      0         0      26,407     ninth_full_pass
    ==============================  ========  ===========  ========  ========  =========  ========  ========  =====  =========  ====================
 
 2 Clock tree trial
