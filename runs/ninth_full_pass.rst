@@ -13,7 +13,8 @@ Ninth complete pass
 The ninth pass builds the RTL of 0e8640b, in which output bins overlap in the
 row pointers and a row index per plane bank lets a pointer pass the rows
 below its target without reading them (plan, section 3.3), with the flow of
-9b79fbc. It ran from synthesis to the sign-off on eight threads. Timing is
+ed61a34 (the global route ran on four threads in a folder of its own,
+section 4). It ran from synthesis to the sign-off on eight threads. Timing is
 core_clk at SS with the 5% derates and the SDC's uncertainties. Up to
 placement the clocks are ideal and the parasitics are the placement estimate.
 
@@ -154,7 +155,7 @@ match queue 7, carries four nets of 31 to 64 fF whose drivers take 119 to
 297 ps each, among them the new repeater eco_repeater50118 (41 fF, 211 ps):
 the rerouted nets detoured through the congested layout. The eighth pass's
 round had rerouted 684 nets. The round was run again with the cell edits
-off (ECO_CELL_EDITS 0, 9a94949 and later), in which it makes only the
+off (ECO_CELL_EDITS 0, ed61a34), in which it makes only the
 flavor swaps, which need no new wire.
 
 With the cell edits off the round swapped the same 10,999 cells, changed no

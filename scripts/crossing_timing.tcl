@@ -52,4 +52,23 @@ foreach {launch capture} {core_clk axi_clk axi_clk core_clk} {
                 [sta::time_sta_ui [$path slack]] $start $end]
     }
 }
+# Worst paths from the input ports and to the output ports, in both checks,
+# over every path group, for the port budgets of the integration notes
+# (section 5). The reset pins' paths are bounded by set_max_delay.
+foreach {side pins} [list from [all_inputs -no_clocks] to [all_outputs]] {
+    foreach {check delay} {setup max hold min} {
+        set paths [find_timing_paths -$side $pins -path_delay $delay -group_path_count 100 \
+                     -endpoint_path_count 1 -sort_by_slack]
+        if {![llength $paths]} {
+            puts "port: $side ports $corner $check: no path"
+            incr missing
+            continue
+        }
+        set path [lindex $paths 0]
+        set start [get_full_name [[[$path path] start_path] pin]]
+        set end [get_full_name [$path pin]]
+        puts [format "port: %s ports %s %s %.1f ps from %s to %s" $side $corner $check \
+                [sta::time_sta_ui [$path slack]] $start $end]
+    }
+}
 if {$missing} { exit 1 }

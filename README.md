@@ -14,8 +14,8 @@ macros: four plane banks and a 256-beat output FIFO.
 
 ![Routed layout of kmb](runs/kmb_routed.png)
 
-The picture shows the final database of the eighth complete pass in the
-run table (RTL of 380838d, flow of 84d42e7; `make picture`),
+The picture shows the final database of the ninth complete pass in the
+run table (RTL of 0e8640b, flow of ed61a34; `make picture`),
 coloured by unit:
 plane banks (dark) in
 the north band, FIFO pairs in the south east with the FIFO logic (green)
@@ -28,26 +28,31 @@ Synthesis flattens the design, so mostly registers keep a unit name. Grey cells 
 The block is **not signed off**. `make signoff` has run to GDS, then
 `signoff run signoff/kmb.toml` with every check in func, shift and capture
 at SS and FF (power and IR at TT), then the project's own scripts. The last
-verdict, on the eighth complete pass's final database (RTL of commit
-380838d, flow of 84d42e7; run record "Eighth complete pass", section 5),
-is SIGNOFF OPEN: every check passes except core_clk setup (-47.7 ps at SS
-in func, 44 endpoints, TNS -0.39 ns; capture -47.7 ps on 40) and the rates
-of the clustered and alternating tiles and of six tile shapes at the edges
-of the required envelope (thin bins, dense bands in neighbouring bins and
-clustered pairs, 0.513 to 0.792), which stand in `signoff/pending` with
-their figures.
-Hold passes in every mode and corner, the rtl check pairs every register of
-the RTL with the final netlist, and no pin breaks a slew or clock-pin slew
-limit. Of the project's own scripts only the clock report fails (core_clk
-skew 67.4 ps at SS against 30 ps); scan shift through all eight chains, cell
-statistics, the floorplan check, the four-state reset simulation and the
-withdrawn-macro check pass. The scan target is missed, because no scan flop
-observes a macro output (0 of 768 macro outputs observed in test mode). The
-earlier verdicts (SIGNOFF OPEN at 43954f1 on the frozen RTL, SIGNOFF FAIL at
-5df88f1 on the fifth pass, SIGNOFF OPEN at 8db654d and b541e34 with -69.9
-and -45.4 ps on the sixth pass, SIGNOFF FAIL on the seventh pass before
-the ECO fixes of 84d42e7, and SIGNOFF OPEN at 84d42e7 with -26.9 ps on the
-seventh pass) are kept in the run records.
+verdict, on the ninth complete pass's final database (RTL of commit
+0e8640b, flow of ed61a34; run record "Ninth complete pass", section 6),
+is VERDICT_NINTH.
+CHECKS_NINTH
+The scan target is missed, because no scan flop observes a macro output (0
+of 768 macro outputs observed in test mode). The earlier verdicts (SIGNOFF
+OPEN at 43954f1 on the frozen RTL, SIGNOFF FAIL at 5df88f1 on the fifth
+pass, SIGNOFF OPEN at 8db654d and b541e34 with -69.9 and -45.4 ps on the
+sixth pass, SIGNOFF FAIL on the seventh pass before the ECO fixes of
+84d42e7, SIGNOFF OPEN at 84d42e7 with -26.9 ps on the seventh pass and at
+52ea98b with -47.7 ps on the eighth pass) are kept in the run records.
+
+The ninth pass lays out the rate mend of the row pointers: output bins
+overlap in the pointers, and a row index per plane bank lets a pointer pass
+the rows below its target without reading them (doc/plan.rst, section 3.3).
+Every tile shape at the edges of the required envelope now runs at 0.8 or
+above (thin bins, dense bands in neighbouring bins, clustered pairs, tall
+bins: 0.841 to 1.172), the dense band at 0.907 and the workload at 0.827 or
+above at every seed from 1 to 16. The project's own clustered tile (0.787),
+the alternating bins (0.708) and the three-bin tile (0.527) stay below 0.8.
+The mend costs area and timing: synthesis grew from 108,393 to 123,748
+cells, the fixed outline starts at 61.1% instead of 56.4% utilization, and
+the routed setup slack is SLACK_NINTH against -47.7 ps on the eighth pass.
+The lanes' pushes into the match queues, logic that did not change, lose
+most of it on the denser placement (run record "Ninth complete pass").
 
 **RTL freeze** is declared at the RTL of commit 265a3e4. With the
 registers mapped before synthesis (third pass), the measured areas are
@@ -153,6 +158,22 @@ repeater rule does not see. A new rule of the stage puts a buffer beside
 such a gate; it is off by default (ECO_DRIVER_FF), and a trial of the round
 with it gave -35.1 ps with TNS -0.44 ns, without a sign-off run.
 
+The ninth complete pass (run record "Ninth complete pass") builds the RTL
+of 0e8640b, with overlapping output bins and the row index of the pointers,
+with the flow of ed61a34 from synthesis. Synthesis gave 123,748 cells
+against 108,393, and the fixed outline starts at 61.1% (the flow's limit
+went from 58% to 62%). A first version of the mend placed at -46.0 ps,
+since three new paths started from late signals; with those started from
+registers it placed at -3.8 ps. It ended the tree stage at -26.6 ps (TNS
+-16.0 ns), global routing at -124.3 ps (TNS -219.7 ns, layer adjustment
+0.15, since 0.25 did not converge) and detailed routing at -152.0 ps (TNS
+-282.8 ns). The ECO round with its cell edits (repeaters, buffers beside weak
+drivers, resizing) rerouted 2,264 nets, whose detours through the congested
+layout read -641.9 ps; the round now makes only threshold-flavor swaps,
+which need no new wire (ECO_CELL_EDITS 0), and gave -127.9 ps (TNS -36.8
+ns). The worst paths are the lanes' pushes into the match queues, logic
+that the mend did not change, which the denser placement lengthened.
+
 Each row pointer has a four-word row buffer, not the two words of the
 requirements' description, because with two words a pointer's four-cycle
 loop from a read to the release of its word delivers at most half a word per
@@ -238,8 +259,8 @@ matches nothing, an illegal macro or an unconnected supply), `signoff run
 checks with their failing cases. Other targets: `make synth`, `make place`,
 `make picture`, the backend stages `stitch`, `cts`, `route`, `final`, `gds`
 and `eco`, the own checks `scan-sim` and `clock-report`, `crossing-timing` (the worst
-paths between the two clocks on the final database, for the integration
-notes), and `make signoff`,
+paths between the two clocks and from and to the ports on the final
+database, for the integration notes), and `make signoff`,
 which builds to GDS, runs `signoff run signoff/kmb.toml` with every check,
 then the scan shift simulation, clock report, cell statistics, floorplan
 check, four-state reset simulation and withdrawn-macro check. From
