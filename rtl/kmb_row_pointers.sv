@@ -432,20 +432,29 @@ module kmb_row_pointers (
   );
 
   always_ff @(posedge clk) begin
-    if (window_load[POINTER_LOAD]) begin
+    if (!reset_n) begin
+      lookup_row      <= '0;
+      lookup_sequence <= '0;
+    end else if (window_load[POINTER_LOAD]) begin
       lookup_row      <= next_row;
       lookup_sequence <= next_sequence;
     end
   end
 
+  // A lookup counts only while its bin is open, since bin numbers repeat
+  // modulo four and a group may reach a bin whose number an old window
+  // still carries
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      found_valid <= '0;
+      found_valid    <= '0;
+      found_sequence <= '0;
     end else begin
-      found_valid <= lookup_valid;
+      for (int bank = 0; bank < 4; bank++) begin
+        found_valid[bank] <= lookup_valid[bank] & {3{live_sequence[lookup_sequence]}};
+      end
+      found_sequence <= lookup_sequence;
     end
-    found_word     <= lookup_word;
-    found_sequence <= lookup_sequence;
+    found_word <= lookup_word;
   end
 
   always_ff @(posedge clk) begin
