@@ -19,7 +19,7 @@ before the revision was built to a routed database. Rows T8 to T11 come from
 the review of the window advance and last-column copies (plan, section 3.3),
 a timing change without a change of function, which was read, simulated on
 eight bench runs beside the unchanged RTL with identical output, and whose
-assertions were each seen to fail on a broken copy. Rows U1 to U4 come from
+assertions were each seen to fail on a broken copy. Rows U1 to U5 come from
 tile shapes inside the envelope of the requirements that the bench measured
 below the target, and from the revision of the row pointers that mends them
 (plan, section 3.3). Each
@@ -256,5 +256,12 @@ covering test with its result.
          139,342 cells, which the locked outline could             entry of a full list a pointer reads from that  more rows per bin than the list
          not take within the flow's starting                       entry's word on.                                holds.
          utilization limit.
+
+   U5    The row-index lookup registers of 0e8640b had   high      Fixed in 67a4d62: the lookup registers are      Gate-level bench of the sign-off
+         no reset. Before the first window load a                  reset, and a registered lookup counts only      run, which failed on both netlists
+         present group could take an unknown jump                  while its bin is open.                          of 0e8640b; the RTL bench does not
+         (random at power-up), and bin numbers repeat                                                              see unknown values.
+         modulo four, so a lookup could alias a bin
+         four starts back.
 
    ====  ==============================================  ========  ==============================================  ==================================

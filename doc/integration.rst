@@ -26,14 +26,15 @@ A gather unit that holds map_ready low until its voxels are accepted will
 deadlock the link pair.
 
 The figures in these notes come from two runs on one database, the final
-database of the eighth complete pass, built from synthesis. The sign-off run
-is ``make signoff`` on the eighth complete pass's final database (RTL of
-380838d, flow of 84d42e7), run record "Eighth complete pass", with the
+database of the ninth complete pass, built from synthesis. The sign-off run
+is ``make signoff`` on the ninth complete pass's final database (RTL of
+0e8640b, flow of ed61a34), run record "Ninth complete pass", with the
 sign-off command, the scan shift simulation, the clock report and the cell
 statistics. The crossing timing run is ``make crossing-timing``, a static
 timing run of the same database with the sign-off run's extractions, in func
 at SS and FF with one corner per session, which reports the worst paths
-between the two clocks. A figure from any other source names it. Figures that
+between the two clocks and from and to the ports. A figure from any other
+source names it. Figures that
 rest on the typical-only fakeram_256x64 view are marked as estimates.
 
 2 Pins
@@ -108,7 +109,7 @@ offset, declare no clock group and time every path between the clocks in one
 core period.
 
 The level above must hold each rising edge of aclk at the pins no more than
-27.3 ps ahead of and no more than 8.8 ps behind the coincident rising edge of
+27.6 ps ahead of and no more than 18.4 ps behind the coincident rising edge of
 clk. The limits are the smallest hold slacks between the two clocks in the
 crossing timing run, both at FF, as the next table shows. An offset beyond
 them breaks hold inside the block, where the block's own timing cannot see
@@ -119,10 +120,10 @@ it.
    ===================  ======  ========  ========  =================================================
    Path                 Corner  Setup     Hold      Worst hold path
    ===================  ======  ========  ========  =================================================
-   core_clk to axi_clk  SS      238.7 ps  27.7 ps   u_control.sticky[2] to u_control.axil_rdata[2]
-   core_clk to axi_clk  FF      315.1 ps  8.8 ps    u_control.sticky[2] to u_control.axil_rdata[2]
-   axi_clk to core_clk  SS      421.1 ps  83.4 ps   u_control.clear_request to clear_request_delayed
-   axi_clk to core_clk  FF      532.0 ps  27.3 ps   u_control.clear_request to clear_request_delayed
+   core_clk to axi_clk  SS      288.4 ps  39.4 ps   scan_in[6] to the scan input of u_control.axil_rdata[21]
+   core_clk to axi_clk  FF      332.7 ps  18.4 ps   u_control.sticky[2] to u_control.axil_rdata[2]
+   axi_clk to core_clk  SS      389.0 ps  85.1 ps   u_control.clear_request to clear_request_delayed
+   axi_clk to core_clk  FF      544.8 ps  27.6 ps   u_control.clear_request to clear_request_delayed
    ===================  ======  ========  ========  =================================================
 
 An aclk edge that arrives late takes its offset from the hold slack from
@@ -238,10 +239,13 @@ output budget of 900 ps. In shift and capture both reset pins are bounded to
 the shift period of 10 ns. Their hold checks are removed, because no clock of
 the block launches them.
 
-The sign-off run meets every port budget in every mode and corner. The
-smallest margins are 10.2 ps of setup on map_ready at SS, into the enable of
-a prefetch clock gate of the output FIFO, and 4.0 ps of hold on scan_in[4] at
-FF. On the voxel link the least hold margin is 12.9 ps, on vox_data[42] at FF.
+In func the crossing timing run gives these smallest margins at the ports:
+13.4 ps of setup from map_ready at SS, into the register of vox_ready, 24.1
+ps of setup to map_valid at SS, and 9.9 ps of hold from axil_wdata[3] at FF.
+The sign-off run's output checks pass in every mode and corner (worst 24.1
+ps of setup to map_valid at SS in func). The input side is judged with the
+internal paths, where setup misses in func and capture (section 10), so
+this run does not show every input budget met at SS.
 
 6 AXI4-Lite
 ===========
@@ -337,7 +341,7 @@ A test runs as follows:
 
 The scan ports are timed with 3.0 ns outside the block in shift, and with
 300 ps in func and capture. Capture at the functional periods misses setup by
-47.7 ps at SS in the sign-off run (section 10), so at-speed capture at SS is
+127.9 ps at SS in the sign-off run (section 10), so at-speed capture at SS is
 not yet covered.
 
 8 Power
@@ -364,18 +368,18 @@ database, is listed in the next table.
    M9      mesh and supply pins          1.6         21.6
    ======  ============================  ==========  ==========
 
-The sign-off run measured 90.1 mW on the workload test in func at TT (0.7 V),
-of which 53.8 mW are in the twelve macros and 12.7 mW in the clock network.
-Its static IR drop, with the straps held at the supply, is 9.96 mV (1.42%) on
-VDD and 8.98 mV (1.28%) on VSS, both worst in the east of the core near
-x = 273 um, y = 106 um. Both figures are estimates, because the macro power
+The sign-off run measured 96.3 mW on the workload test in func at TT (0.7 V),
+of which 53.8 mW are in the twelve macros and 14.5 mW in the clock network.
+Its static IR drop, with the straps held at the supply, is 9.84 mV (1.41%) on
+VDD and 8.99 mV (1.28%) on VSS, both worst in the east of the core near
+x = 273 um, y = 114 um. Both figures are estimates, because the macro power
 rests on the typical-only macro view and on the 1.5 mW that sign-off assumes
 for each active macro.
 
 The static drop limit is 3% per rail, counted from the supply to any cell,
 and the drop of the level above down to the straps adds to the block's own.
 The level above may therefore use what 3% leaves after the block's own drop,
-1.58% on VDD and 1.72% on VSS, or 11.0 mV and 12.0 mV at 0.7 V (estimates,
+1.59% on VDD and 1.72% on VSS, or 11.2 mV and 12.0 mV at 0.7 V (estimates,
 sign-off run).
 
 9 Throughput
@@ -433,9 +437,9 @@ target row at columns below the window one per cycle (plan, section 10).
 10 Known limits and pending items
 =================================
 
-The block is not signed off. The sign-off run gave SIGNOFF OPEN with 26
-checks passed and two open (slack and goals), and of the project's own checks
-that follow it only the clock report failed. Every miss is listed in the next
+The block is not signed off. The sign-off run gave SIGNOFF FAIL with 23
+checks passed, three failed (gatesim, clocks, electrical) and two open
+(slack and goals). OWNCHECKS_INT Every miss is listed in the next
 table with its figure.
 
 .. table:: Open items (sign-off run unless stated)
@@ -443,17 +447,19 @@ table with its figure.
    =======================  ========================================================================
    Item                     Figure and cause
    =======================  ========================================================================
-   core_clk setup           -47.7 ps at SS in func on 44 of 23,097 endpoints (TNS -0.39 ns), and
-                            -47.7 ps in capture on 40 endpoints (TNS -0.31 ns). The worst path
-                            runs from u_queue_1.room[4] through the lane step into head_equal[1]
-                            of pointer (+1, 0) and touches no macro. It loses 55 ps to a late
-                            launch leaf and 84.6 ps in an AOI211x1 that drives a single load
-                            over 12.9 fF of wire. Six of the func endpoints are reached from a
-                            bank macro's read data, and their slack is an estimate.
+   core_clk setup           -127.9 ps at SS in func and capture on 1,132 of 28,050 endpoints (TNS
+                            -36.82 ns). The worst paths run from the lanes' push buffers into the
+                            entries of the match queues, logic that the rate mend of the pointers
+                            did not change, lengthened by the denser placement. Paths from a bank
+                            macro's read data are estimates.
+   gate-level bench         entries lost early in every run on both netlists, from the unreset
+                            row-index lookup registers of the laid-out RTL (0e8640b); the RTL of
+                            67a4d62 resets them and is not laid out
+   clock-pin slew           105.1 ps at TT against 60 ps on 23 of 13,544 clock pins
+   pin slew                 90 pins over their Liberty limit at SS (worst 463.4 ps against 320 ps)
    core_clk skew            67.4 ps at SS and 46.5 ps at FF against 30 ps (clock report)
-   placed size              121,646 placed standard cells against the requirements' 50,000 (the
-                            plan, section 9.3, corrects the figure to about 114,000, and the
-                            cell statistics pass under its ceiling of 131,000)
+   placed size              139,188 placed standard cells against the requirements' 50,000 and
+                            the project's ceiling of 131,000 (plan, section 9.3)
    bank read latency        the output window of pointer (0, 0) reaches the lanes 5 cycles after
                             its read address, against 3 (design review, row T4)
    alternating rate         0.708 against 0.8, within a bound of 0.75
@@ -473,9 +479,10 @@ memory's own layout at the top. The macro arrays are not tested by scan.
 =================
 
 ``make views`` builds the views from the final database and the sign-off
-run's extractions into build/views/, after ``make signoff``. It has built
-them from the database of these notes, and every check of the views passed.
-The views are listed in the next table.
+run's extractions into build/views/, after ``make signoff``. It has not been
+run on the database of these notes. The table below lists the views that it
+built from the eighth pass's final database (RTL of 380838d), on which every
+check of the views passed; their sizes and figures belong to that database.
 
 .. table:: Hand-off views
 

@@ -64,8 +64,8 @@ the current one 91,470, and section 9.3 records the consequence.
    Plane banks       kmb_plane_bank                one macro pair each, port arbiter for the   4,500
                      (u_bank_0 to u_bank_3)        writer and three pointers
    Row pointers      kmb_row_pointers              output-row sequencer, nine                  8,000
-                     (u_pointers),                 kmb_row_pointer with four-word row buffers,
-                     kmb_row_index (u_index)       row index of the four banks
+                     (u_pointers),                 kmb_row_pointer with four-word row buffers
+                     kmb_row_index (u_index)       and the row index of the four banks
    Comparator array  kmb_comparator_array          nine kmb_comparator_lane, window advance    7,000
                      (u_comparators)
    Match queues      kmb_match_queue               MATCH_QUEUE_DEPTH entries per lane, up to   9,000
@@ -750,7 +750,12 @@ repeaters. The advance and last-column copies (section 3.3) add 77 flops,
 and that RTL synthesizes to 108,040 cells (21,239 um2). The RTL of 380838d,
 with the two reset gates of the AXI response valids, synthesizes to 108,393
 cells (21,303 um2), and its eighth complete pass holds 121,646 placed
-standard cells after the ECO round.
+standard cells after the ECO round. The RTL of 0e8640b, with overlapping
+output bins and the row index of the pointers (section 3.3), synthesizes to
+123,748 cells (23,231 um2), 14% more. Its ninth complete pass holds 129,693
+standard cells at global placement and 139,188 after the ECO round, over
+the project's ceiling of 131,000, so the cell statistics fail on its final
+database (listed in the pending list).
 
 MATCH_QUEUE_DEPTH sets the entries of each match queue, from 4 to 16. The
 rule was to take the depth whose placed count comes nearest to the planned

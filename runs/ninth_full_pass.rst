@@ -164,3 +164,59 @@ net and kept the routed wires. It gave -127.9 ps with 36.8 ns of TNS, hold
 
     eco: no net changed, placement and routing unchanged
     eco_after core_clk  setup wns   -127.9 tns   -36822.2  hold wns      3.3 tns        0.0
+
+6 Sign-off
+==========
+
+``make signoff`` on the final database gave SIGNOFF FAIL with 23 checks
+passed::
+
+    SIGNOFF FAIL kmb (not signed off): 23 passed; failed: gatesim, clocks, electrical; open: slack, goals
+
+* slack: -127.9 ps at SS in func and capture on 1,132 of 28,050 endpoints,
+  36.82 ns in all, from u_comparators.g_block[1].g_row[1].u_lane's push
+  buffer into u_queue_7; TT +115.9 ps, FF +211.9 ps; hold +3.3 ps at FF.
+* gatesim: the bench lost entries early in tile 0 of every run on both the
+  synthesized and the final netlist (for example run workload: missing entry
+  p=31 q=4 k=9 at cycle 3,243). The RTL bench passes. The row-index lookup
+  registers (lookup_row, lookup_sequence) had no reset, so in a four-state
+  simulation the registered lookup was unknown before the first window
+  load, and a group that was present could take an unknown jump; in silicon
+  it would be a random jump at power-up. Bin numbers also repeat modulo
+  four, so a lookup could alias a bin four starts back. The RTL of 67a4d62
+  resets the registers and counts a lookup only while its bin is open; the
+  RTL bench passes on it with the same figures. It is not laid out.
+* clocks: clock-pin slew 105.1 ps at TT on 23 of 13,544 pins, against 60
+  ps; electrical: 90 pins over their slew limit at SS (worst 463.4 ps). The
+  ECO round that moves leaf drivers and buffers such nets ran with its cell
+  edits off (section 5).
+* goals: the clustered tile (0.7868) and the alternating bins (0.7075) stay
+  below 0.8; the other twelve rate goals pass.
+* Passed: lock, design, bench, coverage (lines 100%, branches 99.6%),
+  mutants (27 of 30 and 20 of 20), size, equiv, rtl, structure, crossings,
+  placement, macros, grid, routing, power (96.3 mW), ir (1.41% on VDD,
+  1.28% on VSS), drc, lvs, corners, parasitics, sdc, constrained,
+  exceptions.
+
+Three mutants survive: 3 (a row-compare equal bit of pointer (+1, 0) for
+the next target stuck at 0) and 25 (bit 1 of the bin number in the shown
+flag of pointer (-1, 0) stuck at 0, which delays the flag by a cycle) are
+new; 4 is the one recorded as equivalent in the run record "RTL revision
+trial". Assertions that each registered head flag equals its definition
+fired on both new mutants in an RTL simulation of a private copy, but the
+sign-off mutant run works on a netlist without assertions, where they
+survived, so the assertions were not added.
+
+OWNCHECKS_REC
+
+7 Not done
+==========
+
+* The RTL of 67a4d62 is not laid out, and the gate-level bench was not run
+  on a netlist of it in a full sign-off run. GSCHECK
+* No second ECO round with the slew and clock-leaf edits alone was run, so
+  the clock-pin slew and pin slew fail on this database.
+* ``make views`` was not run on this database, so the hand-off views in
+  build/views are those of the eighth pass.
+* The timing regression from the denser placement was not worked on: the
+  next layout must win back area or the wire length of the lanes' pushes.
