@@ -58,18 +58,26 @@ module kmb_row_index #(
   logic [3:0]              adds_rows;
   logic [3:0][ENTRIES-1:0] free_first;
 
-  always_comb begin
-    for (int bank = 0; bank < 4; bank++) begin
-      adds_rows[bank] = write_valid && write_bank == 2'(bank) && word_kept &&
-                        (!bank_rows[bank] || word_last_row > bank_last_row[bank]);
-      for (int entry = 0; entry < ENTRIES; entry++) begin
-        free_first[bank][entry] = !entry_valid[bank][entry] && (entry == 0 || entry_valid[bank][(entry + ENTRIES - 1) % ENTRIES]);
+  for (genvar bank = 0; bank < 4; bank++) begin : g_write
+    assign adds_rows[bank] = write_valid && write_bank == 2'(bank) && word_kept &&
+                             (!bank_rows[bank] || word_last_row > bank_last_row[bank]);
+
+    for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
+      if (entry == 0) begin : g_head
+        assign free_first[bank][entry] = !entry_valid[bank][entry];
+      end else begin : g_rest
+        assign free_first[bank][entry] = !entry_valid[bank][entry] && entry_valid[bank][entry-1];
+      end
+
+      always_ff @(posedge clk) begin
+        if (adds_rows[bank] && free_first[bank][entry]) begin
+          entry_row[bank][entry]  <= word_last_row;
+          entry_word[bank][entry] <= write_address;
+        end
       end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    for (int bank = 0; bank < 4; bank++) begin
+    always_ff @(posedge clk) begin
       if (!reset_n || !bank_allocated[bank]) begin
         bank_rows[bank]     <= 1'b0;
         bank_last_row[bank] <= '0;
@@ -78,17 +86,6 @@ module kmb_row_index #(
         bank_rows[bank]     <= 1'b1;
         bank_last_row[bank] <= word_last_row;
         entry_valid[bank]   <= entry_valid[bank] | free_first[bank];
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int bank = 0; bank < 4; bank++) begin
-      for (int entry = 0; entry < ENTRIES; entry++) begin
-        if (adds_rows[bank] && free_first[bank][entry]) begin
-          entry_row[bank][entry]  <= word_last_row;
-          entry_word[bank][entry] <= write_address;
-        end
       end
     end
   end
@@ -107,35 +104,37 @@ module kmb_row_index #(
 
   // Entry rows rise with the entry, so the entries at or above a row form a
   // suffix of the valid prefix, and its first entry is found without a
-  // priority chain.
+  // priority chain. Past the last entry of a full list a row starts at that
+  // entry's word at the earliest.
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
-    logic [2:0][ENTRIES-1:0] at_or_above;
-    logic [2:0][ENTRIES-1:0] first;
-    logic [2:0]              listed;
+    for (genvar offset = 0; offset < 3; offset++) begin : g_offset
+      logic [6:0]         row;
+      logic [ENTRIES-1:0] at_or_above;
+      logic [ENTRIES-1:0] first;
+      logic [7:0]         first_word;
 
-    always_comb begin
-      for (int offset = 0; offset < 3; offset++) begin
-        for (int entry = 0; entry < ENTRIES; entry++) begin
-          at_or_above[offset][entry] = entry_valid[bank][entry] && entry_row[bank][entry] >= read_row[offset][6:0];
-        end
-        for (int entry = 0; entry < ENTRIES; entry++) begin
-          first[offset][entry] = at_or_above[offset][entry] && (entry == 0 || !at_or_above[offset][(entry + ENTRIES - 1) % ENTRIES]);
-        end
-        listed[offset] = |at_or_above[offset];
+      assign row = read_row[offset][6:0];
 
-        lookup_valid[bank][offset] = read_row[offset] <= 9'd127;
-        lookup_word[bank][offset]  = '0;
-        if (listed[offset]) begin
-          for (int entry = 0; entry < ENTRIES; entry++) begin
-            lookup_word[bank][offset] |= {1'b0, {8{first[offset][entry]}} & entry_word[bank][entry]};
-          end
-        end else if (bank_rows[bank] && read_row[offset][6:0] <= bank_last_row[bank]) begin
-          // past the last entry of a full list
-          lookup_word[bank][offset] = {1'b0, entry_word[bank][ENTRIES-1]};
-        end else begin
-          lookup_word[bank][offset] = bank_count[bank];
+      for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
+        assign at_or_above[entry] = entry_valid[bank][entry] && entry_row[bank][entry] >= row;
+        if (entry == 0) begin : g_head
+          assign first[entry] = at_or_above[entry];
+        end else begin : g_rest
+          assign first[entry] = at_or_above[entry] && !at_or_above[entry-1];
         end
       end
+
+      always_comb begin
+        first_word = '0;
+        for (int entry = 0; entry < ENTRIES; entry++) begin
+          first_word = first_word | ({8{first[entry]}} & entry_word[bank][entry]);
+        end
+      end
+
+      assign lookup_valid[bank][offset] = read_row[offset] <= 9'd127;
+      assign lookup_word[bank][offset]  = (|at_or_above) ? {1'b0, first_word} :
+                                          (bank_rows[bank] && row <= bank_last_row[bank]) ?
+                                          {1'b0, entry_word[bank][ENTRIES-1]} : bank_count[bank];
     end
   end
 

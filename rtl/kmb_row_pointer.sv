@@ -66,6 +66,8 @@ module kmb_row_pointer #(
   logic                          shown;
   logic                          stale;
   logic                          buffer_pop;
+  logic                          landed_valid;
+  logic [3:0][19:0]              landed_record;
 
   // Only the valid flag, row and column of a record are kept. Bit 19 of a
   // head slot flags a record in the target row, and bit 20 of the word a
@@ -168,9 +170,6 @@ module kmb_row_pointer #(
   // The limit is compared with a word a cycle after it lands, since the
   // word arrives late from the macro. A switch waits for nothing in flight,
   // so the word compared always belongs to the current output bin.
-  logic             landed_valid;
-  logic [3:0][19:0] landed_record;
-
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       landed_valid <= 1'b0;
@@ -383,11 +382,11 @@ module kmb_row_pointer #(
   // last row plus its row offset. The limit is that row plus one, and the
   // compare adds one minus the offset to the record's row, so that both
   // sides stay positive.
-  function automatic logic beyond_limit(input logic [3:0][19:0] records, input logic [7:0] last_row);
+  function automatic logic beyond_limit(input logic [79:0] records, input logic [7:0] last_row);
     logic result;
     result = 1'b0;
     for (int slot = 0; slot < 4; slot++) begin
-      if (records[slot][19] && {1'b0, records[slot][18:12]} + 8'(1 - ROW_OFFSET) > last_row) begin
+      if (records[20*slot+19] && {1'b0, records[20*slot+12 +: 7]} + 8'(1 - ROW_OFFSET) > last_row) begin
         result = 1'b1;
       end
     end

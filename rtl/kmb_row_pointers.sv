@@ -79,6 +79,9 @@ module kmb_row_pointers (
   logic [2:0][1:0] slot_bank;
   logic [7:0]      slot_limit;
 
+  logic [3:0]      bank_rows;
+  logic [3:0][6:0] bank_last_row;
+
   logic [2:0][1:0] group_sequence;
   logic [2:0]      group_present;
   logic [2:0]      group_present_before;
@@ -410,8 +413,6 @@ module kmb_row_pointers (
   logic [3:0][2:0]       found_valid;
   logic [3:0][2:0][8:0]  found_word;
   logic [1:0]            found_sequence;
-  logic [3:0]            bank_rows;
-  logic [3:0][6:0]       bank_last_row;
   logic [2:0][2:0]       jump_valid;
   logic [2:0][2:0][8:0]  jump_word;
 
@@ -457,21 +458,24 @@ module kmb_row_pointers (
     found_word <= lookup_word;
   end
 
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      jump_valid <= '0;
-    end else begin
-      for (int block = 0; block < 3; block++) begin
-        for (int row = 0; row < 3; row++) begin
-          jump_valid[block][row] <= found_valid[group_bank[block]][row] && group_present[block] &&
+  // Each group selects its bank's three results first
+  for (genvar block = 0; block < 3; block++) begin : g_jump
+    logic [2:0]      group_found;
+    logic [2:0][8:0] group_word;
+
+    assign group_found = found_valid[group_bank[block]];
+    assign group_word  = found_word[group_bank[block]];
+
+    for (genvar row = 0; row < 3; row++) begin : g_row
+      always_ff @(posedge clk) begin
+        if (!reset_n) begin
+          jump_valid[block][row] <= 1'b0;
+        end else begin
+          jump_valid[block][row] <= group_found[row] && group_present[block] &&
                                     group_sequence[block] == found_sequence && !group_switch[block] &&
                                     (3 * block + row != CENTER);
         end
-      end
-    end
-    for (int block = 0; block < 3; block++) begin
-      for (int row = 0; row < 3; row++) begin
-        jump_word[block][row] <= found_word[group_bank[block]][row];
+        jump_word[block][row] <= group_word[row];
       end
     end
   end
