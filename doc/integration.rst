@@ -136,7 +136,7 @@ and the SDC's hold uncertainty of 8 ps.
 
 Each clock drives its own tree from its pin on the west edge. The insertion
 delays of the sign-off run's clock report are listed in the next table. The
-mean arrival at TT is 277.8 ps on core_clk and 286.2 ps on axi_clk (sign-off
+mean arrival at TT is 272.1 ps on core_clk and 270.3 ps on axi_clk (sign-off
 run).
 
 .. table:: Clock insertion delay (sign-off run, clock report)
@@ -144,15 +144,15 @@ run).
    ========  ======  ======  ========  =========  ========  =========
    Clock     Corner  Sinks   Min (ps)  Mean (ps)  Max (ps)  Skew (ps)
    ========  ======  ======  ========  =========  ========  =========
-   core_clk  SS      10,996  343.1     372.0      410.5     67.4
-   core_clk  FF      10,996  204.3     224.8      250.8     46.5
-   axi_clk   SS      70      387.1     388.3      389.3     2.2
-   axi_clk   FF      70      224.2     225.4      226.3     2.0
+   core_clk  SS      13,472  337.5     365.7      423.5     86.1
+   core_clk  FF      13,472  198.4     220.3      273.9     75.6
+   axi_clk   SS      70      364.0     366.3      368.2     4.2
+   axi_clk   FF      70      210.7     212.7      214.2     3.6
    ========  ======  ======  ========  =========  ========  =========
 
-The twelve SRAM clock pins lie between 7.9 ps before and 26.5 ps after the
-mean of core_clk at SS. At SS the 503 port registers on core_clk lie within
-19.4 ps of its mean, and the 70 registers on axi_clk within 1.2 ps. The
+The twelve SRAM clock pins lie between 5.4 ps before and 36.4 ps after the
+mean of core_clk at SS. At SS the 504 port registers on core_clk lie within
+29.2 ps of its mean, and the 70 registers on axi_clk within 2.3 ps. The
 core_clk skew misses its target of 30 ps (section 10).
 
 Both clocks must run while a reset is asserted, because the resets are sampled
@@ -307,25 +307,26 @@ delivers the inverse of the bit that was shifted in.
    =====  ======  ==========================================  ========
    Chain  Flops   Clocks, from scan_in to scan_out            scan_out
    =====  ======  ==========================================  ========
-   0      1,382   core_clk                                    true
-   1      1,383   core_clk                                    inverted
-   2      1,382   core_clk                                    true
-   3      1,383   core_clk                                    inverted
-   4      1,383   core_clk                                    inverted
-   5      1,383   core_clk                                    inverted
-   6      1,383   1,315 flops on core_clk, lockup latch       inverted
-                  scan_lockup_6_0, 68 flops on axi_clk
-   7      1,383   core_clk                                    inverted
+   0      1,692   core_clk                                    true
+   1      1,692   core_clk                                    true
+   2      1,692   core_clk                                    true
+   3      1,692   core_clk                                    true
+   4      1,692   core_clk                                    true
+   5      1,692   core_clk                                    true
+   6      1,693   61 flops on axi_clk, lockup latch           inverted
+                  scan_lockup_6_0, 1,632 flops on core_clk
+   7      1,693   1,686 flops on core_clk, lockup latch       inverted
+                  scan_lockup_7_1, 7 flops on axi_clk
    =====  ======  ==========================================  ========
 
-The 11,062 scan flops are stitched in the layout by the order of placement,
+The 13,538 scan flops are stitched in the layout by the order of placement,
 so the order changes with every layout. The stitching stage writes the order
 of each chain, from scan_in to scan_out, as scan_chains.txt beside the final
-database, and pattern generation must read it with the final netlist. The
-lockup latch is clocked by core_clk and is transparent while clk is low, so
-the bit that crosses to the AXI tree is held for half a shift period. The
-shift simulation of the sign-off run passed through all eight chains at
-10 ns, with 11,154 scan_out samples checked and no mismatch.
+database, and pattern generation must read it with the final netlist. Each
+lockup latch is transparent while the clock of the flop ahead of it is low,
+so the bit that crosses to the other tree is held for half a shift period.
+The shift simulation of the sign-off run passed through all eight chains at
+10 ns, with 13,638 scan_out samples checked and no mismatch.
 
 7.3 Protocol
 ------------
@@ -333,7 +334,7 @@ shift simulation of the sign-off run passed through all eight chains at
 A test runs as follows:
 
 * set test_mode to 1 and scan_en to 1, with both clocks at the shift period;
-* shift for at least 1,383 cycles;
+* shift for at least 1,693 cycles;
 * set scan_en to 0, give the capture pulses at the functional periods, and set
   scan_en to 1 again before the next shift;
 * change rst_n or aresetn only while scan_en is high, at least one shift
@@ -439,7 +440,11 @@ target row at columns below the window one per cycle (plan, section 10).
 
 The block is not signed off. The sign-off run gave SIGNOFF FAIL with 23
 checks passed, three failed (gatesim, clocks, electrical) and two open
-(slack and goals). OWNCHECKS_INT Every miss is listed in the next
+(slack and goals). Of the project's own checks
+that follow it, the scan shift simulation, the floorplan check and the
+withdrawn-macro check pass, the clock report and the cell statistics fail,
+and the four-state reset simulation could not build the laid-out RTL under
+Icarus (it passes on the RTL of 936cd94). Every miss is listed in the next
 table with its figure.
 
 .. table:: Open items (sign-off run unless stated)
@@ -457,7 +462,7 @@ table with its figure.
                             67a4d62 resets them and is not laid out
    clock-pin slew           105.1 ps at TT against 60 ps on 23 of 13,544 clock pins
    pin slew                 90 pins over their Liberty limit at SS (worst 463.4 ps against 320 ps)
-   core_clk skew            67.4 ps at SS and 46.5 ps at FF against 30 ps (clock report)
+   core_clk skew            86.1 ps at SS and 75.6 ps at FF against 30 ps (clock report)
    placed size              139,188 placed standard cells against the requirements' 50,000 and
                             the project's ceiling of 131,000 (plan, section 9.3)
    bank read latency        the output window of pointer (0, 0) reaches the lanes 5 cycles after

@@ -170,7 +170,8 @@ or higher. Past the last entry of a full list a row starts at that entry's
 word at the earliest, and a row above every row written so far starts at the
 bank's word count at the earliest. The list is read for rows r - 1, r and
 r + 1 of the window in the copies, and the result is registered with the
-window's bin number. A cycle later each pointer of a group on that bin moves
+window's bin number; it counts only while that bin is open, since bin numbers
+repeat modulo four. A cycle later each pointer of a group on that bin moves
 its next read to the first word of its target row when that word lies
 ahead. A pointer also stops reading after a word whose kept records lie
 beyond the output bin's last row plus dr, since no window of the bin needs a

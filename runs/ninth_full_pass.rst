@@ -207,7 +207,20 @@ fired on both new mutants in an RTL simulation of a private copy, but the
 sign-off mutant run works on a netlist without assertions, where they
 survived, so the assertions were not added.
 
-OWNCHECKS_REC
+The project's own checks ran after the sign-off command. make signoff
+re-synthesized once the RTL of 67a4d62 had changed the synthesis stamp, and
+was stopped before it wrote over the pass's databases; the remaining checks
+ran by hand on the same files (make -o for the clock report). The scan shift
+simulation passed through all eight chains (1,692 to 1,693 flops, 13,538 in
+all, two lockup latches; 13,638 scan_out samples, no mismatch). The clock
+report failed on core_clk skew: 86.1 ps at SS and 75.6 ps at FF, insertion
+337.5 to 423.5 ps at SS; axi_clk 4.2 ps, the tree means 0.6 ps apart, the
+504 core port registers within 29.2 ps. The cell statistics failed: 139,188
+placed standard cells against the ceiling of 131,000, SLVT 18.6%. The
+floorplan check and the withdrawn-macro check passed. The four-state reset
+simulation could not build the RTL of 0e8640b under Icarus (82 errors, from
+procedural loops that index packed arrays twice and from declarations after
+their use); the RTL of 936cd94 rewrites them and passes (65 samples).
 
 7 Not done
 ==========

@@ -40,7 +40,13 @@ early in every run on both netlists: the row-index lookup registers of the
 laid-out RTL had no reset. The RTL of 67a4d62 resets them and the RTL bench
 passes, but that RTL is not laid out. Hold passes in every mode and corner
 (worst +3.3 ps at FF), the rtl and equiv checks pass, routing, DRC and LVS
-are clean, and the IR drop is 1.41% on VDD and 1.28% on VSS. OWNCHECKS
+are clean, and the IR drop is 1.41% on VDD and 1.28% on VSS. Of the project's own scripts, the
+scan shift simulation through all eight chains, the floorplan check and the
+withdrawn-macro check pass; the clock report fails (core_clk skew 86.1 ps at
+SS against 30 ps) and the cell statistics fail (139,188 placed standard
+cells against the project's ceiling of 131,000). The four-state reset
+simulation could not build the laid-out RTL under Icarus; it passes on the
+RTL of 936cd94, which writes the new loops as generate loops.
 The scan target is missed, because no scan flop observes a macro output (0
 of 768 macro outputs observed in test mode). The earlier verdicts (SIGNOFF
 OPEN at 43954f1 on the frozen RTL, SIGNOFF FAIL at 5df88f1 on the fifth
@@ -218,12 +224,12 @@ ed61a34; run record "Ninth complete pass", section 6).
 | Macros | twelve fakeram_256x64, no fakeram_256x128 | 12, none in either netlist | ninth pass, make signoff | met |
 | Starting utilization | 54% at RTL freeze, moving with later RTL under the fixed outline | 61.1% (flow limit 62%) | ninth pass floorplan, 0e8640b | met |
 | Outline | fixed at RTL freeze: die 283.338 x 142.830 um, long edge south | die 283.338 x 142.830 um | fourth pass floorplan, 1dc8957 | met |
-| SLVT share | at most 25% | SLVTSHARE | ninth pass, make signoff (cell statistics) | met |
+| SLVT share | at most 25% | 18.6% | ninth pass, make signoff (cell statistics) | met |
 | Pins | streams south in gather order, the rest west | as specified | third pass, fb2295d | met |
 | Routing | no router marker, signals on M1 to M7 | 0 markers; routing, DRC and LVS checks pass | ninth pass, make signoff | met |
-| Clock skew | 30 ps per clock and between the trees | CLOCKSKEWROW | ninth pass, make signoff (clock report) | open |
+| Clock skew | 30 ps per clock and between the trees | core 86.1 ps (SS) and 75.6 ps (FF), AXI 4.2 ps, between 0.6 ps; core port registers within 29.2 ps (SS) | ninth pass, make signoff (clock report) | open |
 | Clock-pin slew | at most 60 ps at TT | 105.1 ps on 23 of 13,544 clock pins (clocks check fails) | ninth pass, make signoff | open |
-| Scan | Macros are bypassed in test, with scan flops on every macro input and output. Eight chains, every flop but the synchronizers | 0 of 768 macro outputs observed in test mode (plan, section 9.4); SCANROW | ninth pass, make signoff (scan shift simulation) | missed |
+| Scan | Macros are bypassed in test, with scan flops on every macro input and output. Eight chains, every flop but the synchronizers | 0 of 768 macro outputs observed in test mode (plan, section 9.4); eight chains of 1,692 to 1,693 flops (13,538), two lockup latches, shift simulation passes | ninth pass, make signoff (scan shift simulation) | missed |
 | Slew | Liberty limits | 90 pins over at SS (worst 463.4 ps against 320 ps), 85 at TT, 82 at FF (electrical check fails) | ninth pass, make signoff | open |
 | Power and static IR drop | IR at most 3% per rail | 96.3 mW; IR drop 1.41% (VDD) and 1.28% (VSS) | ninth pass, make signoff | met |
 | Bench, coverage, mutants | BENCH PASS, 90%, 26/30 and 14/20 | pass: lines 100%, branches 99.6%, mutants 27/30 and 20/20 | ninth pass, make signoff | met |
