@@ -68,6 +68,11 @@ cells, the fixed outline starts at 61.1% instead of 56.4% utilization, and
 the routed setup slack is -127.9 ps against -47.7 ps on the eighth pass.
 The lanes' pushes into the match queues, logic that did not change, lose
 most of it on the denser placement (run record "Ninth complete pass").
+Three mutants survive the sign-off mutant run, within its bars: two new
+ones in the pointers' registered head flags (a row-compare bit of pointer
+(+1, 0) for the next target, and a bin-number bit of the shown flag of
+pointer (-1, 0) that delays it by a cycle), which no bench test kills yet,
+and the one recorded as equivalent in the run record "RTL revision trial".
 
 **RTL freeze** is declared at the RTL of commit 265a3e4. With the
 registers mapped before synthesis (third pass), the measured areas are
