@@ -226,7 +226,14 @@ their use); the RTL of 936cd94 rewrites them and passes (65 samples).
 ==========
 
 * The RTL of 67a4d62 is not laid out, and the gate-level bench was not run
-  on a netlist of it in a full sign-off run. GSCHECK
+  on a netlist of it in a full sign-off run. The sign-off command's
+  gate-level bench alone (signoff run --only gatesim, in a folder of its
+  own) passed all twelve runs on a synthesized netlist of the RTL of
+  67a4d62; its final-netlist item could not run without a layout.
+* At 936cd94, signoff run --only lock,design,bench,coverage,mutants passes:
+  lines 100%, branches 99.6%, mutants 26 of 30 (bar 85%) and 20 of 20. The
+  survivors there are 4, 25 and a new one, 7: the write condition of
+  adds_rows in the row index stuck at 1, which no bench run detects.
 * No second ECO round with the slew and clock-leaf edits alone was run, so
   the clock-pin slew and pin slew fail on this database.
 * ``make views`` was not run on this database, so the hand-off views in

@@ -37,8 +37,9 @@ func and capture, 1,132 of 28,050 endpoints, TNS -36.82 ns) and the rates of
 the clustered and alternating tiles are open. All stand in
 `signoff/pending` with their figures. The gate-level bench lost entries
 early in every run on both netlists: the row-index lookup registers of the
-laid-out RTL had no reset. The RTL of 67a4d62 resets them and the RTL bench
-passes, but that RTL is not laid out. Hold passes in every mode and corner
+laid-out RTL had no reset. The RTL of 67a4d62 resets them; the RTL bench
+passes, and the sign-off command's gate-level bench alone passes all twelve
+runs on a synthesized netlist of it, but that RTL is not laid out. Hold passes in every mode and corner
 (worst +3.3 ps at FF), the rtl and equiv checks pass, routing, DRC and LVS
 are clean, and the IR drop is 1.41% on VDD and 1.28% on VSS. Of the project's own scripts, the
 scan shift simulation through all eight chains, the floorplan check and the
@@ -73,6 +74,9 @@ ones in the pointers' registered head flags (a row-compare bit of pointer
 (+1, 0) for the next target, and a bin-number bit of the shown flag of
 pointer (-1, 0) that delays it by a cycle), which no bench test kills yet,
 and the one recorded as equivalent in the run record "RTL revision trial".
+At 936cd94 the RTL checks pass with mutants 26 of 30 (bar 85%); there a
+third new survivor, the row index's write condition stuck at 1, is not
+killed by any bench run either.
 
 **RTL freeze** is declared at the RTL of commit 265a3e4. With the
 registers mapped before synthesis (third pass), the measured areas are
