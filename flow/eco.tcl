@@ -55,6 +55,9 @@ set_dont_use $::env(DONT_USE_CELLS)
 # Clock layers as in the global route
 set_routing_layers -signal M2-M7 -clock M6-M7
 set_global_routing_layer_adjustment M2-M7 $::env(ROUTE_LAYER_ADJUSTMENT)
+foreach {layer value} $::env(ROUTE_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $value
+}
 
 # Worst and total negative slack of each clock over both corners, then of
 # each corner over both clocks

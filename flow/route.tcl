@@ -57,6 +57,9 @@ source [file join [file dirname [info script]] clock_balance.tcl]
 # pass's tree the flops' clock arrivals spread over 56 ps instead of 78 ps.
 set_routing_layers -signal M2-M7 -clock M6-M7
 set_global_routing_layer_adjustment M2-M7 $::env(ROUTE_LAYER_ADJUSTMENT)
+foreach {layer value} $::env(ROUTE_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $value
+}
 
 # Worst and total negative slack of each clock over both corners, then of
 # each corner over both clocks
