@@ -942,6 +942,11 @@ and c of the alternating tile.
    Tall bins     envelope,           2      0 to 5               rows 0 to 63 of the even bins and every second
                  tall_bins                                       row from 1 to 127 of the odd bins, each of 8
                                                                  voxels at random columns from 0 to 149
+   Rising rows   envelope,           2      0 to 31              one row of 64 voxels at columns 1000 to 1063
+                 rising_rows                                     per bin, at row 4b in bin b
+   Thin groups   envelope,           2      0 to 191             row 10 of every bin from column 100, of 32
+                 thin_groups                                     voxels in every third bin and of 8 in the
+                                                                 others
    ============  ==================  =====  ===================  ================================================
 
 The rates measured by the testbench runs at a clock period of 0.943 ns, at
@@ -972,6 +977,8 @@ seeds.
    Clustered     envelope, clustered_pairs           0.844               0.861
    pairs
    Tall bins     envelope, tall_bins                 1.020               1.020
+   Rising rows   envelope, RATE rising_rows          2.054               2.273
+   Thin groups   envelope, RATE thin_groups          0.760               0.854
    ============  ==================================  ==================  ==================
 
 The workload and the dense band are held below the link bound by the window
@@ -989,6 +996,15 @@ pointer passes the rows below its target through the row index instead of
 reading them one word per cycle through the port of its group, which the
 window advance would wait for. In tall bins more rows start than the index
 lists, and past its last entry a pointer reads from that entry's word on.
+
+Two tiles hold these mechanisms to floors of their own, besides the target.
+In rising rows no neighbor pointer has a row to read, so the row index takes
+every neighbor pointer past its bank's words at once, and the tile runs at
+2.054. A group that read through the 16 words of a lower bin instead would
+cost about 48 cycles in a bin of about 31, so its floor is 1.8. In thin
+groups the first window of each 8-voxel bin waits on lane (-1, 0) for a word
+that lands in an empty row buffer. A head shown a cycle late there costs
+about 2%, so its floor of 0.752 lies 1% under the measured 0.760.
 
 The clustered tile runs at 0.787, below the target. In each pair the sparse
 voxels of the lower bin fill 57 words of row 1 after the band's 16, at

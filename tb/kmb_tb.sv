@@ -1206,6 +1206,21 @@ module kmb_tb;
     end while (!vox_q[$].last);
   endfunction
 
+  // records from lane 0 of each beat, the last flag only when asked
+  function automatic void queue_beats(ref logic [31:0] records[$], input bit last);
+    for (int next = 0; next < records.size(); next += 4) begin
+      vox_beat_t beat;
+      beat.keep = 4'h0;
+      beat.data = {noise(), noise(), noise(), noise()};
+      for (int lane = 0; lane < 4 && next + lane < records.size(); lane++) begin
+        beat.keep[lane]          = 1'b1;
+        beat.data[32*lane +: 32] = {5'(noise()), records[next + lane][26:0]};
+      end
+      beat.last = last && next + 4 >= records.size();
+      vox_q.push_back(beat);
+    end
+  endfunction
+
   function automatic void queue_empty_tile();
     vox_beat_t beat;
     beat.keep = 4'h0;
@@ -1924,6 +1939,25 @@ module kmb_tb;
       queue_tile(records);
     end
     wait_quiet();
+
+    // The first word of bin 21 completes in the tile's last beat, 0 to 15
+    // cycles after the beat that closes bin 20. At one of these gaps the word
+    // reaches pointer (+1, 0) in the cycle in which bin 20's first window
+    // loads, and its second record must still pair with that window.
+    for (int later_row = 0; later_row < 2; later_row++)
+      for (int gap = 0; gap < 16; gap++) begin
+        records.delete();
+        add_run(records, 20, 0, 100, 4);
+        add_run(records, 21, 0, 100, 3);
+        queue_beats(records, 1'b0);
+        wait_vox_sent();
+        wait_cycles(gap);
+        records.delete();
+        add_run(records, 21, 0, 103, 1);
+        if (later_row == 1) add_run(records, 21, 5, 700, 1);
+        queue_beats(records, 1'b1);
+        wait_quiet();
+      end
   endtask
 
   // ----------------------------------------------------------------------------
@@ -2685,6 +2719,33 @@ module kmb_tb;
     endcase
   endfunction
 
+  // one row of 64 voxels per bin, four rows above the row of the bin before
+  function automatic void rising_rows_tile(ref logic [31:0] records[$]);
+    records.delete();
+    for (int b = 0; b < 32; b++) add_run(records, b, 4 * b, 1000, 64);
+  endfunction
+
+  // row 10 of every bin, 32 voxels in every third bin and 8 in the others
+  function automatic void thin_groups_tile(ref logic [31:0] records[$]);
+    records.delete();
+    for (int b = 0; b < 192; b++) add_run(records, b, 10, 100, b % 3 == 0 ? 32 : 8);
+  endfunction
+
+  task automatic rate_of_tile(string name, int shape, real floor);
+    logic [31:0] records[$];
+    measure_start();
+    for (int t = 0; t < 2; t++) begin
+      if (shape == 0) rising_rows_tile(records);
+      else thin_groups_tile(records);
+      queue_tile(records);
+    end
+    wait_quiet();
+    report_density();
+    $display("RATE %s %0.4f", name, measured_rate());
+    check_rate(name, floor);
+    account_close(name);
+  endtask
+
   // Two tiles of each shape back to back. Each rate is printed for its
   // sign-off goal and checked against the target of 0.8.
   task automatic run_envelope();
@@ -2705,6 +2766,20 @@ module kmb_tb;
       check_rate(names[shape], 0.8);
       account_close(names[shape]);
     end
+
+    // Rising rows leave no neighbor pointer a row to read. The row index
+    // sends the pointers of the lower bin past its last word, those of the
+    // upper bin stop at its first word, and the rate is 2.05. The floor is
+    // 1.8 because a group that reads through the lower bin's 16 words instead
+    // costs about 48 cycles in a bin of about 31, and one such bin in four
+    // gives about 1.45.
+    rate_of_tile("rising_rows", 0, 1.8);
+
+    // In each group of three bins, the first window of each 8-voxel bin
+    // waits on lane (-1, 0) for a word that lands in its empty row buffer.
+    // The floor of 0.752 sits 1% under the measured 0.760, because a head
+    // shown a cycle late at these windows costs 2%.
+    rate_of_tile("thin_groups", 1, 0.752);
   endtask
 
   // ----------------------------------------------------------------------------
