@@ -74,17 +74,22 @@ ECO_SLEW_GROUP      ?= 24
 # Clock leaves whose flops see more clock-pin slew at SS than this move
 # their driver to the middle of the flops; 0 for none
 ECO_CLOCK_SLEW_PS   ?= 58
+# Buffers ahead of the clock pin of each match-queue entry gate, about 14 ps
+# each at SS, so that the entries capture later; 0 for none
+ECO_ENTRY_DELAY_BUFFERS ?= 0
 # Repeaters halfway along the long wires of the failing paths (flow/eco.tcl):
 # a load that takes ECO_REPEATER_PS of wire at least ECO_REPEATER_UM from
 # its driver, on the worst paths of ECO_REPEATER_ENDPOINTS endpoints; 0 ps
 # for none. On the sixth pass's routed database, 29 repeaters took the
-# round from -66.8 ps (TNS -9.58 ns) to -45.4 ps (TNS -1.50 ns).
-ECO_REPEATER_PS        ?= 20
+# round from -66.8 ps (TNS -9.58 ns) to -45.4 ps (TNS -1.50 ns). Off, with
+# the two setup edits below, since their new wires detour in the denser
+# layout of the rate mend (see ECO_CELL_EDITS).
+ECO_REPEATER_PS        ?= 0
 ECO_REPEATER_UM        ?= 40
 ECO_REPEATER_ENDPOINTS ?= 1000
 # A buffer beside a gate that drives one load over ECO_DRIVER_FF of wire and
 # takes ECO_DRIVER_PS, on the same paths; 0 fF leaves the rule off
-ECO_DRIVER_FF          ?= 8
+ECO_DRIVER_FF          ?= 0
 ECO_DRIVER_PS          ?= 40
 # The resizer's own setup repair on the routed timing: -69.1 ps to -17.9 ps
 # by the round's own timing on the third pass's database (138 cells upsized,
@@ -92,7 +97,7 @@ ECO_DRIVER_PS          ?= 40
 # -60.2 ps with only the changed nets routed again (run record "Incremental
 # reroute of the ECO round"). The resizer judges its changed nets without
 # their wires (EST-0027).
-ECO_REPAIR_TIMING   ?= 1
+ECO_REPAIR_TIMING   ?= 0
 ECO_REPAIR_PASSES   ?= 500
 # The resizer's estimate of the nets that it changes (flow/eco.tcl): 0 for
 # none (wire load models, no wire), 1 for the placement estimate; and with
@@ -111,12 +116,13 @@ ECO_REPAIR_BUFFERING ?= 0
 # only a pin that the router still names without access (DRT-1231). The
 # round stops after the last run.
 ECO_ROUTE_ATTEMPTS  ?= 2
-# Cell edits are off: on the ninth pass the round's edits (185 repeaters, 39
-# driver buffers, 412 resized cells) took 2,264 nets into the incremental
-# reroute of a congested layout, whose detours (up to 64 fF on one net) read
-# -641.9 ps against -152.0 ps before the round. Without them the round makes
-# only threshold-flavor swaps, which need no new wire.
-ECO_CELL_EDITS      ?= 0
+# On the ninth pass the round's setup edits (185 repeaters, 39 driver
+# buffers, 412 resized cells) took 2,264 nets into the incremental reroute of
+# a congested layout, whose detours (up to 64 fF on one net) read -641.9 ps
+# against -152.0 ps before the round. The round keeps the edits that the
+# slew and clock-pin limits need (slew buffers, leaf drivers moved) and hold
+# buffers, besides the threshold-flavor swaps, and leaves setup to the swaps.
+ECO_CELL_EDITS      ?= 1
 # Leaf delay buffers after routing moved about 1,250 cells on the second
 # pass's database, and the reroute then stopped on pins without access
 # (DRT-1231): off by default
@@ -141,7 +147,7 @@ BACKEND_ENV = FLOW_DIR=$(FLOW_DIR) REPORTS_DIR=$(BACKEND_REPORTS) PLATFORM_DIR=$
 	DETAILED_ROUTE_END_ITERATION=$(DETAILED_ROUTE_END_ITERATION) \
 	ECO_SETUP_PASSES=$(ECO_SETUP_PASSES) ECO_HOLD_PASSES=$(ECO_HOLD_PASSES) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_PORT_MARGIN=$(ECO_HOLD_PORT_MARGIN) ECO_HOLD_SETUP_ROOM=$(ECO_HOLD_SETUP_ROOM) ECO_SWAP_HOLD_ROOM=$(ECO_SWAP_HOLD_ROOM) \
 	ECO_SLVT_SHARE=$(ECO_SLVT_SHARE) ECO_CLOCK_BALANCE=$(ECO_CLOCK_BALANCE) \
-	ECO_SIZE_PASSES=$(ECO_SIZE_PASSES) ECO_SIZE_ENDPOINTS=$(ECO_SIZE_ENDPOINTS) ECO_SLEW_GROUP=$(ECO_SLEW_GROUP) ECO_CLOCK_SLEW_PS=$(ECO_CLOCK_SLEW_PS) \
+	ECO_SIZE_PASSES=$(ECO_SIZE_PASSES) ECO_SIZE_ENDPOINTS=$(ECO_SIZE_ENDPOINTS) ECO_SLEW_GROUP=$(ECO_SLEW_GROUP) ECO_CLOCK_SLEW_PS=$(ECO_CLOCK_SLEW_PS) ECO_ENTRY_DELAY_BUFFERS=$(ECO_ENTRY_DELAY_BUFFERS) \
 	ECO_REPEATER_PS=$(ECO_REPEATER_PS) ECO_REPEATER_UM=$(ECO_REPEATER_UM) ECO_REPEATER_ENDPOINTS=$(ECO_REPEATER_ENDPOINTS) \
 	ECO_DRIVER_FF=$(ECO_DRIVER_FF) ECO_DRIVER_PS=$(ECO_DRIVER_PS) \
 	ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS) ECO_CELL_EDITS=$(ECO_CELL_EDITS) \

@@ -325,6 +325,45 @@ if {$::env(ECO_CELL_EDITS) && $::env(ECO_CLOCK_SLEW_PS) > 0} {
 puts "eco clock leaf drivers moved: $moved_drivers"
 
 # ----------------------------------------------------------------------------
+# Clock gates of the match-queue entries: delay ahead of each gate
+# ----------------------------------------------------------------------------
+
+# The worst paths run from the lanes' push buffers into the queue entries,
+# while the paths out of the entries, through the head select into the
+# compactor, kept 112 ps at SS on the ninth pass. A chain of
+# ECO_ENTRY_DELAY_BUFFERS buffers ahead of each entry gate's clock pin clocks
+# the entries later by about 14 ps a buffer. The gates of one tree net share
+# a chain, and hold into the entries is repaired below.
+set entry_delay_buffers 0
+if {$::env(ECO_CELL_EDITS) && $::env(ECO_ENTRY_DELAY_BUFFERS) > 0} {
+  set entry_clock_pins {}
+  foreach gate [get_cells -quiet u_queue_*.g_bank*.entry_gate.gate] {
+    set pin [$gate find_pin CLK]
+    if {$pin eq "NULL"} continue
+    dict lappend entry_clock_pins [get_full_name [$pin net]] $pin
+  }
+  dict for {name loads} $entry_clock_pins {
+    set x 0
+    set y 0
+    foreach pin $loads {
+      lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] gate_x gate_y
+      incr x $gate_x
+      incr y $gate_y
+    }
+    set location [list [expr {double($x) / [llength $loads] / $units}] [expr {double($y) / [llength $loads] / $units}]]
+    for {set index 0} {$index < $::env(ECO_ENTRY_DELAY_BUFFERS)} {incr index} {
+      set buffer [insert_buffer -buffer_cell BUFx2$flavor -load_pins $loads -location $location \
+        -buffer_name eco_entry_delay -net_name eco_entry_delay_net]
+      lappend new_cells [sta::sta_to_db_inst $buffer]
+      set loads [list [$buffer find_pin A]]
+      incr entry_delay_buffers
+    }
+  }
+  puts "eco entry gates: [llength [get_cells -quiet u_queue_*.g_bank*.entry_gate.gate]] on [dict size $entry_clock_pins] clock nets"
+}
+puts "eco entry delay buffers: $entry_delay_buffers"
+
+# ----------------------------------------------------------------------------
 # Slew: split the loads of each net over its limit
 # ----------------------------------------------------------------------------
 
