@@ -113,6 +113,12 @@ from a snapshot of the RTL in a build folder of their own.
    ninth pass, routed              0e8640b   routed       -152.0    +288.4    -282.79    +3.3      0         0      26,407     ninth_full_pass
    ninth, ECO with cell edits      0e8640b   routed       -641.9    +288.1    -801.67    -1.0      0         0                 ninth_full_pass
    ninth pass, ECO swaps only      0e8640b   routed       -127.9    +288.4    -36.82     +3.3      0         0      26,407     ninth_full_pass
+   tenth pass, placement           936cd94   placement    -57.2     +418.1    -89.94     +24.9               –      25,290     tenth_full_pass
+   tenth pass, clock tree          936cd94   clock tree   -75.2     +169.9    -158.71    +6.9                –      26,293     tenth_full_pass
+   layers M2/M3 0.3, ninth tree    private   global rte   -166.2    +287.6    -133.96    +2.6      0         –                 tenth_full_pass
+   tenth pass, global route        936cd94   global rte   -178.2    +198.5    -395.67    -6.1      0         –      26,431     tenth_full_pass
+   tenth pass, routed              936cd94   routed       -194.0    +233.9    -439.11    +2.3      0         0      26,431     tenth_full_pass
+   tenth pass, ECO round           51d6a65   routed       -177.3    +233.9    -53.61     +5.0      0         0      26,433     tenth_full_pass
    ==============================  ========  ===========  ========  ========  =========  ========  ========  =====  =========  ====================
 
 2 Clock tree trial
