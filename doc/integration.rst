@@ -26,9 +26,9 @@ A gather unit that holds map_ready low until its voxels are accepted will
 deadlock the link pair.
 
 The figures in these notes come from two runs on one database, the final
-database of the ninth complete pass, built from synthesis. The sign-off run
-is ``make signoff`` on the ninth complete pass's final database (RTL of
-0e8640b, flow of ed61a34), run record "Ninth complete pass", with the
+database of the tenth complete pass, built from synthesis. The sign-off run
+is ``make signoff`` on the tenth complete pass's final database (RTL of
+936cd94, flow of 51d6a65), run record "Tenth complete pass", with the
 sign-off command, the scan shift simulation, the clock report and the cell
 statistics. The crossing timing run is ``make crossing-timing``, a static
 timing run of the same database with the sign-off run's extractions, in func
@@ -109,7 +109,7 @@ offset, declare no clock group and time every path between the clocks in one
 core period.
 
 The level above must hold each rising edge of aclk at the pins no more than
-27.6 ps ahead of and no more than 18.4 ps behind the coincident rising edge of
+27.5 ps ahead of and no more than 5.8 ps behind the coincident rising edge of
 clk. The limits are the smallest hold slacks between the two clocks in the
 crossing timing run, both at FF, as the next table shows. An offset beyond
 them breaks hold inside the block, where the block's own timing cannot see
@@ -120,10 +120,10 @@ it.
    ===================  ======  ========  ========  =================================================
    Path                 Corner  Setup     Hold      Worst hold path
    ===================  ======  ========  ========  =================================================
-   core_clk to axi_clk  SS      288.4 ps  39.4 ps   scan_in[6] to the scan input of u_control.axil_rdata[21]
-   core_clk to axi_clk  FF      332.7 ps  18.4 ps   u_control.sticky[2] to u_control.axil_rdata[2]
-   axi_clk to core_clk  SS      389.0 ps  85.1 ps   u_control.clear_request to clear_request_delayed
-   axi_clk to core_clk  FF      544.8 ps  27.6 ps   u_control.clear_request to clear_request_delayed
+   core_clk to axi_clk  SS      233.9 ps  28.3 ps   u_control.sticky[2] to u_control.axil_rdata[2]
+   core_clk to axi_clk  FF      321.9 ps  5.8 ps    u_control.sticky[2] to u_control.axil_rdata[2]
+   axi_clk to core_clk  SS      419.7 ps  89.8 ps   u_control.clear_request to clear_request_delayed
+   axi_clk to core_clk  FF      524.7 ps  27.5 ps   u_control.clear_request to clear_request_delayed
    ===================  ======  ========  ========  =================================================
 
 An aclk edge that arrives late takes its offset from the hold slack from
@@ -136,7 +136,7 @@ and the SDC's hold uncertainty of 8 ps.
 
 Each clock drives its own tree from its pin on the west edge. The insertion
 delays of the sign-off run's clock report are listed in the next table. The
-mean arrival at TT is 272.1 ps on core_clk and 270.3 ps on axi_clk (sign-off
+mean arrival at TT is 251.0 ps on core_clk and 264.8 ps on axi_clk (sign-off
 run).
 
 .. table:: Clock insertion delay (sign-off run, clock report)
@@ -144,15 +144,16 @@ run).
    ========  ======  ======  ========  =========  ========  =========
    Clock     Corner  Sinks   Min (ps)  Mean (ps)  Max (ps)  Skew (ps)
    ========  ======  ======  ========  =========  ========  =========
-   core_clk  SS      13,472  337.5     365.7      423.5     86.1
-   core_clk  FF      13,472  198.4     220.3      273.9     75.6
-   axi_clk   SS      70      364.0     366.3      368.2     4.2
-   axi_clk   FF      70      210.7     212.7      214.2     3.6
+   core_clk  SS      13,472  308.5     334.0      374.2     65.7
+   core_clk  FF      13,472  183.9     204.2      235.1     51.2
+   axi_clk   SS      70      357.6     359.0      360.2     2.6
+   axi_clk   FF      70      207.3     208.6      209.9     2.6
    ========  ======  ======  ========  =========  ========  =========
 
-The twelve SRAM clock pins lie between 5.4 ps before and 36.4 ps after the
-mean of core_clk at SS. At SS the 504 port registers on core_clk lie within
-29.2 ps of its mean, and the 70 registers on axi_clk within 2.3 ps. The
+The twelve SRAM clock pins lie between 6.0 ps and 36.1 ps after the mean of
+core_clk at SS. At SS the 503 port registers on core_clk lie within 25.4 ps
+of its mean, and the 70 registers on axi_clk within 1.4 ps. The mean of
+axi_clk lies 25.0 ps after that of core_clk at SS and 4.4 ps after it at FF. The
 core_clk skew misses its target of 30 ps (section 10).
 
 Both clocks must run while a reset is asserted, because the resets are sampled
@@ -240,10 +241,10 @@ the shift period of 10 ns. Their hold checks are removed, because no clock of
 the block launches them.
 
 In func the crossing timing run gives these smallest margins at the ports:
-13.4 ps of setup from map_ready at SS, into the register of vox_ready, 24.1
-ps of setup to map_valid at SS, and 9.9 ps of hold from axil_wdata[3] at FF.
-The sign-off run's output checks pass in every mode and corner (worst 24.1
-ps of setup to map_valid at SS in func). The input side is judged with the
+9.5 ps of setup from map_ready at SS, into the enable of a FIFO prefetch
+clock gate, 171.2 ps of setup to map_valid at SS, and 6.7 ps of hold from
+axil_wdata[24] at FF. The output ports keep at least 171.2 ps of setup at
+SS and 47.4 ps of hold at FF. The input side is judged with the
 internal paths, where setup misses in func and capture (section 10), so
 this run does not show every input budget met at SS.
 
@@ -312,11 +313,11 @@ delivers the inverse of the bit that was shifted in.
    2      1,692   core_clk                                    true
    3      1,692   core_clk                                    true
    4      1,692   core_clk                                    true
-   5      1,692   core_clk                                    true
-   6      1,693   61 flops on axi_clk, lockup latch           inverted
-                  scan_lockup_6_0, 1,632 flops on core_clk
-   7      1,693   1,686 flops on core_clk, lockup latch       inverted
-                  scan_lockup_7_1, 7 flops on axi_clk
+   5      1,693   1,658 flops on core_clk, lockup latch       inverted
+                  scan_lockup_5_0, 35 flops on axi_clk
+   6      1,692   core_clk                                    true
+   7      1,693   1,660 flops on core_clk, lockup latch       inverted
+                  scan_lockup_7_1, 33 flops on axi_clk
    =====  ======  ==========================================  ========
 
 The 13,538 scan flops are stitched in the layout by the order of placement,
@@ -342,7 +343,7 @@ A test runs as follows:
 
 The scan ports are timed with 3.0 ns outside the block in shift, and with
 300 ps in func and capture. Capture at the functional periods misses setup by
-127.9 ps at SS in the sign-off run (section 10), so at-speed capture at SS is
+177.3 ps at SS in the sign-off run (section 10), so at-speed capture at SS is
 not yet covered.
 
 8 Power
@@ -369,18 +370,18 @@ database, is listed in the next table.
    M9      mesh and supply pins          1.6         21.6
    ======  ============================  ==========  ==========
 
-The sign-off run measured 96.3 mW on the workload test in func at TT (0.7 V),
-of which 53.8 mW are in the twelve macros and 14.5 mW in the clock network.
-Its static IR drop, with the straps held at the supply, is 9.84 mV (1.41%) on
-VDD and 8.99 mV (1.28%) on VSS, both worst in the east of the core near
-x = 273 um, y = 114 um. Both figures are estimates, because the macro power
+The sign-off run measured 95.3 mW on the workload test in func at TT (0.7 V),
+of which 53.8 mW are in the twelve macros and 13.3 mW in the clock network.
+Its static IR drop, with the straps held at the supply, is 9.79 mV (1.40%) on
+VDD and 9.09 mV (1.30%) on VSS, both worst in the east of the core near
+x = 273 um, y = 102 um. Both figures are estimates, because the macro power
 rests on the typical-only macro view and on the 1.5 mW that sign-off assumes
 for each active macro.
 
 The static drop limit is 3% per rail, counted from the supply to any cell,
 and the drop of the level above down to the straps adds to the block's own.
 The level above may therefore use what 3% leaves after the block's own drop,
-1.59% on VDD and 1.72% on VSS, or 11.2 mV and 12.0 mV at 0.7 V (estimates,
+1.60% on VDD and 1.70% on VSS, or 11.2 mV and 11.9 mV at 0.7 V (estimates,
 sign-off run).
 
 9 Throughput
@@ -438,33 +439,27 @@ target row at columns below the window one per cycle (plan, section 10).
 10 Known limits and pending items
 =================================
 
-The block is not signed off. The sign-off run gave SIGNOFF FAIL with 23
-checks passed, three failed (gatesim, clocks, electrical) and two open
-(slack and goals). Of the project's own checks
-that follow it, the scan shift simulation, the floorplan check and the
-withdrawn-macro check pass, the clock report and the cell statistics fail,
-and the four-state reset simulation could not build the laid-out RTL under
-Icarus (it passes on the RTL of 936cd94). Every miss is listed in the next
-table with its figure.
+The block is not signed off. The sign-off run gave SIGNOFF OPEN
+with 25 checks passed and three open (slack, clocks and goals). Of the
+project's own checks that follow it, the scan shift simulation, the
+four-state reset simulation, the floorplan check, the cell statistics and
+the withdrawn-macro check pass, and the clock report fails. Every miss is
+listed in the next table with its figure.
 
 .. table:: Open items (sign-off run unless stated)
 
    =======================  ========================================================================
    Item                     Figure and cause
    =======================  ========================================================================
-   core_clk setup           -127.9 ps at SS in func and capture on 1,132 of 28,050 endpoints (TNS
-                            -36.82 ns). The worst paths run from the lanes' push buffers into the
-                            entries of the match queues, logic that the rate mend of the pointers
-                            did not change, lengthened by the denser placement. Paths from a bank
+   core_clk setup           -177.3 ps at SS in func and capture on 1,551 of 28,050 endpoints (TNS
+                            -53.61 ns). The worst paths run from a candidate register of a lane's
+                            push buffer through the rank count and slot pick into an entry of a
+                            match queue, about 900 ps of cell delay in one cycle. Paths from a bank
                             macro's read data are estimates.
-   gate-level bench         entries lost early in every run on both netlists, from the unreset
-                            row-index lookup registers of the laid-out RTL (0e8640b); the RTL of
-                            67a4d62 resets them and is not laid out
-   clock-pin slew           105.1 ps at TT against 60 ps on 23 of 13,544 clock pins
-   pin slew                 90 pins over their Liberty limit at SS (worst 463.4 ps against 320 ps)
-   core_clk skew            86.1 ps at SS and 75.6 ps at FF against 30 ps (clock report)
-   placed size              139,188 placed standard cells against the requirements' 50,000 and
-                            the project's ceiling of 131,000 (plan, section 9.3)
+   clock-pin slew           65.0 ps at TT against 60 ps on 3 of 13,544 clock pins
+   core_clk skew            65.7 ps at SS and 51.2 ps at FF against 30 ps (clock report)
+   placed size              140,182 placed standard cells against the requirements' 50,000, within
+                            the plan's corrected ceiling of 150,000 (plan, section 9.3)
    bank read latency        the output window of pointer (0, 0) reaches the lanes 5 cycles after
                             its read address, against 3 (design review, row T4)
    alternating rate         0.708 against 0.8, within a bound of 0.75
@@ -484,31 +479,30 @@ memory's own layout at the top. The macro arrays are not tested by scan.
 =================
 
 ``make views`` builds the views from the final database and the sign-off
-run's extractions into build/views/, after ``make signoff``. It has not been
-run on the database of these notes. The table below lists the views that it
-built from the eighth pass's final database (RTL of 380838d), on which every
-check of the views passed; their sizes and figures belong to that database.
+run's extractions into build/views/, after ``make signoff``. The table below
+lists the views that it built from the database of these notes, on which
+every check of the views passed.
 
 .. table:: Hand-off views
 
    =====================  ====================================================================  ==========
    File                   Contents                                                              Size
    =====================  ====================================================================  ==========
-   kmb.gds                Routed layout of the final database, with fill. The twelve            180 MB
+   kmb.gds                Routed layout of the final database, with fill. The twelve            208 MB
                           fakeram_256x64 have only their abstract, so they appear as empty
                           cells of that name.
    kmb.lef                Abstract with the outline (283.338 x 142.830 um), the 521 signal      99 kB
                           pins on their edges and layers, VDD and VSS on the 26 M9 straps, and
                           obstructions on M1 to M9.
-   kmb_func_ss.lib,       Timing models of func at each corner, with arcs from the clock pins   435 kB
+   kmb_func_ss.lib,       Timing models of func at each corner, with arcs from the clock pins   436 kB
    kmb_func_tt.lib,       that include the insertion delay. Macro paths rest on the             each
    kmb_func_ff.lib        typical-only macro view with a 10% derate and are estimates.
-   kmb.v                  Netlist for simulation and timing, with the scan chains, 121,658      14.7 MB
+   kmb.v                  Netlist for simulation and timing, with the scan chains, 140,194      16.8 MB
                           cells (ASAP7 cells and twelve fakeram_256x64), without fill, taps
                           and decaps.
-   kmb_lvs.v              Netlist of all 265,128 cells with their power pins, for LVS at the    28.0 MB
+   kmb_lvs.v              Netlist of all 285,824 cells with their power pins, for LVS at the    30.8 MB
                           top.
-   kmb_ss.spef,           Parasitics of the routed block at each extraction corner of           236 MB
+   kmb_ss.spef,           Parasitics of the routed block at each extraction corner of           281 MB
    kmb_tt.spef,           sign-off. ASAP7 has one set of RC rules, so the three files hold the  each
    kmb_ff.spef            same extraction.
    kmb_func.sdc,          Constraints of each mode for the top: the clocks on the block's pins  4 kB each
@@ -519,7 +513,7 @@ check of the views passed; their sizes and figures belong to that database.
 
 The Liberty models agree with the final database on all 36 judged slacks at
 each corner. Their clock-to-output tables hold the late arrival only, so on
-output hold they are up to 168.0 ps optimistic at SS, and hold at the
+output hold they are up to 145.7 ps optimistic at SS, and hold at the
 outputs must be checked on the netlist and the parasitics.
 
 Each view is rebuilt by ``make views`` from a clean checkout once ``make

@@ -756,8 +756,9 @@ The RTL of 0e8640b, with overlapping output bins and the row index of the
 pointers (section 3.3), synthesizes to 123,748 cells (23,231 um2), 14% more.
 Its ninth complete pass holds 129,693 standard cells at global placement and
 139,188 after the ECO round. The RTL of 936cd94, which adds the reset of the
-row-index lookup, synthesizes to 122,478 cells (23,049 um2) and places
-131,074 standard cells at global placement. In a hierarchical synthesis of
+row-index lookup, synthesizes to 122,478 cells (23,049 um2). Its tenth
+complete pass holds 131,074 standard cells at global placement and 140,182
+after the ECO round. In a hierarchical synthesis of
 that RTL the row index holds 9,882 cells and the sequencer of the row
 pointers 8,517, against 6,735 before the mend, and each of the nine pointers
 3,006 to 3,636.

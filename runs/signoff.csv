@@ -11,16 +11,16 @@ kmb,bench_tall_bins_voxels_per_cycle,1.0196
 kmb,bench_thin_one_row_voxels_per_cycle,1.1723
 kmb,bench_thin_spread_voxels_per_cycle,0.8414
 kmb,bench_thin_two_rows_voxels_per_cycle,0.9497
-kmb,cell_area_um2,17790
+kmb,cell_area_um2,17816.1
 kmb,core_area_um2,39553.3
 kmb,die_area_um2,40469.2
-kmb,excepted_endpoints,8068
+kmb,excepted_endpoints,8112
 kmb,exceptions,10
-kmb,hold_slack_ns,0.003288
+kmb,hold_slack_ns,0.004979
 kmb,max_delays_ns,12.829
 kmb,period_ns,0.943
-kmb,power_mw,96.317
-kmb,setup_slack_ns,-0.127898
-kmb,synth_cells,123736
+kmb,power_mw,95.3081
+kmb,setup_slack_ns,-0.177259
+kmb,synth_cells,122466
 kmb,timed_endpoints,85028
-kmb,wire_length_um,1.08243e+06
+kmb,wire_length_um,1.06553e+06

@@ -138,8 +138,11 @@ queues (216 buffers on 54 clock nets, ECO_ENTRY_DELAY_BUFFERS), since the
 paths out of the entries kept 112 ps at SS while the paths into them fail.
 Its hold step then added 218 buffers and left 10 entry inputs of queue 7
 without one, for lack of setup room. The trial ran out of memory in its
-incremental route, beside the detailed routing of this pass, so its timing
-is unknown and the option stays off.
+incremental route, beside the detailed routing of this pass. A second
+trial on this pass's routed database (153 buffers on 51 clock nets, 229
+hold buffers, 12 entry inputs left without one) was stopped the same way
+beside the sign-off run. The option's timing is therefore unknown, and it
+stays off.
 
 7 Sign-off
 ==========
@@ -155,6 +158,12 @@ and no pin is over its Liberty limit after the round's slew buffers::
 
     fail pending/*: nothing fails under the pending row kmb:gatesim: remove the row
     fail pending/*: nothing fails under the pending row kmb:electrical: remove the row
+
+Both rows were removed, the slack, clock and skew rows were given the
+figures of this database, and the sign-off command ran again on the same
+database and files::
+
+    SIGNOFF OPEN kmb (not signed off): 25 passed; open: slack, clocks, goals
 
 .. table:: Sign-off figures of the ninth and tenth passes
 
