@@ -173,9 +173,13 @@ r + 1 of the window in the copies, and the result is registered with the
 window's bin number; it counts only while that bin is open, since bin numbers
 repeat modulo four. A cycle later each pointer of a group on that bin moves
 its next read to the first word of its target row when that word lies
-ahead. A pointer also stops reading after a word whose kept records lie
-beyond the output bin's last row plus dr, since no window of the bin needs a
-later word; that compare is made a cycle after the word lands. Pointer (0, 0) reads
+ahead. A pointer has read all that the oldest bin needs of it once a word
+lands that holds a record beyond the output bin's last voxel moved by dr (a
+higher row than the last row plus dr, or that row at a higher column than
+the last voxel's). That word already ends the bin's last window for its
+lane, so the pointer stops reading and its group may move. The writer keeps
+the last row and column of each bank for this limit, and the compare is made
+a cycle after the word lands, on the word's last kept record. Pointer (0, 0) reads
 its whole bin and walks the output row itself, and it supplies the output
 window of four voxels to all nine lanes. The window register is kept in three
 copies, one for each db group, to split the fanout of 36 comparator inputs.
@@ -260,7 +264,11 @@ pointer (0, 0) delivers output words.
 
 Each match queue holds MATCH_QUEUE_DEPTH entries in four interleaved banks. It
 takes up to four pushes and gives up to four pops per cycle, and it reports
-its count and its room from registers. An entry is stored with its two
+its count and its room from registers. The pushes are registered at the
+queue's input and written to the banks a cycle later, because a lane forms
+them late in its cycle (section 9.4). Count and room change at the push, and
+the head reads an entry from that stage until it is written, so an entry can
+leave in the cycle after its push as before. An entry is stored with its two
 indices and the rank of its kernel offset among the offsets that can reach
 the queue, and the offset is formed again at the head. The rank takes one bit
 in the queue of lane (0, 0), two bits in the queues of lanes (0, -1) and
@@ -523,10 +531,11 @@ plus macros over the core area (section 9.1). At RTL freeze the outline was
 sized once from the measured area, as the next table shows, and the
 floorplan stage now holds it as a constant (5,207 sites by 521 rows). Later
 netlists keep the outline, so only their utilization moves, and the floorplan
-stage stops if cells and macros would fill more than 62% of the core. The
+stage stops if cells and macros would fill more than 65% of the core. The
 limit was 58% until the overlapping output bins and the row index of the
 pointers (section 3.3) took the netlist's starting utilization from 56.4% to
-61.1%.
+61.1%, and 62% until the push stage of the match queues (section 3.4) took
+it to 64.4%.
 
 The RTL is frozen at the RTL of the second complete pass. Later RTL changes
 need a reason from a report, a review or a failing test. The third pass

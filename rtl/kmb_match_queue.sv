@@ -40,14 +40,31 @@ module kmb_match_queue #(
   // ---------------------------------------------------------------------------
 
   logic [2:0]             push_total;
+  logic [2:0]             stage_total;
   logic [BANKS-1:0]       bank_valid;
   logic [ENTRY_WIDTH-1:0] bank_data [BANKS];
   logic [ROW_WIDTH-1:0]   bank_write_row [BANKS];
 
+  // Pushes are registered before they are written, because the lanes form
+  // them late in the cycle. Count and room change at the push, and the head
+  // reads an entry from the stage until it is written.
+  logic [3:0]       stage_valid;
+  logic [3:0][36:0] stage_entry;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      stage_valid <= '0;
+    end else begin
+      stage_valid <= push_valid;
+    end
+    for (int port = 0; port < BANKS; port++) begin
+      stage_entry[port] <= push_entry[PORT_WIDTH*port +: 37];
+    end
+  end
+
   // Pushes are contiguous from port 0
-  assign push_total = {push_valid[3],
-                       push_valid[1] & ~push_valid[3],
-                       (push_valid[0] & ~push_valid[1]) | (push_valid[2] & ~push_valid[3])};
+  assign push_total  = contiguous_total(push_valid);
+  assign stage_total = contiguous_total(stage_valid);
 
   // Port (bank - write_bank) mod 4 feeds each bank
   always_comb begin
@@ -57,9 +74,8 @@ module kmb_match_queue #(
       for (int port = 0; port < BANKS; port++) begin
         logic select;
         select = write_bank == 2'(bank - port);
-        bank_valid[bank] |= select & push_valid[port];
-        bank_data[bank]  |= {ENTRY_WIDTH{select}} & {code_rank(push_entry[PORT_WIDTH*port+32 +: 5]),
-                                                      push_entry[PORT_WIDTH*port +: 32]};
+        bank_valid[bank] |= select & stage_valid[port];
+        bank_data[bank]  |= {ENTRY_WIDTH{select}} & {code_rank(stage_entry[port][36:32]), stage_entry[port][31:0]};
       end
       bank_write_row[bank] = (2'(bank) >= write_bank) ? write_row : next_row(write_row);
     end
@@ -106,6 +122,9 @@ module kmb_match_queue #(
       for (int index = 0; index < ROWS; index++) begin
         bank_head[bank] |= {ENTRY_WIDTH{row == ROW_WIDTH'(index)}} & storage[bank][index];
       end
+      if (bank_valid[bank] && bank_write_row[bank] == row) begin
+        bank_head[bank] = bank_data[bank];
+      end
     end
   end
 
@@ -138,7 +157,7 @@ module kmb_match_queue #(
 
   assign count_pushed   = count + 5'(push_total);
   assign room_pushed    = room - 5'(push_total);
-  assign write_sum      = 3'(write_bank) + push_total;
+  assign write_sum      = 3'(write_bank) + stage_total;
   assign read_row_after = next_row(read_row);
 
   always_comb begin
@@ -202,6 +221,10 @@ module kmb_match_queue #(
     return (32'(row) == ROWS - 1) ? '0 : row + 1'b1;
   endfunction
 
+  function automatic logic [2:0] contiguous_total(input logic [3:0] valid);
+    return {valid[3], valid[1] & ~valid[3], (valid[0] & ~valid[1]) | (valid[2] & ~valid[3])};
+  endfunction
+
   function automatic logic [RANK_WIDTH-1:0] code_rank(input logic [4:0] code);
     int rank;
     code_rank = '0;
@@ -233,5 +256,6 @@ module kmb_match_queue #(
   push_within_room: assert property (@(posedge clk) disable iff (!reset_n) 5'(push_total) <= room);
   pop_within_count: assert property (@(posedge clk) disable iff (!reset_n) 5'(pop_count) <= count && pop_count <= 3'd4);
   push_contiguous:  assert property (@(posedge clk) disable iff (!reset_n) (push_valid & (push_valid + 4'd1)) == 4'd0);
+  occupancy_sum:    assert property (@(posedge clk) disable iff (!reset_n) $past(reset_n) |-> count + room == 5'(DEPTH));
 
 endmodule

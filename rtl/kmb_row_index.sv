@@ -28,7 +28,8 @@ module kmb_row_index #(
   output logic [3:0][2:0]       lookup_valid,
   output logic [3:0][2:0][8:0]  lookup_word,
   output logic [3:0]            bank_rows,
-  output logic [3:0][6:0]       bank_last_row
+  output logic [3:0][6:0]       bank_last_row,
+  output logic [3:0][11:0]      bank_last_column
 );
 
   logic [3:0][ENTRIES-1:0]      entry_valid;
@@ -39,16 +40,19 @@ module kmb_row_index #(
   // Write
   // ---------------------------------------------------------------------------
 
-  logic       word_kept;
-  logic [6:0] word_last_row;
+  logic        word_kept;
+  logic [6:0]  word_last_row;
+  logic [11:0] word_last_column;
 
   always_comb begin
-    word_kept     = 1'b0;
-    word_last_row = '0;
+    word_kept        = 1'b0;
+    word_last_row    = '0;
+    word_last_column = '0;
     for (int slot = 0; slot < 4; slot++) begin
       if (write_data[32*slot+31]) begin
-        word_kept     = 1'b1;
-        word_last_row = write_data[32*slot+12 +: 7];
+        word_kept        = 1'b1;
+        word_last_row    = write_data[32*slot+12 +: 7];
+        word_last_column = write_data[32*slot +: 12];
       end
     end
   end
@@ -86,6 +90,15 @@ module kmb_row_index #(
         bank_rows[bank]     <= 1'b1;
         bank_last_row[bank] <= word_last_row;
         entry_valid[bank]   <= entry_valid[bank] | free_first[bank];
+      end
+    end
+
+    // The last kept record of a bin is its last voxel
+    always_ff @(posedge clk) begin
+      if (!reset_n || !bank_allocated[bank]) begin
+        bank_last_column[bank] <= '0;
+      end else if (write_valid && write_bank == 2'(bank) && word_kept) begin
+        bank_last_column[bank] <= word_last_column;
       end
     end
   end

@@ -16,6 +16,7 @@ module kmb_row_pointer #(
   input  logic [1:0]   start_sequence,
   input  logic [15:0]  start_base,
   input  logic [7:0]   start_limit,
+  input  logic [11:0]  start_limit_column,
   input  logic         present,
   input  logic         hold,
   input  logic [3:0]   live_sequence,
@@ -54,6 +55,7 @@ module kmb_row_pointer #(
   logic [1:0]                    sequence_number;
   logic [15:0]                   base;
   logic [7:0]                    limit;
+  logic [11:0]                   limit_column;
   logic                          limit_reached;
   logic [2:0]                    in_flight;
   logic [2:0]                    reserved;
@@ -155,15 +157,16 @@ module kmb_row_pointer #(
         reserved      <= reserved + 3'(granted) - 3'(buffer_pop);
         words_left    <= granted ? (address_step < bank_count_next) : (address_stay < bank_count_next);
         address       <= address_next;
-        limit_reached <= limit_reached || (landed_valid && beyond_limit(landed_record, limit));
+        limit_reached <= limit_reached || (landed_valid && beyond_limit(landed_record, limit, limit_column));
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (start) begin
-      base  <= start_base;
-      limit <= start_limit;
+      base         <= start_base;
+      limit        <= start_limit;
+      limit_column <= start_limit_column;
     end
   end
 
@@ -378,19 +381,28 @@ module kmb_row_pointer #(
     return result;
   endfunction
 
-  // A pointer needs no word whose kept records lie beyond the output bin's
-  // last row plus its row offset. The limit is that row plus one, and the
-  // compare adds one minus the offset to the record's row, so that both
-  // sides stay positive.
-  function automatic logic beyond_limit(input logic [79:0] records, input logic [7:0] last_row);
-    logic result;
-    result = 1'b0;
+  // A pointer needs no word after the first one that holds a record beyond
+  // the output bin's last voxel moved by its row offset, since that word
+  // already ends the last window. Records are in key order, so the last
+  // kept record of the word decides. The limit row is the last row plus
+  // one, and the compare adds one minus the offset to the record's row, so
+  // that both sides stay positive.
+  function automatic logic beyond_limit(input logic [79:0] records, input logic [7:0] last_row,
+                                        input logic [11:0] last_column);
+    logic        kept;
+    logic [7:0]  row;
+    logic [11:0] column;
+    kept   = 1'b0;
+    row    = '0;
+    column = '0;
     for (int slot = 0; slot < 4; slot++) begin
-      if (records[20*slot+19] && {1'b0, records[20*slot+12 +: 7]} + 8'(1 - ROW_OFFSET) > last_row) begin
-        result = 1'b1;
+      if (records[20*slot+19]) begin
+        kept   = 1'b1;
+        row    = {1'b0, records[20*slot+12 +: 7]} + 8'(1 - ROW_OFFSET);
+        column = records[20*slot +: 12];
       end
     end
-    return result;
+    return kept && (row > last_row || (row == last_row && column > last_column));
   endfunction
 
 endmodule

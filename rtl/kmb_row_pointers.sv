@@ -78,9 +78,11 @@ module kmb_row_pointers (
   logic [2:0]      slot_present;
   logic [2:0][1:0] slot_bank;
   logic [7:0]      slot_limit;
+  logic [11:0]     slot_limit_column;
 
   logic [3:0]      bank_rows;
-  logic [3:0][6:0] bank_last_row;
+  logic [3:0][6:0]  bank_last_row;
+  logic [3:0][11:0] bank_last_column;
 
   logic [2:0][1:0] group_sequence;
   logic [2:0]      group_present;
@@ -284,6 +286,7 @@ module kmb_row_pointers (
     if (start_now) begin
       slot_bank                    <= start_bank;
       slot_limit                      <= bank_rows[start_bank[1]] ? {1'b0, bank_last_row[start_bank[1]]} + 8'd1 : 8'd0;
+      slot_limit_column               <= bank_last_column[start_bank[1]];
       sequence_bin[1'(newest + 2'd1)] <= bin;
     end
   end
@@ -417,19 +420,20 @@ module kmb_row_pointers (
   logic [2:0][2:0][8:0]  jump_word;
 
   kmb_row_index u_index (
-    .clk            (clk),
-    .reset_n        (reset_n),
-    .bank_allocated (bank_allocated),
-    .write_valid    (write_valid),
-    .write_bank     (write_bank),
-    .write_address  (write_address),
-    .write_data     (write_data),
-    .bank_count     (bank_count),
-    .lookup_row     (lookup_row),
-    .lookup_valid   (lookup_valid),
-    .lookup_word    (lookup_word),
-    .bank_rows      (bank_rows),
-    .bank_last_row  (bank_last_row)
+    .clk              (clk),
+    .reset_n          (reset_n),
+    .bank_allocated   (bank_allocated),
+    .write_valid      (write_valid),
+    .write_bank       (write_bank),
+    .write_address    (write_address),
+    .write_data       (write_data),
+    .bank_count       (bank_count),
+    .lookup_row       (lookup_row),
+    .lookup_valid     (lookup_valid),
+    .lookup_word      (lookup_word),
+    .bank_rows        (bank_rows),
+    .bank_last_row    (bank_last_row),
+    .bank_last_column (bank_last_column)
   );
 
   always_ff @(posedge clk) begin
@@ -535,6 +539,7 @@ module kmb_row_pointers (
           .start_sequence       (newest),
           .start_base           (bank_base[slot_bank[block]]),
           .start_limit          (slot_limit),
+          .start_limit_column   (slot_limit_column),
           .present              (group_present[block]),
           .hold                 (group_retired[block]),
           .live_sequence        (live_sequence),

@@ -165,3 +165,19 @@ min    = 0.8
 [[goal]]
 figure = "bench_tall_bins_voxels_per_cycle"
 min    = 0.8
+
+[[goal]]
+figure = "bench_thin_groups_voxels_per_cycle"
+min    = 0.8
+
+[[goal]]
+figure = "bench_thin_fourths_voxels_per_cycle"
+min    = 0.8
+
+[[goal]]
+figure = "bench_thin_scattered_voxels_per_cycle"
+min    = 0.8
+
+[[goal]]
+figure = "bench_thin_halves_voxels_per_cycle"
+min    = 0.8

@@ -2725,18 +2725,25 @@ module kmb_tb;
     for (int b = 0; b < 32; b++) add_run(records, b, 4 * b, 1000, 64);
   endfunction
 
-  // row 10 of every bin, 32 voxels in every third bin and 8 in the others
-  function automatic void thin_groups_tile(ref logic [31:0] records[$]);
+  // draws of the thin tile at random columns, each measured on its own
+  localparam int THIN_DRAWS = 4;
+
+  // Row 10 of bins 0 to 191 from column 100: wide voxels in every bin that
+  // every divides and 8 in the others, in a run or, if scattered, at
+  // distinct random columns of 100 to 131
+  function automatic void thin_tile(ref logic [31:0] records[$], input int every, int wide,
+                                    bit scattered);
     records.delete();
-    for (int b = 0; b < 192; b++) add_run(records, b, 10, 100, b % 3 == 0 ? 32 : 8);
+    for (int b = 0; b < 192; b++)
+      if (scattered) add_row(records, b, 10, b % every == 0 ? wide : 8, 100, 32);
+      else add_run(records, b, 10, 100, b % every == 0 ? wide : 8);
   endfunction
 
-  task automatic rate_of_tile(string name, int shape, real floor);
+  task automatic rate_of_tile(string name, real floor);
     logic [31:0] records[$];
     measure_start();
     for (int t = 0; t < 2; t++) begin
-      if (shape == 0) rising_rows_tile(records);
-      else thin_groups_tile(records);
+      rising_rows_tile(records);
       queue_tile(records);
     end
     wait_quiet();
@@ -2746,12 +2753,24 @@ module kmb_tb;
     account_close(name);
   endtask
 
+  // one thin tile drawn once and sent twice back to back, left measured for
+  // the caller to print and check
+  task automatic measure_thin_tile(int every, int wide, bit scattered);
+    logic [31:0] records[$];
+    measure_start();
+    thin_tile(records, every, wide, scattered);
+    for (int t = 0; t < 2; t++) queue_tile(records);
+    wait_quiet();
+    report_density();
+  endtask
+
   // Two tiles of each shape back to back. Each rate is printed for its
   // sign-off goal and checked against the target of 0.8.
   task automatic run_envelope();
     string       names[8] = '{"thin_one_row", "thin_two_rows", "thin_spread", "bands",
                               "interleaved", "bands_apart", "clustered_pairs", "tall_bins"};
     logic [31:0] records[$];
+    real         lowest;
     map_mode = READY_HIGH;
     vox_prob = 100;
     foreach (names[shape]) begin
@@ -2773,13 +2792,45 @@ module kmb_tb;
     // 1.8 because a group that reads through the lower bin's 16 words instead
     // costs about 48 cycles in a bin of about 31, and one such bin in four
     // gives about 1.45.
-    rate_of_tile("rising_rows", 0, 1.8);
+    rate_of_tile("rising_rows", 1.8);
 
-    // In each group of three bins, the first window of each 8-voxel bin
-    // waits on lane (-1, 0) for a word that lands in its empty row buffer.
-    // The floor of 0.752 sits 1% under the measured 0.760, because a head
-    // shown a cycle late at these windows costs 2%.
-    rate_of_tile("thin_groups", 1, 0.752);
+    // Thin bins of two lengths in row 10 from column 100. A neighbor
+    // pointer is done once it holds the word past the output bin's last
+    // voxel, so the next bin's groups take their banks early. The thin
+    // groups tile also has a floor of 0.87, 2% under its measured 0.885,
+    // because a head shown a cycle late at the first window of each
+    // 8-voxel bin costs about 2%.
+    measure_thin_tile(3, 32, 1'b0);
+    $display("FIGURE thin_groups_voxels_per_cycle %0.4f", measured_rate());
+    check_rate("thin_groups", 0.87);
+    account_close("thin_groups");
+
+    // 32 voxels in every fourth bin
+    measure_thin_tile(4, 32, 1'b0);
+    $display("FIGURE thin_fourths_voxels_per_cycle %0.4f", measured_rate());
+    check_rate("thin_fourths", 0.8);
+    account_close("thin_fourths");
+
+    // 16 voxels in every fourth bin at random columns, which miss the
+    // target (plan, section 10). Each draw is held to the lowest figure
+    // stated, and the figure is the lowest draw.
+    lowest = 0.0;
+    for (int draw = 1; draw <= THIN_DRAWS; draw++) begin
+      string name = $sformatf("thin_scattered_%0d", draw);
+      measure_thin_tile(4, 16, 1'b1);
+      $display("RATE %s %0.4f", name, measured_rate());
+      check_rate(name, 0.7759);
+      account_close(name);
+      if (draw == 1 || measured_rate() < lowest) lowest = measured_rate();
+    end
+    $display("FIGURE thin_scattered_voxels_per_cycle %0.4f", lowest);
+
+    // 16 voxels in every second bin, which misses the target (plan,
+    // section 10) and is held to its figure
+    measure_thin_tile(2, 16, 1'b0);
+    $display("FIGURE thin_halves_voxels_per_cycle %0.4f", measured_rate());
+    check_rate("thin_halves", 0.796);
+    account_close("thin_halves");
   endtask
 
   // ----------------------------------------------------------------------------
