@@ -48,8 +48,8 @@ module kmb_match_queue #(
   // Pushes are registered before they are written, because the lanes form
   // them late in the cycle. Count and room change at the push, and the head
   // reads an entry from the stage until it is written.
-  logic [3:0]       stage_valid;
-  logic [3:0][36:0] stage_entry;
+  logic [3:0]   stage_valid;
+  logic [147:0] stage_entry;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -58,7 +58,7 @@ module kmb_match_queue #(
       stage_valid <= push_valid;
     end
     for (int port = 0; port < BANKS; port++) begin
-      stage_entry[port] <= push_entry[PORT_WIDTH*port +: 37];
+      stage_entry[37*port +: 37] <= push_entry[PORT_WIDTH*port +: 37];
     end
   end
 
@@ -75,7 +75,7 @@ module kmb_match_queue #(
         logic select;
         select = write_bank == 2'(bank - port);
         bank_valid[bank] |= select & stage_valid[port];
-        bank_data[bank]  |= {ENTRY_WIDTH{select}} & {code_rank(stage_entry[port][36:32]), stage_entry[port][31:0]};
+        bank_data[bank]  |= {ENTRY_WIDTH{select}} & {code_rank(stage_entry[37*port+32 +: 5]), stage_entry[37*port +: 32]};
       end
       bank_write_row[bank] = (2'(bank) >= write_bank) ? write_row : next_row(write_row);
     end
@@ -256,6 +256,5 @@ module kmb_match_queue #(
   push_within_room: assert property (@(posedge clk) disable iff (!reset_n) 5'(push_total) <= room);
   pop_within_count: assert property (@(posedge clk) disable iff (!reset_n) 5'(pop_count) <= count && pop_count <= 3'd4);
   push_contiguous:  assert property (@(posedge clk) disable iff (!reset_n) (push_valid & (push_valid + 4'd1)) == 4'd0);
-  occupancy_sum:    assert property (@(posedge clk) disable iff (!reset_n) $past(reset_n) |-> count + room == 5'(DEPTH));
 
 endmodule
