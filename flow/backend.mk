@@ -65,15 +65,17 @@ ECO_HOLD_PORT_MARGIN ?= 5
 ECO_HOLD_SETUP_ROOM ?= 40
 ECO_SWAP_HOLD_ROOM  ?= 10
 ECO_SLVT_SHARE      ?= 24
-# Sizing by trial: 25 cells kept of about 435 tried, -69.1 ps to -65.5 ps by
-# the round's own timing on the third pass's database; repair_timing below
-# replaces it
-ECO_SIZE_PASSES     ?= 0
+# Sizing by trial, one drive step a pass, kept where TNS gains and WNS does
+# not lose: on the eleventh pass's routed database 10 cells kept of 238
+# tried took TNS from -316.2 ps to -38.1 ps after the swaps, and the round
+# ended at -18.0 ps (TNS -153.4 ps) against -18.7 ps (-330.9 ps) without it
+ECO_SIZE_PASSES     ?= 4
 ECO_SIZE_ENDPOINTS  ?= 100
 ECO_SLEW_GROUP      ?= 24
 # Clock leaves whose flops see more clock-pin slew at SS than this move
-# their driver to the middle of the flops; 0 for none
-ECO_CLOCK_SLEW_PS   ?= 58
+# their driver to the middle of the flops; 0 for none. At 58 ps the tenth
+# pass kept a leaf at 65.0 ps at TT on sign-off's extraction
+ECO_CLOCK_SLEW_PS   ?= 50
 # Buffers ahead of the clock pin of each match-queue entry gate, about 14 ps
 # each at SS, so that the entries capture later; 0 for none
 ECO_ENTRY_DELAY_BUFFERS ?= 0
