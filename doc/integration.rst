@@ -26,11 +26,10 @@ A gather unit that holds map_ready low until its voxels are accepted will
 deadlock the link pair.
 
 The figures in these notes come from two runs on one database, the final
-database of the tenth complete pass, built from synthesis. The sign-off run
-is ``make signoff`` on the tenth complete pass's final database (RTL of
-936cd94, flow of 51d6a65), run record "Tenth complete pass", with the
-sign-off command, the scan shift simulation, the clock report and the cell
-statistics. The crossing timing run is ``make crossing-timing``, a static
+database of the eleventh complete pass, built from synthesis. The sign-off
+run is the steps of ``make signoff`` on that database (RTL of dce4faa, flow
+of a8d486c), run record "Eleventh complete pass", with the sign-off command,
+the scan shift simulation, the clock report and the cell statistics. The crossing timing run is ``make crossing-timing``, a static
 timing run of the same database with the sign-off run's extractions, in func
 at SS and FF with one corner per session, which reports the worst paths
 between the two clocks and from and to the ports. A figure from any other
@@ -109,7 +108,7 @@ offset, declare no clock group and time every path between the clocks in one
 core period.
 
 The level above must hold each rising edge of aclk at the pins no more than
-27.5 ps ahead of and no more than 5.8 ps behind the coincident rising edge of
+25.4 ps ahead of and no more than 10.3 ps behind the coincident rising edge of
 clk. The limits are the smallest hold slacks between the two clocks in the
 crossing timing run, both at FF, as the next table shows. An offset beyond
 them breaks hold inside the block, where the block's own timing cannot see
@@ -120,10 +119,10 @@ it.
    ===================  ======  ========  ========  =================================================
    Path                 Corner  Setup     Hold      Worst hold path
    ===================  ======  ========  ========  =================================================
-   core_clk to axi_clk  SS      233.9 ps  28.3 ps   u_control.sticky[2] to u_control.axil_rdata[2]
-   core_clk to axi_clk  FF      321.9 ps  5.8 ps    u_control.sticky[2] to u_control.axil_rdata[2]
-   axi_clk to core_clk  SS      419.7 ps  89.8 ps   u_control.clear_request to clear_request_delayed
-   axi_clk to core_clk  FF      524.7 ps  27.5 ps   u_control.clear_request to clear_request_delayed
+   core_clk to axi_clk  SS      319.6 ps  24.0 ps   scan_in[6] to u_control.axil_rdata[11] (SI)
+   core_clk to axi_clk  FF      487.6 ps  10.3 ps   scan_in[6] to u_control.axil_rdata[11] (SI)
+   axi_clk to core_clk  SS      328.7 ps  85.6 ps   u_control.clear_request to clear_request_delayed
+   axi_clk to core_clk  FF      615.8 ps  25.4 ps   u_control.clear_request to clear_request_delayed
    ===================  ======  ========  ========  =================================================
 
 An aclk edge that arrives late takes its offset from the hold slack from
@@ -136,7 +135,7 @@ and the SDC's hold uncertainty of 8 ps.
 
 Each clock drives its own tree from its pin on the west edge. The insertion
 delays of the sign-off run's clock report are listed in the next table. The
-mean arrival at TT is 251.0 ps on core_clk and 264.8 ps on axi_clk (sign-off
+mean arrival at TT is 277.8 ps on core_clk and 288.3 ps on axi_clk (sign-off
 run).
 
 .. table:: Clock insertion delay (sign-off run, clock report)
@@ -144,16 +143,16 @@ run).
    ========  ======  ======  ========  =========  ========  =========
    Clock     Corner  Sinks   Min (ps)  Mean (ps)  Max (ps)  Skew (ps)
    ========  ======  ======  ========  =========  ========  =========
-   core_clk  SS      13,472  308.5     334.0      374.2     65.7
-   core_clk  FF      13,472  183.9     204.2      235.1     51.2
-   axi_clk   SS      70      357.6     359.0      360.2     2.6
-   axi_clk   FF      70      207.3     208.6      209.9     2.6
+   core_clk  SS      15,322  340.4     372.0      407.8     67.5
+   core_clk  FF      15,322  200.9     225.8      258.2     57.3
+   axi_clk   SS      70      388.2     390.5      392.7     4.5
+   axi_clk   FF      70      225.1     227.1      229.0     4.0
    ========  ======  ======  ========  =========  ========  =========
 
-The twelve SRAM clock pins lie between 6.0 ps and 36.1 ps after the mean of
-core_clk at SS. At SS the 503 port registers on core_clk lie within 25.4 ps
-of its mean, and the 70 registers on axi_clk within 1.4 ps. The mean of
-axi_clk lies 25.0 ps after that of core_clk at SS and 4.4 ps after it at FF. The
+The twelve SRAM clock pins lie between 4.3 ps and 26.8 ps after the mean of
+core_clk at SS. At SS the 505 port registers on core_clk lie within 29.0 ps
+of its mean, and the 70 registers on axi_clk within 2.3 ps. The mean of
+axi_clk lies 18.5 ps after that of core_clk at SS and 1.3 ps after it at FF. The
 core_clk skew misses its target of 30 ps (section 10).
 
 Both clocks must run while a reset is asserted, because the resets are sampled
@@ -241,10 +240,10 @@ the shift period of 10 ns. Their hold checks are removed, because no clock of
 the block launches them.
 
 In func the crossing timing run gives these smallest margins at the ports:
-9.5 ps of setup from map_ready at SS, into the enable of a FIFO prefetch
-clock gate, 171.2 ps of setup to map_valid at SS, and 6.7 ps of hold from
-axil_wdata[24] at FF. The output ports keep at least 171.2 ps of setup at
-SS and 47.4 ps of hold at FF. The input side is judged with the
+22.1 ps of setup from map_ready at SS, into the enable of a FIFO prefetch
+clock gate, 158.9 ps of setup to map_valid at SS, and 9.1 ps of hold from
+axil_wdata[31] at FF. The output ports keep at least 158.9 ps of setup at
+SS and 43.9 ps of hold at FF. The input side is judged with the
 internal paths, where setup misses in func and capture (section 10), so
 this run does not show every input budget met at SS.
 
@@ -308,26 +307,25 @@ delivers the inverse of the bit that was shifted in.
    =====  ======  ==========================================  ========
    Chain  Flops   Clocks, from scan_in to scan_out            scan_out
    =====  ======  ==========================================  ========
-   0      1,692   core_clk                                    true
-   1      1,692   core_clk                                    true
-   2      1,692   core_clk                                    true
-   3      1,692   core_clk                                    true
-   4      1,692   core_clk                                    true
-   5      1,693   1,658 flops on core_clk, lockup latch       inverted
-                  scan_lockup_5_0, 35 flops on axi_clk
-   6      1,692   core_clk                                    true
-   7      1,693   1,660 flops on core_clk, lockup latch       inverted
-                  scan_lockup_7_1, 33 flops on axi_clk
+   0      1,923   core_clk                                    inverted
+   1      1,923   core_clk                                    inverted
+   2      1,923   core_clk                                    inverted
+   3      1,923   core_clk                                    inverted
+   4      1,924   core_clk                                    true
+   5      1,924   core_clk                                    true
+   6      1,924   68 flops on axi_clk, lockup latch           true
+                  scan_lockup_6_0, 1,856 flops on core_clk
+   7      1,924   core_clk                                    true
    =====  ======  ==========================================  ========
 
-The 13,538 scan flops are stitched in the layout by the order of placement,
+The 15,388 scan flops are stitched in the layout by the order of placement,
 so the order changes with every layout. The stitching stage writes the order
 of each chain, from scan_in to scan_out, as scan_chains.txt beside the final
 database, and pattern generation must read it with the final netlist. Each
 lockup latch is transparent while the clock of the flop ahead of it is low,
 so the bit that crosses to the other tree is held for half a shift period.
 The shift simulation of the sign-off run passed through all eight chains at
-10 ns, with 13,638 scan_out samples checked and no mismatch.
+10 ns, with 15,484 scan_out samples checked and no mismatch.
 
 7.3 Protocol
 ------------
@@ -335,7 +333,7 @@ The shift simulation of the sign-off run passed through all eight chains at
 A test runs as follows:
 
 * set test_mode to 1 and scan_en to 1, with both clocks at the shift period;
-* shift for at least 1,693 cycles;
+* shift for at least 1,924 cycles;
 * set scan_en to 0, give the capture pulses at the functional periods, and set
   scan_en to 1 again before the next shift;
 * change rst_n or aresetn only while scan_en is high, at least one shift
@@ -343,7 +341,7 @@ A test runs as follows:
 
 The scan ports are timed with 3.0 ns outside the block in shift, and with
 300 ps in func and capture. Capture at the functional periods misses setup by
-177.3 ps at SS in the sign-off run (section 10), so at-speed capture at SS is
+42.2 ps at SS in the sign-off run (section 10), so at-speed capture at SS is
 not yet covered.
 
 8 Power
@@ -370,18 +368,18 @@ database, is listed in the next table.
    M9      mesh and supply pins          1.6         21.6
    ======  ============================  ==========  ==========
 
-The sign-off run measured 95.3 mW on the workload test in func at TT (0.7 V),
-of which 53.8 mW are in the twelve macros and 13.3 mW in the clock network.
-Its static IR drop, with the straps held at the supply, is 9.79 mV (1.40%) on
-VDD and 9.09 mV (1.30%) on VSS, both worst in the east of the core near
-x = 273 um, y = 102 um. Both figures are estimates, because the macro power
+The sign-off run measured 101.7 mW on the workload test in func at TT (0.7 V),
+of which 53.8 mW are in the twelve macros and 17.0 mW in the clock network.
+Its static IR drop, with the straps held at the supply, is 11.76 mV (1.68%)
+on VDD and 10.61 mV (1.52%) on VSS, both worst near x = 202 um, y = 123 um,
+in the north band of the bank macros. Both figures are estimates, because the macro power
 rests on the typical-only macro view and on the 1.5 mW that sign-off assumes
 for each active macro.
 
 The static drop limit is 3% per rail, counted from the supply to any cell,
 and the drop of the level above down to the straps adds to the block's own.
 The level above may therefore use what 3% leaves after the block's own drop,
-1.60% on VDD and 1.70% on VSS, or 11.2 mV and 11.9 mV at 0.7 V (estimates,
+1.32% on VDD and 1.48% on VSS, or 9.2 mV and 10.4 mV at 0.7 V (estimates,
 sign-off run).
 
 9 Throughput
@@ -405,10 +403,10 @@ output voxels per core cycle.
                     voxels
    Stripes          three-bin groups with rows of 8, 64 and   0.56 at the banks         0.527     open
                     8 voxels
-   Clustered        46% of the voxels with about 12.9         0.89 with one sparse      0.787     open
+   Clustered        46% of the voxels with about 12.9         0.89 with one sparse      0.795     open
                     entries, the rest with none               window per cycle
-   Thin, one row    64 bins of one row of 8 to 64 voxels      none derived              1.172     met
-   Thin, two rows   32 bins of two such rows                  none derived              0.950     met
+   Thin, one row    64 bins of one row of 8 to 64 voxels      none derived              1.174     met
+   Thin, two rows   32 bins of two such rows                  none derived              0.955     met
    Thin, spread     64 bins of one row of 8 voxels, 20        none derived              0.841     met
                     columns apart
    Bands            16 neighbouring bins with one band of     none derived              0.939     met
@@ -422,49 +420,67 @@ output voxels per core cycle.
    Clustered pairs  six pairs of neighbouring bins, each      none derived              0.844     met
                     bin with one band and 226 or 227 sparse
                     voxels in a row of their own
-   Tall bins        six bins of 64 rows of 8 voxels, every    none derived              1.020     met
+   Tall bins        six bins of 64 rows of 8 voxels, every    none derived              1.021     met
                     other row in odd bins
+   Thin groups      192 bins of one row from column 100, 32   none derived              0.885     met
+                    voxels in every third bin, 8 in the
+                    others
+   Thin fourths     as thin groups, 32 voxels in every        none derived              0.809     met
+                    fourth bin
+   Thin scattered   192 bins of one row, 16 voxels in every   none derived              0.776     open
+                    fourth bin and 8 in the others, at
+                    random columns from 100 to 131 (lowest
+                    of four draws)
+   Thin halves      192 bins of one row from column 100, 16   none derived              0.796     open
+                    voxels in every second bin, 8 in the
+                    others
    ===============  ========================================  ========================  ========  =============
 
 The stripes figure is printed by the sign-off run's bench but is not one of
-its goals. The plan derives no bound for the last eight shapes, which lie at
-the edges of the envelope.
+its goals. The plan derives no bound for the last twelve shapes, which lie
+at the edges of the envelope.
 
-Over seeds 1 to 16 the workload runs at 0.827 at the lowest (seed 3) and at
+Over seeds 1 to 16 the workload runs at 0.828 at the lowest (seed 3) and at
 0.849 on average, so it meets the target at every seed. These two figures
 come from tests/cycle_account.sh, not from the sign-off run. The clustered
 tile misses the target because one pointer passes the sparse words of its
-target row at columns below the window one per cycle (plan, section 10).
+target row at columns below the window one per cycle. In the thin halves
+the lanes wait for room in the match queues, and in the thin scattered
+tile the groups of the next output bin wait for their banks, because every
+neighbor pointer reads its whole source bin (plan, section 10).
 
 10 Known limits and pending items
 =================================
 
-The block is not signed off. The sign-off run gave SIGNOFF OPEN
-with 25 checks passed and three open (slack, clocks and goals). Of the
-project's own checks that follow it, the scan shift simulation, the
-four-state reset simulation, the floorplan check, the cell statistics and
-the withdrawn-macro check pass, and the clock report fails. Every miss is
-listed in the next table with its figure.
+The block is not signed off. The sign-off run gave SIGNOFF OPEN with 26
+checks passed and two open (slack and goals). Of the project's own checks
+that follow it, the scan shift simulation, the four-state reset simulation,
+the floorplan check, the cell statistics and the withdrawn-macro check pass,
+and the clock report fails. Every miss is listed in the next table with its
+figure.
 
 .. table:: Open items (sign-off run unless stated)
 
    =======================  ========================================================================
    Item                     Figure and cause
    =======================  ========================================================================
-   core_clk setup           -177.3 ps at SS in func and capture on 1,551 of 28,050 endpoints (TNS
-                            -53.61 ns). The worst paths run from a candidate register of a lane's
-                            push buffer through the rank count and slot pick into an entry of a
-                            match queue, about 900 ps of cell delay in one cycle. Paths from a bank
-                            macro's read data are estimates.
-   clock-pin slew           65.0 ps at TT against 60 ps on 3 of 13,544 clock pins
-   core_clk skew            65.7 ps at SS and 51.2 ps at FF against 30 ps (clock report)
-   placed size              140,182 placed standard cells against the requirements' 50,000, within
+   core_clk setup           -18.0 ps at SS in func on 22 of 31,745 endpoints (TNS -0.15 ns), from
+                            a window column of the pointers into a lane's pending count, with
+                            64.7 ps of clock skew against it. -42.2 ps at SS in capture on 59
+                            endpoints (TNS -0.88 ns), through the banks' test-mode read bypass on
+                            weak cells with long wires. Paths from a bank macro's read data are
+                            estimates.
+   core_clk skew            67.5 ps at SS and 57.3 ps at FF against 30 ps (clock report)
+   placed size              144,562 placed standard cells against the requirements' 50,000, within
                             the plan's corrected ceiling of 150,000 (plan, section 9.3)
    bank read latency        the output window of pointer (0, 0) reaches the lanes 5 cycles after
                             its read address, against 3 (design review, row T4)
    alternating rate         0.708 against 0.8, within a bound of 0.75
    stripes rate             0.527 against 0.8, within a bound of 0.56
-   clustered rate           0.787 against 0.8, within a bound of 0.89 (section 9)
+   clustered rate           0.795 against 0.8, within a bound of 0.89 (section 9)
+   thin halves rate         0.796 against 0.8, 16 voxels in every second thin bin (section 9)
+   thin scattered rate      0.776 against 0.8, 16 voxels at random columns in every fourth thin
+                            bin (section 9)
    scan macro outputs       0 of 768 macro outputs observed in test mode, against scan flops on
                             every macro input and output (section 7.1)
    =======================  ========================================================================
@@ -488,7 +504,7 @@ every check of the views passed.
    =====================  ====================================================================  ==========
    File                   Contents                                                              Size
    =====================  ====================================================================  ==========
-   kmb.gds                Routed layout of the final database, with fill. The twelve            208 MB
+   kmb.gds                Routed layout of the final database, with fill. The twelve            210 MB
                           fakeram_256x64 have only their abstract, so they appear as empty
                           cells of that name.
    kmb.lef                Abstract with the outline (283.338 x 142.830 um), the 521 signal      99 kB
@@ -497,12 +513,12 @@ every check of the views passed.
    kmb_func_ss.lib,       Timing models of func at each corner, with arcs from the clock pins   436 kB
    kmb_func_tt.lib,       that include the insertion delay. Macro paths rest on the             each
    kmb_func_ff.lib        typical-only macro view with a 10% derate and are estimates.
-   kmb.v                  Netlist for simulation and timing, with the scan chains, 140,194      16.8 MB
+   kmb.v                  Netlist for simulation and timing, with the scan chains, 144,574      17.6 MB
                           cells (ASAP7 cells and twelve fakeram_256x64), without fill, taps
                           and decaps.
-   kmb_lvs.v              Netlist of all 285,824 cells with their power pins, for LVS at the    30.8 MB
+   kmb_lvs.v              Netlist of all 292,867 cells with their power pins, for LVS at the    31.9 MB
                           top.
-   kmb_ss.spef,           Parasitics of the routed block at each extraction corner of           281 MB
+   kmb_ss.spef,           Parasitics of the routed block at each extraction corner of           279 MB
    kmb_tt.spef,           sign-off. ASAP7 has one set of RC rules, so the three files hold the  each
    kmb_ff.spef            same extraction.
    kmb_func.sdc,          Constraints of each mode for the top: the clocks on the block's pins  4 kB each
@@ -513,7 +529,7 @@ every check of the views passed.
 
 The Liberty models agree with the final database on all 36 judged slacks at
 each corner. Their clock-to-output tables hold the late arrival only, so on
-output hold they are up to 145.7 ps optimistic at SS, and hold at the
+output hold they are up to 167.7 ps optimistic at SS, and hold at the
 outputs must be checked on the netlist and the parasitics.
 
 Each view is rebuilt by ``make views`` from a clean checkout once ``make

@@ -177,9 +177,9 @@ ahead. A pointer has read all that the oldest bin needs of it once a word
 lands that holds a record beyond the output bin's last voxel moved by dr (a
 higher row than the last row plus dr, or that row at a higher column than
 the last voxel's). That word already ends the bin's last window for its
-lane, so the pointer stops reading and its group may move. The writer keeps
-the last row and column of each bank for this limit, and the compare is made
-a cycle after the word lands, on the word's last kept record. Pointer (0, 0) reads
+lane, so the pointer stops reading and its group may move. The row index
+keeps the last row and column of each bank for this limit, and the compare
+is made a cycle after the word lands, on the word's last kept record. Pointer (0, 0) reads
 its whole bin and walks the output row itself, and it supplies the output
 window of four voxels to all nine lanes. The window register is kept in three
 copies, one for each db group, to split the fanout of 36 comparator inputs.
@@ -266,9 +266,9 @@ Each match queue holds MATCH_QUEUE_DEPTH entries in four interleaved banks. It
 takes up to four pushes and gives up to four pops per cycle, and it reports
 its count and its room from registers. The pushes are registered at the
 queue's input and written to the banks a cycle later, because a lane forms
-them late in its cycle (section 9.4). Count and room change at the push, and
-the head reads an entry from that stage until it is written, so an entry can
-leave in the cycle after its push as before. An entry is stored with its two
+them late in its cycle. Count and room change at the push, and the head
+reads an entry from that stage until it is written, so an entry can leave in
+the cycle after its push. An entry is stored with its two
 indices and the rank of its kernel offset among the offsets that can reach
 the queue, and the offset is formed again at the head. The rank takes one bit
 in the queue of lane (0, 0), two bits in the queues of lanes (0, -1) and
@@ -770,7 +770,10 @@ complete pass holds 131,074 standard cells at global placement and 140,182
 after the ECO round. In a hierarchical synthesis of
 that RTL the row index holds 9,882 cells and the sequencer of the row
 pointers 8,517, against 6,735 before the mend, and each of the nine pointers
-3,006 to 3,636.
+3,006 to 3,636. The RTL of 4199ff2, with the push stage of the match queues
+(1,368 flops) and the column limit of the pointers, synthesizes to 129,557
+cells (24,077 um2), and its eleventh complete pass holds 135,497 standard
+cells at global placement and 144,562 after the ECO round.
 
 The rate mend is part of the design that the rate requirement asks for, so
 the planning figure is corrected for it by the 14% that it added: about
@@ -829,20 +832,20 @@ mode.
 Capture mode holds test_mode at 1, so its timing covers the bypass. The paths
 from the write-data registers through the bypass select into the row buffers,
 the prefetch stage and the logic behind them are timed at the functional
-periods, and no path from a macro output is timed. In a capture timing run on
-the final database of 43954f1 with sign-off's SS extraction, the worst bypass
-path has +49.4 ps (g_bank[1].u_bank.u_pair.macro_write_data[18] into the
-head_equal[0] register of pointer g_block[0].g_row[2]). The sign-off run's
-capture setup of -44.1 ps at SS lies on a path that does not pass the bypass,
-from a lane's pending count into the entries of a match queue.
+periods, and no path from a macro output is timed. In the sign-off run of
+the eleventh complete pass the worst capture path passes the bypass, from
+g_bank[1].u_bank.u_pair.macro_write_data[64] into a landed word of pointer
+g_block[2].g_row[2], and misses setup by 42.2 ps at SS. The flow's stages
+after placement time func only, so the bypass cells are not sized for it.
 
 10 Throughput
 =============
 
 The target is at least 0.8 output voxels per cycle over a tile with rows of 8
-to 64 voxels and up to six entries per voxel. The target holds for every such
-tile. The shapes that miss it are listed below with their figures. Two bounds
-apply. The map link carries six entries per beat and passes at most 6 / E
+to 64 voxels and up to six entries per voxel. Of the tile shapes that the
+testbench measures, five miss it: the alternating bins, the stripes, the
+clustered tile, and the thin halves and thin scattered tiles. Their figures
+and causes are given below. Two bounds apply. The map link carries six entries per beat and passes at most 6 / E
 voxels per cycle of a tile with E entries per voxel. At the banks, pointer
 (db, dr) reads the words of row r + dr of bin b + db for each output row r,
 and the three pointers of a group share one port. Where the source bin holds
@@ -957,6 +960,15 @@ and c of the alternating tile.
    Thin groups   envelope,           2      0 to 191             row 10 of every bin from column 100, of 32
                  thin_groups                                     voxels in every third bin and of 8 in the
                                                                  others
+   Thin groups   envelope,           2      0 to 191             as thin groups, with 32 voxels in every fourth
+                 thin_fourths                                    bin
+   Thin groups   envelope,           2      0 to 191             row 10 of every bin, of 16 voxels in every
+                 thin_scattered                                  fourth bin and of 8 in the others, at distinct
+                                                                 random columns from 100 to 131; four draws,
+                                                                 each sent twice
+   Thin groups   envelope,           2      0 to 191             row 10 of every bin from column 100, of 16
+                 thin_halves                                     voxels in every second bin and of 8 in the
+                                                                 others
    ============  ==================  =====  ===================  ================================================
 
 The rates measured by the testbench runs at a clock period of 0.943 ns, at
@@ -971,24 +983,28 @@ seeds.
    ============  ==================================  ==================  ==================
    Case          Run and figure                      Depth 8 (default)   Depth 16
    ============  ==================================  ==================  ==================
-   Workload      workload, seed 1                    0.850               0.881
-   Workload      workload, seeds 1 to 16, lowest     0.827               not run
-   Workload      workload, seeds 1 to 16, mean       0.849               not run
+   Workload      workload, seed 1                    0.851                0.883
+   Workload      workload, seeds 1 to 16, lowest     0.828               not run
+   Workload      workload, seeds 1 to 16, mean       0.849              not run
    Dense band    dense                               0.907               0.941
    Alternating   alternating                         0.708               0.713
-   Stripes       alternating, RATE stripes           0.527               0.531
-   Clustered     clustered                           0.787               0.817
-   Thin bins     envelope, thin_one_row              1.172               1.196
-   Thin bins     envelope, thin_two_rows             0.950               0.996
+   Stripes       alternating, RATE stripes           0.527               0.530
+   Clustered     clustered                           0.795               0.819
+   Thin bins     envelope, thin_one_row              1.174               1.197
+   Thin bins     envelope, thin_two_rows             0.955               1.005
    Thin bins     envelope, thin_spread               0.841               0.841
    Bands         envelope, bands                     0.939               0.987
    Bands         envelope, interleaved               0.859               0.890
    Bands         envelope, bands_apart               0.943               0.992
    Clustered     envelope, clustered_pairs           0.844               0.861
    pairs
-   Tall bins     envelope, tall_bins                 1.020               1.020
-   Rising rows   envelope, RATE rising_rows          2.054               2.273
-   Thin groups   envelope, RATE thin_groups          0.760               0.854
+   Tall bins     envelope, tall_bins                 1.021               1.021
+   Rising rows   envelope, RATE rising_rows          2.073               2.315
+   Thin groups   envelope, thin_groups               0.885               0.976
+   Thin groups   envelope, thin_fourths              0.809               0.885
+   Thin groups   envelope, thin_scattered, lowest    0.776               0.776
+                 of four draws
+   Thin groups   envelope, thin_halves               0.796               0.916
    ============  ==================================  ==================  ==================
 
 The workload and the dense band are held below the link bound by the window
@@ -999,33 +1015,56 @@ The stripes and the alternating bins stay below their bank bounds of 0.56 and
 0.75, and their lanes wait mostly for source words from the banks.
 
 Thin bins, bands in neighbouring bins, the clustered pairs and tall bins meet
-the target through the two mechanisms of section 3.3. Output bins overlap in
+the target through three mechanisms of section 3.3. Output bins overlap in
 the pointers, so the words of the next bin are read while the lanes finish
 the last windows of a bin, and no window stage empties between bins. A
-pointer passes the rows below its target through the row index instead of
-reading them one word per cycle through the port of its group, which the
-window advance would wait for. In tall bins more rows start than the index
-lists, and past its last entry a pointer reads from that entry's word on.
+neighbor pointer has read all that an output bin needs once it holds the
+word past the bin's last voxel, so its group moves to the next bin although
+the rest of its source row is unread. A pointer passes the rows below its
+target through the row index instead of reading them one word per cycle
+through the port of its group, which the window advance would wait for. In
+tall bins more rows start than the index lists, and past its last entry a
+pointer reads from that entry's word on.
 
 Two tiles hold these mechanisms to floors of their own, besides the target.
 In rising rows no neighbor pointer has a row to read, so the row index takes
 every neighbor pointer past its bank's words at once, and the tile runs at
-2.054. A group that read through the 16 words of a lower bin instead would
+2.073. A group that read through the 16 words of a lower bin instead would
 cost about 48 cycles in a bin of about 31, so its floor is 1.8. In thin
 groups the first window of each 8-voxel bin waits on lane (-1, 0) for a word
 that lands in an empty row buffer. A head shown a cycle late there costs
-about 2%, so its floor of 0.752 lies 1% under the measured 0.760.
+about 2%, so its floor of 0.87 lies 2% under the measured 0.885.
 
-The clustered tile runs at 0.787, below the target. In each pair the sparse
+Two thin tiles run below the target. With 16 voxels in every second bin
+(thin_halves, 5.65 entries per voxel) the rate is 0.796. The entries come
+from the three lanes of row offset 0 only, in bursts of about 22 a window,
+and a lane waits for room in its queue. The cycle account of the envelope
+run (the bench built with KMB_CYCLE_ACCOUNT) gives 548 of the 1,451 idle
+map-link cycles to the compactor's choice of queues, 257 to bursts shorter
+than a beat and 252 to the writer, which cannot run more than a bin ahead
+of the output bins in four banks. At MATCH_QUEUE_DEPTH 16 the tile runs at
+0.916. With 16 voxels in every fourth bin at random columns from 100 to 131
+(thin_scattered) the lowest of four draws is 0.776, at depth 16 as well.
+Every row of 8 voxels then spans about the columns of its neighbors' rows,
+so a neighbor pointer reads its whole source bin, and the next output
+bin's groups get their banks only as the last windows of the bin finish.
+The account of the first draw gives 964 of its 3,428 idle cycles to the
+start of an output bin (2.5 cycles a bin), 688 to the compactor's choice
+and 534 to row-buffer words. A remedy would let a group read the next bin's
+source bank while its neighbor still reads it, which the one port of each
+bank does not allow.
+
+The clustered tile runs at 0.795, below the target. In each pair the sparse
 voxels of the lower bin fill 57 words of row 1 after the band's 16, at
 columns 1000 to 1452, and those of the upper bin lie at columns 2000 to
 2452. At the first sparse window of the upper bin, pointer (-1, 0) passes the
 lower bin's sparse words one per cycle, since they lie in its target row
 with columns below that window, while every other lane waits for the window
 advance. The row index passes rows, not columns. The cycle account of the
-run (tests/cycle_account.sh) gives 314 of its 1,447 idle map-link cycles to
+run (tests/cycle_account.sh) gives 318 of its 1,381 idle map-link cycles to
 this lane. Most of the others fall to the tile's start (219), to sparse
-windows without entries (661), and to the compactor's choice of queues (98).
+windows without entries and bursts shorter than a beat (671), and to the
+compactor's choice of queues (87).
 A remedy would let a pointer reach a column within its target row without
 reading the words before it, which the pointers do not support (design
 review, R11).
@@ -1043,7 +1082,7 @@ own scripts, as listed in the next table.
    ======================  ==================================================================
    Placed instances        about 130,000 standard cells, at most 150,000 (section 9.3)
    Outline                 core 281.178 x 140.670 um, die 283.338 x 142.830 um, fixed
-   Starting utilization    at most 62%
+   Starting utilization    at most 65%
    SLVT share              at most 25% of the cells
    Scan                    eight chains, every flop but the synchronizers' on a chain, a
                            shift simulation through each chain, and scan flops on every

@@ -119,6 +119,12 @@ from a snapshot of the RTL in a build folder of their own.
    tenth pass, global route        936cd94   global rte   -178.2    +198.5    -395.67    -6.1      0         –      26,431     tenth_full_pass
    tenth pass, routed              936cd94   routed       -194.0    +233.9    -439.11    +2.3      0         0      26,431     tenth_full_pass
    tenth pass, ECO round           51d6a65   routed       -177.3    +233.9    -53.61     +5.0      0         0      26,433     tenth_full_pass
+   eleventh pass, placement        4199ff2   placement    -6.6      +267.4    -0.017     +24.8               –      26,262     eleventh_full_pass
+   eleventh pass, clock tree       4199ff2   clock tree   -2.0      +260.4    -0.015     +8.1                –      27,350     eleventh_full_pass
+   eleventh pass, global route     4199ff2   global rte   -51.8     +250.0    -15.33     +5.8      0         –      27,461     eleventh_full_pass
+   eleventh pass, routed           4199ff2   routed       -76.1     +258.5    -28.74     -1.3      0         0      27,461     eleventh_full_pass
+   eleventh, ECO without sizing    4199ff2   routed       -18.7     +258.5    -0.33      +5.0      0         0      27,462     eleventh_full_pass
+   eleventh pass, ECO round        a8d486c   routed       -18.0     +258.6    -0.15      +2.4      0         0      27,462     eleventh_full_pass
    ==============================  ========  ===========  ========  ========  =========  ========  ========  =====  =========  ====================
 
 2 Clock tree trial
