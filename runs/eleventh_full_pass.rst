@@ -201,7 +201,7 @@ The row was removed, the slack and skew rows were given the figures of this
 database, and the sign-off command ran again on the same database and
 files::
 
-    «RERUN_LINE»
+    SIGNOFF OPEN kmb (not signed off): 26 passed; open: slack, goals
 
 Setup misses in two modes at SS. In func the worst path runs from a window
 column of the pointers into the pending count of lane (+1, 0) (section 6).
