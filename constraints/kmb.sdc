@@ -15,7 +15,7 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 } else {
     set kmb_mode func
 }
-if {$kmb_mode ni {func shift capture flow}} {
+if {$kmb_mode ni {func shift capture flow repair}} {
     error "kmb.sdc: unknown mode '$kmb_mode'"
 }
 source [file join [file dirname [file normalize [info script]]] $kmb_mode.sdc]

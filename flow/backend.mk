@@ -13,6 +13,13 @@ BACKEND_REPORTS := $(FLOW_DIR)/reports
 PLACE_DB        ?= $(FLOW_DIR)/3_place.odb
 SCAN_CHAIN_FILE ?= $(FLOW_DIR)/scan_chains.txt
 KMB_SDC         ?= $(abspath constraints/kmb.sdc)
+# Constraint mode of the tree, route and ECO stages: func and capture in one
+# session (test_mode free, scan_en low). Until the eleventh pass these stages
+# timed func alone, and the capture paths through the SRAM read bypass were
+# first timed by the sign-off run (-42.2 ps at SS on weak cells). The scan
+# stitch reads the flow mode and the tree's shift step the shift mode, each
+# set in its own script.
+REPAIR_MODE     ?= repair
 
 # ----------------------------------------------------------------------------
 # Settings by stage (times in ps)
@@ -136,7 +143,7 @@ CLOCK_SKEW_TARGET_PS ?= 30
 SCAN_SIM_DB          ?= $(FLOW_DIR)/6_final.odb
 SCAN_SIM_CORNER      ?= none
 
-BACKEND_ENV = FLOW_DIR=$(FLOW_DIR) REPORTS_DIR=$(BACKEND_REPORTS) PLATFORM_DIR=$(PLATFORM_DIR) \
+BACKEND_ENV = KMB_MODE=$(REPAIR_MODE) FLOW_DIR=$(FLOW_DIR) REPORTS_DIR=$(BACKEND_REPORTS) PLATFORM_DIR=$(PLATFORM_DIR) \
 	NUM_CORES=$(NUM_CORES) KMB_SDC=$(KMB_SDC) DONT_USE_CELLS='$(DONT_USE_CELLS)' \
 	CTS_APPLY_NDR=$(CTS_APPLY_NDR) CTS_BALANCE_PS=$(CTS_BALANCE_PS) \
 	CTS_CLUSTER_SIZE='$(CTS_CLUSTER_SIZE)' CTS_CLUSTER_DIAMETER='$(CTS_CLUSTER_DIAMETER)' \

@@ -287,7 +287,7 @@ if {$step eq "tree"} {
   detailed_placement
   check_placement -verbose
   estimate_parasitics -placement
-  report_clock_slacks 4_cts_func
+  report_clock_slacks 4_cts_repaired
   report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -format full_clock_expanded > $reports_dir/4_cts_setup.rpt
   report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -format full_clock_expanded > $reports_dir/4_cts_hold.rpt
   report_clock_skew -setup > $reports_dir/4_cts_skew.rpt
@@ -299,8 +299,9 @@ if {$step eq "tree"} {
 # Hold of the shift paths
 # ----------------------------------------------------------------------------
 
-# The flow's SDC holds scan_en low, so the paths into SI are first timed
-# here, with the shift mode's constraints in a session of their own
+# The tree, route and ECO stages read the repair mode, which holds scan_en
+# low, so the paths into SI are first timed here, with the shift mode's
+# constraints in a session of their own
 if {$step eq "shift"} {
   set ::env(KMB_MODE) shift
   set ::clock_tree_built 1
