@@ -28,6 +28,7 @@ module kmb_row_index #(
   output logic [3:0][2:0]       lookup_valid,
   output logic [3:0][2:0][8:0]  lookup_word,
   output logic [3:0]            bank_rows,
+  output logic [3:0][6:0]       bank_first_row,
   output logic [3:0][6:0]       bank_last_row,
   output logic [3:0][11:0]      bank_last_column
 );
@@ -41,6 +42,7 @@ module kmb_row_index #(
   // ---------------------------------------------------------------------------
 
   logic        word_kept;
+  logic [6:0]  word_first_row;
   logic [6:0]  word_last_row;
   logic [11:0] word_last_column;
 
@@ -53,6 +55,12 @@ module kmb_row_index #(
         word_kept        = 1'b1;
         word_last_row    = write_data[32*slot+12 +: 7];
         word_last_column = write_data[32*slot +: 12];
+      end
+    end
+    word_first_row = write_data[3*32+12 +: 7];
+    for (int slot = 2; slot >= 0; slot--) begin
+      if (write_data[32*slot+31]) begin
+        word_first_row = write_data[32*slot+12 +: 7];
       end
     end
   end
@@ -90,6 +98,15 @@ module kmb_row_index #(
         bank_rows[bank]     <= 1'b1;
         bank_last_row[bank] <= word_last_row;
         entry_valid[bank]   <= entry_valid[bank] | free_first[bank];
+      end
+    end
+
+    // The first kept record of a bin is its first row
+    always_ff @(posedge clk) begin
+      if (!reset_n || !bank_allocated[bank]) begin
+        bank_first_row[bank] <= '0;
+      end else if (adds_rows[bank] && !bank_rows[bank]) begin
+        bank_first_row[bank] <= word_first_row;
       end
     end
 

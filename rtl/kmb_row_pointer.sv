@@ -17,6 +17,7 @@ module kmb_row_pointer #(
   input  logic [15:0]  start_base,
   input  logic [7:0]   start_limit,
   input  logic [11:0]  start_limit_column,
+  input  logic         start_vacant,
   input  logic         present,
   input  logic         hold,
   input  logic [3:0]   live_sequence,
@@ -152,7 +153,7 @@ module kmb_row_pointer #(
         reserved        <= flush ? 3'd0 : reserved + 3'(granted) - 3'(buffer_pop);
         words_left      <= start_words;
         sequence_number <= start_sequence;
-        limit_reached   <= 1'b0;
+        limit_reached   <= start_vacant;
       end else begin
         reserved      <= reserved + 3'(granted) - 3'(buffer_pop);
         words_left    <= granted ? (address_step < bank_count_next) : (address_stay < bank_count_next);

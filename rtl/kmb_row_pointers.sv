@@ -79,8 +79,10 @@ module kmb_row_pointers (
   logic [2:0][1:0] slot_bank;
   logic [7:0]      slot_limit;
   logic [11:0]     slot_limit_column;
+  logic [6:0]      slot_first_row;
 
   logic [3:0]      bank_rows;
+  logic [3:0][6:0]  bank_first_row;
   logic [3:0][6:0]  bank_last_row;
   logic [3:0][11:0] bank_last_column;
 
@@ -287,6 +289,7 @@ module kmb_row_pointers (
       slot_bank                    <= start_bank;
       slot_limit                      <= bank_rows[start_bank[1]] ? {1'b0, bank_last_row[start_bank[1]]} + 8'd1 : 8'd0;
       slot_limit_column               <= bank_last_column[start_bank[1]];
+      slot_first_row                  <= bank_first_row[start_bank[1]];
       sequence_bin[1'(newest + 2'd1)] <= bin;
     end
   end
@@ -331,6 +334,16 @@ module kmb_row_pointers (
       end
       group_switch[block] = group_sequence[block] != newest && group_idle[block] && !bank_busy[block] &&
                             (group_retired[block] || group_done[block]);
+    end
+  end
+
+  // Words of the bin before the window's have no window left, so a
+  // neighbor pointer drops them at once instead of when that bin completes
+  logic [2:0][3:0] group_live;
+
+  always_comb begin
+    for (int block = 0; block < 3; block++) begin
+      group_live[block] = live_sequence & ~(4'b0001 << (copy_sequence[block] - 2'd1));
     end
   end
 
@@ -432,6 +445,7 @@ module kmb_row_pointers (
     .lookup_valid     (lookup_valid),
     .lookup_word      (lookup_word),
     .bank_rows        (bank_rows),
+    .bank_first_row   (bank_first_row),
     .bank_last_row    (bank_last_row),
     .bank_last_column (bank_last_column)
   );
@@ -462,6 +476,36 @@ module kmb_row_pointers (
     found_word <= lookup_word;
   end
 
+  // A neighbor pointer is vacant when its source bank is closed and holds
+  // no row that the new output bin pairs with. It is done from its move, and
+  // a jump past the bank's last word a cycle later ends its source for the
+  // lane without a read.
+  logic [2:0][2:0] vacant;
+
+  for (genvar block = 0; block < 3; block++) begin : g_vacant
+    logic       source_known;
+    logic [6:0] source_first;
+    logic [6:0] source_last;
+
+    assign source_known = slot_present[block] && bank_closed[slot_bank[block]] && bank_rows[slot_bank[block]];
+    assign source_first = bank_first_row[slot_bank[block]];
+    assign source_last  = bank_last_row[slot_bank[block]];
+
+    // The limit is the output bin's last row plus one
+    for (genvar row = 0; row < 3; row++) begin : g_row
+      if (3 * block + row == CENTER) begin : g_center
+        assign vacant[block][row] = 1'b0;
+      end else begin : g_offset
+        logic below;
+        logic above;
+
+        assign below = 9'(source_last) + 9'(2 - row) <= 9'(slot_first_row);
+        assign above = 9'(source_first) + 9'(2 - row) > 9'(slot_limit);
+        assign vacant[block][row] = source_known && (below || above);
+      end
+    end
+  end
+
   // Each group selects its bank's three results first
   for (genvar block = 0; block < 3; block++) begin : g_jump
     logic [2:0]      group_found;
@@ -474,12 +518,14 @@ module kmb_row_pointers (
       always_ff @(posedge clk) begin
         if (!reset_n) begin
           jump_valid[block][row] <= 1'b0;
+        end else if (group_switch[block]) begin
+          jump_valid[block][row] <= vacant[block][row];
         end else begin
           jump_valid[block][row] <= group_found[row] && group_present[block] &&
-                                    group_sequence[block] == found_sequence && !group_switch[block] &&
+                                    group_sequence[block] == found_sequence &&
                                     (3 * block + row != CENTER);
         end
-        jump_word[block][row] <= group_word[row];
+        jump_word[block][row] <= group_switch[block] ? bank_count[slot_bank[block]] : group_word[row];
       end
     end
   end
@@ -540,9 +586,10 @@ module kmb_row_pointers (
           .start_base           (bank_base[slot_bank[block]]),
           .start_limit          (slot_limit),
           .start_limit_column   (slot_limit_column),
+          .start_vacant         (vacant[block][row]),
           .present              (group_present[block]),
           .hold                 (group_retired[block]),
-          .live_sequence        (live_sequence),
+          .live_sequence        ((LANE == CENTER) ? live_sequence : group_live[block]),
           .bank_count_next      (count_next[group_bank[block]]),
           .start_words          (slot_words[block]),
           .bank_closed          (bank_closed[group_bank[block]]),
