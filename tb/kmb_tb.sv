@@ -2788,7 +2788,7 @@ module kmb_tb;
 
     // Rising rows leave no neighbor pointer a row to read. The row index
     // sends the pointers of the lower bin past its last word, those of the
-    // upper bin stop at its first word, and the rate is 2.05. The floor is
+    // upper bin stop at its first word, and the rate is 2.44. The floor is
     // 1.8 because a group that reads through the lower bin's 16 words instead
     // costs about 48 cycles in a bin of about 31, and one such bin in four
     // gives about 1.45.
@@ -2796,13 +2796,14 @@ module kmb_tb;
 
     // Thin bins of two lengths in row 10 from column 100. A neighbor
     // pointer is done once it holds the word past the output bin's last
-    // voxel, so the next bin's groups take their banks early. The thin
-    // groups tile also has a floor of 0.87, 2% under its measured 0.885,
-    // because a head shown a cycle late at the first window of each
-    // 8-voxel bin costs about 2%.
+    // voxel, or from its move when its source bin has no row to pair, so
+    // the next bin's groups take their banks early. The thin groups tile
+    // also has a floor of 0.91, 3% under its measured 0.937, because a head
+    // shown a cycle late at the first window of each 8-voxel bin costs
+    // about 2%.
     measure_thin_tile(3, 32, 1'b0);
     $display("FIGURE thin_groups_voxels_per_cycle %0.4f", measured_rate());
-    check_rate("thin_groups", 0.87);
+    check_rate("thin_groups", 0.91);
     account_close("thin_groups");
 
     // 32 voxels in every fourth bin
@@ -2811,25 +2812,23 @@ module kmb_tb;
     check_rate("thin_fourths", 0.8);
     account_close("thin_fourths");
 
-    // 16 voxels in every fourth bin at random columns, which miss the
-    // target (plan, section 10). Each draw is held to the lowest figure
-    // stated, and the figure is the lowest draw.
+    // 16 voxels in every fourth bin at random columns. Each draw is held to
+    // the target, and the figure is the lowest draw.
     lowest = 0.0;
     for (int draw = 1; draw <= THIN_DRAWS; draw++) begin
       string name = $sformatf("thin_scattered_%0d", draw);
       measure_thin_tile(4, 16, 1'b1);
       $display("RATE %s %0.4f", name, measured_rate());
-      check_rate(name, 0.7759);
+      check_rate(name, 0.8);
       account_close(name);
       if (draw == 1 || measured_rate() < lowest) lowest = measured_rate();
     end
     $display("FIGURE thin_scattered_voxels_per_cycle %0.4f", lowest);
 
-    // 16 voxels in every second bin, which misses the target (plan,
-    // section 10) and is held to its figure
+    // 16 voxels in every second bin
     measure_thin_tile(2, 16, 1'b0);
     $display("FIGURE thin_halves_voxels_per_cycle %0.4f", measured_rate());
-    check_rate("thin_halves", 0.796);
+    check_rate("thin_halves", 0.8);
     account_close("thin_halves");
   endtask
 
