@@ -155,7 +155,10 @@ window's bin, a flag that is registered with the pop and the window load
 selecting last. A pointer that has moved ahead tells its lane that the
 window's bin has ended for it once no word of that bin is left at its head.
 Words of a completed bin that a pointer still holds ahead of the new bin's
-words leave its buffer at one per cycle. Windows carry their bin's number, and
+words leave its buffer at one per cycle. A neighbor pointer drops the words
+of the bin before the window's bin in the same way as soon as the windows
+have moved on, without waiting for that bin to complete, since no window of
+it is left for its lane. Windows carry their bin's number, and
 the first window of a bin is marked as the first of its row.
 
 Pointer (db, dr) skips records of rows below r + dr, matches row r + dr, and
@@ -179,7 +182,13 @@ higher row than the last row plus dr, or that row at a higher column than
 the last voxel's). That word already ends the bin's last window for its
 lane, so the pointer stops reading and its group may move. The row index
 keeps the last row and column of each bank for this limit, and the compare
-is made a cycle after the word lands, on the word's last kept record. Pointer (0, 0) reads
+is made a cycle after the word lands, on the word's last kept record. A
+neighbor pointer whose source bin is closed and holds no row within the
+output bin's rows moved by dr (its first row above the output bin's last row
+plus dr, or its last row below the first row plus dr) is done from its move,
+and a cycle later it jumps past its bank's last word, which ends its source
+for the lane without a read. The row index keeps each bank's first row for
+this. Pointer (0, 0) reads
 its whole bin and walks the output row itself, and it supplies the output
 window of four voxels to all nine lanes. The window register is kept in three
 copies, one for each db group, to split the fanout of 36 comparator inputs.
@@ -843,9 +852,8 @@ after placement time func only, so the bypass cells are not sized for it.
 
 The target is at least 0.8 output voxels per cycle over a tile with rows of 8
 to 64 voxels and up to six entries per voxel. Of the tile shapes that the
-testbench measures, five miss it: the alternating bins, the stripes, the
-clustered tile, and the thin halves and thin scattered tiles. Their figures
-and causes are given below. Two bounds apply. The map link carries six entries per beat and passes at most 6 / E
+testbench measures, three miss it: the alternating bins, the stripes and
+the clustered tile. Their figures and causes are given below. Two bounds apply. The map link carries six entries per beat and passes at most 6 / E
 voxels per cycle of a tile with E entries per voxel. At the banks, pointer
 (db, dr) reads the words of row r + dr of bin b + db for each output row r,
 and the three pointers of a group share one port. Where the source bin holds
@@ -990,21 +998,21 @@ seeds.
    Alternating   alternating                         0.708               0.713
    Stripes       alternating, RATE stripes           0.527               0.530
    Clustered     clustered                           0.795               0.819
-   Thin bins     envelope, thin_one_row              1.174               1.197
-   Thin bins     envelope, thin_two_rows             0.955               1.005
-   Thin bins     envelope, thin_spread               0.841               0.841
-   Bands         envelope, bands                     0.939               0.987
-   Bands         envelope, interleaved               0.859               0.890
-   Bands         envelope, bands_apart               0.943               0.992
+   Thin bins     envelope, thin_one_row              1.362               1.407
+   Thin bins     envelope, thin_two_rows             0.956               1.005
+   Thin bins     envelope, thin_spread               0.928               0.928
+   Bands         envelope, bands                     0.944               0.984
+   Bands         envelope, interleaved               0.860               0.890
+   Bands         envelope, bands_apart               0.949               0.990
    Clustered     envelope, clustered_pairs           0.844               0.861
    pairs
    Tall bins     envelope, tall_bins                 1.021               1.021
-   Rising rows   envelope, RATE rising_rows          2.073               2.315
-   Thin groups   envelope, thin_groups               0.885               0.976
-   Thin groups   envelope, thin_fourths              0.809               0.885
-   Thin groups   envelope, thin_scattered, lowest    0.776               0.776
+   Rising rows   envelope, RATE rising_rows          2.440               2.794
+   Thin groups   envelope, thin_groups               0.937               1.101
+   Thin groups   envelope, thin_fourths              0.811               1.033
+   Thin groups   envelope, thin_scattered, lowest    0.959               0.984
                  of four draws
-   Thin groups   envelope, thin_halves               0.796               0.916
+   Thin groups   envelope, thin_halves               0.824               0.995
    ============  ==================================  ==================  ==================
 
 The workload and the dense band are held below the link bound by the window
@@ -1014,45 +1022,29 @@ lanes run further ahead of the link, as the second column shows.
 The stripes and the alternating bins stay below their bank bounds of 0.56 and
 0.75, and their lanes wait mostly for source words from the banks.
 
-Thin bins, bands in neighbouring bins, the clustered pairs and tall bins meet
-the target through three mechanisms of section 3.3. Output bins overlap in
-the pointers, so the words of the next bin are read while the lanes finish
-the last windows of a bin, and no window stage empties between bins. A
-neighbor pointer has read all that an output bin needs once it holds the
-word past the bin's last voxel, so its group moves to the next bin although
-the rest of its source row is unread. A pointer passes the rows below its
-target through the row index instead of reading them one word per cycle
-through the port of its group, which the window advance would wait for. In
-tall bins more rows start than the index lists, and past its last entry a
-pointer reads from that entry's word on.
+Thin bins, bands in neighbouring bins, the clustered pairs, tall bins and
+the thin groups meet the target through four mechanisms of section 3.3.
+Output bins overlap in the pointers, so the words of the next bin are read
+while the lanes finish the last windows of a bin, and no window stage
+empties between bins. A neighbor pointer has read all that an output bin
+needs once it holds the word past the bin's last voxel, so its group moves
+to the next bin although the rest of its source row is unread. A neighbor
+pointer whose source bin has no row to pair with the output bin's rows is
+done from its move and issues no read, so the pointer of the same group that
+has a row to read gets the group's port alone. A pointer passes the rows
+below its target through the row index instead of reading them one word per
+cycle through the port of its group, which the window advance would wait
+for. In tall bins more rows start than the index lists, and past its last
+entry a pointer reads from that entry's word on.
 
 Two tiles hold these mechanisms to floors of their own, besides the target.
-In rising rows no neighbor pointer has a row to read, so the row index takes
-every neighbor pointer past its bank's words at once, and the tile runs at
-2.073. A group that read through the 16 words of a lower bin instead would
-cost about 48 cycles in a bin of about 31, so its floor is 1.8. In thin
-groups the first window of each 8-voxel bin waits on lane (-1, 0) for a word
-that lands in an empty row buffer. A head shown a cycle late there costs
-about 2%, so its floor of 0.87 lies 2% under the measured 0.885.
-
-Two thin tiles run below the target. With 16 voxels in every second bin
-(thin_halves, 5.65 entries per voxel) the rate is 0.796. The entries come
-from the three lanes of row offset 0 only, in bursts of about 22 a window,
-and a lane waits for room in its queue. The cycle account of the envelope
-run (the bench built with KMB_CYCLE_ACCOUNT) gives 548 of the 1,451 idle
-map-link cycles to the compactor's choice of queues, 257 to bursts shorter
-than a beat and 252 to the writer, which cannot run more than a bin ahead
-of the output bins in four banks. At MATCH_QUEUE_DEPTH 16 the tile runs at
-0.916. With 16 voxels in every fourth bin at random columns from 100 to 131
-(thin_scattered) the lowest of four draws is 0.776, at depth 16 as well.
-Every row of 8 voxels then spans about the columns of its neighbors' rows,
-so a neighbor pointer reads its whole source bin, and the next output
-bin's groups get their banks only as the last windows of the bin finish.
-The account of the first draw gives 964 of its 3,428 idle cycles to the
-start of an output bin (2.5 cycles a bin), 688 to the compactor's choice
-and 534 to row-buffer words. A remedy would let a group read the next bin's
-source bank while its neighbor still reads it, which the one port of each
-bank does not allow.
+In rising rows no neighbor pointer has a row to read, so every neighbor
+pointer is done without a read, and the tile runs at 2.440. A group
+that read through the 16 words of a lower bin instead would cost about 48
+cycles in a bin of about 31, so its floor is 1.8. In thin groups the first
+window of each 8-voxel bin waits on lane (-1, 0) for a word that lands in an
+empty row buffer. A head shown a cycle late there costs about 2%, so its
+floor of 0.91 lies 3% under the measured 0.937.
 
 The clustered tile runs at 0.795, below the target. In each pair the sparse
 voxels of the lower bin fill 57 words of row 1 after the band's 16, at
