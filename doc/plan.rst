@@ -1043,8 +1043,8 @@ pointer is done without a read, and the tile runs at 2.440. A group
 that read through the 16 words of a lower bin instead would cost about 48
 cycles in a bin of about 31, so its floor is 1.8. In thin groups the first
 window of each 8-voxel bin waits on lane (-1, 0) for a word that lands in an
-empty row buffer. A head shown a cycle late there costs about 2%, so its
-floor of 0.91 lies 3% under the measured 0.937.
+empty row buffer. A head shown a cycle late there takes the tile to 0.912,
+so its floor of 0.92 lies 1.8% under the measured 0.937.
 
 The clustered tile runs at 0.795, below the target. In each pair the sparse
 voxels of the lower bin fill 57 words of row 1 after the band's 16, at

@@ -2798,12 +2798,12 @@ module kmb_tb;
     // pointer is done once it holds the word past the output bin's last
     // voxel, or from its move when its source bin has no row to pair, so
     // the next bin's groups take their banks early. The thin groups tile
-    // also has a floor of 0.91, 3% under its measured 0.937, because a head
-    // shown a cycle late at the first window of each 8-voxel bin costs
-    // about 2%.
+    // also has a floor of 0.92, 1.8% under its measured 0.937, because a
+    // head shown a cycle late when a word lands in an empty row buffer of
+    // pointer (-1, 0) takes it to 0.912.
     measure_thin_tile(3, 32, 1'b0);
     $display("FIGURE thin_groups_voxels_per_cycle %0.4f", measured_rate());
-    check_rate("thin_groups", 0.91);
+    check_rate("thin_groups", 0.92);
     account_close("thin_groups");
 
     // 32 voxels in every fourth bin
