@@ -405,33 +405,33 @@ output voxels per core cycle.
                     8 voxels
    Clustered        46% of the voxels with about 12.9         0.89 with one sparse      0.795     open
                     entries, the rest with none               window per cycle
-   Thin, one row    64 bins of one row of 8 to 64 voxels      none derived              1.174     met
-   Thin, two rows   32 bins of two such rows                  none derived              0.955     met
-   Thin, spread     64 bins of one row of 8 voxels, 20        none derived              0.841     met
+   Thin, one row    64 bins of one row of 8 to 64 voxels      none derived              1.362     met
+   Thin, two rows   32 bins of two such rows                  none derived              0.956     met
+   Thin, spread     64 bins of one row of 8 voxels, 20        none derived              0.928     met
                     columns apart
-   Bands            16 neighbouring bins with one band of     none derived              0.939     met
+   Bands            16 neighbouring bins with one band of     none derived              0.944     met
                     three rows of 64 voxels each, the rows
                     of even and odd bins apart
-   Interleaved      two neighbouring bins with five bands     none derived              0.859     met
+   Interleaved      two neighbouring bins with five bands     none derived              0.860     met
                     each, those of one bin between those of
                     the other
-   Bands apart      one band in each of 16 bins, with every   none derived              0.943     met
+   Bands apart      one band in each of 16 bins, with every   none derived              0.949     met
                     other bin empty
    Clustered pairs  six pairs of neighbouring bins, each      none derived              0.844     met
                     bin with one band and 226 or 227 sparse
                     voxels in a row of their own
    Tall bins        six bins of 64 rows of 8 voxels, every    none derived              1.021     met
                     other row in odd bins
-   Thin groups      192 bins of one row from column 100, 32   none derived              0.885     met
+   Thin groups      192 bins of one row from column 100, 32   none derived              0.937     met
                     voxels in every third bin, 8 in the
                     others
-   Thin fourths     as thin groups, 32 voxels in every        none derived              0.809     met
+   Thin fourths     as thin groups, 32 voxels in every        none derived              0.811     met
                     fourth bin
-   Thin scattered   192 bins of one row, 16 voxels in every   none derived              0.776     open
+   Thin scattered   192 bins of one row, 16 voxels in every   none derived              0.959     met
                     fourth bin and 8 in the others, at
                     random columns from 100 to 131 (lowest
                     of four draws)
-   Thin halves      192 bins of one row from column 100, 16   none derived              0.796     open
+   Thin halves      192 bins of one row from column 100, 16   none derived              0.824     met
                     voxels in every second bin, 8 in the
                     others
    ===============  ========================================  ========================  ========  =============
@@ -444,10 +444,7 @@ Over seeds 1 to 16 the workload runs at 0.828 at the lowest (seed 3) and at
 0.849 on average, so it meets the target at every seed. These two figures
 come from tests/cycle_account.sh, not from the sign-off run. The clustered
 tile misses the target because one pointer passes the sparse words of its
-target row at columns below the window one per cycle. In the thin halves
-the lanes wait for room in the match queues, and in the thin scattered
-tile the groups of the next output bin wait for their banks, because every
-neighbor pointer reads its whole source bin (plan, section 10).
+target row at columns below the window one per cycle (plan, section 10).
 
 10 Known limits and pending items
 =================================
@@ -478,9 +475,6 @@ figure.
    alternating rate         0.708 against 0.8, within a bound of 0.75
    stripes rate             0.527 against 0.8, within a bound of 0.56
    clustered rate           0.795 against 0.8, within a bound of 0.89 (section 9)
-   thin halves rate         0.796 against 0.8, 16 voxels in every second thin bin (section 9)
-   thin scattered rate      0.776 against 0.8, 16 voxels at random columns in every fourth thin
-                            bin (section 9)
    scan macro outputs       0 of 768 macro outputs observed in test mode, against scan flops on
                             every macro input and output (section 7.1)
    =======================  ========================================================================
