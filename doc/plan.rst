@@ -527,6 +527,13 @@ by scan_en, which keeps each gated clock running in shift. In test mode the
 macro pairs are bypassed as described in section 5.2, and the reset
 synchronizers as described in section 6.2.
 
+The flow times its stages in two modes besides the three of the table.
+Placement reads a flow mode with test_mode and scan_en free, so that repair
+buffers their nets. The tree, route and ECO stages read a repair mode with
+test_mode free and scan_en held low, which covers the paths of func and of
+capture in one session. In it rst_n is bounded as in capture, because the
+reset bypass takes it to every core register only in test mode.
+
 8 Floorplan and clocking
 ========================
 

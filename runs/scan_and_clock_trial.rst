@@ -42,7 +42,7 @@ this session.
 3 Clock trees
 =============
 
-The figures of the clock tree are given in the run table (runs.rst, section
-2): core_clk skew 76.9 ps at SS against 30 ps, axi_clk 2.1 ps, the two trees
+The figures of the clock tree are given in the run table, section
+2: core_clk skew 76.9 ps at SS against 30 ps, axi_clk 2.1 ps, the two trees
 15.7 ps apart, and setup -347.9 ps on core_clk after the tree, so hold was
 not repaired and routing was not started.

@@ -72,7 +72,7 @@ registers mapped before synthesis, the measured areas were 12,934 um2 of
 standard cells (scan flops and ties included) and 8,427 um2 of macros. At
 54% starting utilization they gave a core of 281.18 x 140.67 um (2.00:1)
 and a die of 283.34 x 142.83 um, long edge south, which the floorplan stage
-holds as constants (doc/plan.rst, section 8.1). Later RTL changes need a
+holds as constants (plan, section 8.1). Later RTL changes need a
 reason from a report, a review or a failing test. Each is listed in the run
 table (`runs/runs.rst`) with the record of the pass that laid it out: the
 revision after RTL freeze (design review, rows T1 to T6), the constant and
@@ -80,12 +80,12 @@ repeated registers removed (T5), the window advance formed once for each
 load group (T8 to T11), the AXI response valids gated by the aresetn pin,
 the overlapping output bins and the row index of the pointers, the column
 limit of the neighbor pointers, and the push stage of the match queues
-(doc/plan.rst, sections 3.3 and 3.4).
+(plan, sections 3.3 and 3.4).
 
 Each row pointer has a four-word row buffer, not the two words of the
 requirements' description, because with two words a pointer's four-cycle
 loop from a read to the release of its word delivers at most half a word per
-cycle and the workload ran at 0.68 voxels per cycle (doc/plan.rst, section
+cycle and the workload ran at 0.68 voxels per cycle (plan, section
 9.4). This is a deviation from the description, not from a target.
 
 The table below gives each target of the specification against the latest
