@@ -848,11 +848,8 @@ mode.
 Capture mode holds test_mode at 1, so its timing covers the bypass. The paths
 from the write-data registers through the bypass select into the row buffers,
 the prefetch stage and the logic behind them are timed at the functional
-periods, and no path from a macro output is timed. In the sign-off run of
-the eleventh complete pass the worst capture path passes the bypass, from
-g_bank[1].u_bank.u_pair.macro_write_data[64] into a landed word of pointer
-g_block[2].g_row[2], and misses setup by 42.2 ps at SS. The flow's stages
-after placement time func only, so the bypass cells are not sized for it.
+periods, and no path from a macro output is timed. The flow's tree, route
+and ECO stages time these paths together with those of func (section 7).
 
 10 Throughput
 =============

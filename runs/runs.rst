@@ -125,6 +125,14 @@ from a snapshot of the RTL in a build folder of their own.
    eleventh pass, routed           4199ff2   routed       -76.1     +258.5    -28.74     -1.3      0         0      27,461     eleventh_full_pass
    eleventh, ECO without sizing    4199ff2   routed       -18.7     +258.5    -0.33      +5.0      0         0      27,462     eleventh_full_pass
    eleventh pass, ECO round        a8d486c   routed       -18.0     +258.6    -0.15      +2.4      0         0      27,462     eleventh_full_pass
+   eleventh, ECO in repair mode    6fe91cd   routed       -18.0     +258.6    -0.15      +2.4      0         0                 twelfth_full_pass
+   first start, placement          6fe91cd   placement    +11.3     +304.1    0.0        +20.1               –      26,330     twelfth_full_pass
+   twelfth pass, placement         53d4f61   placement    -7.0      +437.8    -0.013     +24.9               –      26,583     twelfth_full_pass
+   twelfth pass, clock tree        53d4f61   clock tree   -13.9     +210.9    -0.031     +9.0                –      27,697     twelfth_full_pass
+   twelfth pass, global route      53d4f61   global rte   -36.3     +208.7    -10.94     +9.0      0         –      27,832     twelfth_full_pass
+   twelfth pass, routed            53d4f61   routed       -86.4     +208.0    -34.91     +2.7      0         0      27,832     twelfth_full_pass
+   twelfth pass, first ECO round   53d4f61   routed       -54.3     +208.0    -0.152     +5.0      0         0      27,835     twelfth_full_pass
+   twelfth pass, second ECO round  bacfbc9   routed       -35.3     +207.0    -0.042     +5.0      0         0      27,835     twelfth_full_pass
    ==============================  ========  ===========  ========  ========  =========  ========  ========  =====  =========  ====================
 
 2 Clock tree trial
