@@ -26,10 +26,10 @@ A gather unit that holds map_ready low until its voxels are accepted will
 deadlock the link pair.
 
 The figures in these notes come from two runs on one database, the final
-database of the eleventh complete pass, built from synthesis. The sign-off
-run is the steps of ``make signoff`` on that database (RTL of dce4faa, flow
-of a8d486c), run record "Eleventh complete pass", with the sign-off command,
-the scan shift simulation, the clock report and the cell statistics. The crossing timing run is ``make crossing-timing``, a static
+database of the twelfth complete pass, built from synthesis. The sign-off
+run is ``make signoff`` on that database (RTL of 53d4f61, flow of bacfbc9),
+run record "Twelfth complete pass", with the sign-off command, the scan
+shift simulation, the clock report and the cell statistics. The crossing timing run is ``make crossing-timing``, a static
 timing run of the same database with the sign-off run's extractions, in func
 at SS and FF with one corner per session, which reports the worst paths
 between the two clocks and from and to the ports. A figure from any other
@@ -108,7 +108,7 @@ offset, declare no clock group and time every path between the clocks in one
 core period.
 
 The level above must hold each rising edge of aclk at the pins no more than
-25.4 ps ahead of and no more than 10.3 ps behind the coincident rising edge of
+16.6 ps ahead of and no more than 8.4 ps behind the coincident rising edge of
 clk. The limits are the smallest hold slacks between the two clocks in the
 crossing timing run, both at FF, as the next table shows. An offset beyond
 them breaks hold inside the block, where the block's own timing cannot see
@@ -119,10 +119,10 @@ it.
    ===================  ======  ========  ========  =================================================
    Path                 Corner  Setup     Hold      Worst hold path
    ===================  ======  ========  ========  =================================================
-   core_clk to axi_clk  SS      319.6 ps  24.0 ps   scan_in[6] to u_control.axil_rdata[11] (SI)
-   core_clk to axi_clk  FF      487.6 ps  10.3 ps   scan_in[6] to u_control.axil_rdata[11] (SI)
-   axi_clk to core_clk  SS      328.7 ps  85.6 ps   u_control.clear_request to clear_request_delayed
-   axi_clk to core_clk  FF      615.8 ps  25.4 ps   u_control.clear_request to clear_request_delayed
+   core_clk to axi_clk  SS      207.0 ps  16.2 ps   u_control.sticky[2] to u_control.axil_rdata[2]
+   core_clk to axi_clk  FF      283.9 ps  8.4 ps    u_control.sticky[2] to u_control.axil_rdata[2]
+   axi_clk to core_clk  SS      359.8 ps  91.9 ps   u_control.clear_request to clear_request_delayed
+   axi_clk to core_clk  FF      528.5 ps  16.6 ps   u_control.clear_request to clear_request_delayed
    ===================  ======  ========  ========  =================================================
 
 An aclk edge that arrives late takes its offset from the hold slack from
@@ -135,7 +135,7 @@ and the SDC's hold uncertainty of 8 ps.
 
 Each clock drives its own tree from its pin on the west edge. The insertion
 delays of the sign-off run's clock report are listed in the next table. The
-mean arrival at TT is 277.8 ps on core_clk and 288.3 ps on axi_clk (sign-off
+mean arrival at TT is 285.9 ps on core_clk and 291.4 ps on axi_clk (sign-off
 run).
 
 .. table:: Clock insertion delay (sign-off run, clock report)
@@ -240,10 +240,10 @@ the shift period of 10 ns. Their hold checks are removed, because no clock of
 the block launches them.
 
 In func the crossing timing run gives these smallest margins at the ports:
-22.1 ps of setup from map_ready at SS, into the enable of a FIFO prefetch
-clock gate, 158.9 ps of setup to map_valid at SS, and 9.1 ps of hold from
-axil_wdata[31] at FF. The output ports keep at least 158.9 ps of setup at
-SS and 43.9 ps of hold at FF. The input side is judged with the
+36.1 ps of setup from map_ready at SS, into the enable of a FIFO prefetch
+clock gate, 113.1 ps of setup to map_valid at SS, and 6.7 ps of hold from
+scan_in[5] at FF. The output ports keep at least 113.1 ps of setup at SS
+and 44.2 ps of hold at FF. The input side is judged with the
 internal paths, where setup misses in func and capture (section 10), so
 this run does not show every input budget met at SS.
 
@@ -341,7 +341,7 @@ A test runs as follows:
 
 The scan ports are timed with 3.0 ns outside the block in shift, and with
 300 ps in func and capture. Capture at the functional periods misses setup by
-42.2 ps at SS in the sign-off run (section 10), so at-speed capture at SS is
+35.3 ps at SS in the sign-off run (section 10), so at-speed capture at SS is
 not yet covered.
 
 8 Power
@@ -368,11 +368,11 @@ database, is listed in the next table.
    M9      mesh and supply pins          1.6         21.6
    ======  ============================  ==========  ==========
 
-The sign-off run measured 101.7 mW on the workload test in func at TT (0.7 V),
-of which 53.8 mW are in the twelve macros and 17.0 mW in the clock network.
-Its static IR drop, with the straps held at the supply, is 11.76 mV (1.68%)
-on VDD and 10.61 mV (1.52%) on VSS, both worst near x = 202 um, y = 123 um,
-in the north band of the bank macros. Both figures are estimates, because the macro power
+The sign-off run measured 101.8 mW on the workload test in func at TT (0.7 V),
+of which 53.8 mW are in the twelve macros and 17.1 mW in the clock network.
+Its static IR drop, with the straps held at the supply, is 11.11 mV (1.59%)
+on VDD and 9.92 mV (1.42%) on VSS, both worst at a clock leaf buffer near
+x = 272 um, y = 106 um, at the east end of the band below the bank macros. Both figures are estimates, because the macro power
 rests on the typical-only macro view and on the 1.5 mW that sign-off assumes
 for each active macro.
 
@@ -461,12 +461,10 @@ figure.
    =======================  ========================================================================
    Item                     Figure and cause
    =======================  ========================================================================
-   core_clk setup           -18.0 ps at SS in func on 22 of 31,745 endpoints (TNS -0.15 ns), from
-                            a window column of the pointers into a lane's pending count, with
-                            64.7 ps of clock skew against it. -42.2 ps at SS in capture on 59
-                            endpoints (TNS -0.88 ns), through the banks' test-mode read bypass on
-                            weak cells with long wires. Paths from a bank macro's read data are
-                            estimates.
+   core_clk setup           -35.3 ps at SS in func on 4 of 31,815 endpoints (TNS -0.04 ns) and the
+                            same in capture, from a window column of the pointers into the
+                            pending count of lane (-1, -1), ending in an XNOR2x2 that drives
+                            12.9 fF of wire. Paths from a bank macro's read data are estimates.
    core_clk skew            67.5 ps at SS and 57.3 ps at FF against 30 ps (clock report)
    placed size              144,562 placed standard cells against the requirements' 50,000, within
                             the plan's corrected ceiling of 150,000 (plan, section 9.3)

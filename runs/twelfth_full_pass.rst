@@ -9,11 +9,16 @@ Twelfth complete pass
 1 Run
 =====
 
-The twelfth pass builds the RTL of 53d4f61 with the flow of 6fe91cd. It
-ran as one ``make signoff`` from synthesis to the project's own checks, on
-eight threads in an empty build folder. Timing is core_clk at SS with the 5%
-derates and the SDC's uncertainties. Up to placement the clocks are ideal
-and the parasitics are the placement estimate.
+The twelfth pass builds the RTL of 53d4f61 with the flow of 6fe91cd and
+the second ECO round of bacfbc9 (section 9), on eight threads in an empty
+build folder. ``make signoff`` ran from synthesis to the routes. Its make
+process was then stopped while the router ran on, so that the pending list
+could follow the ECO figures before the sign-off command read it.
+``make gds`` ran the ECO rounds and the GDS, and a second ``make signoff``
+found every stage up to date and ran the sign-off command and the project's
+own checks. Timing is core_clk at SS with the 5% derates and the SDC's
+uncertainties. Up to placement the clocks are ideal and the parasitics are
+the placement estimate.
 
 A first start of the same flow on the RTL of the eleventh pass (text of
 dce4faa) was stopped during the tree stage, when the RTL change of section

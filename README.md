@@ -14,8 +14,8 @@ macros: four plane banks and a 256-beat output FIFO.
 
 ![Routed layout of kmb](runs/kmb_routed.png)
 
-The picture shows the final database of the eleventh complete pass in the
-run table (RTL of 4199ff2, flow of a8d486c; `make picture`), coloured by
+The picture shows the final database of the twelfth complete pass in the
+run table (RTL of 53d4f61, flow of bacfbc9; `make picture`), coloured by
 unit: plane banks (dark) in the north band, FIFO pairs in the south east
 with the FIFO logic (green) below them, the writer (orange) at the west end,
 pointers (blue) below the banks, lanes (purple) below the pointers, match
@@ -26,46 +26,42 @@ a unit name. Grey cells are logic without one, taps and fill.
 ## Status
 
 The block is **not signed off**. The sign-off run on the final database of
-the eleventh complete pass (RTL of dce4faa, laid out from the RTL of 4199ff2,
-which differs only in the text of the match queue; run record "Eleventh
-complete pass") ran `signoff run signoff/kmb.toml` with every check in func,
-shift and capture at SS and FF (power and IR at TT), then the project's own
-scripts. Its verdict is SIGNOFF OPEN with 26 checks passed: core_clk setup at SS
-(-18.0 ps in func on 22 of 31,745 endpoints, TNS -0.15 ns, and -42.2 ps in
-capture on 59, TNS -0.88 ns) and four rate goals are open. Hold passes in
-every mode and corner (worst +2.4 ps at FF), no pin is over its Liberty slew
-limit and no clock pin over 60 ps at TT, the gate-level bench passes on both
-netlists, the rtl and equiv checks pass, routing, DRC and LVS are clean, and
-the IR drop is 1.68% on VDD and 1.52% on VSS. Every open item stands
-in `signoff/pending` with its figure. Of the project's own scripts, the scan shift
-simulation through all eight chains, the four-state reset simulation, the
-floorplan check, the cell statistics (144,562 placed standard cells, within
-the plan's 150,000) and the withdrawn-macro check pass, and the clock report
-fails (core_clk skew 67.5 ps at SS against 30 ps). The scan target is
-missed, because no scan flop observes a macro output (0 of 768 macro outputs
-observed in test mode).
+the twelfth complete pass (RTL of 53d4f61, flow of bacfbc9; run record
+"Twelfth complete pass") ran `signoff run signoff/kmb.toml` with every check
+in func, shift and capture at SS and FF (power and IR at TT), then the
+project's own scripts. Its verdict is SIGNOFF OPEN with 26 checks passed:
+core_clk setup at SS (-35.3 ps on 4 of 31,815 endpoints in func, TNS
+-0.04 ns, and the same in capture) and two rate goals (alternating bins and the clustered tile) are open. Hold
+passes in every mode and corner (worst +5.0 ps at FF), no pin is over its
+Liberty slew limit and no clock pin over 60 ps at TT, the gate-level bench
+passes on both netlists, the rtl and equiv checks pass, routing, DRC and LVS
+are clean, and the IR drop is 1.59% on VDD and 1.42% on VSS. Every open
+item stands in `signoff/pending` with its figure. {OWN_CHECKS}
 
 The rate target of 0.8 output voxels per cycle holds on the workload at
 every seed from 1 to 16 (0.828 or above), on the dense band (0.907) and on
-ten of the twelve tile shapes at the edges of the required envelope (0.809
-to 1.174). Five shapes stay below it, each with its figure and cause in the
+all twelve tile shapes at the edges of the required envelope (0.811 to
+1.362). Three shapes stay below it, each with its figure and cause in the
 plan, section 10: the alternating 8/64 bins (0.708, within their bound of
-0.75), the three-bin 8/64/8 tile (0.527, bound 0.56), the project's
-clustered tile (0.795), thin bins with 16 voxels in every second bin (0.796)
-and thin bins with 16 voxels at random columns in every fourth bin (0.776).
+0.75), the three-bin 8/64/8 tile (0.527, bound 0.56) and the project's
+clustered tile (0.795), whose pointer (-1, 0) walks the sparse words of its
+target row one per cycle.
 
-The block placed at -6.6 ps, within the specification's -47 ps. The match
-queues register the lanes' pushes before writing them, so no path runs from
-a lane's push buffer into a queue entry in one cycle. The worst func path runs from a
-window column of the pointers into a lane's pending count, and it loses
-64.7 ps to the core_clk skew. The worst capture path runs through the
-banks' test-mode read bypass on weak cells with long wires, because the
-stages after placement time func only (run record "Eleventh complete pass",
-sections 6 and 7).
+The block placed at -7.0 ps, within the specification's -47 ps. The tree,
+route and ECO stages time func and capture together (plan, section 7), so
+the capture paths through the banks' read bypass are repaired with the
+others, and the two modes now share their worst path. It runs from a window
+column of the pointers into the pending count of lane (-1, -1) and ends in
+an XNOR2x2 that drives 12.9 fF of wire into an OA222. Two ECO rounds run
+after routing. The second puts repeaters on the failing paths' long wires
+and took setup from -54.3 ps to -35.3 ps (run record "Twelfth complete
+pass", section 9). Func setup is worse than the eleventh pass's -18.0 ps,
+and capture setup better than its -42.2 ps.
 
 The testbench fails on 29 of the 30 mutants of the sign-off mutant run, and
 the survivor is the one recorded as equivalent in the run record "RTL
 revision trial". Lines are covered to 100% and branches to 99.6%.
+
 
 **RTL freeze** is declared at the RTL of commit 265a3e4. With the
 registers mapped before synthesis, the measured areas were 12,934 um2 of
@@ -91,46 +87,44 @@ cycle and the workload ran at 0.68 voxels per cycle (plan, section
 The table below gives each target of the specification against the latest
 measurement, with the run and commit that made it. "Third pass" is the
 third complete pass (placement at fb2295d, clock tree to routing at 32df3c0).
-Its routed database was repaired by the resizer's ECO round and signed off
-at 43954f1 (run record "Placement trials and the ECO round"). Rows that
-name the eleventh pass come from its final database, routed, taken through
-the ECO round and run through the steps of `make signoff` (RTL of dce4faa,
-flow of a8d486c; run record "Eleventh complete pass", section 7).
+Rows that name the twelfth pass come from its final database, routed, taken
+through the two ECO rounds and run through `make signoff` (RTL of 53d4f61,
+flow of bacfbc9; run record "Twelfth complete pass", section 10).
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Core clock at SS, placed | 943 ps, WNS no worse than -47 ps at placement | WNS -6.6 ps (TNS -0.017 ns) | eleventh pass placement, 4199ff2 | met |
-| Core clock at SS, routed | WNS 0 in func and capture | func -18.0 ps on 22 of 31,745 endpoints (TNS -0.15 ns), capture -42.2 ps on 59 of 31,743 (TNS -0.88 ns); shift passes; TT +163.2 ps, FF +241.9 ps | eleventh pass, sign-off run | open |
-| AXI clock at SS, routed | 1886 ps | WNS +258.6 ps (the ECO round's own timing on its extraction) | eleventh pass, ECO round | met |
-| Hold, routed | 0 at SS and FF, every mode | met in every mode and corner (worst +2.4 ps at FF) | eleventh pass, sign-off run | met |
-| Workload rate | at least 0.8 voxels per cycle at every seed | 0.8507 at seed 1, minimum 0.8278 (seed 3), mean 0.8494 over seeds 1 to 16 | tests/cycle_account.sh, 4199ff2 | met |
-| Dense band rate (R2) | at least 0.8 | 0.9065 on the bench's dense tile (bands in every other bin); bands in neighbouring bins 0.9387 and 0.8587 (below) | bench dense, eleventh pass, sign-off run | met |
-| Alternating 8/64 bins (R9) | at least 0.8 | 0.7079 (bound 0.75) | bench alternating, eleventh pass, sign-off run | open, characterized |
-| Three-bin 8/64/8 tile (S1) | at least 0.8 | 0.5270 (bound 0.56) | bench alternating (RATE stripes), eleventh pass, sign-off run | open, characterized |
-| Clustered entries (R11) | at least 0.8 | 0.7950 (sparse voxels on the band's middle row, far from the band; a column walk of one pointer, plan section 10) | bench clustered, eleventh pass, sign-off run | open |
-| Thin bins | at least 0.8 | 1.1741 (64 bins of one row of 8 to 64 voxels), 0.9552 (32 bins of two rows), 0.8414 (64 bins of 8 voxels 20 columns apart) | bench envelope, eleventh pass, sign-off run | met |
-| Dense bands in neighbouring bins | at least 0.8 | 0.9387 (16 bins of one 3 x 64 band, rows apart), 0.8587 (two bins of five interleaved bands); 0.9433 with every other bin empty | bench envelope, eleventh pass, sign-off run | met |
-| Clustered pairs (plan, section 10) | at least 0.8 | 0.8438 (six pairs of bins, a band and a sparse row of its own in each bin) | bench envelope, eleventh pass, sign-off run | met |
-| Tall bins | at least 0.8 | 1.0206 (six bins of 64 rows, more rows than the row index lists) | bench envelope, eleventh pass, sign-off run | met |
-| Thin neighbouring bins of two lengths | at least 0.8 | 0.8853 (192 bins of one row, 32 voxels in every third bin and 8 in the others), 0.8087 (32 voxels in every fourth bin) | bench envelope, eleventh pass, sign-off run | met |
-| Thin bins, 16 voxels in every second bin | at least 0.8 | 0.7960 (0.9161 at MATCH_QUEUE_DEPTH 16; the lanes wait for room in the match queues, plan section 10) | bench envelope, eleventh pass, sign-off run | open |
-| Thin bins, 16 voxels at random columns in every fourth bin | at least 0.8 | 0.7759, lowest of four draws (each neighbor pointer reads its whole source bin, plan section 10) | bench envelope, eleventh pass, sign-off run | open |
+| Core clock at SS, placed | 943 ps, WNS no worse than -47 ps at placement | WNS -7.0 ps (TNS -0.013 ns) | twelfth pass placement, 53d4f61 | met |
+| Core clock at SS, routed | WNS 0 in func and capture | func -35.3 ps on 4 of 31,815 endpoints (TNS -0.04 ns), capture -35.3 ps on 4 of 31,813 (TNS -0.04 ns); shift passes; TT +143.3 ps, FF +217.0 ps | twelfth pass, sign-off run | open |
+| AXI clock at SS, routed | 1886 ps | WNS +207.0 ps (the second ECO round's own timing on its extraction) | twelfth pass, second ECO round | met |
+| Hold, routed | 0 at SS and FF, every mode | met in every mode and corner (worst +5.0 ps at FF) | twelfth pass, sign-off run | met |
+| Workload rate | at least 0.8 voxels per cycle at every seed | 0.8507 at seed 1, minimum 0.8278 (seed 3), mean 0.8494 over seeds 1 to 16 | bench workload at seeds 1 to 16, 53d4f61 | met |
+| Dense band rate (R2) | at least 0.8 | 0.9065 on the bench's dense tile (bands in every other bin); bands in neighbouring bins 0.9444 and 0.8598 (below) | bench dense, twelfth pass, sign-off run | met |
+| Alternating 8/64 bins (R9) | at least 0.8 | 0.7079 (bound 0.75) | bench alternating, twelfth pass, sign-off run | open, characterized |
+| Three-bin 8/64/8 tile (S1) | at least 0.8 | 0.5270 (bound 0.56) | bench alternating (RATE stripes), twelfth pass, sign-off run | open, characterized |
+| Clustered entries (R11) | at least 0.8 | 0.7950 (sparse voxels on the band's middle row, far from the band; a column walk of one pointer, plan section 10) | bench clustered, twelfth pass, sign-off run | open |
+| Thin bins | at least 0.8 | 1.3620 (64 bins of one row of 8 to 64 voxels), 0.9558 (32 bins of two rows), 0.9284 (64 bins of 8 voxels 20 columns apart) | bench envelope, twelfth pass, sign-off run | met |
+| Dense bands in neighbouring bins | at least 0.8 | 0.9444 (16 bins of one 3 x 64 band, rows apart), 0.8598 (two bins of five interleaved bands); 0.9487 with every other bin empty | bench envelope, twelfth pass, sign-off run | met |
+| Clustered pairs (plan, section 10) | at least 0.8 | 0.8435 (six pairs of bins, a band and a sparse row of its own in each bin) | bench envelope, twelfth pass, sign-off run | met |
+| Tall bins | at least 0.8 | 1.0208 (six bins of 64 rows, more rows than the row index lists) | bench envelope, twelfth pass, sign-off run | met |
+| Thin neighbouring bins of two lengths | at least 0.8 | 0.9372 (192 bins of one row, 32 voxels in every third bin and 8 in the others), 0.8106 (32 voxels in every fourth bin) | bench envelope, twelfth pass, sign-off run | met |
+| Thin bins, 16 voxels in every second bin | at least 0.8 | 0.8236 (0.9948 at MATCH_QUEUE_DEPTH 16) | bench envelope, twelfth pass, sign-off run | met |
+| Thin bins, 16 voxels at random columns in every fourth bin | at least 0.8 | 0.9586, lowest of four draws | bench envelope, twelfth pass, sign-off run | met |
 | Bank read to comparator array | within 3 cycles of the address | 5 cycles for the output window of pointer (0, 0), 3 for the neighbor pointers | design review T4, ab2aea9 | open |
 | Placed instances | about 130,000 as corrected for the rate mend (plan, section 9.3), at most 150,000 | 144,562 standard cells after the ECO round (135,497 at global placement) | eleventh pass, cell statistics | met |
-| Macros | twelve fakeram_256x64, no fakeram_256x128 | 12, none in either netlist | eleventh pass, sign-off run | met |
-| Starting utilization | 54% at RTL freeze, moving with later RTL under the fixed outline | 64.3% (flow limit 65%) | eleventh pass floorplan, 4199ff2 | met |
+| Macros | twelve fakeram_256x64, no fakeram_256x128 | 12, none in either netlist | twelfth pass, sign-off run | met |
+| Starting utilization | 54% at RTL freeze, moving with later RTL under the fixed outline | 64.8% (flow limit 65%) | twelfth pass floorplan, 53d4f61 | met |
 | Outline | fixed at RTL freeze: die 283.338 x 142.830 um, long edge south | die 283.338 x 142.830 um | fourth pass floorplan, 1dc8957 | met |
 | SLVT share | at most 25% | 13.3% | eleventh pass, cell statistics | met |
 | Pins | streams south in gather order, the rest west | as specified | third pass, fb2295d | met |
-| Routing | no router marker, signals on M1 to M7 | 0 markers; routing, DRC and LVS checks pass | eleventh pass, sign-off run | met |
+| Routing | no router marker, signals on M1 to M7 | 0 markers; routing, DRC and LVS checks pass | twelfth pass, sign-off run | met |
 | Clock skew | 30 ps per clock and between the trees | core 67.5 ps (SS) and 57.3 ps (FF), AXI 4.5 ps, between 18.5 ps (SS); core port registers within 29.0 ps (SS) | eleventh pass, clock report | open |
-| Clock-pin slew | at most 60 ps at TT | worst 44.2 ps (clocks check passes) | eleventh pass, sign-off run | met |
+| Clock-pin slew | at most 60 ps at TT | worst 58.3 ps (clocks check passes) | twelfth pass, sign-off run | met |
 | Scan | Macros are bypassed in test, with scan flops on every macro input and output. Eight chains, every flop but the synchronizers | 0 of 768 macro outputs observed in test mode (plan, section 9.4); eight chains of 1,923 to 1,924 flops (15,388), one lockup latch, shift simulation passes | eleventh pass, scan shift simulation | missed |
-| Slew | Liberty limits | no pin over its limit in any mode or corner | eleventh pass, sign-off run | met |
-| Power and static IR drop | IR at most 3% per rail | 101.7 mW; IR drop 1.68% (VDD) and 1.52% (VSS) | eleventh pass, sign-off run | met |
-| Bench, coverage, mutants | BENCH PASS, 90%, 26/30 and 14/20 | pass: lines 100%, branches 99.6%, mutants 29/30 and 20/20 | eleventh pass, sign-off run | met |
-| Gate-level bench | BENCH PASS on both netlists | passes on both netlists | eleventh pass, sign-off run | met |
-| Netlist against RTL | rtl check | pass: every register of the RTL paired; equiv check passes | eleventh pass, sign-off run | met |
+| Slew | Liberty limits | no pin over its limit in any mode or corner | twelfth pass, sign-off run | met |
+| Power and static IR drop | IR at most 3% per rail | 101.8 mW; IR drop 1.59% (VDD) and 1.42% (VSS) | twelfth pass, sign-off run | met |
+| Bench, coverage, mutants | BENCH PASS, 90%, 26/30 and 14/20 | pass: lines 100%, branches 99.6%, mutants 29/30 and 20/20 | twelfth pass, sign-off run | met |
+| Gate-level bench | BENCH PASS on both netlists | passes on both netlists | twelfth pass, sign-off run | met |
+| Netlist against RTL | rtl check | pass: every register of the RTL paired; equiv check passes | twelfth pass, sign-off run | met |
 
 ## Layout of the repository
 
@@ -175,9 +169,10 @@ database, for the integration notes), and `make signoff`,
 which builds to GDS, runs `signoff run signoff/kmb.toml` with every check,
 then the scan shift simulation, clock report, cell statistics, floorplan
 check, four-state reset simulation and withdrawn-macro check. From
-synthesis to the end of the ECO round the eleventh pass took about two and a
-half hours on eight threads, about an hour of it in detailed routing, and
-the sign-off run takes about an hour more.
+synthesis to the end of the second ECO round the twelfth pass took about
+three and a half hours of stage time on eight threads, 53 minutes of it in
+detailed routing and 46 minutes in the first ECO round, and the sign-off run
+took 52 minutes more.
 It runs outside CI, and writes the sign-off
 figures to `runs/signoff.csv` (`signoff run --record`). Routing layers, DRC
 and LVS are judged by the signoff command, so the project has no script of
