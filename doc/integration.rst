@@ -143,16 +143,17 @@ run).
    ========  ======  ======  ========  =========  ========  =========
    Clock     Corner  Sinks   Min (ps)  Mean (ps)  Max (ps)  Skew (ps)
    ========  ======  ======  ========  =========  ========  =========
-   core_clk  SS      15,322  340.4     372.0      407.8     67.5
-   core_clk  FF      15,322  200.9     225.8      258.2     57.3
-   axi_clk   SS      70      388.2     390.5      392.7     4.5
-   axi_clk   FF      70      225.1     227.1      229.0     4.0
+   core_clk  SS      15,357  340.6     379.6      412.5     71.9
+   core_clk  FF      15,357  210.4     234.3      259.7     49.3
+   axi_clk   SS      70      393.9     395.6      397.6     3.7
+   axi_clk   FF      70      227.9     229.5      231.3     3.4
    ========  ======  ======  ========  =========  ========  =========
 
-The twelve SRAM clock pins lie between 4.3 ps and 26.8 ps after the mean of
-core_clk at SS. At SS the 505 port registers on core_clk lie within 29.0 ps
-of its mean, and the 70 registers on axi_clk within 2.3 ps. The mean of
-axi_clk lies 18.5 ps after that of core_clk at SS and 1.3 ps after it at FF. The
+The twelve SRAM clock pins lie between 1.5 ps before and 37.3 ps after the
+mean of core_clk at SS. At SS the 506 port registers on core_clk lie within
+18.3 ps of its mean, and the 70 registers on axi_clk within 2.0 ps. The mean
+of axi_clk lies 16.0 ps after that of core_clk at SS and 4.8 ps before it at
+FF. The
 core_clk skew misses its target of 30 ps (section 10).
 
 Both clocks must run while a reset is asserted, because the resets are sampled
@@ -372,7 +373,7 @@ The sign-off run measured 101.8 mW on the workload test in func at TT (0.7 V),
 of which 53.8 mW are in the twelve macros and 17.1 mW in the clock network.
 Its static IR drop, with the straps held at the supply, is 11.11 mV (1.59%)
 on VDD and 9.92 mV (1.42%) on VSS, both worst at a clock leaf buffer near
-x = 272 um, y = 106 um, at the east end of the band below the bank macros. Both figures are estimates, because the macro power
+x = 272 um, y = 106 um, at the east end of the die. Both figures are estimates, because the macro power
 rests on the typical-only macro view and on the 1.5 mW that sign-off assumes
 for each active macro.
 
@@ -465,8 +466,8 @@ figure.
                             same in capture, from a window column of the pointers into the
                             pending count of lane (-1, -1), ending in an XNOR2x2 that drives
                             12.9 fF of wire. Paths from a bank macro's read data are estimates.
-   core_clk skew            67.5 ps at SS and 57.3 ps at FF against 30 ps (clock report)
-   placed size              144,562 placed standard cells against the requirements' 50,000, within
+   core_clk skew            71.9 ps at SS and 49.3 ps at FF against 30 ps (clock report)
+   placed size              148,224 placed standard cells against the requirements' 50,000, within
                             the plan's corrected ceiling of 150,000 (plan, section 9.3)
    bank read latency        the output window of pointer (0, 0) reaches the lanes 5 cycles after
                             its read address, against 3 (design review, row T4)
@@ -496,7 +497,7 @@ every check of the views passed.
    =====================  ====================================================================  ==========
    File                   Contents                                                              Size
    =====================  ====================================================================  ==========
-   kmb.gds                Routed layout of the final database, with fill. The twelve            210 MB
+   kmb.gds                Routed layout of the final database, with fill. The twelve            207 MB
                           fakeram_256x64 have only their abstract, so they appear as empty
                           cells of that name.
    kmb.lef                Abstract with the outline (283.338 x 142.830 um), the 521 signal      99 kB
@@ -505,12 +506,12 @@ every check of the views passed.
    kmb_func_ss.lib,       Timing models of func at each corner, with arcs from the clock pins   436 kB
    kmb_func_tt.lib,       that include the insertion delay. Macro paths rest on the             each
    kmb_func_ff.lib        typical-only macro view with a 10% derate and are estimates.
-   kmb.v                  Netlist for simulation and timing, with the scan chains, 144,574      17.6 MB
+   kmb.v                  Netlist for simulation and timing, with the scan chains, 148,236      17.1 MB
                           cells (ASAP7 cells and twelve fakeram_256x64), without fill, taps
                           and decaps.
-   kmb_lvs.v              Netlist of all 292,867 cells with their power pins, for LVS at the    31.9 MB
+   kmb_lvs.v              Netlist of all 295,827 cells with their power pins, for LVS at the    30.8 MB
                           top.
-   kmb_ss.spef,           Parasitics of the routed block at each extraction corner of           279 MB
+   kmb_ss.spef,           Parasitics of the routed block at each extraction corner of           277 MB
    kmb_tt.spef,           sign-off. ASAP7 has one set of RC rules, so the three files hold the  each
    kmb_ff.spef            same extraction.
    kmb_func.sdc,          Constraints of each mode for the top: the clocks on the block's pins  4 kB each
@@ -521,7 +522,7 @@ every check of the views passed.
 
 The Liberty models agree with the final database on all 36 judged slacks at
 each corner. Their clock-to-output tables hold the late arrival only, so on
-output hold they are up to 167.7 ps optimistic at SS, and hold at the
+output hold they are up to 169.1 ps optimistic at SS, and hold at the
 outputs must be checked on the netlist and the parasitics.
 
 Each view is rebuilt by ``make views`` from a clean checkout once ``make

@@ -36,7 +36,13 @@ passes in every mode and corner (worst +5.0 ps at FF), no pin is over its
 Liberty slew limit and no clock pin over 60 ps at TT, the gate-level bench
 passes on both netlists, the rtl and equiv checks pass, routing, DRC and LVS
 are clean, and the IR drop is 1.59% on VDD and 1.42% on VSS. Every open
-item stands in `signoff/pending` with its figure. {OWN_CHECKS}
+item stands in `signoff/pending` with its figure. Of the project's own scripts, the scan shift
+simulation through all eight chains, the four-state reset simulation, the
+floorplan check, the cell statistics (148,224 placed standard cells, within
+the plan's 150,000) and the withdrawn-macro check pass, and the clock report
+fails (core_clk skew 71.9 ps at SS against 30 ps), so `make signoff` ends
+with an error. The scan target is missed, because no scan flop observes a
+macro output (0 of 768 macro outputs observed in test mode).
 
 The rate target of 0.8 output voxels per cycle holds on the workload at
 every seed from 1 to 16 (0.828 or above), on the dense band (0.907) and on
@@ -110,16 +116,16 @@ flow of bacfbc9; run record "Twelfth complete pass", section 10).
 | Thin bins, 16 voxels in every second bin | at least 0.8 | 0.8236 (0.9948 at MATCH_QUEUE_DEPTH 16) | bench envelope, twelfth pass, sign-off run | met |
 | Thin bins, 16 voxels at random columns in every fourth bin | at least 0.8 | 0.9586, lowest of four draws | bench envelope, twelfth pass, sign-off run | met |
 | Bank read to comparator array | within 3 cycles of the address | 5 cycles for the output window of pointer (0, 0), 3 for the neighbor pointers | design review T4, ab2aea9 | open |
-| Placed instances | about 130,000 as corrected for the rate mend (plan, section 9.3), at most 150,000 | 144,562 standard cells after the ECO round (135,497 at global placement) | eleventh pass, cell statistics | met |
+| Placed instances | about 130,000 as corrected for the rate mend (plan, section 9.3), at most 150,000 | 148,224 standard cells after the ECO rounds (131,366 at global placement) | twelfth pass, cell statistics | met |
 | Macros | twelve fakeram_256x64, no fakeram_256x128 | 12, none in either netlist | twelfth pass, sign-off run | met |
 | Starting utilization | 54% at RTL freeze, moving with later RTL under the fixed outline | 64.8% (flow limit 65%) | twelfth pass floorplan, 53d4f61 | met |
 | Outline | fixed at RTL freeze: die 283.338 x 142.830 um, long edge south | die 283.338 x 142.830 um | fourth pass floorplan, 1dc8957 | met |
-| SLVT share | at most 25% | 13.3% | eleventh pass, cell statistics | met |
+| SLVT share | at most 25% | 12.9% | twelfth pass, cell statistics | met |
 | Pins | streams south in gather order, the rest west | as specified | third pass, fb2295d | met |
 | Routing | no router marker, signals on M1 to M7 | 0 markers; routing, DRC and LVS checks pass | twelfth pass, sign-off run | met |
-| Clock skew | 30 ps per clock and between the trees | core 67.5 ps (SS) and 57.3 ps (FF), AXI 4.5 ps, between 18.5 ps (SS); core port registers within 29.0 ps (SS) | eleventh pass, clock report | open |
+| Clock skew | 30 ps per clock and between the trees | core 71.9 ps (SS) and 49.3 ps (FF), AXI 3.7 ps, between 16.0 ps (SS); core port registers within 18.3 ps (SS) | twelfth pass, clock report | open |
 | Clock-pin slew | at most 60 ps at TT | worst 58.3 ps (clocks check passes) | twelfth pass, sign-off run | met |
-| Scan | Macros are bypassed in test, with scan flops on every macro input and output. Eight chains, every flop but the synchronizers | 0 of 768 macro outputs observed in test mode (plan, section 9.4); eight chains of 1,923 to 1,924 flops (15,388), one lockup latch, shift simulation passes | eleventh pass, scan shift simulation | missed |
+| Scan | Macros are bypassed in test, with scan flops on every macro input and output. Eight chains, every flop but the synchronizers | 0 of 768 macro outputs observed in test mode (plan, section 9.4); eight chains of 1,927 to 1,928 flops (15,423), one lockup latch, shift simulation passes | twelfth pass, scan shift simulation | missed |
 | Slew | Liberty limits | no pin over its limit in any mode or corner | twelfth pass, sign-off run | met |
 | Power and static IR drop | IR at most 3% per rail | 101.8 mW; IR drop 1.59% (VDD) and 1.42% (VSS) | twelfth pass, sign-off run | met |
 | Bench, coverage, mutants | BENCH PASS, 90%, 26/30 and 14/20 | pass: lines 100%, branches 99.6%, mutants 29/30 and 20/20 | twelfth pass, sign-off run | met |
@@ -204,7 +210,7 @@ and `VIEWS_TOLERANCE_PS` (1) the tolerance of the timing comparison.
 `build/views/logs/`.
 
 The figures below come from `make views` on the final database of the
-eleventh pass (RTL of 4199ff2, flow of a8d486c) on two threads in about 12
+twelfth pass (RTL of 53d4f61, flow of bacfbc9) on two threads in about 10
 minutes; every check of the views passed. No release is built from it,
 since the database is not signed off.
 
@@ -214,12 +220,12 @@ The views are listed in the next table.
 
 | File | Contents | Size |
 |---|---|---|
-| `kmb.gds` | The final GDS with fill, a copy of `6_final.gds` | 210 MB |
+| `kmb.gds` | The final GDS with fill, a copy of `6_final.gds` | 207 MB |
 | `kmb.lef` | Abstract with the outline (283.338 x 142.83 um), the 521 signal pins, VDD and VSS, and obstructions on M1 to M9 | 99 kB |
 | `kmb_func_ss.lib`, `kmb_func_tt.lib`, `kmb_func_ff.lib` | Timing model of the func mode at each corner | 0.44 MB each |
-| `kmb.v` | Netlist for simulation and timing, 144,574 cells, without fill, decap and tap cells | 17.6 MB |
-| `kmb_lvs.v` | Netlist of all 292,867 cells with their VDD and VSS pins, for LVS at the top | 31.9 MB |
-| `kmb_ss.spef`, `kmb_tt.spef`, `kmb_ff.spef` | Parasitics of the sign-off run at each corner | 279 MB each |
+| `kmb.v` | Netlist for simulation and timing, 148,236 cells, without fill, decap and tap cells | 17.1 MB |
+| `kmb_lvs.v` | Netlist of all 295,827 cells with their VDD and VSS pins, for LVS at the top | 30.8 MB |
+| `kmb_ss.spef`, `kmb_tt.spef`, `kmb_ff.spef` | Parasitics of the sign-off run at each corner | 277 MB each |
 | `kmb_func.sdc`, `kmb_shift.sdc`, `kmb_capture.sdc` | Constraints of each mode for the level above | 4 kB each |
 
 The kit has no layout of fakeram_256x64, so the twelve macros appear in the
@@ -250,9 +256,9 @@ Liberty header states and the next table lists (without derates).
 
 | Corner | core_clk | axi_clk |
 |---|---|---|
-| SS | 325.8 ps | 377.3 ps |
-| TT | 250.9 ps | 278.7 ps |
-| FF | 208.2 ps | 220.5 ps |
+| SS | 337.7 ps | 381.4 ps |
+| TT | 261.8 ps | 281.8 ps |
+| FF | 218.3 ps | 222.8 ps |
 
 The sign-off run extracts SS with maximum RC, FF with minimum RC and TT.
 ASAP7 has one RC set, so the three SPEF files hold the same extraction and
@@ -278,7 +284,7 @@ and the bad copies are listed in the next table.
 | `check_inputs.py` | inputs | Every input exists, and `6_final.odb` and `6_final.gds` match the sign-off record | another GDS |
 | `check_pins.py` | LEF, Liberty, both netlists | Pins equal the RTL ports (from Yosys) bit for bit with their directions. In the LEF, the stream pins are south on M5 in the gather unit's order and the rest west on M4, each on a routing track; VDD and VSS are on M9 only; M1 to M9 are obstructed, with no pin under an obstruction and nothing open farther than 1 um from a pin. VDD and VSS are supply pins in the Liberty and ports of `kmb_lvs.v` only | vox_data[5] on M4, LEF open on M8, map_data[7] renamed in the Liberty, scan_en an output in `kmb.v` |
 | `check_netlist.py` | both netlists | `kmb.v` holds every logic cell of the DEF and no fill, decap or tap cell. `kmb_lvs.v` holds every cell of the DEF, each with VDD and VSS on the supply nets | a filler in `kmb.v` |
-| `check_spef.py` | SPEF | Every net of `kmb.v` with two or more pins has a parasitic entry (316 nets with one pin, unread inputs and macro outputs, have none) | first net removed |
+| `check_spef.py` | SPEF | Every net of `kmb.v` with two or more pins has a parasitic entry (237 nets with fewer than two pins, unread inputs and macro outputs, have none) | first net removed |
 | `check_gds.py` | GDS | One top cell kmb with the LEF's outline, twelve macro instances, and a label of each LEF pin on one of its shapes | vox_ready label renamed |
 | `check_sdc.tcl` | SDC | Read on `kmb.v` without a warning, clocks on their ports at the mode's periods, test_mode and scan_en held as in the plan, section 7, a budget on every port, and no driver, load, derate or propagation | scan_en left free in func |
 | `check_timing.py` | Liberty | At the same corner and under the same SDC, the worst slack from 12 inputs (setup and hold) and to 12 outputs (late arrival) agrees within 1 ps between the model and the final database with its SPEF | vox_valid setup 40 ps later |
@@ -296,8 +302,8 @@ these checks repeats a check of the sign-off command.
   and 10% on the macro).
 * The clock-to-output tables hold the late arrival only, so the model shows
   more hold slack at the outputs than the block has. On the compared outputs
-  the excess reaches 167.7 ps at SS, 104.8 ps at TT and 70.6 ps at FF on the
-  views of the eleventh pass (the split by port was measured on the views of
+  the excess reaches 169.1 ps at SS, 120.0 ps at TT and 90.9 ps at FF on the
+  views of the twelfth pass (the split by port was measured on the views of
   the eighth pass, where it was 49 to 168 ps on vox_ready, map_valid,
   axil_awready, axil_wready and axil_arready, 21 to 88 ps on axil_bvalid and
   axil_rvalid, and 7 to 24 ps on the data and scan outputs). Hold at the
