@@ -789,7 +789,11 @@ pointers 8,517, against 6,735 before the mend, and each of the nine pointers
 3,006 to 3,636. The RTL of 4199ff2, with the push stage of the match queues
 (1,368 flops) and the column limit of the pointers, synthesizes to 129,557
 cells (24,077 um2), and its eleventh complete pass holds 135,497 standard
-cells at global placement and 144,562 after the ECO round.
+cells at global placement and 144,562 after the ECO round. The RTL of
+53d4f61, with the vacant neighbor pointers, synthesizes to 131,153 cells
+(24,230 um2) on the line of the synthesis statistics that gives 129,217 for
+the RTL of 4199ff2, and its twelfth complete pass holds 138,621 standard
+cells at global placement and 148,224 after the two ECO rounds.
 
 The rate mend is part of the design that the rate requirement asks for, so
 the planning figure is corrected for it by the 14% that it added: about

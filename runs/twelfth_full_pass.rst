@@ -246,3 +246,89 @@ of wire with a 76 ps edge into an OA222::
 The eleventh pass's rounds timed func only, and its capture figure was
 -42.2 ps. From the tree on, the twelfth pass's figures are those of the
 repair mode, the worse of func and capture at each endpoint.
+
+10 Sign-off
+===========
+
+The sign-off command read the RTL of 53d4f61 and the netlists and database
+of this pass, with the pending list of c267d22, and gave::
+
+    SIGNOFF OPEN kmb (not signed off): 26 passed; open: slack, goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup misses at SS by 35.3 ps in func and in capture on the same path
+(section 9), and the alternating and clustered goals stay open. The four
+thin tiles meet their goals of 0.8. The two surviving mutants of the first
+bench run on the new RTL are down to one, survivor 4, which is recorded as
+equivalent.
+
+.. table:: Sign-off figures of the eleventh and twelfth passes
+
+   ==============================  ===================  ===================
+   Figure                          Eleventh pass        Twelfth pass
+   ==============================  ===================  ===================
+   core_clk setup at SS, func      -18.0 ps             -35.3 ps
+   failing endpoints, TNS, func    22, -0.15 ns         4, -0.04 ns
+   core_clk setup at SS, capture   -42.2 ps             -35.3 ps
+   failing endpoints, TNS, capt.   59, -0.88 ns         4, -0.04 ns
+   setup at TT, FF (func)          +163.2, +241.9 ps    +143.3, +217.0 ps
+   hold, worst (FF)                +2.4 ps              +5.0 ps
+   worst clock-pin slew at TT      44.2 ps              58.3 ps
+   mutants                         29 of 30             29 of 30
+   placed cells (sign-off)         144,562              148,224
+   power at TT                     101.7 mW             101.8 mW
+   IR drop VDD, VSS                1.68%, 1.52%         1.59%, 1.42%
+   rate goals open                 4                    2
+   ==============================  ===================  ===================
+
+The crossing timing run (make crossing-timing) on the sign-off run's
+extractions narrows the window in which aclk may stand against clk at the
+pins to 16.6 ps early and 8.4 ps late (from 25.4 and 10.3 ps). The late
+limit comes from the hold of u_control.sticky[2] into u_control.axil_rdata[2]
+at FF, and the early one from the clear request's hold at FF.
+
+11 Project's own checks
+=======================
+
+``make signoff`` ran the project's own checks after the sign-off command,
+on the same final database. It ends with an error, because the clock
+report fails.
+
+.. table:: Own checks of the twelfth pass
+
+   ========================  ======  ===================================================
+   Check                     Result  Figures
+   ========================  ======  ===================================================
+   scan shift simulation     pass    8 chains of 1,927 to 1,928 flops (15,423), one
+                                     lockup latch (chain 6), 10 ns shift period,
+                                     15,513 scan_out samples without a mismatch
+   clock report              fail    core_clk skew 71.9 ps at SS and 49.3 ps at FF
+                                     against 30 ps, insertion 340.6 to 412.5 ps at SS
+                                     (mean 379.6 ps); axi_clk 3.7 ps; tree means
+                                     16.0 ps apart at SS; port registers within
+                                     18.3 ps at SS
+   cell statistics           pass    148,224 standard cells (plan's ceiling 150,000),
+                                     SLVT 12.9%
+   floorplan check           pass    placed database, start utilization 64.8%
+   four-state reset          pass    65 samples
+   withdrawn macro           pass    synthesized and final netlists
+   ========================  ======  ===================================================
+
+``make views`` then built every view from this database and the sign-off
+run's extractions in about 10 minutes on two threads, and every check of
+the views passed.
+
+12 Not done
+===========
+
+Setup misses by 35.3 ps at SS in func and in capture. Func is worse than
+the -26.9 ps and capture worse than the -23.1 ps that the seventh pass had
+before the rate mend, although the placement is within -47 ps (-7.0 ps).
+The remaining path ends in an XNOR2x2 that drives 12.9 fF of wire. The ECO
+stage's rule for a buffer beside a weak driver of a long single-load wire
+(ECO_DRIVER_FF) exists but was not tried on it, and no third round was run.
+The core_clk skew (71.9 ps) is not balanced after the tree. The chunked
+limit compare of the pointers is not in the RTL. The clustered tile (0.795)
+stays below 0.8, since the column skip that it needs is not built, and the
+alternating and stripes tiles stay below their bank bounds (plan, section
+10). The worst clock-pin slew at TT rose to 58.3 ps against the limit of
+60 ps.

@@ -116,7 +116,7 @@ flow of bacfbc9; run record "Twelfth complete pass", section 10).
 | Thin bins, 16 voxels in every second bin | at least 0.8 | 0.8236 (0.9948 at MATCH_QUEUE_DEPTH 16) | bench envelope, twelfth pass, sign-off run | met |
 | Thin bins, 16 voxels at random columns in every fourth bin | at least 0.8 | 0.9586, lowest of four draws | bench envelope, twelfth pass, sign-off run | met |
 | Bank read to comparator array | within 3 cycles of the address | 5 cycles for the output window of pointer (0, 0), 3 for the neighbor pointers | design review T4, ab2aea9 | open |
-| Placed instances | about 130,000 as corrected for the rate mend (plan, section 9.3), at most 150,000 | 148,224 standard cells after the ECO rounds (131,366 at global placement) | twelfth pass, cell statistics | met |
+| Placed instances | about 130,000 as corrected for the rate mend (plan, section 9.3), at most 150,000 | 148,224 standard cells after the ECO rounds (138,621 at global placement) | twelfth pass, cell statistics | met |
 | Macros | twelve fakeram_256x64, no fakeram_256x128 | 12, none in either netlist | twelfth pass, sign-off run | met |
 | Starting utilization | 54% at RTL freeze, moving with later RTL under the fixed outline | 64.8% (flow limit 65%) | twelfth pass floorplan, 53d4f61 | met |
 | Outline | fixed at RTL freeze: die 283.338 x 142.830 um, long edge south | die 283.338 x 142.830 um | fourth pass floorplan, 1dc8957 | met |
