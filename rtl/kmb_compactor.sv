@@ -63,7 +63,9 @@ module kmb_compactor (
   // Each group picks one member per cycle, the fullest by class (more than
   // four, at least two, at least one entry on offer) and round robin within
   // the class. A member picked now stays eligible although this cycle's take
-  // may empty it, because its lane may have pushed meanwhile.
+  // may empty it, because its lane may have pushed meanwhile. A group with
+  // nothing on offer keeps its pick, so that a queue that its lane refills
+  // is taken in the first cycle that its count shows the push.
   logic [MEMBERS-1:0] pick [GROUPS];
   logic [MEMBERS-1:0] pick_next [GROUPS];
   logic [MEMBERS-1:0] turn [GROUPS];
@@ -94,7 +96,7 @@ module kmb_compactor (
         hit[index] = order[index] && !seen;
         seen |= order[index];
       end
-      pick_next[group] = hit[MEMBERS-1:0] | hit[2*MEMBERS-1:MEMBERS];
+      pick_next[group] = (|class_mask) ? hit[MEMBERS-1:0] | hit[2*MEMBERS-1:MEMBERS] : pick[group];
     end
   end
 

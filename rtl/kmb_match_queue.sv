@@ -30,6 +30,7 @@ module kmb_match_queue #(
   // Entry n lives in bank n mod 4, row n / 4. A depth that is not a multiple
   // of four keeps the unused tail of the last row, and room alone limits the
   // occupancy to DEPTH.
+  logic [4:0]           room_held;
   logic [1:0]           write_bank;
   logic [ROW_WIDTH-1:0] write_row;
   logic [1:0]           read_bank;
@@ -47,7 +48,10 @@ module kmb_match_queue #(
 
   // Pushes are registered before they are written, because the lanes form
   // them late in the cycle. Count and room change at the push, and the head
-  // reads an entry from the stage until it is written.
+  // reads an entry from the stage until it is written. The room that the
+  // lanes see includes the entries popped in this cycle. Their slots are
+  // written no earlier than the end of the next cycle, after the compactor
+  // has read them from the heads.
   logic [3:0]   stage_valid;
   logic [147:0] stage_entry;
 
@@ -155,8 +159,9 @@ module kmb_match_queue #(
   logic [1:0]           read_bank_next;
   logic [ROW_WIDTH-1:0] read_row_next;
 
+  assign room           = room_held + 5'(pop_count);
   assign count_pushed   = count + 5'(push_total);
-  assign room_pushed    = room - 5'(push_total);
+  assign room_pushed    = room_held - 5'(push_total);
   assign write_sum      = 3'(write_bank) + stage_total;
   assign read_row_after = next_row(read_row);
 
@@ -202,14 +207,14 @@ module kmb_match_queue #(
       read_bank  <= '0;
       read_row   <= '0;
       count      <= '0;
-      room       <= 5'(DEPTH);
+      room_held  <= 5'(DEPTH);
     end else begin
       write_bank <= write_sum[1:0];
       write_row  <= write_sum[2] ? next_row(write_row) : write_row;
       read_bank  <= read_bank_next;
       read_row   <= read_row_next;
       count      <= count_next;
-      room       <= room_next;
+      room_held  <= room_next;
     end
   end
 

@@ -2729,14 +2729,17 @@ module kmb_tb;
   localparam int THIN_DRAWS = 4;
 
   // Row 10 of bins 0 to 191 from column 100: wide voxels in every bin that
-  // every divides and 8 in the others, in a run or, if scattered, at
-  // distinct random columns of 100 to 131
+  // every divides and narrow in the others, in a run or, if scattered, at
+  // distinct random columns of 100 to 131. If ends_aligned, the narrow runs
+  // end at column 99 + wide instead of starting at column 100.
   function automatic void thin_tile(ref logic [31:0] records[$], input int every, int wide,
-                                    bit scattered);
+                                    bit scattered, int narrow = 8, bit ends_aligned = 1'b0);
     records.delete();
-    for (int b = 0; b < 192; b++)
-      if (scattered) add_row(records, b, 10, b % every == 0 ? wide : 8, 100, 32);
-      else add_run(records, b, 10, 100, b % every == 0 ? wide : 8);
+    for (int b = 0; b < 192; b++) begin
+      int count = b % every == 0 ? wide : narrow;
+      if (scattered) add_row(records, b, 10, count, 100, 32);
+      else add_run(records, b, 10, ends_aligned ? 100 + wide - count : 100, count);
+    end
   endfunction
 
   task automatic rate_of_tile(string name, real floor);
@@ -2755,10 +2758,11 @@ module kmb_tb;
 
   // one thin tile drawn once and sent twice back to back, left measured for
   // the caller to print and check
-  task automatic measure_thin_tile(int every, int wide, bit scattered);
+  task automatic measure_thin_tile(int every, int wide, bit scattered, int narrow = 8,
+                                   bit ends_aligned = 1'b0);
     logic [31:0] records[$];
     measure_start();
-    thin_tile(records, every, wide, scattered);
+    thin_tile(records, every, wide, scattered, narrow, ends_aligned);
     for (int t = 0; t < 2; t++) queue_tile(records);
     wait_quiet();
     report_density();
@@ -2769,6 +2773,11 @@ module kmb_tb;
   task automatic run_envelope();
     string       names[8] = '{"thin_one_row", "thin_two_rows", "thin_spread", "bands",
                               "interleaved", "bands_apart", "clustered_pairs", "tall_bins"};
+    int          aligned_wide[7]   = '{24, 24, 20, 32, 20, 20, 40};
+    int          aligned_every[7]  = '{6, 5, 4, 8, 3, 4, 6};
+    int          aligned_narrow[7] = '{8, 8, 8, 8, 8, 8, 12};
+    bit          aligned_ends[7]   = '{0, 0, 0, 0, 0, 1, 1};
+    real         aligned_floor[7]  = '{0.8, 0.8, 0.8, 0.8, 0.8, 0.78, 0.8};
     logic [31:0] records[$];
     real         lowest;
     map_mode = READY_HIGH;
@@ -2798,12 +2807,11 @@ module kmb_tb;
     // pointer is done once it holds the word past the output bin's last
     // voxel, or from its move when its source bin has no row to pair, so
     // the next bin's groups take their banks early. The thin groups tile
-    // also has a floor of 0.92, 1.8% under its measured 0.937, because a
-    // head shown a cycle late when a word lands in an empty row buffer of
-    // pointer (-1, 0) takes it to 0.912.
+    // runs at 1.029 to 1.030 whatever cycle its first voxel arrives in, and
+    // its floor of 1.0 catches a loss of one cycle in about 35.
     measure_thin_tile(3, 32, 1'b0);
     $display("FIGURE thin_groups_voxels_per_cycle %0.4f", measured_rate());
-    check_rate("thin_groups", 0.92);
+    check_rate("thin_groups", 1.0);
     account_close("thin_groups");
 
     // 32 voxels in every fourth bin
@@ -2830,6 +2838,23 @@ module kmb_tb;
     $display("FIGURE thin_halves_voxels_per_cycle %0.4f", measured_rate());
     check_rate("thin_halves", 0.8);
     account_close("thin_halves");
+
+    // Thin aligned tiles, whose narrow runs start or end with the wide runs.
+    // The first ends-aligned tile runs at 0.790 and is held to 0.78, because
+    // pointers (-1, 0) and (+1, 0) read the wide bin's first three words one
+    // at a time, every other cycle, before its first window can pair.
+    foreach (aligned_wide[i]) begin
+      string kind = aligned_ends[i] ? "thin_ends_aligned" : "thin_aligned";
+      string name = $sformatf("%s_%0d_%0d_%0d", kind, aligned_wide[i], aligned_every[i],
+                              aligned_narrow[i]);
+      measure_thin_tile(aligned_every[i], aligned_wide[i], 1'b0, aligned_narrow[i],
+                        aligned_ends[i]);
+      $display("RATE %s %0.4f", name, measured_rate());
+      if (i == 0 || aligned_ends[i] != aligned_ends[i - 1])
+        $display("FIGURE %s_voxels_per_cycle %0.4f", kind, measured_rate());
+      check_rate(name, aligned_floor[i]);
+      account_close(name);
+    end
   endtask
 
   // ----------------------------------------------------------------------------
