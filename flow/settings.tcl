@@ -22,12 +22,13 @@ set scan_ready_pattern  {^(SDFH|ICG)}
 set core_sites          5207
 set core_rows           521
 set core_margin         1.08
-# Cells and macros may fill at most 65% of the core at the floorplan. The
+# Cells and macros may fill at most 66% of the core at the floorplan. The
 # trees, hold buffers and repair add several points before routing. The
 # outline is fixed, so the limit follows the RTL: the overlapping output
 # bins and the row index of the pointers (plan, section 3.3) took the
-# netlist from 56% to 61%, and the push stage of the match queues to 64%.
-set core_utilization_limit 0.65
+# netlist from 56% to 61%, the push stage of the match queues to 64%, and
+# the queues' room that counts the pop of the same cycle to 65.02%.
+set core_utilization_limit 0.66
 
 set macro_master        fakeram_256x64
 set macro_orientations  {R0 MY}
