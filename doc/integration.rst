@@ -396,56 +396,64 @@ output voxels per core cycle.
    ===============  ========================================  ========================  ========  =============
    Case             Tile                                      Bound (voxels per cycle)  Measured  State
    ===============  ========================================  ========================  ========  =============
-   Workload         rows of 8 to 64 voxels, about six         1.0 at the map link       0.850     met
+   Workload         rows of 8 to 64 voxels, about six         1.0 at the map link       0.862     met
                     entries per voxel
-   Dense band       bands of three rows of 64 aligned         1.33 at the banks,        0.907     met
+   Dense band       bands of three rows of 64 aligned         1.33 at the banks,        0.932     met
                     voxels, in every other bin                1.0 at the link
-   Alternating      bins of 16 rows of 8 and 16 rows of 64    0.75 at the banks         0.708     characterized
+   Alternating      bins of 16 rows of 8 and 16 rows of 64    0.75 at the banks         0.711     characterized
                     voxels
-   Stripes          three-bin groups with rows of 8, 64 and   0.56 at the banks         0.527     open
+   Stripes          three-bin groups with rows of 8, 64 and   0.56 at the banks         0.528     open
                     8 voxels
-   Clustered        46% of the voxels with about 12.9         0.89 with one sparse      0.795     open
+   Clustered        46% of the voxels with about 12.9         0.89 with one sparse      0.806     met
                     entries, the rest with none               window per cycle
-   Thin, one row    64 bins of one row of 8 to 64 voxels      none derived              1.362     met
-   Thin, two rows   32 bins of two such rows                  none derived              0.956     met
+   Thin, one row    64 bins of one row of 8 to 64 voxels      none derived              1.406     met
+   Thin, two rows   32 bins of two such rows                  none derived              0.977     met
    Thin, spread     64 bins of one row of 8 voxels, 20        none derived              0.928     met
                     columns apart
-   Bands            16 neighbouring bins with one band of     none derived              0.944     met
+   Bands            16 neighbouring bins with one band of     none derived              0.969     met
                     three rows of 64 voxels each, the rows
                     of even and odd bins apart
-   Interleaved      two neighbouring bins with five bands     none derived              0.860     met
+   Interleaved      two neighbouring bins with five bands     none derived              0.882     met
                     each, those of one bin between those of
                     the other
-   Bands apart      one band in each of 16 bins, with every   none derived              0.949     met
+   Bands apart      one band in each of 16 bins, with every   none derived              0.983     met
                     other bin empty
-   Clustered pairs  six pairs of neighbouring bins, each      none derived              0.844     met
+   Clustered pairs  six pairs of neighbouring bins, each      none derived              0.851     met
                     bin with one band and 226 or 227 sparse
                     voxels in a row of their own
    Tall bins        six bins of 64 rows of 8 voxels, every    none derived              1.021     met
                     other row in odd bins
-   Thin groups      192 bins of one row from column 100, 32   none derived              0.937     met
+   Thin groups      192 bins of one row from column 100, 32   none derived              1.029     met
                     voxels in every third bin, 8 in the
                     others
-   Thin fourths     as thin groups, 32 voxels in every        none derived              0.811     met
+   Thin fourths     as thin groups, 32 voxels in every        none derived              0.954     met
                     fourth bin
-   Thin scattered   192 bins of one row, 16 voxels in every   none derived              0.959     met
+   Thin scattered   192 bins of one row, 16 voxels in every   none derived              0.983     met
                     fourth bin and 8 in the others, at
                     random columns from 100 to 131 (lowest
                     of four draws)
-   Thin halves      192 bins of one row from column 100, 16   none derived              0.824     met
+   Thin halves      192 bins of one row from column 100, 16   none derived              0.937     met
                     voxels in every second bin, 8 in the
                     others
+   Thin aligned     192 bins of one row from column 100, 24   none derived              0.849     met
+                    voxels in every sixth bin, 8 in the
+                    others
+   Thin ends        as thin aligned with 20 voxels in every   none derived              0.791     open
+   aligned          fourth bin, the 8-voxel rows ending with
+                    the 20-voxel rows at column 119
    ===============  ========================================  ========================  ========  =============
 
 The stripes figure is printed by the sign-off run's bench but is not one of
-its goals. The plan derives no bound for the last twelve shapes, which lie
-at the edges of the envelope.
+its goals. The plan derives no bound for the last fourteen shapes, which lie
+at the edges of the envelope. The thin groups tile runs at 1.029 to 1.030
+whichever of three successive cycles takes its first voxel after reset.
 
-Over seeds 1 to 16 the workload runs at 0.828 at the lowest (seed 3) and at
-0.849 on average, so it meets the target at every seed. These two figures
-come from tests/cycle_account.sh, not from the sign-off run. The clustered
-tile misses the target because one pointer passes the sparse words of its
-target row at columns below the window one per cycle (plan, section 10).
+Over seeds 1 to 16 the workload runs at 0.838 at the lowest (seed 3) and at
+0.861 on average, so it meets the target at every seed. These two figures
+come from tests/cycle_account.sh, not from the sign-off run. The thin
+ends-aligned tile misses the target because a neighbor pointer reads the
+words of the wide bin that lie before the window's columns, one per grant of
+its group's port, while the other lanes wait (plan, section 10).
 
 10 Known limits and pending items
 =================================

@@ -181,3 +181,11 @@ min    = 0.8
 [[goal]]
 figure = "bench_thin_halves_voxels_per_cycle"
 min    = 0.8
+
+[[goal]]
+figure = "bench_thin_aligned_voxels_per_cycle"
+min    = 0.8
+
+[[goal]]
+figure = "bench_thin_ends_aligned_voxels_per_cycle"
+min    = 0.8
