@@ -254,6 +254,8 @@ module kmb #(
   logic [44:0]   queue_count;
   logic [1439:0] queue_head;
   logic [26:0]   queue_pop;
+  logic [44:0]   queue_pop_following;
+  logic          pop_certain;
 
   // Offset codes of each lane, and of each queue with its hosted lanes. The
   // center lane finds no pair in its own column.
@@ -273,15 +275,15 @@ module kmb #(
     return lane_codes(0, queue % 3) | lane_codes(1, queue % 3) | lane_codes(2, queue % 3);
   endfunction
 
-  kmb_match_queue #(.DEPTH(MATCH_QUEUE_DEPTH), .CODES(queue_codes(0))) u_queue_0 (.clk(clk), .reset_n(core_reset_n), .test_enable(scan_en), .push_valid(push_valid[0]), .push_entry(push_entry[0]), .room(room[0]), .count(queue_count[4:0]),   .head_entry(queue_head[159:0]),     .pop_count(queue_pop[2:0]));
-  kmb_match_queue #(.DEPTH(MATCH_QUEUE_DEPTH), .CODES(queue_codes(1))) u_queue_1 (.clk(clk), .reset_n(core_reset_n), .test_enable(scan_en), .push_valid(push_valid[1]), .push_entry(push_entry[1]), .room(room[1]), .count(queue_count[9:5]),   .head_entry(queue_head[319:160]),   .pop_count(queue_pop[5:3]));
-  kmb_match_queue #(.DEPTH(MATCH_QUEUE_DEPTH), .CODES(queue_codes(2))) u_queue_2 (.clk(clk), .reset_n(core_reset_n), .test_enable(scan_en), .push_valid(push_valid[2]), .push_entry(push_entry[2]), .room(room[2]), .count(queue_count[14:10]), .head_entry(queue_head[479:320]),   .pop_count(queue_pop[8:6]));
-  kmb_match_queue #(.DEPTH(MATCH_QUEUE_DEPTH), .CODES(queue_codes(3))) u_queue_3 (.clk(clk), .reset_n(core_reset_n), .test_enable(scan_en), .push_valid(push_valid[3]), .push_entry(push_entry[3]), .room(room[3]), .count(queue_count[19:15]), .head_entry(queue_head[639:480]),   .pop_count(queue_pop[11:9]));
-  kmb_match_queue #(.DEPTH(MATCH_QUEUE_DEPTH), .CODES(queue_codes(4))) u_queue_4 (.clk(clk), .reset_n(core_reset_n), .test_enable(scan_en), .push_valid(push_valid[4]), .push_entry(push_entry[4]), .room(room[4]), .count(queue_count[24:20]), .head_entry(queue_head[799:640]),   .pop_count(queue_pop[14:12]));
-  kmb_match_queue #(.DEPTH(MATCH_QUEUE_DEPTH), .CODES(queue_codes(5))) u_queue_5 (.clk(clk), .reset_n(core_reset_n), .test_enable(scan_en), .push_valid(push_valid[5]), .push_entry(push_entry[5]), .room(room[5]), .count(queue_count[29:25]), .head_entry(queue_head[959:800]),   .pop_count(queue_pop[17:15]));
-  kmb_match_queue #(.DEPTH(MATCH_QUEUE_DEPTH), .CODES(queue_codes(6))) u_queue_6 (.clk(clk), .reset_n(core_reset_n), .test_enable(scan_en), .push_valid(push_valid[6]), .push_entry(push_entry[6]), .room(room[6]), .count(queue_count[34:30]), .head_entry(queue_head[1119:960]),  .pop_count(queue_pop[20:18]));
-  kmb_match_queue #(.DEPTH(MATCH_QUEUE_DEPTH), .CODES(queue_codes(7))) u_queue_7 (.clk(clk), .reset_n(core_reset_n), .test_enable(scan_en), .push_valid(push_valid[7]), .push_entry(push_entry[7]), .room(room[7]), .count(queue_count[39:35]), .head_entry(queue_head[1279:1120]), .pop_count(queue_pop[23:21]));
-  kmb_match_queue #(.DEPTH(MATCH_QUEUE_DEPTH), .CODES(queue_codes(8))) u_queue_8 (.clk(clk), .reset_n(core_reset_n), .test_enable(scan_en), .push_valid(push_valid[8]), .push_entry(push_entry[8]), .room(room[8]), .count(queue_count[44:40]), .head_entry(queue_head[1439:1280]), .pop_count(queue_pop[26:24]));
+  kmb_match_queue #(.DEPTH(MATCH_QUEUE_DEPTH), .CODES(queue_codes(0))) u_queue_0 (.clk(clk), .reset_n(core_reset_n), .test_enable(scan_en), .push_valid(push_valid[0]), .push_entry(push_entry[0]), .room(room[0]), .count(queue_count[4:0]),   .head_entry(queue_head[159:0]),     .pop_count(queue_pop[2:0]), .pop_following(queue_pop_following[4:0]), .pop_certain(pop_certain));
+  kmb_match_queue #(.DEPTH(MATCH_QUEUE_DEPTH), .CODES(queue_codes(1))) u_queue_1 (.clk(clk), .reset_n(core_reset_n), .test_enable(scan_en), .push_valid(push_valid[1]), .push_entry(push_entry[1]), .room(room[1]), .count(queue_count[9:5]),   .head_entry(queue_head[319:160]),   .pop_count(queue_pop[5:3]), .pop_following(queue_pop_following[9:5]), .pop_certain(pop_certain));
+  kmb_match_queue #(.DEPTH(MATCH_QUEUE_DEPTH), .CODES(queue_codes(2))) u_queue_2 (.clk(clk), .reset_n(core_reset_n), .test_enable(scan_en), .push_valid(push_valid[2]), .push_entry(push_entry[2]), .room(room[2]), .count(queue_count[14:10]), .head_entry(queue_head[479:320]),   .pop_count(queue_pop[8:6]), .pop_following(queue_pop_following[14:10]), .pop_certain(pop_certain));
+  kmb_match_queue #(.DEPTH(MATCH_QUEUE_DEPTH), .CODES(queue_codes(3))) u_queue_3 (.clk(clk), .reset_n(core_reset_n), .test_enable(scan_en), .push_valid(push_valid[3]), .push_entry(push_entry[3]), .room(room[3]), .count(queue_count[19:15]), .head_entry(queue_head[639:480]),   .pop_count(queue_pop[11:9]), .pop_following(queue_pop_following[19:15]), .pop_certain(pop_certain));
+  kmb_match_queue #(.DEPTH(MATCH_QUEUE_DEPTH), .CODES(queue_codes(4))) u_queue_4 (.clk(clk), .reset_n(core_reset_n), .test_enable(scan_en), .push_valid(push_valid[4]), .push_entry(push_entry[4]), .room(room[4]), .count(queue_count[24:20]), .head_entry(queue_head[799:640]),   .pop_count(queue_pop[14:12]), .pop_following(queue_pop_following[24:20]), .pop_certain(pop_certain));
+  kmb_match_queue #(.DEPTH(MATCH_QUEUE_DEPTH), .CODES(queue_codes(5))) u_queue_5 (.clk(clk), .reset_n(core_reset_n), .test_enable(scan_en), .push_valid(push_valid[5]), .push_entry(push_entry[5]), .room(room[5]), .count(queue_count[29:25]), .head_entry(queue_head[959:800]),   .pop_count(queue_pop[17:15]), .pop_following(queue_pop_following[29:25]), .pop_certain(pop_certain));
+  kmb_match_queue #(.DEPTH(MATCH_QUEUE_DEPTH), .CODES(queue_codes(6))) u_queue_6 (.clk(clk), .reset_n(core_reset_n), .test_enable(scan_en), .push_valid(push_valid[6]), .push_entry(push_entry[6]), .room(room[6]), .count(queue_count[34:30]), .head_entry(queue_head[1119:960]),  .pop_count(queue_pop[20:18]), .pop_following(queue_pop_following[34:30]), .pop_certain(pop_certain));
+  kmb_match_queue #(.DEPTH(MATCH_QUEUE_DEPTH), .CODES(queue_codes(7))) u_queue_7 (.clk(clk), .reset_n(core_reset_n), .test_enable(scan_en), .push_valid(push_valid[7]), .push_entry(push_entry[7]), .room(room[7]), .count(queue_count[39:35]), .head_entry(queue_head[1279:1120]), .pop_count(queue_pop[23:21]), .pop_following(queue_pop_following[39:35]), .pop_certain(pop_certain));
+  kmb_match_queue #(.DEPTH(MATCH_QUEUE_DEPTH), .CODES(queue_codes(8))) u_queue_8 (.clk(clk), .reset_n(core_reset_n), .test_enable(scan_en), .push_valid(push_valid[8]), .push_entry(push_entry[8]), .room(room[8]), .count(queue_count[44:40]), .head_entry(queue_head[1439:1280]), .pop_count(queue_pop[26:24]), .pop_following(queue_pop_following[44:40]), .pop_certain(pop_certain));
 
   // ---------------------------------------------------------------------------
   // Compactor and output FIFO
@@ -294,29 +296,31 @@ module kmb #(
   logic [246:0] fifo_out_data;
 
   kmb_compactor u_compactor (
-    .clk           (clk),
-    .reset_n       (core_reset_n),
-    .queue_count   (queue_count),
-    .queue_head    (queue_head),
-    .queue_pop     (queue_pop),
-    .tile_end      (tile_end),
-    .tile_end_done (tile_end_done),
-    .beat_valid    (beat_valid),
-    .beat_ready    (beat_ready),
-    .beat_data     (beat_data)
+    .clk                 (clk),
+    .reset_n             (core_reset_n),
+    .queue_count         (queue_count),
+    .queue_head          (queue_head),
+    .queue_pop           (queue_pop),
+    .queue_pop_following (queue_pop_following),
+    .tile_end            (tile_end),
+    .tile_end_done       (tile_end_done),
+    .beat_valid          (beat_valid),
+    .beat_ready          (beat_ready),
+    .beat_data           (beat_data)
   );
 
   kmb_output_fifo u_fifo (
-    .clk         (clk),
-    .reset_n     (core_reset_n),
-    .test_mode   (test_mode),
-    .test_enable (scan_en),
-    .in_valid    (beat_valid),
-    .in_ready    (beat_ready),
-    .in_data     (beat_data),
-    .out_valid   (fifo_out_valid),
-    .out_ready   (map_ready & core_reset_n),
-    .out_data    (fifo_out_data)
+    .clk           (clk),
+    .reset_n       (core_reset_n),
+    .test_mode     (test_mode),
+    .test_enable   (scan_en),
+    .in_valid      (beat_valid),
+    .in_ready      (beat_ready),
+    .in_ready_next (pop_certain),
+    .in_data       (beat_data),
+    .out_valid     (fifo_out_valid),
+    .out_ready     (map_ready & core_reset_n),
+    .out_data      (fifo_out_data)
   );
 
   assign map_valid = fifo_out_valid & core_reset_n;

@@ -8,6 +8,7 @@ module kmb_compactor (
   input  logic [44:0]   queue_count,
   input  logic [1439:0] queue_head,
   output logic [26:0]   queue_pop,
+  output logic [44:0]   queue_pop_following,
   input  logic          tile_end,
   output logic          tile_end_done,
   output logic          beat_valid,
@@ -187,9 +188,11 @@ module kmb_compactor (
     end
   end
 
+  // The pop of the next cycle, as a one-hot size, for the queues' room
   always_comb begin
     for (int queue = 0; queue < QUEUES; queue++) begin
       queue_pop[3*queue +: 3] = stall ? 3'd0 : {issue[queue][4], issue[queue][2] | issue[queue][3], issue[queue][1] | issue[queue][3]};
+      queue_pop_following[5*queue +: 5] = stall ? issue[queue] : issue_next[queue];
     end
   end
 

@@ -14,7 +14,9 @@ module kmb_match_queue #(
   output logic [4:0]   room,
   output logic [4:0]   count,
   output logic [159:0] head_entry,
-  input  logic [2:0]   pop_count
+  input  logic [2:0]   pop_count,
+  input  logic [4:0]   pop_following,
+  input  logic         pop_certain
 );
 
   // An entry keeps the rank of its offset code among the codes that can
@@ -31,6 +33,7 @@ module kmb_match_queue #(
   // of four keeps the unused tail of the last row, and room alone limits the
   // occupancy to DEPTH.
   logic [4:0]           room_held;
+  logic [4:0]           room_shown;
   logic [1:0]           write_bank;
   logic [ROW_WIDTH-1:0] write_row;
   logic [1:0]           read_bank;
@@ -48,10 +51,7 @@ module kmb_match_queue #(
 
   // Pushes are registered before they are written, because the lanes form
   // them late in the cycle. Count and room change at the push, and the head
-  // reads an entry from the stage until it is written. The room that the
-  // lanes see includes the entries popped in this cycle. Their slots are
-  // written no earlier than the end of the next cycle, after the compactor
-  // has read them from the heads.
+  // reads an entry from the stage until it is written.
   logic [3:0]   stage_valid;
   logic [147:0] stage_entry;
 
@@ -159,7 +159,6 @@ module kmb_match_queue #(
   logic [1:0]           read_bank_next;
   logic [ROW_WIDTH-1:0] read_row_next;
 
-  assign room           = room_held + 5'(pop_count);
   assign count_pushed   = count + 5'(push_total);
   assign room_pushed    = room_held - 5'(push_total);
   assign write_sum      = 3'(write_bank) + stage_total;
@@ -200,6 +199,27 @@ module kmb_match_queue #(
     endcase
   end
 
+  // The room shown to the lanes also counts the entries that the compactor
+  // will pop in the next cycle, whenever the FIFO is certain to take a beat
+  // then, so that the pop cannot stall. Those entries are read from the
+  // heads in that cycle, and a push that reuses their slots is written at
+  // the end of the cycle after. The one-hot pop size arrives late and only
+  // selects among sums formed ahead of it.
+  logic [4:0] room_credited;
+
+  always_comb begin
+    room_credited = room_next;
+    if (pop_certain) begin
+      for (int size = 1; size <= 4; size++) begin
+        if (pop_following[size]) begin
+          room_credited = room_next + 5'(size);
+        end
+      end
+    end
+  end
+
+  assign room = room_shown;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       write_bank <= '0;
@@ -208,6 +228,7 @@ module kmb_match_queue #(
       read_row   <= '0;
       count      <= '0;
       room_held  <= 5'(DEPTH);
+      room_shown <= 5'(DEPTH);
     end else begin
       write_bank <= write_sum[1:0];
       write_row  <= write_sum[2] ? next_row(write_row) : write_row;
@@ -215,6 +236,7 @@ module kmb_match_queue #(
       read_row   <= read_row_next;
       count      <= count_next;
       room_held  <= room_next;
+      room_shown <= room_credited;
     end
   end
 
@@ -259,6 +281,7 @@ module kmb_match_queue #(
   endfunction
 
   push_within_room: assert property (@(posedge clk) disable iff (!reset_n) 5'(push_total) <= room);
+  room_within_pop:  assert property (@(posedge clk) disable iff (!reset_n) room_shown <= room_held + 5'(pop_count));
   pop_within_count: assert property (@(posedge clk) disable iff (!reset_n) 5'(pop_count) <= count && pop_count <= 3'd4);
   push_contiguous:  assert property (@(posedge clk) disable iff (!reset_n) (push_valid & (push_valid + 4'd1)) == 4'd0);
 

@@ -9,6 +9,7 @@ module kmb_output_fifo (
   input  logic         test_enable,
   input  logic         in_valid,
   output logic         in_ready,
+  output logic         in_ready_next,
   input  logic [246:0] in_data,
   output logic         out_valid,
   input  logic         out_ready,
@@ -59,6 +60,11 @@ module kmb_output_fifo (
   assign bypass_open = stored_none && !read_issued_1 && !read_issued_2 && stage_held < 3'(STAGE);
   assign in_ready    = reset_n && (bypass_open || (!read_issue && !stored_full && !emptying));
   assign bypass      = in_valid && in_ready && bypass_open;
+
+  // Input is certain to be taken in the next cycle while the bypass is open
+  // with two stage slots free, because no beat can be stored or read by then
+  // and at most one arrives.
+  assign in_ready_next = bypass_open && stage_held <= 3'd2;
   assign write_issue = in_valid && in_ready && !bypass_open;
 
   always_ff @(posedge clk) begin
