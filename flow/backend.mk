@@ -209,10 +209,14 @@ $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_1_grt.odb
 # (flow/eco.tcl), each of which writes its database, DEF, netlist and
 # extraction. The first round starts from the router's extraction. The
 # second starts from the first round's and adds a repeater halfway along
-# each wire of ECO2_REPEATER_PS or more on the failing paths. On the twelfth
-# pass the first round left lane (-1, 0)'s pending count at -54.3 ps behind
-# 38 fF of wire from a BUFx24 to an OA222 input (run record "Twelfth
-# complete pass", section 9). A second round on the sixth pass with the
+# each wire of ECO2_REPEATER_PS or more on the failing paths, and a buffer
+# beside each gate of those paths that drives one load over ECO2_DRIVER_FF
+# of wire. A third round with that buffer rule on the twelfth pass's final
+# database buffered the XNOR2x2 of its worst path (12.9 fF) and took setup
+# from -35.3 ps to -13.0 ps, hold +5.0 ps, with no router violation. On
+# the twelfth pass the first round left lane (-1, 0)'s pending count at
+# -54.3 ps behind 38 fF of wire from a BUFx24 to an OA222 input (run record
+# "Twelfth complete pass", section 9). A second round on the sixth pass with the
 # resizer's repair took setup from -66.8 ps to -76.0 ps, because its 24
 # resized cells and the reroute of their nets lost more than they gained.
 final eco: $(FLOW_DIR)/6_final.odb
@@ -220,6 +224,7 @@ final eco: $(FLOW_DIR)/6_final.odb
 ECO_INPUT        ?= $(FLOW_DIR)/5_route.odb
 ECO_SPEF         ?= $(basename $(ECO_INPUT)).spef
 ECO2_REPEATER_PS ?= 50
+ECO2_DRIVER_FF   ?= 10
 
 $(FLOW_DIR)/6_eco1.odb: $(ECO_INPUT) flow/eco.tcl flow/clock_balance.tcl
 	$(call backend_stage,ECO_NAME=6_eco ECO_INPUT=$(ECO_INPUT) ECO_SPEF=$(ECO_SPEF) ECO_OUTPUT=$@ \
@@ -227,7 +232,7 @@ $(FLOW_DIR)/6_eco1.odb: $(ECO_INPUT) flow/eco.tcl flow/clock_balance.tcl
 
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_eco1.odb
 	$(call backend_stage,ECO_NAME=6_eco2 ECO_INPUT=$< ECO_SPEF=$(FLOW_DIR)/6_eco1.spef ECO_OUTPUT=$@ \
-	  ECO_LOG=$(BACKEND_LOGS)/6_eco2.log ECO_REPEATER_PS=$(ECO2_REPEATER_PS),flow/eco.tcl,6_eco2)
+	  ECO_LOG=$(BACKEND_LOGS)/6_eco2.log ECO_REPEATER_PS=$(ECO2_REPEATER_PS) ECO_DRIVER_FF=$(ECO2_DRIVER_FF),flow/eco.tcl,6_eco2)
 
 # ----------------------------------------------------------------------------
 # GDS by KLayout from the final DEF
