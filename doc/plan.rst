@@ -276,13 +276,15 @@ takes up to four pushes and gives up to four pops per cycle. The pushes are
 registered at the queue's input and written to the banks a cycle later,
 because a lane forms them late in its cycle. Count and room change at the
 push, and the head reads an entry from that stage until it is written, so an
-entry can leave in the cycle after its push. The count comes from a register.
-The room that the lanes see is a register plus the entries that the
-compactor pops in the same cycle, because those are read from the heads in
-that cycle and their slots are written at the end of the next cycle at the
-earliest. A queue of depth 8 that gives four entries can therefore take four
-in the same cycle. The pop count comes from a register of the compactor, so
-it adds only a short sum to the lanes' step. An entry is stored with its two
+entry can leave in the cycle after its push. The count and the room that
+the lanes see come from registers. The room also counts the entries that the
+compactor will pop in the next cycle, whenever the output FIFO promises to
+take a beat then (its bypass open with two stage slots free), because the
+compactor cannot stall in that cycle. Those entries are read from the heads
+in that cycle, and a push that reuses their slots is written at the end of
+the cycle after. A queue of depth 8 that gives four entries can therefore
+take four more in the same cycle. Without the promise the room counts only
+the free entries. An entry is stored with its two
 indices and the rank of its kernel offset among the offsets that can reach
 the queue, and the offset is formed again at the head. The rank takes one bit
 in the queue of lane (0, 0), two bits in the queues of lanes (0, -1) and
