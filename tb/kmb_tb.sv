@@ -2769,10 +2769,13 @@ module kmb_tb;
   endtask
 
   // Two tiles of each shape back to back. Each rate is printed for its
-  // sign-off goal and checked against the target of 0.8.
+  // sign-off goal and checked against the target of 0.8. Bands apart is
+  // held to 0.98, 0.3% under its measured 0.983, because a head of pointer
+  // (-1, 0) shown a cycle late takes it to 0.977.
   task automatic run_envelope();
     string       names[8] = '{"thin_one_row", "thin_two_rows", "thin_spread", "bands",
                               "interleaved", "bands_apart", "clustered_pairs", "tall_bins"};
+    real         floors[8] = '{0.8, 0.8, 0.8, 0.8, 0.8, 0.98, 0.8, 0.8};
     int          aligned_wide[7]   = '{24, 24, 20, 32, 20, 20, 40};
     int          aligned_every[7]  = '{6, 5, 4, 8, 3, 4, 6};
     int          aligned_narrow[7] = '{8, 8, 8, 8, 8, 8, 12};
@@ -2791,7 +2794,7 @@ module kmb_tb;
       wait_quiet();
       report_density();
       $display("FIGURE %s_voxels_per_cycle %0.4f", names[shape], measured_rate());
-      check_rate(names[shape], 0.8);
+      check_rate(names[shape], floors[shape]);
       account_close(names[shape]);
     end
 
