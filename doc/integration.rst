@@ -36,6 +36,13 @@ between the two clocks and from and to the ports. A figure from any other
 source names it. Figures that
 rest on the typical-only fakeram_256x64 view are marked as estimates.
 
+The RTL has changed since that database. The RTL of 321e03e adds the match
+queues' room credit and the compactor's kept pick (plan, sections 3.4 and
+3.5), which change no port, register or protocol. Its layout reached global
+routing at -131.1 ps and was stopped (run record "Thirteenth complete
+pass"), so no database of it exists. The throughput figures of section 9
+are of the RTL of 321e03e, and every layout figure is of the twelfth pass.
+
 2 Pins
 ======
 
@@ -386,12 +393,13 @@ sign-off run).
 9 Throughput
 ============
 
-The rates measured by the sign-off run's bench at seed 1, with
-MATCH_QUEUE_DEPTH 8, are listed in the next table with the bound that the
-plan, section 10, derives for each tile shape. The target is at least 0.8
-output voxels per core cycle.
+The rates measured at seed 1 with MATCH_QUEUE_DEPTH 8 by the bench of
+``signoff run --only lock,design,bench,coverage,mutants`` on the RTL of
+321e03e are listed in the next table with the bound that the plan, section
+10, derives for each tile shape. The target is at least 0.8 output voxels
+per core cycle.
 
-.. table:: Throughput (sign-off run, bench at seed 1, depth 8)
+.. table:: Throughput (RTL of 321e03e, bench at seed 1, depth 8)
 
    ===============  ========================================  ========================  ========  =============
    Case             Tile                                      Bound (voxels per cycle)  Measured  State
@@ -443,8 +451,8 @@ output voxels per core cycle.
                     the 20-voxel rows at column 119
    ===============  ========================================  ========================  ========  =============
 
-The stripes figure is printed by the sign-off run's bench but is not one of
-its goals. The plan derives no bound for the last fourteen shapes, which lie
+The stripes figure is printed by the bench but is not one of the sign-off
+goals. The plan derives no bound for the last fourteen shapes, which lie
 at the edges of the envelope. The thin groups tile runs at 1.029 to 1.030
 whichever of three successive cycles takes its first voxel after reset.
 
@@ -458,8 +466,8 @@ its group's port, while the other lanes wait (plan, section 10).
 10 Known limits and pending items
 =================================
 
-The block is not signed off. The sign-off run gave SIGNOFF OPEN with 26
-checks passed and two open (slack and goals). Of the project's own checks
+The block is not signed off. The sign-off run on the twelfth pass gave
+SIGNOFF OPEN with 26 checks passed and two open (slack and goals). Of the project's own checks
 that follow it, the scan shift simulation, the four-state reset simulation,
 the floorplan check, the cell statistics and the withdrawn-macro check pass,
 and the clock report fails. Every miss is listed in the next table with its
@@ -479,9 +487,12 @@ figure.
                             the plan's corrected ceiling of 150,000 (plan, section 9.3)
    bank read latency        the output window of pointer (0, 0) reaches the lanes 5 cycles after
                             its read address, against 3 (design review, row T4)
-   alternating rate         0.708 against 0.8, within a bound of 0.75
-   stripes rate             0.527 against 0.8, within a bound of 0.56
-   clustered rate           0.795 against 0.8, within a bound of 0.89 (section 9)
+   alternating rate         0.711 against 0.8, within a bound of 0.75
+   stripes rate             0.528 against 0.8, within a bound of 0.56
+   thin ends-aligned rate   0.791 against 0.8, the first ends-aligned tile (section 9)
+   layout of the RTL        the RTL of 321e03e reached global routing at -131.1 ps (TNS
+                            -130.5 ns) and was not routed; every layout figure is of the
+                            twelfth pass
    scan macro outputs       0 of 768 macro outputs observed in test mode, against scan flops on
                             every macro input and output (section 7.1)
    =======================  ========================================================================

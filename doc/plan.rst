@@ -1006,10 +1006,12 @@ and c of the alternating tile.
 
 The rates measured by the testbench runs at a clock period of 0.943 ns, at
 seed 1 and for the workload also over seeds 1 to 16, are listed in the next
-table for two settings of MATCH_QUEUE_DEPTH. The first column comes from the
-bench runs of the sign-off run and from tests/cycle_account.sh, the second
-from tests/run_queue_depths.sh, which does not run the workload's other
-seeds.
+table for two settings of MATCH_QUEUE_DEPTH, for the RTL of 321e03e. The
+first column comes from the bench check of the sign-off command on that RTL
+(``--only lock,design,bench,coverage,mutants``) and from
+tests/cycle_account.sh, and the RATE lines of the envelope run from a
+Verilator build of the same bench. The second column comes from
+tests/run_queue_depths.sh, which does not run the workload's other seeds.
 
 .. table:: Measured rates
 

@@ -133,6 +133,11 @@ from a snapshot of the RTL in a build folder of their own.
    twelfth pass, routed            53d4f61   routed       -86.4     +208.0    -34.91     +2.7      0         0      27,832     twelfth_full_pass
    twelfth pass, first ECO round   53d4f61   routed       -54.3     +208.0    -0.152     +5.0      0         0      27,835     twelfth_full_pass
    twelfth pass, second ECO round  bacfbc9   routed       -35.3     +207.0    -0.042     +5.0      0         0      27,835     twelfth_full_pass
+   twelfth, driver-buffer round    a03b70c   routed       -13.0     +207.0    -0.016     +5.0      0         0      27,835     thirteenth_full_pass
+   thirteenth, first version       5cecedf   placement    -173.9              -715.9                        –                 thirteenth_full_pass
+   thirteenth pass, placement      321e03e   placement    -39.5     +419.1    -3.80      +24.9               –      26,645     thirteenth_full_pass
+   thirteenth pass, clock tree     321e03e   clock tree   -40.0     +200.2    -3.46      +8.2                –      27,747     thirteenth_full_pass
+   thirteenth pass, global route   321e03e   global rte   -131.1    +207.0    -130.5     +3.8      0         –      27,966     thirteenth_full_pass
    ==============================  ========  ===========  ========  ========  =========  ========  ========  =====  =========  ====================
 
 2 Clock tree trial

@@ -25,13 +25,23 @@ a unit name. Grey cells are logic without one, taps and fill.
 
 ## Status
 
-The block is **not signed off**. The sign-off run on the final database of
-the twelfth complete pass (RTL of 53d4f61, flow of bacfbc9; run record
+The block is **not signed off**, and its layout is behind its RTL. The RTL
+on main (321e03e) adds the match queues' room credit and the compactor's
+kept pick (plan, sections 3.4 and 3.5), which raise the thin aligned tiles
+at MATCH_QUEUE_DEPTH 8 from 0.71 to 0.76 to 0.81 to 0.89. Its thirteenth
+complete pass placed at -39.5 ps and reached -131.1 ps (TNS -130.5 ns) at
+global routing, 96 ps short of the twelfth pass's routed figure, and was
+stopped there (run record "Thirteenth complete pass", sections 5 to 7). No
+routed database or sign-off run of this RTL exists. Every layout figure in
+this README, the integration notes and the views is therefore of the
+twelfth pass's RTL (53d4f61), and the rates are of the RTL on main.
+
+The sign-off run on the final database of the twelfth complete pass (RTL of 53d4f61, flow of bacfbc9; run record
 "Twelfth complete pass") ran `signoff run signoff/kmb.toml` with every check
 in func, shift and capture at SS and FF (power and IR at TT), then the
 project's own scripts. Its verdict is SIGNOFF OPEN with 26 checks passed:
 core_clk setup at SS (-35.3 ps on 4 of 31,815 endpoints in func, TNS
--0.04 ns, and the same in capture) and two rate goals (alternating bins and the clustered tile) are open. Hold
+-0.04 ns, and the same in capture) and two rate goals (alternating bins and the clustered tile) were open. Hold
 passes in every mode and corner (worst +5.0 ps at FF), no pin is over its
 Liberty slew limit and no clock pin over 60 ps at TT, the gate-level bench
 passes on both netlists, the rtl and equiv checks pass, routing, DRC and LVS
@@ -45,28 +55,37 @@ with an error. The scan target is missed, because no scan flop observes a
 macro output (0 of 768 macro outputs observed in test mode).
 
 The rate target of 0.8 output voxels per cycle holds on the workload at
-every seed from 1 to 16 (0.828 or above), on the dense band (0.907) and on
-all twelve tile shapes at the edges of the required envelope (0.811 to
-1.362). Three shapes stay below it, each with its figure and cause in the
-plan, section 10: the alternating 8/64 bins (0.708, within their bound of
-0.75), the three-bin 8/64/8 tile (0.527, bound 0.56) and the project's
-clustered tile (0.795), whose pointer (-1, 0) walks the sparse words of its
-target row one per cycle.
+every seed from 1 to 16 (0.838 or above), on the dense band (0.932), on the
+clustered tile (0.806) and on every tile shape at the edges of the required
+envelope but one (0.812 to 1.406). Three shapes stay below it, each with its
+figure and cause in the plan, section 10: the alternating 8/64 bins (0.711,
+within their bound of 0.75), the three-bin 8/64/8 tile (0.528, bound 0.56)
+and the first thin ends-aligned tile (0.791), whose neighbor pointers read
+the words of the wide bin before the window's columns one per grant.
 
-The block placed at -7.0 ps, within the specification's -47 ps. The tree,
-route and ECO stages time func and capture together (plan, section 7), so
-the capture paths through the banks' read bypass are repaired with the
-others, and the two modes now share their worst path. It runs from a window
+The twelfth pass placed at -7.0 ps, within the specification's -47 ps. The
+tree, route and ECO stages time func and capture together (plan, section 7),
+so the capture paths through the banks' read bypass are repaired with the
+others, and the two modes share their worst path. It runs from a window
 column of the pointers into the pending count of lane (-1, -1) and ends in
 an XNOR2x2 that drives 12.9 fF of wire into an OA222. Two ECO rounds run
 after routing. The second puts repeaters on the failing paths' long wires
 and took setup from -54.3 ps to -35.3 ps (run record "Twelfth complete
-pass", section 9). Func setup is worse than the eleventh pass's -18.0 ps,
-and capture setup better than its -42.2 ps.
+pass", section 9). A third round on that database with a buffer beside
+such weak drivers reached -13.0 ps by its own timing, and the second round
+now applies that rule (run record "Thirteenth complete pass", section 9).
+Setup stays worse than the -26.9 ps (func) and -23.1 ps (capture) of the
+seventh pass. The thirteenth pass placed at -39.5 ps, within -47 ps, and
+lost most of its margin in the row pointers at global routing.
 
-The testbench fails on 29 of the 30 mutants of the sign-off mutant run, and
-the survivor is the one recorded as equivalent in the run record "RTL
-revision trial". Lines are covered to 100% and branches to 99.6%.
+On the RTL of 321e03e, `signoff run --only lock,design,bench,coverage,mutants`
+passes every bench run and the coverage check, and the testbench fails on 28
+of the 30 mutants. Survivor 4 is the one recorded as equivalent in the run
+record "RTL revision trial". Survivor 26 showed a head of pointer (-1, 0) a
+cycle late, and the bench now fails on it through the bands-apart floor of
+0.98 (run record "Thirteenth complete pass", section 8); the mutant run was
+not repeated after that change. Lines are covered to 100% and branches to
+99.6%.
 
 
 **RTL freeze** is declared at the RTL of commit 265a3e4. With the
@@ -81,8 +100,9 @@ revision after RTL freeze (design review, rows T1 to T6), the constant and
 repeated registers removed (T5), the window advance formed once for each
 load group (T8 to T11), the AXI response valids gated by the aresetn pin,
 the overlapping output bins and the row index of the pointers, the column
-limit of the neighbor pointers, and the push stage of the match queues
-(plan, sections 3.3 and 3.4).
+limit of the neighbor pointers, the push stage of the match queues, and the
+queues' room that credits the next cycle's pop (plan, sections 3.3 and
+3.4).
 
 Each row pointer has a four-word row buffer, not the two words of the
 requirements' description, because with two words a pointer's four-cycle
@@ -95,30 +115,35 @@ measurement, with the run and commit that made it. "Third pass" is the
 third complete pass (placement at fb2295d, clock tree to routing at 32df3c0).
 Rows that name the twelfth pass come from its final database, routed, taken
 through the two ECO rounds and run through `make signoff` (RTL of 53d4f61,
-flow of bacfbc9; run record "Twelfth complete pass", section 10).
+flow of bacfbc9; run record "Twelfth complete pass", section 10). Rate rows
+that name 321e03e come from the bench check of `signoff run --only
+lock,design,bench,coverage,mutants` on the RTL on main.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Core clock at SS, placed | 943 ps, WNS no worse than -47 ps at placement | WNS -7.0 ps (TNS -0.013 ns) | twelfth pass placement, 53d4f61 | met |
+| Core clock at SS, placed | 943 ps, WNS no worse than -47 ps at placement | WNS -39.5 ps (TNS -3.80 ns); twelfth pass -7.0 ps | thirteenth pass placement, 321e03e | met |
+| Core clock at SS, global route | (no target; the routed target follows) | -131.1 ps (TNS -130.5 ns), run stopped there; twelfth pass -36.3 ps | thirteenth pass global route, 321e03e | open |
 | Core clock at SS, routed | WNS 0 in func and capture | func -35.3 ps on 4 of 31,815 endpoints (TNS -0.04 ns), capture -35.3 ps on 4 of 31,813 (TNS -0.04 ns); shift passes; TT +143.3 ps, FF +217.0 ps | twelfth pass, sign-off run | open |
 | AXI clock at SS, routed | 1886 ps | WNS +207.0 ps (the second ECO round's own timing on its extraction) | twelfth pass, second ECO round | met |
 | Hold, routed | 0 at SS and FF, every mode | met in every mode and corner (worst +5.0 ps at FF) | twelfth pass, sign-off run | met |
-| Workload rate | at least 0.8 voxels per cycle at every seed | 0.8507 at seed 1, minimum 0.8278 (seed 3), mean 0.8494 over seeds 1 to 16 | bench workload at seeds 1 to 16, 53d4f61 | met |
-| Dense band rate (R2) | at least 0.8 | 0.9065 on the bench's dense tile (bands in every other bin); bands in neighbouring bins 0.9444 and 0.8598 (below) | bench dense, twelfth pass, sign-off run | met |
-| Alternating 8/64 bins (R9) | at least 0.8 | 0.7079 (bound 0.75) | bench alternating, twelfth pass, sign-off run | open, characterized |
-| Three-bin 8/64/8 tile (S1) | at least 0.8 | 0.5270 (bound 0.56) | bench alternating (RATE stripes), twelfth pass, sign-off run | open, characterized |
-| Clustered entries (R11) | at least 0.8 | 0.7950 (sparse voxels on the band's middle row, far from the band; a column walk of one pointer, plan section 10) | bench clustered, twelfth pass, sign-off run | open |
-| Thin bins | at least 0.8 | 1.3620 (64 bins of one row of 8 to 64 voxels), 0.9558 (32 bins of two rows), 0.9284 (64 bins of 8 voxels 20 columns apart) | bench envelope, twelfth pass, sign-off run | met |
-| Dense bands in neighbouring bins | at least 0.8 | 0.9444 (16 bins of one 3 x 64 band, rows apart), 0.8598 (two bins of five interleaved bands); 0.9487 with every other bin empty | bench envelope, twelfth pass, sign-off run | met |
-| Clustered pairs (plan, section 10) | at least 0.8 | 0.8435 (six pairs of bins, a band and a sparse row of its own in each bin) | bench envelope, twelfth pass, sign-off run | met |
-| Tall bins | at least 0.8 | 1.0208 (six bins of 64 rows, more rows than the row index lists) | bench envelope, twelfth pass, sign-off run | met |
-| Thin neighbouring bins of two lengths | at least 0.8 | 0.9372 (192 bins of one row, 32 voxels in every third bin and 8 in the others), 0.8106 (32 voxels in every fourth bin) | bench envelope, twelfth pass, sign-off run | met |
-| Thin bins, 16 voxels in every second bin | at least 0.8 | 0.8236 (0.9948 at MATCH_QUEUE_DEPTH 16) | bench envelope, twelfth pass, sign-off run | met |
-| Thin bins, 16 voxels at random columns in every fourth bin | at least 0.8 | 0.9586, lowest of four draws | bench envelope, twelfth pass, sign-off run | met |
+| Workload rate | at least 0.8 voxels per cycle at every seed | 0.8619 at seed 1, minimum 0.8381 (seed 3), mean 0.8607 over seeds 1 to 16 | tests/cycle_account.sh, 5cecedf (the same rates as 321e03e) | met |
+| Dense band rate (R2) | at least 0.8 | 0.9323 on the bench's dense tile (bands in every other bin); bands in neighbouring bins 0.9692 and 0.8819 (below) | bench dense, 321e03e | met |
+| Alternating 8/64 bins (R9) | at least 0.8 | 0.7107 (bound 0.75) | bench alternating, 321e03e | open, characterized |
+| Three-bin 8/64/8 tile (S1) | at least 0.8 | 0.5283 (bound 0.56) | bench alternating (RATE stripes), 321e03e | open, characterized |
+| Clustered entries (R11) | at least 0.8 | 0.8062 (sparse voxels on the band's middle row, far from the band) | bench clustered, 321e03e | met |
+| Thin bins | at least 0.8 | 1.4055 (64 bins of one row of 8 to 64 voxels), 0.9774 (32 bins of two rows), 0.9284 (64 bins of 8 voxels 20 columns apart) | bench envelope, 321e03e | met |
+| Dense bands in neighbouring bins | at least 0.8 | 0.9692 (16 bins of one 3 x 64 band, rows apart), 0.8819 (two bins of five interleaved bands); 0.9826 with every other bin empty | bench envelope, 321e03e | met |
+| Clustered pairs (plan, section 10) | at least 0.8 | 0.8510 (six pairs of bins, a band and a sparse row of its own in each bin) | bench envelope, 321e03e | met |
+| Tall bins | at least 0.8 | 1.0208 (six bins of 64 rows, more rows than the row index lists) | bench envelope, 321e03e | met |
+| Thin neighbouring bins of two lengths | at least 0.8 | 1.0293 (192 bins of one row, 32 voxels in every third bin and 8 in the others, 1.0293 to 1.0297 whatever the cycle of its first voxel), 0.9535 (32 voxels in every fourth bin) | bench envelope, 321e03e | met |
+| Thin bins, 16 voxels in every second bin | at least 0.8 | 0.9366 (0.9952 at MATCH_QUEUE_DEPTH 16) | bench envelope, 321e03e | met |
+| Thin bins, 16 voxels at random columns in every fourth bin | at least 0.8 | 0.9829, lowest of four draws | bench envelope, 321e03e | met |
+| Thin aligned bins (plan, section 10) | at least 0.8 | 0.8493 (24 voxels in every sixth bin, 8 in the others, from column 100); 0.8115 to 0.8858 on four more such tiles | bench envelope, 321e03e | met |
+| Thin ends-aligned bins (plan, section 10) | at least 0.8 | 0.7907 (20 voxels in every fourth bin, 8-voxel rows ending with them); 0.8117 with 12-voxel rows beside 40 | bench envelope, 321e03e | open |
 | Bank read to comparator array | within 3 cycles of the address | 5 cycles for the output window of pointer (0, 0), 3 for the neighbor pointers | design review T4, ab2aea9 | open |
 | Placed instances | about 130,000 as corrected for the rate mend (plan, section 9.3), at most 150,000 | 148,224 standard cells after the ECO rounds (138,621 at global placement) | twelfth pass, cell statistics | met |
 | Macros | twelve fakeram_256x64, no fakeram_256x128 | 12, none in either netlist | twelfth pass, sign-off run | met |
-| Starting utilization | 54% at RTL freeze, moving with later RTL under the fixed outline | 64.8% (flow limit 65%) | twelfth pass floorplan, 53d4f61 | met |
+| Starting utilization | 54% at RTL freeze, moving with later RTL under the fixed outline | 64.5% (flow limit 66%; 65.02% for the netlist of 5cecedf) | thirteenth pass floorplan, 321e03e | met |
 | Outline | fixed at RTL freeze: die 283.338 x 142.830 um, long edge south | die 283.338 x 142.830 um | fourth pass floorplan, 1dc8957 | met |
 | SLVT share | at most 25% | 12.9% | twelfth pass, cell statistics | met |
 | Pins | streams south in gather order, the rest west | as specified | third pass, fb2295d | met |
@@ -128,7 +153,7 @@ flow of bacfbc9; run record "Twelfth complete pass", section 10).
 | Scan | Macros are bypassed in test, with scan flops on every macro input and output. Eight chains, every flop but the synchronizers | 0 of 768 macro outputs observed in test mode (plan, section 9.4); eight chains of 1,927 to 1,928 flops (15,423), one lockup latch, shift simulation passes | twelfth pass, scan shift simulation | missed |
 | Slew | Liberty limits | no pin over its limit in any mode or corner | twelfth pass, sign-off run | met |
 | Power and static IR drop | IR at most 3% per rail | 101.8 mW; IR drop 1.59% (VDD) and 1.42% (VSS) | twelfth pass, sign-off run | met |
-| Bench, coverage, mutants | BENCH PASS, 90%, 26/30 and 14/20 | pass: lines 100%, branches 99.6%, mutants 29/30 and 20/20 | twelfth pass, sign-off run | met |
+| Bench, coverage, mutants | BENCH PASS, 90%, 26/30 and 14/20 | pass: lines 100%, branches 99.6%, mutants 28/30 and 20/20 (one survivor since killed by a bench floor, one equivalent) | `signoff run --only lock,design,bench,coverage,mutants`, 321e03e | met |
 | Gate-level bench | BENCH PASS on both netlists | passes on both netlists | twelfth pass, sign-off run | met |
 | Netlist against RTL | rtl check | pass: every register of the RTL paired; equiv check passes | twelfth pass, sign-off run | met |
 
