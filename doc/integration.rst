@@ -38,9 +38,9 @@ rest on the typical-only fakeram_256x64 view are marked as estimates.
 
 The RTL has changed since that database. The RTL of 321e03e adds the match
 queues' room credit and the compactor's kept pick (plan, sections 3.4 and
-3.5), which change no port, register or protocol. Its layout reached global
-routing at -131.1 ps and was stopped (run record "Thirteenth complete
-pass"), so no database of it exists. The throughput figures of section 9
+3.5), which change no port, register or protocol. Its layout was routed
+at -153.5 ps without ECO rounds or sign-off (run record "Thirteenth
+complete pass"), so no final database of it exists. The throughput figures of section 9
 are of the RTL of 321e03e, and every layout figure is of the twelfth pass.
 
 2 Pins
@@ -490,8 +490,8 @@ figure.
    alternating rate         0.711 against 0.8, within a bound of 0.75
    stripes rate             0.528 against 0.8, within a bound of 0.56
    thin ends-aligned rate   0.791 against 0.8, the first ends-aligned tile (section 9)
-   layout of the RTL        the RTL of 321e03e reached global routing at -131.1 ps (TNS
-                            -130.5 ns) and was not routed; every layout figure is of the
+   layout of the RTL        the RTL of 321e03e was routed at -153.5 ps (TNS -169.5 ns)
+                            without ECO rounds or sign-off; every layout figure is of the
                             twelfth pass
    scan macro outputs       0 of 768 macro outputs observed in test mode, against scan flops on
                             every macro input and output (section 7.1)

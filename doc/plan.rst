@@ -803,7 +803,10 @@ cells at global placement and 144,562 after the ECO round. The RTL of
 53d4f61, with the vacant neighbor pointers, synthesizes to 131,153 cells
 (24,230 um2) on the line of the synthesis statistics that gives 129,217 for
 the RTL of 4199ff2, and its twelfth complete pass holds 138,621 standard
-cells at global placement and 148,224 after the two ECO rounds.
+cells at global placement and 148,224 after the two ECO rounds. The RTL of
+321e03e, with the queues' room credit, synthesizes to 129,888 cells
+(24,129 um2), and its thirteenth complete pass held 149,401 placed cells after
+global routing, before the ECO rounds.
 
 The rate mend is part of the design that the rate requirement asks for, so
 the planning figure is corrected for it by the 14% that it added: about

@@ -138,6 +138,7 @@ from a snapshot of the RTL in a build folder of their own.
    thirteenth pass, placement      321e03e   placement    -39.5     +419.1    -3.80      +24.9               –      26,645     thirteenth_full_pass
    thirteenth pass, clock tree     321e03e   clock tree   -40.0     +200.2    -3.46      +8.2                –      27,747     thirteenth_full_pass
    thirteenth pass, global route   321e03e   global rte   -131.1    +207.0    -130.5     +3.8      0         –      27,966     thirteenth_full_pass
+   thirteenth pass, routed         321e03e   routed       -153.5    +217.1    -169.5     -1.8      0         0      27,966     thirteenth_full_pass
    ==============================  ========  ===========  ========  ========  =========  ========  ========  =====  =========  ====================
 
 2 Clock tree trial

@@ -10,9 +10,11 @@ Thirteenth complete pass
 =====
 
 The thirteenth pass builds the RTL of 321e03e with the flow of a03b70c on
-eight threads in an empty build folder. Timing is core_clk at SS with the
-5% derates and the SDC's uncertainties. Up to placement the clocks are
-ideal and the parasitics are the placement estimate.
+eight threads in an empty build folder, with ``make gds``. It was stopped
+after detailed routing, before the ECO rounds, and the sign-off command did
+not run on it. Timing is core_clk at SS with the 5% derates and the SDC's
+uncertainties. Up to placement the clocks are ideal and the parasitics are
+the placement estimate.
 
 A first start on the RTL of 5cecedf stopped at the floorplan, at 65.02%
 of the core against the floorplan guard of 65% (section 4), and a second
@@ -189,6 +191,18 @@ the pass already missed the twelfth pass's routed -35.3 ps by 96 ps, with
 twelve times its TNS, and it held 149,401 cells against the plan's ceiling
 of 150,000.
 
+Detailed routing went from 70,408 markers to none in 74 minutes (the
+twelfth pass's 67,206 took 53), and the routed database reads::
+
+    5_route core_clk  setup wns   -153.5 tns  -169457.5  hold wns     -1.8 tns       -1.8
+
+against -86.4 ps (TNS -34.91 ns) on the twelfth pass. The run was stopped
+when the first ECO round started. The two ECO rounds took the twelfth pass
+from -86.4 ps to -35.3 ps. A gain of that size here would leave about
+-100 ps, three to four times the -26.9 ps and -23.1 ps that the routed block
+may not fall below, with no time left in the session for the rounds and a
+sign-off run.
+
 8 Bench and mutants
 ===================
 
@@ -231,3 +245,16 @@ The second round now uses the rule at 10 fF (a03b70c). The trial's database
 was not run through the sign-off command, so -13.0 ps is the round's own
 timing on its extraction, which equalled the sign-off figure on the twelfth
 pass's second round (-35.3 ps in both).
+
+10 Not done
+===========
+
+* The ECO rounds, the GDS, the sign-off run, the project's own checks and
+  the views of the thirteenth pass were not run. The routed database stays
+  in the build folder (``build/flow/5_route.odb``, with its extraction).
+* The cause of the pointers' loss at global routing was not found. The
+  pointers' RTL did not change, and the netlist of the whole block came out
+  of synthesis 1,265 cells smaller than the twelfth pass's.
+* The mutant run was not repeated after the bands-apart floor.
+* The first ends-aligned tile stays at 0.791. A pointer that reaches a column
+  within its target row without reading the words before it is not built.

@@ -29,10 +29,11 @@ The block is **not signed off**, and its layout is behind its RTL. The RTL
 on main (321e03e) adds the match queues' room credit and the compactor's
 kept pick (plan, sections 3.4 and 3.5), which raise the thin aligned tiles
 at MATCH_QUEUE_DEPTH 8 from 0.71 to 0.76 to 0.81 to 0.89. Its thirteenth
-complete pass placed at -39.5 ps and reached -131.1 ps (TNS -130.5 ns) at
-global routing, 96 ps short of the twelfth pass's routed figure, and was
-stopped there (run record "Thirteenth complete pass", sections 5 to 7). No
-routed database or sign-off run of this RTL exists. Every layout figure in
+complete pass placed at -39.5 ps, reached -131.1 ps (TNS -130.5 ns) at
+global routing and -153.5 ps (TNS -169.5 ns) after detailed routing, with no
+router violation, against -86.4 ps on the twelfth pass. Its ECO rounds and
+sign-off were not run (run record "Thirteenth complete pass", sections 5
+to 7), so no final database or sign-off run of this RTL exists. Every layout figure in
 this README, the integration notes and the views is therefore of the
 twelfth pass's RTL (53d4f61), and the rates are of the RTL on main.
 
@@ -122,7 +123,7 @@ lock,design,bench,coverage,mutants` on the RTL on main.
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
 | Core clock at SS, placed | 943 ps, WNS no worse than -47 ps at placement | WNS -39.5 ps (TNS -3.80 ns); twelfth pass -7.0 ps | thirteenth pass placement, 321e03e | met |
-| Core clock at SS, global route | (no target; the routed target follows) | -131.1 ps (TNS -130.5 ns), run stopped there; twelfth pass -36.3 ps | thirteenth pass global route, 321e03e | open |
+| Core clock at SS, routed (no ECO) | (the routed target follows) | -153.5 ps (TNS -169.5 ns), 0 router violations, hold -1.8 ps at FF; -131.1 ps at global routing; twelfth pass -86.4 ps and -36.3 ps | thirteenth pass detailed route, 321e03e | open |
 | Core clock at SS, routed | WNS 0 in func and capture | func -35.3 ps on 4 of 31,815 endpoints (TNS -0.04 ns), capture -35.3 ps on 4 of 31,813 (TNS -0.04 ns); shift passes; TT +143.3 ps, FF +217.0 ps | twelfth pass, sign-off run | open |
 | AXI clock at SS, routed | 1886 ps | WNS +207.0 ps (the second ECO round's own timing on its extraction) | twelfth pass, second ECO round | met |
 | Hold, routed | 0 at SS and FF, every mode | met in every mode and corner (worst +5.0 ps at FF) | twelfth pass, sign-off run | met |
