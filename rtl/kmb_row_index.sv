@@ -11,7 +11,9 @@
 // entry's word at the earliest, and a row above every row written so far
 // starts at the bank's word count at the earliest, since every word written
 // holds lower rows only. The pointers use the index to pass rows below their
-// target without reading them.
+// target without reading them. Each bank also keeps its count of kept records
+// and its first column, from which a neighbor pointer finds the first word of
+// its target row that the output bin's first window can pair with.
 module kmb_row_index #(
   parameter int ENTRIES = 16
 ) (
@@ -30,7 +32,9 @@ module kmb_row_index #(
   output logic [3:0]            bank_rows,
   output logic [3:0][6:0]       bank_first_row,
   output logic [3:0][6:0]       bank_last_row,
-  output logic [3:0][11:0]      bank_last_column
+  output logic [3:0][11:0]      bank_last_column,
+  output logic [3:0][11:0]      bank_first_column,
+  output logic [3:0][10:0]      bank_kept
 );
 
   logic [3:0][ENTRIES-1:0]      entry_valid;
@@ -42,25 +46,31 @@ module kmb_row_index #(
   // ---------------------------------------------------------------------------
 
   logic        word_kept;
+  logic [2:0]  word_kept_count;
   logic [6:0]  word_first_row;
+  logic [11:0] word_first_column;
   logic [6:0]  word_last_row;
   logic [11:0] word_last_column;
 
   always_comb begin
     word_kept        = 1'b0;
+    word_kept_count  = '0;
     word_last_row    = '0;
     word_last_column = '0;
     for (int slot = 0; slot < 4; slot++) begin
+      word_kept_count = word_kept_count + 3'(write_data[32*slot+31]);
       if (write_data[32*slot+31]) begin
         word_kept        = 1'b1;
         word_last_row    = write_data[32*slot+12 +: 7];
         word_last_column = write_data[32*slot +: 12];
       end
     end
-    word_first_row = write_data[3*32+12 +: 7];
+    word_first_row    = write_data[3*32+12 +: 7];
+    word_first_column = write_data[3*32 +: 12];
     for (int slot = 2; slot >= 0; slot--) begin
       if (write_data[32*slot+31]) begin
-        word_first_row = write_data[32*slot+12 +: 7];
+        word_first_row    = write_data[32*slot+12 +: 7];
+        word_first_column = write_data[32*slot +: 12];
       end
     end
   end
@@ -101,12 +111,15 @@ module kmb_row_index #(
       end
     end
 
-    // The first kept record of a bin is its first row
+    // The first kept record of a bin is its first row and the column of
+    // its first window
     always_ff @(posedge clk) begin
       if (!reset_n || !bank_allocated[bank]) begin
-        bank_first_row[bank] <= '0;
+        bank_first_row[bank]    <= '0;
+        bank_first_column[bank] <= '0;
       end else if (adds_rows[bank] && !bank_rows[bank]) begin
-        bank_first_row[bank] <= word_first_row;
+        bank_first_row[bank]    <= word_first_row;
+        bank_first_column[bank] <= word_first_column;
       end
     end
 
@@ -116,6 +129,15 @@ module kmb_row_index #(
         bank_last_column[bank] <= '0;
       end else if (write_valid && write_bank == 2'(bank) && word_kept) begin
         bank_last_column[bank] <= word_last_column;
+      end
+    end
+
+    // Kept records written so far, dropped slots not counted
+    always_ff @(posedge clk) begin
+      if (!reset_n || !bank_allocated[bank]) begin
+        bank_kept[bank] <= '0;
+      end else if (write_valid && write_bank == 2'(bank)) begin
+        bank_kept[bank] <= bank_kept[bank] + 11'(word_kept_count);
       end
     end
   end

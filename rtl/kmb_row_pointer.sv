@@ -9,8 +9,8 @@ module kmb_row_pointer #(
 ) (
   input  logic         clk,
   input  logic         reset_n,
-  // Move to the next output bin: the new sequence number, base index and
-  // limit row take effect, and the buffered words stay
+  // Move to the next output bin: the new sequence number, base index, limit
+  // row and start word take effect, and the buffered words stay
   input  logic         start,
   input  logic         flush,
   input  logic [1:0]   start_sequence,
@@ -18,6 +18,7 @@ module kmb_row_pointer #(
   input  logic [7:0]   start_limit,
   input  logic [11:0]  start_limit_column,
   input  logic         start_vacant,
+  input  logic [7:0]   start_word,
   input  logic         present,
   input  logic         hold,
   input  logic [3:0]   live_sequence,
@@ -149,7 +150,7 @@ module kmb_row_pointer #(
     end else begin
       in_flight <= in_flight + 3'(granted) - 3'(read_valid);
       if (start) begin
-        address         <= '0;
+        address         <= {1'b0, start_word};
         reserved        <= flush ? 3'd0 : reserved + 3'(granted) - 3'(buffer_pop);
         words_left      <= start_words;
         sequence_number <= start_sequence;

@@ -80,11 +80,14 @@ module kmb_row_pointers (
   logic [7:0]      slot_limit;
   logic [11:0]     slot_limit_column;
   logic [6:0]      slot_first_row;
+  logic [11:0]     slot_first_column;
 
   logic [3:0]      bank_rows;
   logic [3:0][6:0]  bank_first_row;
   logic [3:0][6:0]  bank_last_row;
   logic [3:0][11:0] bank_last_column;
+  logic [3:0][11:0] bank_first_column;
+  logic [3:0][10:0] bank_kept;
 
   logic [2:0][1:0] group_sequence;
   logic [2:0]      group_present;
@@ -290,6 +293,7 @@ module kmb_row_pointers (
       slot_limit                      <= bank_rows[start_bank[1]] ? {1'b0, bank_last_row[start_bank[1]]} + 8'd1 : 8'd0;
       slot_limit_column               <= bank_last_column[start_bank[1]];
       slot_first_row                  <= bank_first_row[start_bank[1]];
+      slot_first_column               <= bank_first_column[start_bank[1]];
       sequence_bin[1'(newest + 2'd1)] <= bin;
     end
   end
@@ -433,21 +437,23 @@ module kmb_row_pointers (
   logic [2:0][2:0][8:0]  jump_word;
 
   kmb_row_index u_index (
-    .clk              (clk),
-    .reset_n          (reset_n),
-    .bank_allocated   (bank_allocated),
-    .write_valid      (write_valid),
-    .write_bank       (write_bank),
-    .write_address    (write_address),
-    .write_data       (write_data),
-    .bank_count       (bank_count),
-    .lookup_row       (lookup_row),
-    .lookup_valid     (lookup_valid),
-    .lookup_word      (lookup_word),
-    .bank_rows        (bank_rows),
-    .bank_first_row   (bank_first_row),
-    .bank_last_row    (bank_last_row),
-    .bank_last_column (bank_last_column)
+    .clk               (clk),
+    .reset_n           (reset_n),
+    .bank_allocated    (bank_allocated),
+    .write_valid       (write_valid),
+    .write_bank        (write_bank),
+    .write_address     (write_address),
+    .write_data        (write_data),
+    .bank_count        (bank_count),
+    .lookup_row        (lookup_row),
+    .lookup_valid      (lookup_valid),
+    .lookup_word       (lookup_word),
+    .bank_rows         (bank_rows),
+    .bank_first_row    (bank_first_row),
+    .bank_last_row     (bank_last_row),
+    .bank_last_column  (bank_last_column),
+    .bank_first_column (bank_first_column),
+    .bank_kept         (bank_kept)
   );
 
   always_ff @(posedge clk) begin
@@ -506,6 +512,67 @@ module kmb_row_pointers (
     end
   end
 
+  // A neighbor pointer whose target row is the last row written to its
+  // source bank starts at the word of slot T, with
+  //   T = first column - 2 - last column + kept records,
+  // where the first column is that of the new output bin and the rest are
+  // the source bank's. Kept columns of a row rise by at least one per
+  // record, so every kept record before the T-th lies in a lower row or
+  // more than one column before the first window. Dropped slots only push a
+  // kept record to a later slot, which keeps the word of slot T safe.
+  //
+  // The bank state is picked in one cycle and the sum is formed in the
+  // next, to keep both steps short. The word is zero for two cycles after
+  // a bin starts, while the slot registers and the picked state disagree.
+  logic [2:0][2:0][7:0] skip_word;
+
+  for (genvar block = 0; block < 3; block++) begin : g_skip
+    if (block == CENTER_GROUP) begin : g_center
+      assign skip_word[block] = '0;
+    end else begin : g_neighbor
+      logic [1:0]  source;
+      logic [10:0] source_kept;
+      logic [11:0] source_last_column;
+      logic [2:0]  target_last;
+      logic [13:0] skip_slot;
+      logic [13:0] reach_slot;
+      logic [7:0]  start_word;
+      logic [2:0]  start_valid;
+
+      assign source = slot_bank[block];
+
+      // Source bank state. The row compare keeps its adder on the slot side,
+      // away from the bank select.
+      always_ff @(posedge clk) begin
+        source_kept        <= bank_kept[source];
+        source_last_column <= bank_last_column[source];
+        for (int row = 0; row < 3; row++) begin
+          target_last[row] <= slot_present[block] && bank_rows[source] && !start_now &&
+                              8'(bank_last_row[source]) == 8'(slot_first_row) + 8'(row - 1);
+        end
+      end
+
+      // Start word. The source must reach the column before the first
+      // window (reach_slot negative). This keeps T below the kept count, so
+      // that every slot before T has been written. The word and its valid
+      // flags are registered apart, so that the sign of the sum only has to
+      // reach the flags.
+      assign skip_slot  = 14'(slot_first_column) + 14'(source_kept) - 14'(source_last_column) - 14'd2;
+      assign reach_slot = 14'(slot_first_column) - 14'(source_last_column) - 14'd2;
+
+      always_ff @(posedge clk) begin
+        start_word <= skip_slot[9:2];
+        for (int row = 0; row < 3; row++) begin
+          start_valid[row] <= target_last[row] && reach_slot[13] && !skip_slot[13] && !start_now;
+        end
+      end
+
+      for (genvar row = 0; row < 3; row++) begin : g_row
+        assign skip_word[block][row] = start_valid[row] ? start_word : 8'd0;
+      end
+    end
+  end
+
   // Each group selects its bank's three results first
   for (genvar block = 0; block < 3; block++) begin : g_jump
     logic [2:0]      group_found;
@@ -514,18 +581,28 @@ module kmb_row_pointers (
     assign group_found = found_valid[group_bank[block]];
     assign group_word  = found_word[group_bank[block]];
 
+    // A pointer takes its start word when it moves. While its group stays
+    // on the newest bin, the start word follows the writer and is taken as
+    // a jump whenever the index has no result for the group's bin. The
+    // index word enters only the last select.
     for (genvar row = 0; row < 3; row++) begin : g_row
+      logic found_jump;
+      logic skip_jump;
+
+      assign found_jump = group_found[row] && group_present[block] &&
+                          group_sequence[block] == found_sequence && (3 * block + row != CENTER);
+      assign skip_jump  = group_present[block] && group_sequence[block] == newest && (block != CENTER_GROUP);
+
       always_ff @(posedge clk) begin
         if (!reset_n) begin
           jump_valid[block][row] <= 1'b0;
         end else if (group_switch[block]) begin
           jump_valid[block][row] <= vacant[block][row];
         end else begin
-          jump_valid[block][row] <= group_found[row] && group_present[block] &&
-                                    group_sequence[block] == found_sequence &&
-                                    (3 * block + row != CENTER);
+          jump_valid[block][row] <= found_jump || skip_jump;
         end
-        jump_word[block][row] <= group_switch[block] ? bank_count[slot_bank[block]] : group_word[row];
+        jump_word[block][row] <= (found_jump && !group_switch[block]) ? group_word[row] :
+                                 group_switch[block] ? bank_count[slot_bank[block]] : {1'b0, skip_word[block][row]};
       end
     end
   end
@@ -587,6 +664,7 @@ module kmb_row_pointers (
           .start_limit          (slot_limit),
           .start_limit_column   (slot_limit_column),
           .start_vacant         (vacant[block][row]),
+          .start_word           (skip_word[block][row]),
           .present              (group_present[block]),
           .hold                 (group_retired[block]),
           .live_sequence        ((LANE == CENTER) ? live_sequence : group_live[block]),

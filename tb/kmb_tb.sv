@@ -1958,6 +1958,33 @@ module kmb_tb;
         queue_beats(records, 1'b1);
         wait_quiet();
       end
+
+    // Thin bins of one or two rows whose runs end within four columns of
+    // each other, some with gaps, with dropped records and random stalls.
+    // A neighbor pointer whose target row is the last row written to its
+    // source bank starts at the first word that can pair with the output
+    // bin's first window; a start one record late, or a start taken while
+    // the source row is still being written, loses matches here.
+    map_mode = READY_RANDOM;
+    map_prob = 80;
+    vox_prob = 90;
+    for (int t = 0; t < 4; t++) begin
+      records.delete();
+      for (int b = 0; b < 192; b++) begin
+        int rows = chance(30) ? 2 : 1;
+        for (int r = 0; r < rows; r++) begin
+          int count  = chance(25) ? rnd_range(16, 48) : rnd_range(1, 12);
+          int column = 141 + rnd_range(0, 3) - count;
+          if (chance(50)) add_run(records, b, 10 + r, column, count);
+          else
+            for (int i = 0; i < count; i++)
+              if (chance(70)) records.push_back(rec(b, 10 + r, column + i));
+        end
+      end
+      sort_errors(records, 60);
+      queue_tile(records, chance(50) ? KEEP_FULL : KEEP_SPARSE);
+    end
+    wait_quiet();
   endtask
 
   // ----------------------------------------------------------------------------
@@ -2780,7 +2807,7 @@ module kmb_tb;
     int          aligned_every[7]  = '{6, 5, 4, 8, 3, 4, 6};
     int          aligned_narrow[7] = '{8, 8, 8, 8, 8, 8, 12};
     bit          aligned_ends[7]   = '{0, 0, 0, 0, 0, 1, 1};
-    real         aligned_floor[7]  = '{0.8, 0.8, 0.8, 0.8, 0.8, 0.78, 0.8};
+    real         aligned_floor[7]  = '{0.8, 0.8, 0.8, 0.8, 0.8, 0.8, 0.8};
     logic [31:0] records[$];
     real         lowest;
     map_mode = READY_HIGH;
@@ -2843,9 +2870,10 @@ module kmb_tb;
     account_close("thin_halves");
 
     // Thin aligned tiles, whose narrow runs start or end with the wide runs.
-    // The first ends-aligned tile runs at 0.790 and is held to 0.78, because
-    // pointers (-1, 0) and (+1, 0) read the wide bin's first three words one
-    // at a time, every other cycle, before its first window can pair.
+    // In the ends-aligned tiles pointers (-1, 0) and (+1, 0) of a narrow bin
+    // start at the wide bin's first word that can pair with the narrow bin's
+    // first window; read from the wide bin's first word, the first
+    // ends-aligned tile runs at 0.79.
     foreach (aligned_wide[i]) begin
       string kind = aligned_ends[i] ? "thin_ends_aligned" : "thin_aligned";
       string name = $sformatf("%s_%0d_%0d_%0d", kind, aligned_wide[i], aligned_every[i],
