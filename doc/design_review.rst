@@ -105,10 +105,10 @@ covering test with its result.
          saturates the map link for about 822 beats, so            pointer (0, 0) delivers output words, the       0.6729), envelope
          the rest must pass at about 2 voxels per                  row index passes rows below a target (U2),      (clustered_pairs, checked at 0.8).
          cycle, or the rate falls to about 0.66.                   and MATCH_QUEUE_DEPTH is chosen with this
-                                                                   case in view. The tile still misses: a
-                                                                   pointer passes the sparse words of its target
-                                                                   row at columns below the window one per
-                                                                   cycle (plan, section 10).
+                                                                   case in view. The tile meets the target at
+                                                                   0.806, although a pointer passes the sparse
+                                                                   words of its target row at columns below the
+                                                                   window one per cycle (plan, section 10).
 
    S1    Repeated groups of three bins of 16 rows, with  high      None built. Letting the three pointers of a     Bench run alternating (RATE
          rows of 8, 64 and 8 voxels. Every output bin              bin share one read of each source row, matched  stripes).

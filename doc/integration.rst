@@ -388,11 +388,11 @@ sign-off run).
 
 The rates measured at seed 1 with MATCH_QUEUE_DEPTH 8 by the bench of
 ``signoff run --only lock,design,bench,coverage,mutants`` on the RTL of
-321e03e are listed in the next table with the bound that the plan, section
+94e9b54 are listed in the next table with the bound that the plan, section
 10, derives for each tile shape. The target is at least 0.8 output voxels
 per core cycle.
 
-.. table:: Throughput (RTL of 321e03e, bench at seed 1, depth 8)
+.. table:: Throughput (RTL of 94e9b54, bench at seed 1, depth 8)
 
    ===============  ========================================  ========================  ========  =============
    Case             Tile                                      Bound (voxels per cycle)  Measured  State
@@ -407,7 +407,7 @@ per core cycle.
                     8 voxels
    Clustered        46% of the voxels with about 12.9         0.89 with one sparse      0.806     met
                     entries, the rest with none               window per cycle
-   Thin, one row    64 bins of one row of 8 to 64 voxels      none derived              1.406     met
+   Thin, one row    64 bins of one row of 8 to 64 voxels      none derived              1.407     met
    Thin, two rows   32 bins of two such rows                  none derived              0.977     met
    Thin, spread     64 bins of one row of 8 voxels, 20        none derived              0.928     met
                     columns apart
@@ -439,7 +439,7 @@ per core cycle.
    Thin aligned     192 bins of one row from column 100, 24   none derived              0.849     met
                     voxels in every sixth bin, 8 in the
                     others
-   Thin ends        as thin aligned with 20 voxels in every   none derived              0.791     open
+   Thin ends        as thin aligned with 20 voxels in every   none derived              0.813     met
    aligned          fourth bin, the 8-voxel rows ending with
                     the 20-voxel rows at column 119
    ===============  ========================================  ========================  ========  =============
@@ -451,10 +451,10 @@ whichever of three successive cycles takes its first voxel after reset.
 
 Over seeds 1 to 16 the workload runs at 0.838 at the lowest (seed 3) and at
 0.861 on average, so it meets the target at every seed. These two figures
-come from tests/cycle_account.sh, not from the sign-off run. The thin
-ends-aligned tile misses the target because a neighbor pointer reads the
-words of the wide bin that lie before the window's columns, one per grant of
-its group's port, while the other lanes wait (plan, section 10).
+come from tests/cycle_account.sh, not from the sign-off run. In the thin
+ends-aligned tile the neighbor pointer toward the wide bin starts at the wide
+bin's first word that can pair with the narrow bin's first window (plan,
+sections 3.3 and 10).
 
 10 Known limits and pending items
 =================================
@@ -483,7 +483,6 @@ figure.
                             its read address, against 3 (design review, row T4)
    alternating rate         0.711 against 0.8, within a bound of 0.75
    stripes rate             0.528 against 0.8, within a bound of 0.56
-   thin ends-aligned rate   0.791 against 0.8, the first ends-aligned tile (section 9)
    scan macro outputs       0 of 768 macro outputs observed in test mode, against scan flops on
                             every macro input and output (section 7.1)
    =======================  ========================================================================

@@ -188,7 +188,23 @@ output bin's rows moved by dr (its first row above the output bin's last row
 plus dr, or its last row below the first row plus dr) is done from its move,
 and a cycle later it jumps past its bank's last word, which ends its source
 for the lane without a read. The row index keeps each bank's first row for
-this. Pointer (0, 0) reads
+this. A neighbor pointer whose target row for the output bin's first row is
+the last row written to its source bank starts at the first word that can
+pair with the bin's first window instead of word 0. The row index keeps each
+bank's count of kept records and the column of its first kept record. Kept
+columns of a row rise by at least one per record, so with T = f - 2 - l + k,
+where f is the output bin's first column, l the source bank's last column
+and k its kept count, every kept record before the T-th lies in a lower row
+or more than one column before the first window, and the pointer starts at
+the word that holds slot T. A dropped record only moves a kept one to a later
+slot, which keeps that word safe. The start is taken only when the source
+reaches the column before the first window (l at least f - 1), which keeps T
+below k, so that every slot before T has been written. The bank state is
+picked in one cycle and the sum is formed in the next, so the start word is
+zero for the first two cycles of a bin. A pointer takes the start word when
+its group moves, and while the group stays on the newest bin, whose source
+may still be written, the start word follows the writer and is taken as a
+jump whenever the row index has no result for the group's bin. Pointer (0, 0) reads
 its whole bin and walks the output row itself, and it supplies the output
 window of four voxels to all nine lanes. The window register is kept in three
 copies, one for each db group, to split the fanout of 36 comparator inputs.
@@ -874,8 +890,9 @@ and ECO stages time these paths together with those of func (section 7).
 
 The target is at least 0.8 output voxels per cycle over a tile with rows of 8
 to 64 voxels and up to six entries per voxel. Of the tile shapes that the
-testbench measures, three miss it: the alternating bins, the stripes and
-the first thin ends-aligned tile. Their figures and causes are given below. Two bounds apply. The map link carries six entries per beat and passes at most 6 / E
+testbench measures, two miss it: the alternating bins and the stripes.
+Their figures and causes are given below. Two bounds apply. The map link
+carries six entries per beat and passes at most 6 / E
 voxels per cycle of a tile with E entries per voxel. At the banks, pointer
 (db, dr) reads the words of row r + dr of bin b + db for each output row r,
 and the three pointers of a group share one port. Where the source bin holds
@@ -1010,7 +1027,7 @@ and c of the alternating tile.
 
 The rates measured by the testbench runs at a clock period of 0.943 ns, at
 seed 1 and for the workload also over seeds 1 to 16, are listed in the next
-table for two settings of MATCH_QUEUE_DEPTH, for the RTL of 321e03e. The
+table for two settings of MATCH_QUEUE_DEPTH, for the RTL of 94e9b54. The
 first column comes from the bench check of the sign-off command on that RTL
 (``--only lock,design,bench,coverage,mutants``) and from
 tests/cycle_account.sh, and the RATE lines of the envelope run from a
@@ -1029,8 +1046,8 @@ tests/run_queue_depths.sh, which does not run the workload's other seeds.
    Alternating   alternating                         0.711               0.713
    Stripes       alternating, RATE stripes           0.528               0.531
    Clustered     clustered                           0.806               0.827
-   Thin bins     envelope, thin_one_row              1.406               1.407
-   Thin bins     envelope, thin_two_rows             0.977               1.006
+   Thin bins     envelope, thin_one_row              1.407               1.409
+   Thin bins     envelope, thin_two_rows             0.977               1.007
    Thin bins     envelope, thin_spread               0.928               0.928
    Bands         envelope, bands                     0.969               0.988
    Bands         envelope, interleaved               0.882               0.890
@@ -1049,9 +1066,9 @@ tests/run_queue_depths.sh, which does not run the workload's other seeds.
    Thin aligned  envelope, 20/4/8                    0.812               0.931
    Thin aligned  envelope, 32/8/8                    0.860               0.952
    Thin aligned  envelope, 20/3/8                    0.886               0.945
-   Thin ends     envelope, 20/4/8                    0.791               0.860
+   Thin ends     envelope, 20/4/8                    0.813               0.912
    aligned       (thin_ends_aligned)
-   Thin ends     envelope, 40/6/12                   0.812               0.915
+   Thin ends     envelope, 40/6/12                   0.874               0.976
    aligned
    ============  ==================================  ==================  ==================
 
@@ -1095,17 +1112,17 @@ bin of each pair, pointer (-1, 0) passes the lower bin's 57 sparse words of
 the same row, at columns below that window, one per cycle while the other
 lanes wait for the window advance. The row index passes rows, not columns.
 
-The first thin ends-aligned tile runs at 0.791, below the target. Its 8-voxel
-rows lie at columns 112 to 119 and its 20-voxel rows at 100 to 119. In each
-narrow bin beside a wide one, the neighbor pointer toward the wide bin reads
-the wide bin's first three words before the first window can pair, one word
-per grant of the port that it shares with the other pointers of its group,
-while the other lanes wait for the window advance. The bench holds this tile
-to 0.78. With the narrow rows from column 100 the same bins run at 0.812, and
-the second ends-aligned tile, of 12-voxel rows at columns 128 to 139, at
-0.812. A remedy would let a pointer reach a column within its target row
-without reading the words before it, which the pointers do not support
-(design review, R11).
+In the thin ends-aligned tiles the 8-voxel rows lie at columns 112 to 119
+beside 20-voxel rows at 100 to 119, and the 12-voxel rows at 128 to 139
+beside 40-voxel rows at 100 to 139. In each narrow bin beside a wide one, the
+neighbor pointer toward the wide bin starts at the wide bin's first word that
+can pair with the narrow bin's first window (section 3.3). Read from the wide
+bin's first word, one word per grant of the port that it shares with the
+other pointers of its group while the other lanes wait for the window
+advance, the first of these tiles ran at 0.79. The start word applies only to
+a target row that is its source bank's last row, so a pointer still passes
+the words of a lower row at columns below the window one per cycle, as in
+the clustered tile (design review, R11).
 
 11 Targets held by the project's scripts
 ========================================

@@ -26,7 +26,9 @@ a unit name. Grey cells are logic without one, taps and fill.
 ## Status
 
 The block is **not signed off**. The fourteenth complete pass lays out the
-RTL on main (321e03e), so the layout and the RTL agree again. It starts from
+RTL of 321e03e. The RTL on main (94e9b54) adds the neighbor pointers' start
+word (plan, section 3.3) and is not laid out yet: the layout figures below
+are those of the fourteenth pass. That pass starts from
 the clock-tree database of the thirteenth pass and routes with the flow of
 2ba4969, which reserves 5% of each routing layer at global routing instead
 of 15% and repairs setup once more on the new routes (run record
@@ -57,11 +59,10 @@ macro output (0 of 768 macro outputs observed in test mode).
 The rate target of 0.8 output voxels per cycle holds on the workload at
 every seed from 1 to 16 (0.838 or above), on the dense band (0.932), on the
 clustered tile (0.806) and on every tile shape at the edges of the required
-envelope but one (0.812 to 1.406). Three shapes stay below it, each with its
-figure and cause in the plan, section 10: the alternating 8/64 bins (0.711,
-within their bound of 0.75), the three-bin 8/64/8 tile (0.528, bound 0.56)
-and the first thin ends-aligned tile (0.791), whose neighbor pointers read
-the words of the wide bin before the window's columns one per grant.
+envelope (0.812 to 1.407, RTL of 94e9b54). Two shapes stay below it, each
+with its figure and cause in the plan, section 10: the alternating 8/64 bins
+(0.711, within their bound of 0.75) and the three-bin 8/64/8 tile (0.528,
+bound 0.56).
 
 The thirteenth pass placed at -39.5 ps, within the specification's -47 ps,
 and the fourteenth pass shares its placement and clock trees. The tree,
@@ -76,13 +77,12 @@ took setup from -80.6 ps to -9.2 ps by swapping cells to faster flavors,
 sizing, and putting 13 repeaters and one driver buffer on the failing
 paths' long wires (run record "Fourteenth complete pass", section 5).
 
-On the tree of 2ba4969 (RTL of 321e03e), `signoff run --only
-lock,design,bench,coverage,mutants` passes every bench run and the coverage
-check, and the testbench fails on 29 of the 30 mutants and on all 20
-control mutants. The command proved one more mutant equivalent. Survivor 4
-is the one recorded as equivalent in the run record "RTL revision trial".
-Lines are covered to 100% and branches to 99.6%. The sign-off run repeats
-these checks with the same result.
+On the tree of 94e9b54, `signoff run --only
+lock,design,bench,coverage,mutants` passes every bench run (16 of 16) and
+the coverage check, and the testbench fails on 29 of the 30 mutants and on
+all 20 control mutants. The command proved one more mutant equivalent.
+Survivor 4 is the one recorded as equivalent in the run record "RTL revision
+trial". Lines are covered to 100% and branches to 99.6%.
 
 
 **RTL freeze** is declared at the RTL of commit 265a3e4. With the
@@ -113,7 +113,7 @@ third complete pass (placement at fb2295d, clock tree to routing at 32df3c0).
 Rows that name the fourteenth pass come from its final database, routed,
 taken through the two ECO rounds and run through `make signoff` (RTL of
 321e03e, flow of 2ba4969; run record "Fourteenth complete pass", section 6). Rate rows
-that name 321e03e come from the bench check of `signoff run --only
+that name 94e9b54 come from the bench check of `signoff run --only
 lock,design,bench,coverage,mutants` on the RTL on main.
 
 | Target | Specification | Measured | Run, commit | State |
@@ -123,20 +123,20 @@ lock,design,bench,coverage,mutants` on the RTL on main.
 | Core clock at SS, routed | WNS 0 in func and capture | func -9.2 ps on 21 of 31,905 endpoints (TNS -0.053 ns), capture -4.1 ps on 13 of 31,903 (TNS -0.021 ns); shift passes; TT +146.1 ps, FF +224.8 ps | fourteenth pass, sign-off run | open |
 | AXI clock at SS, routed | 1886 ps | WNS +224.9 ps (the second ECO round's own timing on its extraction) | fourteenth pass, second ECO round | met |
 | Hold, routed | 0 at SS and FF, every mode | met in every mode and corner (worst +5.3 ps at FF) | fourteenth pass, sign-off run | met |
-| Workload rate | at least 0.8 voxels per cycle at every seed | 0.8619 at seed 1, minimum 0.8381 (seed 3), mean 0.8607 over seeds 1 to 16 | tests/cycle_account.sh, 5cecedf (the same rates as 321e03e) | met |
-| Dense band rate (R2) | at least 0.8 | 0.9323 on the bench's dense tile (bands in every other bin); bands in neighbouring bins 0.9692 and 0.8819 (below) | bench dense, 321e03e | met |
-| Alternating 8/64 bins (R9) | at least 0.8 | 0.7107 (bound 0.75) | bench alternating, 321e03e | open, characterized |
-| Three-bin 8/64/8 tile (S1) | at least 0.8 | 0.5283 (bound 0.56) | bench alternating (RATE stripes), 321e03e | open, characterized |
-| Clustered entries (R11) | at least 0.8 | 0.8062 (sparse voxels on the band's middle row, far from the band) | bench clustered, 321e03e | met |
-| Thin bins | at least 0.8 | 1.4055 (64 bins of one row of 8 to 64 voxels), 0.9774 (32 bins of two rows), 0.9284 (64 bins of 8 voxels 20 columns apart) | bench envelope, 321e03e | met |
-| Dense bands in neighbouring bins | at least 0.8 | 0.9692 (16 bins of one 3 x 64 band, rows apart), 0.8819 (two bins of five interleaved bands); 0.9826 with every other bin empty | bench envelope, 321e03e | met |
-| Clustered pairs (plan, section 10) | at least 0.8 | 0.8510 (six pairs of bins, a band and a sparse row of its own in each bin) | bench envelope, 321e03e | met |
-| Tall bins | at least 0.8 | 1.0208 (six bins of 64 rows, more rows than the row index lists) | bench envelope, 321e03e | met |
-| Thin neighbouring bins of two lengths | at least 0.8 | 1.0293 (192 bins of one row, 32 voxels in every third bin and 8 in the others, 1.0293 to 1.0297 whatever the cycle of its first voxel), 0.9535 (32 voxels in every fourth bin) | bench envelope, 321e03e | met |
-| Thin bins, 16 voxels in every second bin | at least 0.8 | 0.9366 (0.9952 at MATCH_QUEUE_DEPTH 16) | bench envelope, 321e03e | met |
-| Thin bins, 16 voxels at random columns in every fourth bin | at least 0.8 | 0.9829, lowest of four draws | bench envelope, 321e03e | met |
-| Thin aligned bins (plan, section 10) | at least 0.8 | 0.8493 (24 voxels in every sixth bin, 8 in the others, from column 100); 0.8115 to 0.8858 on four more such tiles | bench envelope, 321e03e | met |
-| Thin ends-aligned bins (plan, section 10) | at least 0.8 | 0.7907 (20 voxels in every fourth bin, 8-voxel rows ending with them); 0.8117 with 12-voxel rows beside 40 | bench envelope, 321e03e | open |
+| Workload rate | at least 0.8 voxels per cycle at every seed | 0.8619 at seed 1, minimum 0.8381 (seed 3), mean 0.8607 over seeds 1 to 16 | tests/cycle_account.sh, 94e9b54 | met |
+| Dense band rate (R2) | at least 0.8 | 0.9323 on the bench's dense tile (bands in every other bin); bands in neighbouring bins 0.9692 and 0.8819 (below) | bench dense, 94e9b54 | met |
+| Alternating 8/64 bins (R9) | at least 0.8 | 0.7107 (bound 0.75) | bench alternating, 94e9b54 | open, characterized |
+| Three-bin 8/64/8 tile (S1) | at least 0.8 | 0.5283 (bound 0.56) | bench alternating (RATE stripes), 94e9b54 | open, characterized |
+| Clustered entries (R11) | at least 0.8 | 0.8062 (sparse voxels on the band's middle row, far from the band) | bench clustered, 94e9b54 | met |
+| Thin bins | at least 0.8 | 1.4068 (64 bins of one row of 8 to 64 voxels), 0.9774 (32 bins of two rows), 0.9284 (64 bins of 8 voxels 20 columns apart) | bench envelope, 94e9b54 | met |
+| Dense bands in neighbouring bins | at least 0.8 | 0.9692 (16 bins of one 3 x 64 band, rows apart), 0.8819 (two bins of five interleaved bands); 0.9826 with every other bin empty | bench envelope, 94e9b54 | met |
+| Clustered pairs (plan, section 10) | at least 0.8 | 0.8510 (six pairs of bins, a band and a sparse row of its own in each bin) | bench envelope, 94e9b54 | met |
+| Tall bins | at least 0.8 | 1.0208 (six bins of 64 rows, more rows than the row index lists) | bench envelope, 94e9b54 | met |
+| Thin neighbouring bins of two lengths | at least 0.8 | 1.0293 (192 bins of one row, 32 voxels in every third bin and 8 in the others, 1.0293 to 1.0297 whatever the cycle of its first voxel), 0.9535 (32 voxels in every fourth bin) | bench envelope, 94e9b54 | met |
+| Thin bins, 16 voxels in every second bin | at least 0.8 | 0.9366 (0.9952 at MATCH_QUEUE_DEPTH 16) | bench envelope, 94e9b54 | met |
+| Thin bins, 16 voxels at random columns in every fourth bin | at least 0.8 | 0.9829, lowest of four draws | bench envelope, 94e9b54 | met |
+| Thin aligned bins (plan, section 10) | at least 0.8 | 0.8493 (24 voxels in every sixth bin, 8 in the others, from column 100); 0.8115 to 0.8858 on four more such tiles | bench envelope, 94e9b54 | met |
+| Thin ends-aligned bins (plan, section 10) | at least 0.8 | 0.8126 (20 voxels in every fourth bin, 8-voxel rows ending with them); 0.8742 with 12-voxel rows beside 40 | bench envelope, 94e9b54 | met |
 | Bank read to comparator array | within 3 cycles of the address | 5 cycles for the output window of pointer (0, 0), 3 for the neighbor pointers | design review T4, ab2aea9 | open |
 | Placed instances | about 130,000 as corrected for the rate mend (plan, section 9.3), at most 150,000 | 148,531 standard cells after the ECO rounds (148,504 at global routing) | fourteenth pass, cell statistics | met |
 | Macros | twelve fakeram_256x64, no fakeram_256x128 | 12, none in either netlist | fourteenth pass, sign-off run | met |
@@ -150,7 +150,7 @@ lock,design,bench,coverage,mutants` on the RTL on main.
 | Scan | Macros are bypassed in test, with scan flops on every macro input and output. Eight chains, every flop but the synchronizers | 0 of 768 macro outputs observed in test mode (plan, section 9.4); eight chains of 1,933 to 1,934 flops (15,468), one lockup latch, shift simulation passes | fourteenth pass, scan shift simulation | missed |
 | Slew | Liberty limits | no pin over its limit in any mode or corner | fourteenth pass, sign-off run | met |
 | Power and static IR drop | IR at most 3% per rail | 101.6 mW; IR drop 1.48% (VDD) and 1.40% (VSS) | fourteenth pass, sign-off run | met |
-| Bench, coverage, mutants | BENCH PASS, 90%, 26/30 and 14/20 | pass: lines 100%, branches 99.6%, mutants 29/30 and 20/20 (one more proved equivalent; survivor 4 recorded as equivalent) | fourteenth pass, sign-off run (RTL of 321e03e) | met |
+| Bench, coverage, mutants | BENCH PASS, 90%, 26/30 and 14/20 | pass: lines 100%, branches 99.6%, mutants 29/30 and 20/20 (one more proved equivalent; survivor 4 recorded as equivalent) | signoff run --only lock,design,bench,coverage,mutants, 94e9b54 | met |
 | Gate-level bench | BENCH PASS on both netlists | passes on both netlists | fourteenth pass, sign-off run | met |
 | Netlist against RTL | rtl check | pass: every register of the RTL paired; equiv check passes | fourteenth pass, sign-off run | met |
 
