@@ -478,7 +478,7 @@ figure.
                             pointer (0, 0). Paths from a bank macro's read data are estimates.
    core_clk skew            86.7 ps at SS and 74.5 ps at FF against 30 ps (clock report)
    placed size              148,531 placed standard cells against the requirements' 50,000, within
-                            the plan's corrected ceiling of 150,000 (plan, section 9.3)
+                            the plan's corrected ceiling of 154,000 (plan, section 9.3)
    bank read latency        the output window of pointer (0, 0) reaches the lanes 5 cycles after
                             its read address, against 3 (design review, row T4)
    alternating rate         0.711 against 0.8, within a bound of 0.75

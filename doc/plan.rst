@@ -19,7 +19,7 @@ specification. This plan describes the implementation behind it.
 
 The block is one flat sign-off level with top module ``kmb``. It is closed on
 ASAP7 at the SS corner (0.63 V, 100 C) with the core clock at 943 ps, and it
-contains about 130,000 placed instances and twelve fakeram_256x64 macros
+contains about 134,000 placed instances and twelve fakeram_256x64 macros
 (section 9.3).
 Synthesis runs in OpenROAD-flow-scripts. The project's own OpenROAD Tcl stages
 then take the netlist through scan insertion, floorplan, power grid,
@@ -823,13 +823,17 @@ cells at global placement and 148,224 after the two ECO rounds. The RTL of
 321e03e, with the queues' room credit, synthesizes to 129,888 cells
 (24,129 um2), and its thirteenth complete pass held 149,401 placed cells after
 global routing. The fourteenth pass, routed again from the same tree, holds
-148,504 after global routing and 148,531 after the two ECO rounds.
+148,504 after global routing and 148,531 after the two ECO rounds. The RTL
+of 94e9b54, with the neighbor start word (section 3.3), synthesizes to
+133,618 cells (24,530 um2), and its fifteenth complete pass holds 140,875
+standard cells after placement and 150,772 after global routing.
 
-The rate mend is part of the design that the rate requirement asks for, so
-the planning figure is corrected for it by the 14% that it added: about
-130,000 placed standard cells at MATCH_QUEUE_DEPTH 8. The project's cell
-statistics fail a database with more than 150,000, 15% over the corrected
-figure, as before.
+The rate mends are part of the design that the rate requirement asks for,
+so the planning figure is corrected for them: by the 14% that the overlapping
+bins and the row index added, to about 130,000 placed standard cells, and by
+the 2.9% that the neighbor start word added to the synthesized count, to
+about 134,000, at MATCH_QUEUE_DEPTH 8. The project's cell statistics fail a
+database with more than 154,000, 15% over the corrected figure, as before.
 
 MATCH_QUEUE_DEPTH sets the entries of each match queue, from 4 to 16. The
 rule was to take the depth whose placed count comes nearest to the planned
@@ -1135,7 +1139,7 @@ own scripts, as listed in the next table.
    ======================  ==================================================================
    Target                  Value
    ======================  ==================================================================
-   Placed instances        about 130,000 standard cells, at most 150,000 (section 9.3)
+   Placed instances        about 134,000 standard cells, at most 154,000 (section 9.3)
    Outline                 core 281.178 x 140.670 um, die 283.338 x 142.830 um, fixed
    Starting utilization    at most 66%
    SLVT share              at most 25% of the cells

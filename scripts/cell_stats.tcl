@@ -6,11 +6,11 @@
 
 set slvt_limit 0.25
 
-# The plan's size is about 130,000 placed standard cells at
+# The plan's size is about 134,000 placed standard cells at
 # MATCH_QUEUE_DEPTH 8 (the plan, section 9.3). More than 15% over it means
 # the netlist grew without a reason.
-set planned_cells 130000
-set cell_ceiling  150000
+set planned_cells 134000
+set cell_ceiling  154000
 
 if {![info exists ::env(CHECK_ODB)] || ![file exists $::env(CHECK_ODB)]} {
     puts "cell_stats: no database (set CHECK_ODB)"

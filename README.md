@@ -51,7 +51,7 @@ clean, and the IR drop is 1.48% on VDD and 1.40% on VSS. Every open item
 stands in `signoff/pending` with its figure. Of the project's own scripts, the scan shift
 simulation through all eight chains, the four-state reset simulation, the
 floorplan check, the cell statistics (148,531 placed standard cells, within
-the plan's 150,000) and the withdrawn-macro check pass, and the clock report
+the plan's 154,000) and the withdrawn-macro check pass, and the clock report
 fails (core_clk skew 86.7 ps at SS against 30 ps), so `make signoff` ends
 with an error. The scan target is missed, because no scan flop observes a
 macro output (0 of 768 macro outputs observed in test mode).
@@ -138,7 +138,7 @@ lock,design,bench,coverage,mutants` on the RTL on main.
 | Thin aligned bins (plan, section 10) | at least 0.8 | 0.8493 (24 voxels in every sixth bin, 8 in the others, from column 100); 0.8115 to 0.8858 on four more such tiles | bench envelope, 94e9b54 | met |
 | Thin ends-aligned bins (plan, section 10) | at least 0.8 | 0.8126 (20 voxels in every fourth bin, 8-voxel rows ending with them); 0.8742 with 12-voxel rows beside 40 | bench envelope, 94e9b54 | met |
 | Bank read to comparator array | within 3 cycles of the address | 5 cycles for the output window of pointer (0, 0), 3 for the neighbor pointers | design review T4, ab2aea9 | open |
-| Placed instances | about 130,000 as corrected for the rate mend (plan, section 9.3), at most 150,000 | 148,531 standard cells after the ECO rounds (148,504 at global routing) | fourteenth pass, cell statistics | met |
+| Placed instances | about 134,000 as corrected for the rate mends (plan, section 9.3), at most 154,000 | 148,531 standard cells after the ECO rounds (148,504 at global routing) | fourteenth pass, cell statistics | met |
 | Macros | twelve fakeram_256x64, no fakeram_256x128 | 12, none in either netlist | fourteenth pass, sign-off run | met |
 | Starting utilization | 54% at RTL freeze, moving with later RTL under the fixed outline | 64.5% (flow limit 66%; 65.02% for the netlist of 5cecedf) | thirteenth pass floorplan, 321e03e | met |
 | Outline | fixed at RTL freeze: die 283.338 x 142.830 um, long edge south | die 283.338 x 142.830 um | fourth pass floorplan, 1dc8957 | met |
