@@ -145,6 +145,9 @@ from a snapshot of the RTL in a build folder of their own.
    fourteenth pass, routed         2ba4969   routed       -80.6     +225.4    -25.44     +1.0      0         0      27,832     fourteenth_full_pass
    fourteenth, first ECO round     2ba4969   routed       -49.4     +225.0    -3.90      +2.6      0         0      27,835     fourteenth_full_pass
    fourteenth, second ECO round    2ba4969   routed       -9.2      +224.9    -0.053     +5.3      0         0      27,838     fourteenth_full_pass
+   fifteenth pass, placement       94e9b54   placement    -19.0     +417.3    -0.40      +25.2               –      26,854     fifteenth_full_pass
+   fifteenth pass, clock tree      94e9b54   clock tree   -27.6     +285.6    -0.27      +9.5                –      28,047     fifteenth_full_pass
+   fifteenth pass, global route    94e9b54   global rte   -28.6     +304.2    -2.65      +9.8      0         –      28,099     fifteenth_full_pass
    ==============================  ========  ===========  ========  ========  =========  ========  ========  =====  =========  ====================
 
 2 Clock tree trial

@@ -1,0 +1,106 @@
+.. ----------------------------------------------------------------------------
+.. fifteenth_full_pass.rst: fifteenth complete pass of kmb, neighbor start word
+.. ----------------------------------------------------------------------------
+
+=================================
+Fifteenth complete pass
+=================================
+
+1 Run
+=====
+
+The fifteenth pass lays out the RTL of 94e9b54, whose neighbor pointers start
+at the first word of their source row that can pair with the output bin's
+first window (section 2). It runs from synthesis to GDS with the flow of
+2ba4969, unchanged, on eight threads in a build folder of its own, followed
+by ``make signoff``. Timing is core_clk at SS with the 5% derates and the
+SDC's uncertainties.
+
+2 Neighbor start word
+=====================
+
+In the thin ends-aligned tiles the narrow bins' rows end with the wide bins'
+rows: 8-voxel rows at columns 112 to 119 beside 20-voxel rows at 100 to 119.
+In each narrow bin beside a wide one, the neighbor pointer toward the wide
+bin read the wide bin's first three words before its first window could
+pair, one word per grant of the port that it shares with the other pointers
+of its group, while the other lanes waited for the window advance. A cycle
+count on the RTL of 321e03e showed pointer (+1, 0), which reads the wide bin
+while the writer still fills it, with 1,046 grants for 2,459 requests and
+188 words that were never paired. The first ends-aligned tile ran at 0.7907.
+
+The RTL of 94e9b54 lets a neighbor pointer whose target row for the output
+bin's first row is the last row written to its source bank start at the
+word that holds slot T = f - 2 - l + k, where f is the output bin's first
+column, l the source bank's last column and k its count of kept records
+(plan, section 3.3). The row index keeps each bank's count of kept records
+and its first column. The sum is formed in two registered steps, so the
+start word is zero for the first two cycles of a bin; while a group stays
+on the newest bin, whose source may still be written, the start word
+follows the writer and is taken as a jump whenever the row index has no
+result for the bin. Synthesis gave 133,618 cells against 129,888 for the RTL
+of 321e03e.
+
+The bench holds the first ends-aligned tile to the target of 0.8 instead of
+0.78, and the tiles run gains a section of thin bins of one or two rows
+whose runs end within four columns of each other, some with gaps, with
+dropped records and random stalls. Rates at MATCH_QUEUE_DEPTH 8 (Verilator
+build of the bench, seed 1) and 16 (tests/run_queue_depths.sh):
+
+.. table:: Thin aligned tiles, RTL of 321e03e and 94e9b54
+
+   ====================================  ==============  ==============  ==============
+   Tile (L/p/S)                          321e03e, 8      94e9b54, 8        94e9b54, 16
+   ====================================  ==============  ==============  ==============
+   starts aligned 24/6/8                 0.849           0.849           0.923
+   starts aligned 24/5/8                 0.847           0.847           0.931
+   starts aligned 20/4/8                 0.812           0.812           0.931
+   starts aligned 32/8/8                 0.860           0.860           0.952
+   starts aligned 20/3/8                 0.886           0.886           0.945
+   ends aligned 20/4/8                   0.791           0.813           0.912
+   ends aligned 40/6/12                  0.812           0.874           0.976
+   ====================================  ==============  ==============  ==============
+
+Two changes of the start word were built with the new bench outside the
+repository: a start one record later (the constant 2 of the sum made 1)
+fails the envelope run (46 errors, missing entries) and the tiles run (26),
+and a start taken without the check that the source reaches the column
+before the first window fails the tiles run (24 errors) and no other. The
+RTL of 321e03e passes the new tiles section.
+
+A sweep of the family of the thin aligned tiles, with L from 12 to 48 in
+steps of 4, p from 2 to 8 and S of 8 or 12, ran on a scratch copy of the
+bench at depth 8. Of its 154 tiles with at most six entries per voxel, the
+RTL of 321e03e ran 6 ends-aligned tiles below 0.8 (lowest 0.788), and the
+RTL of 94e9b54 none (lowest 0.812, starts and ends aligned). Four tiles with
+more than six entries per voxel, outside the envelope of the requirements,
+fell by up to 0.015: ends-aligned 24/4/12 (6.44 entries per voxel) from
+0.783 to 0.768, 24/6/12 from 0.765 to 0.755, 24/8/12 from 0.756 to 0.748
+and 20/5/12 from 0.7543 to 0.7542.
+
+3 Synthesis to global routing
+=============================
+
+Synthesis of 94e9b54 gives 133,618 cells (24,530 um2), 3,730 more than the
+RTL of 321e03e, and the floorplan starts at 65.6% of the fixed core, under
+the stage's limit of 66%. Global placement read -214.0 ps and placement
+ended at -19.0 ps (TNS -0.40 ns) with 140,875 cells (thirteenth pass: -39.5
+ps, TNS -3.80 ns). After the clock trees and their repair the stage read
+-27.6 ps (TNS -0.27 ns), hold +9.5 ps at FF, with 150,334 cells.
+
+The first global route read -171.5 ps (TNS -73.5 ns) before repair, against
+-216.0 ps on the fourteenth pass. The setup repair on the routes reached
+-28.6 ps by its own estimate, and rerouting its changes lost nothing, so the
+stage ran one round. It ended at -28.6 ps (TNS -2.65 ns), hold +9.8 ps at
+FF, with no overflow, 1,351,687 um of wire and 150,772 cells. The worst path
+runs from a window column register of the pointers through the column
+compares of lane (+1, 0) into its pending count, 25 cells; the launching
+register's clock leaf carries three delay buffers of the tree's leaf balance
+and the capturing one two, and the launch clock arrives 61 ps after the
+capture clock::
+
+    clock_leaf_delay47817/Y (BUFx2_ASAP7_75t_L)                     21.69    355.76 ^
+    clkbuf_leaf_736_clk_regs/Y (BUFx12_ASAP7_75t_L)                 28.22    383.98 ^
+    u_pointers.window_column[100]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_L)  69.18    454.03 ^
+    _202836_/Y (AND2x2_ASAP7_75t_SL)                                26.33   1249.70 ^
+    u_comparators.g_block[2].g_row[1].u_lane.pending_count[1]$_SDFF_PN0_/D   1249.78 ^   slack -28.57
