@@ -104,3 +104,24 @@ capture clock::
     u_pointers.window_column[100]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_L)  69.18    454.03 ^
     _202836_/Y (AND2x2_ASAP7_75t_SL)                                26.33   1249.70 ^
     u_comparators.g_block[2].g_row[1].u_lane.pending_count[1]$_SDFF_PN0_/D   1249.78 ^   slack -28.57
+
+4 Detailed route
+================
+
+The detailed router went from 76,952 markers after its first pass to none
+in 72 minutes (fourteenth pass: 71,782 in 89, on a machine shared with
+other runs). The routed database reads::
+
+    5_route core_clk  setup wns    -68.6 tns   -13514.7  hold wns      2.1 tns        0.0
+
+against -80.6 ps (TNS -25.4 ns) on the fourteenth pass. The worst path runs
+from a window column register of the pointers through the column compares
+of lane (-1, 0) into its pending count, 21 cells; its worst stages are weak
+gates and buffers on long wires::
+
+    u_pointers.window_column[13]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_L)   88.55    473.73 v
+    _211683_/Y (NOR2x1_ASAP7_75t_SL)                                86.07    644.75 ^
+    place38123/Y (BUFx2_ASAP7_75t_L)                                79.36    724.10 ^
+    _213733_/Y (XNOR2x2_ASAP7_75t_R)                                95.88    819.98 v
+    _213754_/Y (OR5x1_ASAP7_75t_SL)                                 75.00    992.31 v
+    u_comparators.g_block[0].g_row[1].u_lane.pending_count[0]$_SDFF_PN0_/D   1312.93 v   slack -68.61
