@@ -125,3 +125,14 @@ gates and buffers on long wires::
     _213733_/Y (XNOR2x2_ASAP7_75t_R)                                95.88    819.98 v
     _213754_/Y (OR5x1_ASAP7_75t_SL)                                 75.00    992.31 v
     u_comparators.g_block[0].g_row[1].u_lane.pending_count[0]$_SDFF_PN0_/D   1312.93 v   slack -68.61
+
+5 ECO rounds
+============
+
+The two ECO rounds of the flow ran on the routed database. The first
+swapped 4,332 cells to faster flavors, which took setup to -38.1 ps by the
+round's own estimate, upsized 21 cells, moved 3 clock leaf drivers and added
+1 slew and 10 hold buffers. The reroute of its 435 nets ended with no router
+violation::
+
+    eco_after core_clk  setup wns    -40.4 tns     -191.9  hold wns      5.2 tns        0.0
