@@ -136,3 +136,36 @@ round's own estimate, upsized 21 cells, moved 3 clock leaf drivers and added
 violation::
 
     eco_after core_clk  setup wns    -40.4 tns     -191.9  hold wns      5.2 tns        0.0
+
+The worst path after the first round ran from the map_ready port into the
+enable of the clock gate of FIFO prefetch slot 0, a port path under the
+map link's input budget of 380 ps. The port sits at x = 156 um on the south
+edge, the FIFO logic that combines map_ready at x = 273 to 280 um, and the
+clock gate at x = 216 um, and the gate's clock arrives about 186 ps before
+the register clock that the input budget follows. After the first round
+the BUFx12f behind the port drove 122 um of wire into an AO21x2, which took
+115.9 ps. The second round swapped 199 cells to faster flavors, put a
+repeater halfway along that wire and 4 buffers beside gates that drive
+long wires, upsized one cell and added one hold buffer::
+
+    eco_after core_clk  setup wns     -7.3 tns      -13.4  hold wns      5.2 tns        0.0
+
+Both rounds routed their changes with no router violation. The worst path
+is still the one into the clock gate, now at -7.3 ps, ahead of the window
+column compares of lane (-1, -1).
+
+.. table:: Stages of the fourteenth and fifteenth passes (flow's timing, SS)
+
+   ==================  ==================  ==================
+   Stage               Fourteenth          Fifteenth
+   ==================  ==================  ==================
+   placement           -39.5 ps            -19.0 ps
+   clock tree          -40.0 ps            -27.6 ps
+   global route        -11.0 ps            -28.6 ps
+   detailed route      -80.6 ps            -68.6 ps
+   first ECO round     -49.4 ps            -40.4 ps
+   second ECO round    -9.2 ps             -7.3 ps
+   TNS, final          -0.053 ns           -0.013 ns
+   ==================  ==================  ==================
+
+The fourteenth pass took its placement and tree from the thirteenth.
