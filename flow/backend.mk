@@ -145,6 +145,10 @@ ECO_CELL_EDITS      ?= 1
 # pass's database, and the reroute then stopped on pins without access
 # (DRT-1231): off by default
 ECO_CLOCK_BALANCE   ?= 0
+# A flop farther than this from the middle of a slow leaf's flops moves to
+# the nearest leaf under the same gate (flow/eco.tcl): 0 turns it off, and
+# only the third round sets it
+ECO_CLOCK_OUTLIER_UM ?= 0
 
 # Reports
 CLOCK_DB             ?= $(FLOW_DIR)/4_cts.odb
@@ -165,7 +169,7 @@ BACKEND_ENV = KMB_MODE=$(REPAIR_MODE) FLOW_DIR=$(FLOW_DIR) REPORTS_DIR=$(BACKEND
 	DETAILED_ROUTE_END_ITERATION=$(DETAILED_ROUTE_END_ITERATION) \
 	ECO_SETUP_PASSES=$(ECO_SETUP_PASSES) ECO_HOLD_PASSES=$(ECO_HOLD_PASSES) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_PORT_MARGIN=$(ECO_HOLD_PORT_MARGIN) ECO_HOLD_SETUP_ROOM=$(ECO_HOLD_SETUP_ROOM) ECO_SWAP_HOLD_ROOM=$(ECO_SWAP_HOLD_ROOM) \
 	ECO_SLVT_SHARE=$(ECO_SLVT_SHARE) ECO_CLOCK_BALANCE=$(ECO_CLOCK_BALANCE) \
-	ECO_SIZE_PASSES=$(ECO_SIZE_PASSES) ECO_SIZE_ENDPOINTS=$(ECO_SIZE_ENDPOINTS) ECO_SLEW_GROUP=$(ECO_SLEW_GROUP) ECO_CLOCK_SLEW_PS=$(ECO_CLOCK_SLEW_PS) ECO_ENTRY_DELAY_BUFFERS=$(ECO_ENTRY_DELAY_BUFFERS) \
+	ECO_SIZE_PASSES=$(ECO_SIZE_PASSES) ECO_SIZE_ENDPOINTS=$(ECO_SIZE_ENDPOINTS) ECO_SLEW_GROUP=$(ECO_SLEW_GROUP) ECO_CLOCK_SLEW_PS=$(ECO_CLOCK_SLEW_PS) ECO_CLOCK_OUTLIER_UM=$(ECO_CLOCK_OUTLIER_UM) ECO_ENTRY_DELAY_BUFFERS=$(ECO_ENTRY_DELAY_BUFFERS) \
 	ECO_REPEATER_PS=$(ECO_REPEATER_PS) ECO_REPEATER_UM=$(ECO_REPEATER_UM) ECO_REPEATER_ENDPOINTS=$(ECO_REPEATER_ENDPOINTS) \
 	ECO_DRIVER_FF=$(ECO_DRIVER_FF) ECO_DRIVER_PS=$(ECO_DRIVER_PS) \
 	ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS) ECO_CELL_EDITS=$(ECO_CELL_EDITS) \
@@ -239,9 +243,20 @@ $(FLOW_DIR)/6_eco1.odb: $(ECO_INPUT) flow/eco.tcl flow/clock_balance.tcl
 	$(call backend_stage,ECO_NAME=6_eco ECO_INPUT=$(ECO_INPUT) ECO_SPEF=$(ECO_SPEF) ECO_OUTPUT=$@ \
 	  ECO_LOG=$(BACKEND_LOGS)/6_eco.log,flow/eco.tcl,6_eco)
 
-$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_eco1.odb
+$(FLOW_DIR)/6_eco2.odb: $(FLOW_DIR)/6_eco1.odb
 	$(call backend_stage,ECO_NAME=6_eco2 ECO_INPUT=$< ECO_SPEF=$(FLOW_DIR)/6_eco1.spef ECO_OUTPUT=$@ \
 	  ECO_LOG=$(BACKEND_LOGS)/6_eco2.log ECO_REPEATER_PS=$(ECO2_REPEATER_PS) ECO_DRIVER_FF=$(ECO2_DRIVER_FF),flow/eco.tcl,6_eco2)
+
+# The third round edits clock pins and hold only: a flop far from the rest
+# of a slow leaf moves to the nearest leaf under the same gate, and the
+# leaf drivers move to the middle of their flops. On the fifteenth pass the
+# second round left one FIFO output register 111 um from the other flops
+# of its leaf, at 96.5 ps of clock-pin slew at TT in the sign-off run.
+ECO3_OUTLIER_UM ?= 40
+
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_eco2.odb
+	$(call backend_stage,ECO_NAME=6_eco3 ECO_INPUT=$< ECO_SPEF=$(FLOW_DIR)/6_eco2.spef ECO_OUTPUT=$@ \
+	  ECO_LOG=$(BACKEND_LOGS)/6_eco3.log ECO_SETUP_PASSES=0 ECO_SIZE_PASSES=0 ECO_CLOCK_OUTLIER_UM=$(ECO3_OUTLIER_UM),flow/eco.tcl,6_eco3)
 
 # ----------------------------------------------------------------------------
 # GDS by KLayout from the final DEF

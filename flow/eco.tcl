@@ -295,12 +295,88 @@ puts "eco clock leaf buffers: $leaf_buffers"
 # their flops, which got 73 and 104 ps of clock-pin slew at SS (101 ps at
 # TT, against 60 ps). The driver of each leaf over ECO_CLOCK_SLEW_PS moves
 # to the middle of its flops.
+#
+# On the fifteenth pass the tree put one output register of the FIFO 111 um
+# from the five other flops of its gated leaf, and moving the driver to the
+# middle left that flop at 96.5 ps of clock-pin slew at TT. With
+# ECO_CLOCK_OUTLIER_UM above 0, a flop of a slow leaf that lies farther than
+# that from the median of the leaf's flops moves first to the nearest other
+# leaf under the same clock gate or root, if that leaf's driver is nearer.
+proc clock_gate_root {net} {
+  for {set step 0} {$step < 64} {incr step} {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} { return [get_full_name $net] }
+    set inst [$driver instance]
+    if {![regexp {^(BUF|INV)} [get_property [get_lib_cells -of_objects $inst] name]]} { return [get_full_name $inst] }
+    set input [get_pins -quiet -of_objects $inst -filter "direction == input"]
+    if {[llength $input] != 1} { return [get_full_name $inst] }
+    set net [$input net]
+  }
+  return [get_full_name $net]
+}
+proc median {values} {
+  set sorted [lsort -integer $values]
+  lindex $sorted [expr {[llength $sorted] / 2}]
+}
 set moved_drivers 0
+set moved_pins 0
 if {$::env(ECO_CELL_EDITS) && $::env(ECO_CLOCK_SLEW_PS) > 0} {
   set slow_leaves {}
   foreach pin [all_registers -edge_triggered -clock_pins] {
     if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
     if {[get_property $pin slew_max] > $::env(ECO_CLOCK_SLEW_PS)} { dict set slow_leaves [get_full_name [$pin net]] 1 }
+  }
+  if {$::env(ECO_CLOCK_OUTLIER_UM) > 0 && [dict size $slow_leaves]} {
+    # Leaves by clock gate or root, with the place of each driver
+    set leaves {}
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+      set net [$pin net]
+      if {$net eq "NULL"} continue
+      set name [get_full_name $net]
+      if {[dict exists $leaves $name]} continue
+      set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+      if {[llength $driver] != 1 || [$driver is_top_level_port]} continue
+      dict set leaves $name [list [clock_gate_root $net] [[sta::sta_to_db_inst [$driver instance]] getLocation]]
+    }
+    foreach name [dict keys $slow_leaves] {
+      if {![dict exists $leaves $name]} continue
+      lassign [dict get $leaves $name] root
+      set sinks [get_pins -quiet -of_objects [get_nets $name] -filter "direction == input"]
+      set xs {}
+      set ys {}
+      foreach pin $sinks {
+        lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] sink_x sink_y
+        lappend xs $sink_x
+        lappend ys $sink_y
+      }
+      set mid_x [median $xs]
+      set mid_y [median $ys]
+      foreach pin $sinks {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        lassign [$inst getLocation] sink_x sink_y
+        set spread [expr {(abs($sink_x - $mid_x) + abs($sink_y - $mid_y)) / double($units)}]
+        if {$spread <= $::env(ECO_CLOCK_OUTLIER_UM)} continue
+        set best ""
+        set best_um $spread
+        dict for {other entry} $leaves {
+          lassign $entry other_root other_place
+          if {$other eq $name || $other_root ne $root} continue
+          lassign $other_place driver_x driver_y
+          set um [expr {(abs($sink_x - $driver_x) + abs($sink_y - $driver_y)) / double($units)}]
+          if {$um < $best_um} {
+            set best $other
+            set best_um $um
+          }
+        }
+        if {$best eq ""} continue
+        set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+        $iterm disconnect
+        $iterm connect [$block findNet $best]
+        incr moved_pins
+        puts [format "  %s: %s moves to %s (%.1f um from the leaf's middle, %.1f um from the new driver)" \
+          $name [$inst getName] $best $spread $best_um]
+      }
+    }
   }
   foreach name [dict keys $slow_leaves] {
     set net [get_nets $name]
@@ -322,6 +398,7 @@ if {$::env(ECO_CELL_EDITS) && $::env(ECO_CLOCK_SLEW_PS) > 0} {
     puts "  $name: [$inst getName] to the middle of [llength $sinks] flops"
   }
 }
+puts "eco clock pins moved to another leaf: $moved_pins"
 puts "eco clock leaf drivers moved: $moved_drivers"
 
 # ----------------------------------------------------------------------------

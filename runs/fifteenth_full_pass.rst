@@ -169,3 +169,33 @@ column compares of lane (-1, -1).
    ==================  ==================  ==================
 
 The fourteenth pass took its placement and tree from the thirteenth.
+
+6 First sign-off and the third round
+====================================
+
+``make signoff`` on the second round's database ran ``signoff run
+signoff/kmb.toml`` with every check::
+
+    SIGNOFF FAIL kmb (not signed off): 25 passed; failed: clocks; open: slack, goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup missed at SS by 5.9 ps in func and capture on 4 endpoints (TNS
+-0.012 ns), on the path from map_ready into the FIFO prefetch clock gate;
+hold passed in every mode and corner (worst +5.2 ps at FF). The clocks check
+failed on one pin: the clock pin of ``u_fifo.out_data[28]``, a FIFO output
+register at x = 164 um beside its map_data pin, took 96.5 ps of slew at TT
+against 60 ps. The tree had put it on a leaf of the FIFO head's gated clock
+whose five other flops lie at x = 276 to 281 um. Both ECO rounds had found
+the leaf over their clock-pin slew limit of 50 ps at SS and moved its driver
+to the middle of its six flops, at x = 259 um, which left the one flop
+123 um away. The run's other figures: power 103.4 mW at TT, IR drop 1.48% on
+VDD and 1.51% on VSS, no pin over its Liberty slew or capacitance limit,
+and the goals open on the alternating bins only (0.7107).
+
+The flow gains a third ECO round (flow/eco.tcl with ECO_CLOCK_OUTLIER_UM at
+40 um, all setup edits off): a flop of a slow leaf that lies farther than
+40 um from the median of the leaf's flops moves to the nearest other leaf
+under the same clock gate or root, when that leaf's driver is nearer, before
+the leaf drivers move to the middle of their flops; hold buffers follow as
+in the other rounds. On the second round's database it moved the one flop
+to a leaf of the same gated clock whose driver stands 4.7 um from it, and
+rerouted 3 nets.
