@@ -218,9 +218,9 @@ $(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/4_cts.odb flow/route.tcl flow/clock_balance
 $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_1_grt.odb
 	$(call backend_stage,ROUTE_STEP=detail ROUTE_INPUT=$< ROUTE_OUTPUT=$@,flow/route.tcl,5_2_route)
 
-# The final database is the routed one after two scripted repair rounds
+# The final database is the routed one after three scripted repair rounds
 # (flow/eco.tcl), each of which writes its database, DEF, netlist and
-# extraction. The first round starts from the router's extraction. The
+# extraction; the third edits clock pins and hold only. The first round starts from the router's extraction. The
 # second starts from the first round's and adds a repeater halfway along
 # each wire of ECO2_REPEATER_PS or more on the failing paths, and a buffer
 # beside each gate of those paths that drives one load over ECO2_DRIVER_FF

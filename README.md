@@ -27,9 +27,12 @@ a unit name. Grey cells are logic without one, taps and fill.
 
 The block is **not signed off**. The fourteenth complete pass lays out the
 RTL of 321e03e. The RTL on main (94e9b54) adds the neighbor pointers' start
-word (plan, section 3.3); its fifteenth complete pass has reached global
-routing at -28.6 ps (run record "Fifteenth complete pass"), so the layout
-figures below are still those of the fourteenth pass. That pass starts from
+word (plan, section 3.3). Its fifteenth complete pass is routed and taken
+through three ECO rounds to -7.3 ps by the flow's timing (run record
+"Fifteenth complete pass"); a first sign-off run on it failed the clocks
+check on one clock pin, which the third round mends, and the layout figures
+below are still those of the fourteenth pass until its sign-off run ends.
+That pass starts from
 the clock-tree database of the thirteenth pass and routes with the flow of
 2ba4969, which reserves 5% of each routing layer at global routing instead
 of 15% and repairs setup once more on the new routes (run record
