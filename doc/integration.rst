@@ -26,9 +26,9 @@ A gather unit that holds map_ready low until its voxels are accepted will
 deadlock the link pair.
 
 The figures in these notes come from two runs on one database, the final
-database of the fourteenth complete pass. The sign-off run is ``make
-signoff`` on that database (RTL of 321e03e, flow of 2ba4969), run record
-"Fourteenth complete pass", with the sign-off command, the scan shift
+database of the fifteenth complete pass. The sign-off run is ``make
+signoff`` on that database (RTL of 94e9b54, flow of 43ff711), run record
+"Fifteenth complete pass", with the sign-off command, the scan shift
 simulation, the clock report and the cell statistics. The crossing timing run is ``make crossing-timing``, a static
 timing run of the same database with the sign-off run's extractions, in func
 at SS and FF with one corner per session, which reports the worst paths
@@ -108,7 +108,7 @@ offset, declare no clock group and time every path between the clocks in one
 core period.
 
 The level above must hold each rising edge of aclk at the pins no more than
-35.0 ps ahead of and no more than 15.6 ps behind the coincident rising edge of
+43.2 ps ahead of and no more than 11.5 ps behind the coincident rising edge of
 clk. The limits are the smallest hold slacks between the two clocks in the
 crossing timing run, both at FF, as the next table shows. An offset beyond
 them breaks hold inside the block, where the block's own timing cannot see
@@ -119,10 +119,10 @@ it.
    ===================  ======  ========  ========  =================================================
    Path                 Corner  Setup     Hold      Worst hold path
    ===================  ======  ========  ========  =================================================
-   core_clk to axi_clk  SS      224.9 ps  49.2 ps   u_control.sticky[1] to u_control.axil_rdata[1]
-   core_clk to axi_clk  FF      300.2 ps  15.6 ps   u_control.sticky[1] to u_control.axil_rdata[1]
-   axi_clk to core_clk  SS      400.6 ps  108.4 ps  u_control.clear_request to clear_request_delayed
-   axi_clk to core_clk  FF      526.2 ps  35.0 ps   u_control.clear_request to clear_request_delayed
+   core_clk to axi_clk  SS      311.2 ps  34.1 ps   u_control.sticky[2] to u_control.axil_rdata[2]
+   core_clk to axi_clk  FF      339.9 ps  11.5 ps   u_control.sticky[2] to u_control.axil_rdata[2]
+   axi_clk to core_clk  SS      292.9 ps  135.3 ps  u_control.clear_request to clear_request_delayed
+   axi_clk to core_clk  FF      530.1 ps  43.2 ps   u_control.clear_request to clear_request_delayed
    ===================  ======  ========  ========  =================================================
 
 An aclk edge that arrives late takes its offset from the hold slack from
@@ -135,7 +135,7 @@ and the SDC's hold uncertainty of 8 ps.
 
 Each clock drives its own tree from its pin on the west edge. The insertion
 delays of the sign-off run's clock report are listed in the next table. The
-mean arrival at TT is 267.1 ps on core_clk and 271.8 ps on axi_clk (sign-off
+mean arrival at TT is 264.3 ps on core_clk and 267.1 ps on axi_clk (sign-off
 run).
 
 .. table:: Clock insertion delay (sign-off run, clock report)
@@ -143,16 +143,16 @@ run).
    ========  ======  ======  ========  =========  ========  =========
    Clock     Corner  Sinks   Min (ps)  Mean (ps)  Max (ps)  Skew (ps)
    ========  ======  ======  ========  =========  ========  =========
-   core_clk  SS      15,402  333.8     357.7      420.6     86.7
-   core_clk  FF      15,402  196.0     216.8      270.5     74.5
-   axi_clk   SS      70      366.0     368.8      370.6     4.6
-   axi_clk   FF      70      211.7     214.3      216.0     4.3
+   core_clk  SS      15,580  329.7     350.0      413.0     83.3
+   core_clk  FF      15,580  197.5     216.0      268.0     70.5
+   axi_clk   SS      70      360.7     362.1      364.0     3.3
+   axi_clk   FF      70      209.3     210.6      212.4     3.1
    ========  ======  ======  ========  =========  ========  =========
 
-The twelve SRAM clock pins lie between 8.3 ps and 22.7 ps after the mean of
-core_clk at SS. At SS the 506 port registers on core_clk lie within 11.9 ps
-of its mean, and the 70 registers on axi_clk within 2.8 ps. The mean of
-axi_clk lies 11.1 ps after that of core_clk at SS and 2.6 ps before it at
+The twelve SRAM clock pins lie between 6.3 ps and 20.7 ps after the mean of
+core_clk at SS. At SS the 505 port registers on core_clk lie within 18.8 ps
+of its mean, and the 70 registers on axi_clk within 1.9 ps. The mean of
+axi_clk lies 12.1 ps after that of core_clk at SS and 5.3 ps before it at
 FF. The
 core_clk skew misses its target of 30 ps (section 10).
 
@@ -241,10 +241,10 @@ the shift period of 10 ns. Their hold checks are removed, because no clock of
 the block launches them.
 
 In func the crossing timing run gives these smallest margins at the ports:
-4.3 ps of setup from map_ready at SS, into the enable of a FIFO prefetch
-clock gate, 149.0 ps of setup to map_valid at SS, and 7.8 ps of hold from
-axil_bready at FF. The output ports keep at least 149.0 ps of setup at SS
-and 39.1 ps of hold at FF. The input side is judged with the
+-5.9 ps of setup from map_ready at SS, into the enable of a FIFO prefetch
+clock gate (section 10), 82.0 ps of setup to map_valid at SS, and 9.1 ps of
+hold from axil_wvalid at FF. The output ports keep at least 82.0 ps of setup
+at SS and 41.5 ps of hold at FF. The input side is judged with the
 internal paths, where setup misses in func and capture (section 10), so
 this run does not show every input budget met at SS.
 
@@ -308,25 +308,25 @@ delivers the inverse of the bit that was shifted in.
    =====  ======  ==========================================  ========
    Chain  Flops   Clocks, from scan_in to scan_out            scan_out
    =====  ======  ==========================================  ========
-   0      1,933   core_clk                                    inverted
-   1      1,933   core_clk                                    inverted
-   2      1,933   core_clk                                    inverted
-   3      1,933   core_clk                                    inverted
-   4      1,934   core_clk                                    true
-   5      1,934   1,866 flops on core_clk, lockup latch       true
-                  scan_lockup_5_0, 68 flops on axi_clk
-   6      1,934   core_clk                                    true
-   7      1,934   core_clk                                    true
+   0      1,955   core_clk                                    inverted
+   1      1,955   core_clk                                    inverted
+   2      1,956   core_clk                                    true
+   3      1,956   core_clk                                    true
+   4      1,956   core_clk                                    true
+   5      1,956   core_clk                                    true
+   6      1,956   1,888 flops on core_clk, lockup latch       true
+                  scan_lockup_6_0, 68 flops on axi_clk
+   7      1,956   core_clk                                    true
    =====  ======  ==========================================  ========
 
-The 15,468 scan flops are stitched in the layout by the order of placement,
+The 15,646 scan flops are stitched in the layout by the order of placement,
 so the order changes with every layout. The stitching stage writes the order
 of each chain, from scan_in to scan_out, as scan_chains.txt beside the final
 database, and pattern generation must read it with the final netlist. Each
 lockup latch is transparent while the clock of the flop ahead of it is low,
 so the bit that crosses to the other tree is held for half a shift period.
 The shift simulation of the sign-off run passed through all eight chains at
-10 ns, with 15,564 scan_out samples checked and no mismatch.
+10 ns, with 15,738 scan_out samples checked and no mismatch.
 
 7.3 Protocol
 ------------
@@ -342,7 +342,7 @@ A test runs as follows:
 
 The scan ports are timed with 3.0 ns outside the block in shift, and with
 300 ps in func and capture. Capture at the functional periods misses setup by
-4.1 ps at SS in the sign-off run (section 10), so at-speed capture at SS is
+5.9 ps at SS in the sign-off run (section 10), so at-speed capture at SS is
 not yet covered.
 
 8 Power
@@ -369,11 +369,11 @@ database, is listed in the next table.
    M9      mesh and supply pins          1.6         21.6
    ======  ============================  ==========  ==========
 
-The sign-off run measured 101.6 mW on the workload test in func at TT (0.7 V),
-of which 53.8 mW are in the twelve macros and 16.5 mW in the clock network.
+The sign-off run measured 103.4 mW on the workload test in func at TT (0.7 V),
+of which 53.8 mW are in the twelve macros and 18.1 mW in the clock network.
 Its static IR drop, with the straps held at the supply, is 10.4 mV (1.48%)
-on VDD and 9.79 mV (1.40%) on VSS, both worst at a buffer near
-x = 272 um, y = 105 um, at the east end of the die. Both figures are estimates, because the macro power
+on VDD and 10.5 mV (1.51%) on VSS, both worst at a clock buffer near
+x = 272 um, y = 102 um, at the east end of the die. Both figures are estimates, because the macro power
 rests on the typical-only macro view and on the 1.5 mW that sign-off assumes
 for each active macro.
 
@@ -459,7 +459,7 @@ sections 3.3 and 10).
 10 Known limits and pending items
 =================================
 
-The block is not signed off. The sign-off run on the fourteenth pass gave
+The block is not signed off. The sign-off run on the fifteenth pass gave
 SIGNOFF OPEN with 26 checks passed and two open (slack and goals). Of the project's own checks
 that follow it, the scan shift simulation, the four-state reset simulation,
 the floorplan check, the cell statistics and the withdrawn-macro check pass,
@@ -471,13 +471,13 @@ figure.
    =======================  ========================================================================
    Item                     Figure and cause
    =======================  ========================================================================
-   core_clk setup           -9.2 ps at SS in func on 21 of 31,905 endpoints (TNS -0.053 ns), from
-                            the core reset synchronizer into the room register of match
-                            queue 1, and -4.1 ps in capture on 13 of 31,903 (TNS -0.021 ns),
-                            from a head flag of pointer (-1, -1) into the head data of
-                            pointer (0, 0). Paths from a bank macro's read data are estimates.
-   core_clk skew            86.7 ps at SS and 74.5 ps at FF against 30 ps (clock report)
-   placed size              148,531 placed standard cells against the requirements' 50,000, within
+   core_clk setup           -5.9 ps at SS in func on 4 of 32,261 endpoints (TNS -0.012 ns) and in
+                            capture on 4 of 32,259 (TNS -0.012 ns), from the map_ready port into
+                            the enable of FIFO prefetch slot 0's clock gate, whose clock arrives
+                            about 186 ps before the register clock that the input budget follows.
+                            Paths from a bank macro's read data are estimates.
+   core_clk skew            83.3 ps at SS and 70.5 ps at FF against 30 ps (clock report)
+   placed size              150,789 placed standard cells against the requirements' 50,000, within
                             the plan's corrected ceiling of 154,000 (plan, section 9.3)
    bank read latency        the output window of pointer (0, 0) reaches the lanes 5 cycles after
                             its read address, against 3 (design review, row T4)
@@ -506,7 +506,7 @@ every check of the views passed.
    =====================  ====================================================================  ==========
    File                   Contents                                                              Size
    =====================  ====================================================================  ==========
-   kmb.gds                Routed layout of the final database, with fill. The twelve            214 MB
+   kmb.gds                Routed layout of the final database, with fill. The twelve            220 MB
                           fakeram_256x64 have only their abstract, so they appear as empty
                           cells of that name.
    kmb.lef                Abstract with the outline (283.338 x 142.830 um), the 521 signal      99 kB
@@ -515,12 +515,12 @@ every check of the views passed.
    kmb_func_ss.lib,       Timing models of func at each corner, with arcs from the clock pins   436 kB
    kmb_func_tt.lib,       that include the insertion delay. Macro paths rest on the             each
    kmb_func_ff.lib        typical-only macro view with a 10% derate and are estimates.
-   kmb.v                  Netlist for simulation and timing, with the scan chains, 148,543      17.9 MB
+   kmb.v                  Netlist for simulation and timing, with the scan chains, 150,801      18.3 MB
                           cells (ASAP7 cells and twelve fakeram_256x64), without fill, taps
                           and decaps.
-   kmb_lvs.v              Netlist of all 295,932 cells with their power pins, for LVS at the    32.2 MB
+   kmb_lvs.v              Netlist of all 297,708 cells with their power pins, for LVS at the    32.7 MB
                           top.
-   kmb_ss.spef,           Parasitics of the routed block at each extraction corner of           284 MB
+   kmb_ss.spef,           Parasitics of the routed block at each extraction corner of           293 MB
    kmb_tt.spef,           sign-off. ASAP7 has one set of RC rules, so the three files hold the  each
    kmb_ff.spef            same extraction.
    kmb_func.sdc,          Constraints of each mode for the top: the clocks on the block's pins  4 kB each
@@ -531,7 +531,7 @@ every check of the views passed.
 
 The Liberty models agree with the final database on all 36 judged slacks at
 each corner. Their clock-to-output tables hold the late arrival only, so on
-output hold they are up to 182.1 ps optimistic at SS, and hold at the
+output hold they are up to 188.6 ps optimistic at SS, and hold at the
 outputs must be checked on the netlist and the parasitics.
 
 Each view is rebuilt by ``make views`` from a clean checkout once ``make

@@ -826,7 +826,8 @@ global routing. The fourteenth pass, routed again from the same tree, holds
 148,504 after global routing and 148,531 after the two ECO rounds. The RTL
 of 94e9b54, with the neighbor start word (section 3.3), synthesizes to
 133,618 cells (24,530 um2), and its fifteenth complete pass holds 140,875
-standard cells after placement and 150,772 after global routing.
+standard cells after placement, 150,772 after global routing and 150,789
+after the three ECO rounds.
 
 The rate mends are part of the design that the rate requirement asks for,
 so the planning figure is corrected for them: by the 14% that the overlapping

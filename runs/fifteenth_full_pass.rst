@@ -11,9 +11,10 @@ Fifteenth complete pass
 
 The fifteenth pass lays out the RTL of 94e9b54, whose neighbor pointers start
 at the first word of their source row that can pair with the output bin's
-first window (section 2). It runs from synthesis to GDS with the flow of
-2ba4969, unchanged, on eight threads in a build folder of its own, followed
-by ``make signoff``. Timing is core_clk at SS with the 5% derates and the
+first window (section 2). It runs from synthesis to the second ECO round with the
+flow of 2ba4969 on eight threads in a build folder of its own, then through
+the third ECO round that the flow of 43ff711 adds (section 6), to GDS and
+``make signoff``. Timing is core_clk at SS with the 5% derates and the
 SDC's uncertainties.
 
 2 Neighbor start word
@@ -199,3 +200,82 @@ the leaf drivers move to the middle of their flops; hold buffers follow as
 in the other rounds. On the second round's database it moved the one flop
 to a leaf of the same gated clock whose driver stands 4.7 um from it, and
 rerouted 3 nets.
+
+7 Sign-off
+==========
+
+``make signoff`` on the third round's database ran ``signoff run
+signoff/kmb.toml`` with every check, then the project's own scripts::
+
+    SIGNOFF OPEN kmb (not signed off): 26 passed; open: slack, goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup misses at SS by 5.9 ps in func on 4 of 32,261 endpoints and in
+capture on 4 of 32,259 (TNS -0.012 ns in each), from the map_ready port
+into the enable of FIFO prefetch slot 0's clock gate, the path that the
+flow's timing reads at -7.3 ps. At TT setup passes by 136.7 ps and at FF by
+215.9 ps. Hold passes in every mode and corner, worst +5.1 ps at FF. The
+clocks check passes, with the worst clock-pin slew at 37.2 ps at TT, and
+the core port registers lie within 18.8 ps of the core_clk mean at SS,
+against 29.1 ps in the first run, where the worst was the register that the
+third round moved. The one open goal is the alternating bins (0.7107);
+the first thin ends-aligned tile meets its goal at 0.8126.
+
+.. table:: Sign-off runs of the fourteenth and fifteenth passes
+
+   ==============================  ====================  ====================
+   Figure                          Fourteenth (321e03e)  Fifteenth (94e9b54)
+   ==============================  ====================  ====================
+   setup at SS, func               -9.2 ps (21)          -5.9 ps (4)
+   setup at SS, capture            -4.1 ps (13)          -5.9 ps (4)
+   setup at TT, FF                 +146.1, +224.8 ps     +136.7, +215.9 ps
+   hold, worst (FF)                +5.3 ps               +5.1 ps
+   clock-pin slew at TT            46.4 ps               37.2 ps
+   power at TT                     101.6 mW              103.4 mW
+   IR drop, VDD and VSS            1.48%, 1.40%          1.48%, 1.51%
+   placed standard cells           148,531               150,789
+   ==============================  ====================  ====================
+
+Of the project's own checks, the scan shift simulation (15,738 scan_out
+samples through all eight chains, no mismatch), the four-state reset
+simulation, the floorplan check, the cell statistics (150,789 standard
+cells, SLVT 14.5%, within the plan's corrected 154,000) and the
+withdrawn-macro check pass. The clock report fails on core_clk skew, 83.3
+ps at SS and 70.5 ps at FF against 30 ps, so ``make signoff`` ends with an
+error::
+
+    clock_report corner=ss clock=core_clk sinks=15580 insertion_min_ps=329.7 insertion_mean_ps=350.0 insertion_max_ps=413.0 skew_ps=83.3 target_ps=30 status=fail
+
+``make crossing-timing`` and ``make views`` ran on the final database after
+the sign-off run; the crossing window is 43.2 ps early to 11.5 ps late
+(integration notes, section 3.1), and the views run's checks are given in
+the README.
+
+8 Bench and mutants
+===================
+
+``signoff run signoff/kmb.toml --only lock,design,bench,coverage,mutants`` on
+the tree of 94e9b54, in a folder of its own beside the layout, passed every
+check: bench 16 of 16, lines covered to 100% and branches to 99.6%, and the
+testbench caught 29 of 30 mutants (96.7%) and 20 of 20 control mutants. One
+more mutant (18, bit 1 of the compactor's total held at 1 in the beat mask)
+was proved equivalent by the command. Survivor 4 is the one recorded as
+equivalent in the run record "RTL revision trial". tests/run_queue_depths.sh,
+tests/cycle_account.sh (workload at 0.838 or above over seeds 1 to 16, mean
+0.861) and the four-state reset simulation passed on the same tree.
+
+9 Not done
+==========
+
+* Setup is not met. The worst path, from the map_ready port into the
+  enable of FIFO prefetch slot 0's clock gate, was not mended: the gate's
+  clock arrives about 186 ps before the register clock that the input
+  budget follows, and the port, the logic that combines map_ready and the
+  gate lie up to 124 um apart.
+* The core_clk skew was not improved; the tree stage's leaf balance still
+  puts delay buffers on early leaves, and the worst path at global routing
+  lost 61 ps to skew.
+* Four thin aligned tiles with more than six entries per voxel, outside the
+  envelope of the requirements, run up to 0.015 slower than on the RTL of
+  321e03e (section 2). The family sweep ran on a scratch copy of the bench
+  and is not part of the repository's bench.
+* Stage times were measured with other jobs on the machine.

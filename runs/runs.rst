@@ -151,6 +151,7 @@ from a snapshot of the RTL in a build folder of their own.
    fifteenth pass, routed          94e9b54   routed       -68.6     +311.2    -13.51     +2.1      0         0      28,099     fifteenth_full_pass
    fifteenth, first ECO round      94e9b54   routed       -40.4     +311.2    -0.192     +5.2      0         0      28,101     fifteenth_full_pass
    fifteenth, second ECO round     94e9b54   routed       -7.3      +311.2    -0.013     +5.2      0         0      28,102     fifteenth_full_pass
+   fifteenth, third ECO round      43ff711   routed       -7.3      +311.2    -0.013     +5.1      0         0      28,102     fifteenth_full_pass
    ==============================  ========  ===========  ========  ========  =========  ========  ========  =====  =========  ====================
 
 2 Clock tree trial

@@ -14,8 +14,8 @@ macros: four plane banks and a 256-beat output FIFO.
 
 ![Routed layout of kmb](runs/kmb_routed.png)
 
-The picture shows the final database of the fourteenth complete pass in the
-run table (RTL of 321e03e, flow of 2ba4969; `make picture`), coloured by
+The picture shows the final database of the fifteenth complete pass in the
+run table (RTL of 94e9b54, flow of 43ff711; `make picture`), coloured by
 unit: plane banks (dark) in the north band, FIFO pairs in the south east
 with the FIFO logic (green) below them, the writer (orange) at the west end,
 pointers (blue) below the banks, lanes (purple) below the pointers, match
@@ -25,38 +25,29 @@ a unit name. Grey cells are logic without one, taps and fill.
 
 ## Status
 
-The block is **not signed off**. The fourteenth complete pass lays out the
-RTL of 321e03e. The RTL on main (94e9b54) adds the neighbor pointers' start
-word (plan, section 3.3). Its fifteenth complete pass is routed and taken
-through three ECO rounds to -7.3 ps by the flow's timing (run record
-"Fifteenth complete pass"); a first sign-off run on it failed the clocks
-check on one clock pin, which the third round mends, and the layout figures
-below are still those of the fourteenth pass until its sign-off run ends.
-That pass starts from
-the clock-tree database of the thirteenth pass and routes with the flow of
-2ba4969, which reserves 5% of each routing layer at global routing instead
-of 15% and repairs setup once more on the new routes (run record
-"Fourteenth complete pass", sections 2 and 3). Global routing ended at
--11.0 ps against -131.1 ps on the thirteenth pass, detailed routing at
--80.6 ps, and the two ECO rounds at -9.2 ps.
+The block is **not signed off**. The fifteenth complete pass lays out the
+RTL on main (94e9b54), which adds the neighbor pointers' start word (plan,
+section 3.3), from synthesis with the flow of 2ba4969 and a third ECO round
+for clock pins (43ff711), so the layout and the RTL agree again (run record
+"Fifteenth complete pass"). Placement ended at -19.0 ps, global routing at
+-28.6 ps, detailed routing at -68.6 ps, and the ECO rounds at -7.3 ps.
 
-The sign-off run on its final database (`make signoff`, RTL of 321e03e,
-flow of 2ba4969; run record "Fourteenth complete pass", section 6) ran
+The sign-off run on its final database (`make signoff`, RTL of 94e9b54,
+flow of 43ff711; run record "Fifteenth complete pass", section 7) ran
 `signoff run signoff/kmb.toml` with every check in func, shift and capture
 at SS and FF (power and IR at TT), then the project's own scripts. Its
-verdict is SIGNOFF OPEN with 26 checks passed: core_clk setup at SS
-(-9.2 ps on 21 of 31,905 endpoints in func, TNS -0.053 ns, and -4.1 ps on
-13 of 31,903 in capture, TNS -0.021 ns) and two rate goals (alternating bins
-and the first thin ends-aligned tile) are open. Hold passes in every mode and
-corner (worst +5.3 ps at FF), no pin is over its Liberty slew limit and no
-clock pin over 60 ps at TT (worst 46.4 ps), the gate-level bench passes on
+verdict is SIGNOFF OPEN with 26 checks passed: core_clk setup at SS (-5.9 ps on 4 of 32,261
+endpoints in func and on 4 of 32,259 in capture, TNS -0.012 ns in each) and
+one rate goal (the alternating bins) are open. Hold passes in every mode and
+corner (worst +5.1 ps at FF), no pin is over its Liberty slew limit and no
+clock pin over 60 ps at TT (worst 37.2 ps), the gate-level bench passes on
 both netlists, the rtl and equiv checks pass, routing, DRC and LVS are
-clean, and the IR drop is 1.48% on VDD and 1.40% on VSS. Every open item
+clean, and the IR drop is 1.48% on VDD and 1.51% on VSS. Every open item
 stands in `signoff/pending` with its figure. Of the project's own scripts, the scan shift
 simulation through all eight chains, the four-state reset simulation, the
-floorplan check, the cell statistics (148,531 placed standard cells, within
+floorplan check, the cell statistics (150,789 placed standard cells, within
 the plan's 154,000) and the withdrawn-macro check pass, and the clock report
-fails (core_clk skew 86.7 ps at SS against 30 ps), so `make signoff` ends
+fails (core_clk skew 83.3 ps at SS against 30 ps), so `make signoff` ends
 with an error. The scan target is missed, because no scan flop observes a
 macro output (0 of 768 macro outputs observed in test mode).
 
@@ -68,25 +59,28 @@ with its figure and cause in the plan, section 10: the alternating 8/64 bins
 (0.711, within their bound of 0.75) and the three-bin 8/64/8 tile (0.528,
 bound 0.56).
 
-The thirteenth pass placed at -39.5 ps, within the specification's -47 ps,
-and the fourteenth pass shares its placement and clock trees. The tree,
-route and ECO stages time func and capture together (plan, section 7), so
-the capture paths through the banks' read bypass are repaired with the
-others. Setup at sign-off is better than the -26.9 ps (func) and -23.1 ps
-(capture) of the seventh pass. The worst path in func runs from the second
-stage of the core reset synchronizer through 27 cells into the room
-register of match queue 1, and the worst in capture from a head flag of
-pointer (-1, -1) into the head data of pointer (0, 0). The two ECO rounds
-took setup from -80.6 ps to -9.2 ps by swapping cells to faster flavors,
-sizing, and putting 13 repeaters and one driver buffer on the failing
-paths' long wires (run record "Fourteenth complete pass", section 5).
+The fifteenth pass placed at -19.0 ps, within the specification's -47 ps.
+The tree, route and ECO stages time func and capture together (plan,
+section 7), so the capture paths through the banks' read bypass are
+repaired with the others. Setup at sign-off is better than the -26.9 ps
+(func) and -23.1 ps (capture) of the seventh pass. The worst path in both
+modes runs from the map_ready port into the enable of the clock gate of
+FIFO prefetch slot 0, whose clock arrives about 186 ps before the register
+clock that the map link's input budget of 380 ps follows. The ECO rounds
+took setup from -68.6 ps to -7.3 ps by the flow's timing, by swapping cells
+to faster flavors, sizing, and putting a repeater and four driver buffers
+on the failing paths' long wires; the third round moved one FIFO output
+register, which the tree had put 123 um from the other flops of its leaf,
+to a nearer leaf of the same gated clock (run record "Fifteenth complete
+pass", sections 5 and 6).
 
 On the tree of 94e9b54, `signoff run --only
 lock,design,bench,coverage,mutants` passes every bench run (16 of 16) and
 the coverage check, and the testbench fails on 29 of the 30 mutants and on
 all 20 control mutants. The command proved one more mutant equivalent.
 Survivor 4 is the one recorded as equivalent in the run record "RTL revision
-trial". Lines are covered to 100% and branches to 99.6%.
+trial". Lines are covered to 100% and branches to 99.6%. The sign-off run
+repeats these checks with the same result.
 
 
 **RTL freeze** is declared at the RTL of commit 265a3e4. With the
@@ -102,8 +96,8 @@ repeated registers removed (T5), the window advance formed once for each
 load group (T8 to T11), the AXI response valids gated by the aresetn pin,
 the overlapping output bins and the row index of the pointers, the column
 limit of the neighbor pointers, the push stage of the match queues, and the
-queues' room that credits the next cycle's pop (plan, sections 3.3 and
-3.4).
+queues' room that credits the next cycle's pop, and the neighbor pointers'
+start word (plan, sections 3.3 and 3.4).
 
 Each row pointer has a four-word row buffer, not the two words of the
 requirements' description, because with two words a pointer's four-cycle
@@ -114,19 +108,19 @@ cycle and the workload ran at 0.68 voxels per cycle (plan, section
 The table below gives each target of the specification against the latest
 measurement, with the run and commit that made it. "Third pass" is the
 third complete pass (placement at fb2295d, clock tree to routing at 32df3c0).
-Rows that name the fourteenth pass come from its final database, routed,
-taken through the two ECO rounds and run through `make signoff` (RTL of
-321e03e, flow of 2ba4969; run record "Fourteenth complete pass", section 6). Rate rows
+Rows that name the fifteenth pass come from its final database, routed,
+taken through the three ECO rounds and run through `make signoff` (RTL of
+94e9b54, flow of 43ff711; run record "Fifteenth complete pass", section 7). Rate rows
 that name 94e9b54 come from the bench check of `signoff run --only
 lock,design,bench,coverage,mutants` on the RTL on main.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Core clock at SS, placed | 943 ps, WNS no worse than -47 ps at placement | WNS -39.5 ps (TNS -3.80 ns), the placement of the fourteenth pass too; twelfth pass -7.0 ps | thirteenth pass placement, 321e03e | met |
-| Core clock at SS, routed (no ECO) | (the routed target follows) | -80.6 ps (TNS -25.4 ns), 0 router violations, hold +1.0 ps at FF; -11.0 ps at global routing; thirteenth pass -153.5 ps and -131.1 ps | fourteenth pass detailed route, 321e03e | open |
-| Core clock at SS, routed | WNS 0 in func and capture | func -9.2 ps on 21 of 31,905 endpoints (TNS -0.053 ns), capture -4.1 ps on 13 of 31,903 (TNS -0.021 ns); shift passes; TT +146.1 ps, FF +224.8 ps | fourteenth pass, sign-off run | open |
-| AXI clock at SS, routed | 1886 ps | WNS +224.9 ps (the second ECO round's own timing on its extraction) | fourteenth pass, second ECO round | met |
-| Hold, routed | 0 at SS and FF, every mode | met in every mode and corner (worst +5.3 ps at FF) | fourteenth pass, sign-off run | met |
+| Core clock at SS, placed | 943 ps, WNS no worse than -47 ps at placement | WNS -19.0 ps (TNS -0.40 ns); thirteenth pass -39.5 ps | fifteenth pass placement, 94e9b54 | met |
+| Core clock at SS, routed (no ECO) | (the routed target follows) | -68.6 ps (TNS -13.5 ns), 0 router violations, hold +2.1 ps at FF; -28.6 ps at global routing; fourteenth pass -80.6 ps and -11.0 ps | fifteenth pass detailed route, 94e9b54 | open |
+| Core clock at SS, routed | WNS 0 in func and capture | func -5.9 ps on 4 of 32,261 endpoints (TNS -0.012 ns), capture -5.9 ps on 4 of 32,259 (TNS -0.012 ns), both from map_ready into a FIFO prefetch clock gate; shift passes; TT +136.7 ps, FF +215.9 ps | fifteenth pass, sign-off run | open |
+| AXI clock at SS, routed | 1886 ps | WNS +311.2 ps (the third ECO round's own timing on its extraction) | fifteenth pass, third ECO round | met |
+| Hold, routed | 0 at SS and FF, every mode | met in every mode and corner (worst +5.1 ps at FF) | fifteenth pass, sign-off run | met |
 | Workload rate | at least 0.8 voxels per cycle at every seed | 0.8619 at seed 1, minimum 0.8381 (seed 3), mean 0.8607 over seeds 1 to 16 | tests/cycle_account.sh, 94e9b54 | met |
 | Dense band rate (R2) | at least 0.8 | 0.9323 on the bench's dense tile (bands in every other bin); bands in neighbouring bins 0.9692 and 0.8819 (below) | bench dense, 94e9b54 | met |
 | Alternating 8/64 bins (R9) | at least 0.8 | 0.7107 (bound 0.75) | bench alternating, 94e9b54 | open, characterized |
@@ -142,21 +136,21 @@ lock,design,bench,coverage,mutants` on the RTL on main.
 | Thin aligned bins (plan, section 10) | at least 0.8 | 0.8493 (24 voxels in every sixth bin, 8 in the others, from column 100); 0.8115 to 0.8858 on four more such tiles | bench envelope, 94e9b54 | met |
 | Thin ends-aligned bins (plan, section 10) | at least 0.8 | 0.8126 (20 voxels in every fourth bin, 8-voxel rows ending with them); 0.8742 with 12-voxel rows beside 40 | bench envelope, 94e9b54 | met |
 | Bank read to comparator array | within 3 cycles of the address | 5 cycles for the output window of pointer (0, 0), 3 for the neighbor pointers | design review T4, ab2aea9 | open |
-| Placed instances | about 134,000 as corrected for the rate mends (plan, section 9.3), at most 154,000 | 148,531 standard cells after the ECO rounds (148,504 at global routing) | fourteenth pass, cell statistics | met |
-| Macros | twelve fakeram_256x64, no fakeram_256x128 | 12, none in either netlist | fourteenth pass, sign-off run | met |
-| Starting utilization | 54% at RTL freeze, moving with later RTL under the fixed outline | 64.5% (flow limit 66%; 65.02% for the netlist of 5cecedf) | thirteenth pass floorplan, 321e03e | met |
+| Placed instances | about 134,000 as corrected for the rate mends (plan, section 9.3), at most 154,000 | 150,789 standard cells after the ECO rounds (150,772 at global routing) | fifteenth pass, cell statistics | met |
+| Macros | twelve fakeram_256x64, no fakeram_256x128 | 12, none in either netlist | fifteenth pass, sign-off run | met |
+| Starting utilization | 54% at RTL freeze, moving with later RTL under the fixed outline | 65.6% (flow limit 66%) | fifteenth pass floorplan, 94e9b54 | met |
 | Outline | fixed at RTL freeze: die 283.338 x 142.830 um, long edge south | die 283.338 x 142.830 um | fourth pass floorplan, 1dc8957 | met |
-| SLVT share | at most 25% | 13.7% | fourteenth pass, cell statistics | met |
+| SLVT share | at most 25% | 14.5% | fifteenth pass, cell statistics | met |
 | Pins | streams south in gather order, the rest west | as specified | third pass, fb2295d | met |
-| Routing | no router marker, signals on M1 to M7 | 0 markers; routing, DRC and LVS checks pass | fourteenth pass, sign-off run | met |
-| Clock skew | 30 ps per clock and between the trees | core 86.7 ps (SS) and 74.5 ps (FF), AXI 4.6 ps, between 11.1 ps (SS); core port registers within 11.9 ps (SS) | fourteenth pass, clock report | open |
-| Clock-pin slew | at most 60 ps at TT | worst 46.4 ps (clocks check passes) | fourteenth pass, sign-off run | met |
-| Scan | Macros are bypassed in test, with scan flops on every macro input and output. Eight chains, every flop but the synchronizers | 0 of 768 macro outputs observed in test mode (plan, section 9.4); eight chains of 1,933 to 1,934 flops (15,468), one lockup latch, shift simulation passes | fourteenth pass, scan shift simulation | missed |
-| Slew | Liberty limits | no pin over its limit in any mode or corner | fourteenth pass, sign-off run | met |
-| Power and static IR drop | IR at most 3% per rail | 101.6 mW; IR drop 1.48% (VDD) and 1.40% (VSS) | fourteenth pass, sign-off run | met |
+| Routing | no router marker, signals on M1 to M7 | 0 markers; routing, DRC and LVS checks pass | fifteenth pass, sign-off run | met |
+| Clock skew | 30 ps per clock and between the trees | core 83.3 ps (SS) and 70.5 ps (FF), AXI 3.3 ps, between 12.1 ps (SS); core port registers within 18.8 ps (SS) | fifteenth pass, clock report | open |
+| Clock-pin slew | at most 60 ps at TT | worst 37.2 ps (clocks check passes) | fifteenth pass, sign-off run | met |
+| Scan | Macros are bypassed in test, with scan flops on every macro input and output. Eight chains, every flop but the synchronizers | 0 of 768 macro outputs observed in test mode (plan, section 9.4); eight chains of 1,955 to 1,956 flops (15,646), one lockup latch, shift simulation passes | fifteenth pass, scan shift simulation | missed |
+| Slew | Liberty limits | no pin over its limit in any mode or corner | fifteenth pass, sign-off run | met |
+| Power and static IR drop | IR at most 3% per rail | 103.4 mW; IR drop 1.48% (VDD) and 1.51% (VSS) | fifteenth pass, sign-off run | met |
 | Bench, coverage, mutants | BENCH PASS, 90%, 26/30 and 14/20 | pass: lines 100%, branches 99.6%, mutants 29/30 and 20/20 (one more proved equivalent; survivor 4 recorded as equivalent) | signoff run --only lock,design,bench,coverage,mutants, 94e9b54 | met |
-| Gate-level bench | BENCH PASS on both netlists | passes on both netlists | fourteenth pass, sign-off run | met |
-| Netlist against RTL | rtl check | pass: every register of the RTL paired; equiv check passes | fourteenth pass, sign-off run | met |
+| Gate-level bench | BENCH PASS on both netlists | passes on both netlists | fifteenth pass, sign-off run | met |
+| Netlist against RTL | rtl check | pass: every register of the RTL paired; equiv check passes | fifteenth pass, sign-off run | met |
 
 ## Layout of the repository
 
@@ -203,10 +197,11 @@ database, for the integration notes), and `make signoff`,
 which builds to GDS, runs `signoff run signoff/kmb.toml` with every check,
 then the scan shift simulation, clock report, cell statistics, floorplan
 check, four-state reset simulation and withdrawn-macro check. From
-the thirteenth pass's tree database to the end of the second ECO round the
-fourteenth pass took about four hours of stage time on eight threads, beside
-other jobs: 50 minutes at global routing, 97 in detailed routing, and 48
-and 41 in the two ECO rounds. The sign-off run took 70 minutes more.
+synthesis to the end of the second ECO round the fifteenth pass took about
+3 hours 50 minutes of stage time on eight threads, partly beside the RTL
+checks: 18 minutes to placement, 44 for the clock trees, 20 at global
+routing, 80 in detailed routing, and 44 and 26 in the first two ECO rounds;
+the third round took 25 minutes and the sign-off run about an hour more.
 It runs outside CI, and writes the sign-off
 figures to `runs/signoff.csv` (`signoff run --record`). Routing layers, DRC
 and LVS are judged by the signoff command, so the project has no script of
@@ -238,7 +233,7 @@ and `VIEWS_TOLERANCE_PS` (1) the tolerance of the timing comparison.
 `build/views/logs/`.
 
 The figures below come from `make views` on the final database of the
-fourteenth pass (RTL of 321e03e, flow of 2ba4969) on two threads in about 15
+fifteenth pass (RTL of 94e9b54, flow of 43ff711) on two threads in about 15
 minutes; every check of the views passed. No release is built from it,
 since the database is not signed off.
 
@@ -248,12 +243,12 @@ The views are listed in the next table.
 
 | File | Contents | Size |
 |---|---|---|
-| `kmb.gds` | The final GDS with fill, a copy of `6_final.gds` | 214 MB |
+| `kmb.gds` | The final GDS with fill, a copy of `6_final.gds` | 220 MB |
 | `kmb.lef` | Abstract with the outline (283.338 x 142.83 um), the 521 signal pins, VDD and VSS, and obstructions on M1 to M9 | 99 kB |
 | `kmb_func_ss.lib`, `kmb_func_tt.lib`, `kmb_func_ff.lib` | Timing model of the func mode at each corner | 0.44 MB each |
-| `kmb.v` | Netlist for simulation and timing, 148,543 cells, without fill, decap and tap cells | 17.9 MB |
-| `kmb_lvs.v` | Netlist of all 295,932 cells with their VDD and VSS pins, for LVS at the top | 32.2 MB |
-| `kmb_ss.spef`, `kmb_tt.spef`, `kmb_ff.spef` | Parasitics of the sign-off run at each corner | 284 MB each |
+| `kmb.v` | Netlist for simulation and timing, 150,801 cells, without fill, decap and tap cells | 18.3 MB |
+| `kmb_lvs.v` | Netlist of all 297,708 cells with their VDD and VSS pins, for LVS at the top | 32.7 MB |
+| `kmb_ss.spef`, `kmb_tt.spef`, `kmb_ff.spef` | Parasitics of the sign-off run at each corner | 293 MB each |
 | `kmb_func.sdc`, `kmb_shift.sdc`, `kmb_capture.sdc` | Constraints of each mode for the level above | 4 kB each |
 
 The kit has no layout of fakeram_256x64, so the twelve macros appear in the
@@ -330,8 +325,8 @@ these checks repeats a check of the sign-off command.
   and 10% on the macro).
 * The clock-to-output tables hold the late arrival only, so the model shows
   more hold slack at the outputs than the block has. On the compared outputs
-  the excess reaches 182.1 ps at SS, 131.4 ps at TT and 102.3 ps at FF on the
-  views of the fourteenth pass (the split by port was measured on the views of
+  the excess reaches 188.6 ps at SS, 156.8 ps at TT and 136.3 ps at FF on the
+  views of the fifteenth pass (the split by port was measured on the views of
   the eighth pass, where it was 49 to 168 ps on vox_ready, map_valid,
   axil_awready, axil_wready and axil_arready, 21 to 88 ps on axil_bvalid and
   axil_rvalid, and 7 to 24 ps on the data and scan outputs). Hold at the
