@@ -67,7 +67,10 @@ repository: a start one record later (the constant 2 of the sum made 1)
 fails the envelope run (46 errors, missing entries) and the tiles run (26),
 and a start taken without the check that the source reaches the column
 before the first window fails the tiles run (24 errors) and no other. The
-RTL of 321e03e passes the new tiles section.
+RTL of 321e03e passes the new tiles section. The same bench on the RTL of
+53d4f61 fails the envelope run on each of the seven tiles of the table
+(0.7101, 0.7194, 0.7314, 0.7521 and 0.7605 starts aligned, 0.7140 and
+0.7246 ends aligned, each below its floor of 0.8).
 
 A sweep of the family of the thin aligned tiles, with L from 12 to 48 in
 steps of 4, p from 2 to 8 and S of 8 or 12, ran on a scratch copy of the
